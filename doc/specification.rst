@@ -1,0 +1,658 @@
+.. ============================================================================
+.. specification.rst : cps_interp block specification
+.. ============================================================================
+
+=================================
+cps_interp Block Specification
+=================================
+
+1 Design
+========
+
+``cps_interp`` is the coarse-pixel shading interpolator of one raster engine
+of the GPU's pixel front end. It takes 8x8-pixel tiles from the rasterizer,
+looks up the tile's screen-space shading rate, combines it with the draw's and
+the primitive's rates, folds the tile's coverage into coarse pixels and coarse
+quads, and evaluates perspective-correct barycentrics (i, j) and their
+derivatives for every coarse pixel. The results go to the wave launcher as
+384-bit beats, two coarse pixels a beat. The GPU places eight copies.
+
+The block is one flat level in ASAP7 with one clock ``clk`` at 943 ps. It
+holds twenty SRAM macros, three memory BIST controllers and sixteen scan
+chains. Its ports, packets and ordering rules are given in *cps_interp
+Interface Specification*, which is part of this specification.
+
+The parameter ``LANES`` sets the number of evaluation lanes. It is 2, which
+gives one quad every two cycles. The RTL also builds with one lane, which
+halves the rate; that setting is kept only for the size comparison of section
+10.3.
+
+2 Targets
+=========
+
+The targets of the block are listed below. Timing is signed off at the SS
+corner (0.63 V, 100 C) for setup and at SS and FF for hold, with 5% on-chip
+variation, extracted parasitics and the macros' typical views derated by 10%.
+
+=================================  ==========================================
+Item                               Target
+=================================  ==========================================
+Core clock, func and bist modes    943 ps (1.06 GHz)
+Scan shift clock                   4.0 ns (250 MHz)
+Clock uncertainty                  30 ps setup, 8 ps hold
+Tile link budget (west edge)       380 ps in and out
+Setup stream budget (north edge)   470 ps in and out
+Quad link budget (east edge)       425 ps in and out
+Other ports, every port in shift   half the mode's period
+Port driver and load               BUFx4_ASAP7_75t_L, 5 fF
+Throughput                         950 beats or more per 1,000 cycles
+Tile to first quad in a lane       9 cycles or fewer, from idle
+Utilization of the routed design   53%
+Outline aspect ratio               about 1.5:1
+Monitor keep-out                   10 x 10 um plus 2 um halo, cells and M1-M7
+Signal layers                      M1 to M7; M8 and M9 for power only
+Static IR drop                     2% per rail, macros all active
+SLVT share                         at most 28% of cells
+Scan                               16 chains, balanced within 2%
+Memory BIST                        20 macros, 3 controllers, 12,000 cycles
+Macro input setup slack            40 ps with the test collar in
+Planned size                       about 53,000 cells as placed
+=================================  ==========================================
+
+3 Data Flow
+===========
+
+3.1 Units
+---------
+
+Every unit is one module in one file. The top ``cps_interp`` holds the units,
+the twenty memory wrappers and the three BIST controllers, and no other logic.
+
+=====================  ========================  ===============================
+Unit                   Module                    Work
+=====================  ========================  ===============================
+Packet decoder         ``cps_packet_decoder``    Setup beats, plane and rate-map
+                                                 writes, draw state, slot
+                                                 scoreboard, coefficient port
+Tile queue             ``cps_tile_queue``        Tile input register, 64-tile
+                                                 FIFO, head, admission
+Rate combiner          ``cps_rate_combiner``     Rate-map port, code select,
+                                                 combiners and clamp
+Tile setup             ``cps_tile_setup``        Rebase of the three planes
+Coverage merge         ``cps_coverage_merge``    Fold, quad list, centre clamp,
+                                                 quad issue to the lanes
+Evaluation lane        ``cps_eval_lane``         One coarse pixel a cycle
+Derivative unit        ``cps_derivative``        Analytic derivatives and beat
+                                                 assembly
+Output stage           ``cps_output_stage``      Staging FIFO, prefetch buffer,
+                                                 output register, credits
+BIST controller        ``cps_mbist``             March C- on one memory group
+Memory wrappers        ``cps_sram_ratemap``,     Macro with its test collar
+                       ``cps_sram_coeff``,
+                       ``cps_sram_tileq``,
+                       ``cps_sram_staging``
+Clock gate             ``cps_clock_gate``        ICG cell
+Reset synchronizer     ``cps_reset_sync``        Two-flop synchronizer and
+                                                 distribution flops
+FP32 multiplier        ``cps_fp_mul``            Section 4.2
+Three-term adder       ``cps_fp_sum3``           Section 4.3
+Reciprocal             ``cps_fp_recip``          Section 4.4
+=====================  ========================  ===============================
+
+3.2 Tile path
+-------------
+
+The tile path is planned so that a tile taken at rising edge t, with the block
+idle, has its first quad in the first register of lane 0 at edge t + 9. The
+table counts cycles from that edge.
+
+=====  ==================  ================================================
+Cycle  Unit                Work
+=====  ==================  ================================================
+1      Tile queue          Input register, empty bypass to the head,
+                           slot check, rate-map and coefficient addresses
+2      Rate combiner       Macro read, bank and code select, registered;
+                           coefficients registered
+3      Rate combiner       Both combiners and clamp, combined rate registered;
+                           rebase products start
+4-5    Coverage merge      Fold, quad occupancy, first quad, centre clamp
+4-8    Tile setup          Three-term sums, rounded once
+9      Lanes               First quad in lane stage 1
+=====  ==================  ================================================
+
+No macro output reaches a handshake or a macro input in the same cycle. From
+the admission to the merge, the tile path is a fixed pipeline without stalls,
+and admission is held back by a credit count so that the merge always has room
+for the tiles in flight. The merge holds the current tile and prefetches the
+next, so that at 4x4, one quad a tile, a tile of the same primitive is taken
+every two cycles.
+
+3.3 Quad path
+-------------
+
+The merge issues a quad only when the output stage has credit for every beat
+already in flight plus the quad's own two. It sends pixels 0 and 1 to lanes 0
+and 1 in one cycle and pixels 2 and 3 in the next (with one lane, one pixel a
+cycle in the order 0 to 3). An end-only beat pair is issued as a quad with no
+pixels. The lanes have a fixed latency and keep order. The derivative unit
+takes pixel 0's w, i and j from lane 0 and the quad's plane gradients,
+computes the x derivatives for beat 0 and the y derivatives for beat 1, and
+assembles each beat. The output stage writes the beats into the staging FIFO.
+A prefetch buffer of two beats, refilled by reads issued from its registered
+occupancy, sits between the staging memories and the output register.
+``quad_ready`` drives only the output register's enable, and the prefetch
+entries count in the credit.
+
+4 Arithmetic
+============
+
+4.1 Number format
+-----------------
+
+All values are FP32 (IEEE 754 binary32) with these rules, which the RTL and
+the reference model follow bit for bit.
+
+* An operand with biased exponent 0 is zero with its sign, whatever its
+  fraction. Denormals are flushed.
+* An operand with biased exponent 255 (infinity or NaN) is special. Any
+  operation with a special operand returns the canonical NaN 0x7FC00000.
+* Rounding is to nearest, ties to even, once per operation.
+* A result whose biased exponent after rounding would be below 1 is zero with
+  the result's sign. One above 254 is infinity with the result's sign.
+
+4.2 Multiply
+------------
+
+``fmul(x, y)``: if either operand is special the result is NaN. If either is
+zero the result is zero with the sign x_s XOR y_s. Otherwise the 48-bit
+product P of the two 24-bit significands (hidden bit included) is formed
+exactly. With the leading one of P at bit 47, the significand is P[47:24],
+the guard bit P[23] and the sticky bit the OR of P[22:0], and the biased
+exponent is x_e + y_e - 126. With the leading one at bit 46, they are
+P[46:23], P[22], the OR of P[21:0], and x_e + y_e - 127. Rounding adds 1 to
+the significand when guard AND (sticky OR significand bit 0). A carry out of
+the significand shifts it right by one and adds one to the exponent.
+
+4.3 Three-term sum
+------------------
+
+``sum3(A1, K1, A2, K2, C; n, s)`` adds two scaled products and a constant,
+
+   A1 K1 2^-s + A2 K2 2^-s + C
+
+where A1, A2 and C are FP32 values and K1, K2 unsigned integers of n bits.
+The sum is formed in a window and rounded once.
+
+#. If any of A1, A2, C is special, the result is NaN.
+#. Each product term k has the magnitude P_k = M_k K_k, where M_k is the
+   24-bit significand of A_k, and the top exponent E_k = e_k - 127 + n - s.
+   The constant has P_3 = M_3 * 2^n and E_3 = e_3 - 127. A term whose A_k is
+   zero, or whose K_k is zero, is zero. Each nonzero term equals
+   P_k 2^(E_k - 23 - n) with P_k below 2^(24+n).
+#. If every term is zero the result is +0. Otherwise E is the largest E_k of
+   the nonzero terms.
+#. With G = 8 guard bits, each nonzero term is aligned as
+   Q_k = floor(P_k 2^G / 2^(E - E_k)), which is 0 when E - E_k is 24 + n + G
+   or more. Bits shifted out are dropped and do not reach the sticky bit.
+#. S is the sum of the Q_k with their signs. If S is 0 the result is +0.
+#. Let p be the position of the leading one of |S|. If p is 24 or more the
+   significand is |S| >> (p - 23), the guard bit is bit p - 24 and the sticky
+   bit the OR of the bits below it. Otherwise the significand is
+   |S| << (23 - p) and guard and sticky are 0. Rounding is as in 4.2.
+#. The biased exponent is E - 23 - n - G + p + 127, plus one on a rounding
+   carry, and the sign is that of S. Section 4.1 then applies.
+
+The block uses three settings. The table gives them.
+
+==================  ====  ====  =====================================
+Use                 n     s     Terms
+==================  ====  ====  =====================================
+Rebase              12    0     A1 = a, K1 = X0; A2 = b, K2 = Y0; C = c
+Plane evaluation    7     4     A1 = a, K1 = ox; A2 = b, K2 = oy; C = c'
+Derivative          3     0     A1 = gradient, K1 = spacing; A2 = -t,
+                                K2 = spacing; C = 0
+==================  ====  ====  =====================================
+
+4.4 Reciprocal
+--------------
+
+``recip(x)``: if x is special the result is NaN. If x is zero the result is
+infinity with x's sign. Otherwise let M be the 24-bit significand of x, f its
+23 fraction bits and e its biased exponent. All quantities below are integers;
+a right shift of a negative value rounds toward minus infinity.
+
+#. Seed: k = f[22:16] and T = T[k], where T[k] = round(131072 / (257 + 2k)),
+   a 9-bit value from 257 to 510 (1/m with 9 fraction bits).
+#. First step: m1 = M >> 8 (16 bits); d1 = 2^24 - m1 T (signed, 18 bits);
+   y1 = (T << 9) + ((T d1) >> 15) (18 bits, 1/m with 18 fraction bits).
+#. Second step: d2 = 2^41 - M y1 (signed, 27 bits);
+   y2 = (y1 << 12) + ((y1 d2) >> 29) (31 bits, 1/m with 30 fraction bits).
+#. If y2 is 2^30 or more, the significand is y2[30:7], guard y2[6], sticky
+   the OR of y2[5:0], and the biased exponent 254 - e. Otherwise they are
+   y2[29:6], y2[5], the OR of y2[4:0], and 253 - e. Rounding and section 4.1
+   then apply, and the sign is x's.
+
+An exhaustive run over all 2^23 significands gives at most 0.53 ulp of error
+against the exact reciprocal, within the bound of 1 ulp.
+
+4.5 Rebase
+----------
+
+Tile setup rebases each plane (a, b, c) to the tile's origin (X0, Y0) =
+(8 tile_x, 8 tile_y) in pixels, with a and b unchanged and
+
+   c' = sum3(a, X0, b, Y0, c; 12, 0).
+
+4.6 Plane evaluation
+--------------------
+
+A coarse pixel is evaluated at its centre offset (ox, oy) from the tile's
+origin, in 1/16-pixel units (7 bits each, section 5). For each plane
+P in {1/w, i/w, j/w}
+
+   v_P = sum3(a_P, ox, b_P, oy, c'_P; 7, 4),
+
+and then w = recip(v_1/w), i = fmul(v_i/w, w) and j = fmul(v_j/w, w).
+
+4.7 Derivatives
+---------------
+
+The derivatives are analytic. Each plane's difference between neighbouring
+coarse pixels is its gradient times the coarse spacing (w in x, h in y), and
+it is carried through the perspective divide at pixel 0 of the quad, with
+that pixel's w0, i0 and j0 from the lane:
+
+   t = fmul(i0, a_1/w),  di/dx = fmul(w0, sum3(a_i/w, w, -t, w, 0; 3, 0))
+
+and the same for j (with j0 and a_j/w) and for y (with b and h). This is
+d(i)/dx = w (dx(i/w) - i dx(1/w)). Differences of clamped centres are not
+used, because clamping moves a centre in both axes and would mix the other
+axis's gradient into every edge quad. End-only beats carry zero.
+
+4.8 Accuracy
+------------
+
+The reference model checks its results against a double-precision evaluation
+of the same formulas from the same FP32 coefficients. For i and j the error is
+at most 2^-16 max(1, |ref|). For a derivative the error is at most 2^-14
+(|w0 s a_i/w| + |w0 i0 s a_1/w|), with s the spacing.
+
+5 Coverage Merge
+================
+
+5.1 Fold and drop
+-----------------
+
+The merge folds the tile's 256 coverage bits into coarse pixels at the
+combined rate (*cps_interp Interface Specification*, section 5), marks each
+coarse pixel covered or not, and lists the non-empty quads in raster order.
+A last tile with no non-empty quad gives one end-only quad.
+
+5.2 Centre and clamp
+--------------------
+
+The unclamped centre of coarse pixel (cx, cy) of size w x h, in 1/16-pixel
+units from the tile's origin, is
+
+   ox_u = 16 w cx + 8 w,   oy_u = 16 h cy + 8 h.
+
+For a covered coarse pixel, let x_min and x_max be the smallest and largest x
+of its covered samples, and y_min and y_max the same for y, each as
+16 px + sample offset (*cps_interp Interface Specification*, section 3.2).
+The centre is clamped on each axis separately:
+
+   ox = min(max(ox_u, x_min), x_max),   oy = min(max(oy_u, y_min), y_max).
+
+A helper pixel keeps its unclamped centre. Every value lies in 2 to 126 and
+fits 7 bits.
+
+6 Unit Interfaces
+=================
+
+6.1 Conventions
+---------------
+
+Every unit has ``clk`` and an active-high synchronous ``reset`` from its own
+distribution flop in ``cps_reset_sync``. Units with a port of the block also
+have ``bist_en``, which holds their readies and ``quad_valid`` low. All twenty
+memory wrappers sit in the top, so each unit has a functional memory port,
+listed below, and the BIST controllers reach the wrappers directly.
+
+6.2 Memory words
+----------------
+
+A coefficient word is 320 bits over five macros, macro k holding bits
+64k+63:64k. Its fields are listed below.
+
+=========  ============================================
+Bits       Field
+=========  ============================================
+95:0       a, b, c of the 1/w plane (a in 31:0)
+191:96     a, b, c of the i/w plane
+287:192    a, b, c of the j/w plane
+291:288    Primitive rate
+295:292    Draw rate
+298:296    Combiner 1 operation
+301:299    Combiner 2 operation
+302        Rate-map half
+319:303    0
+=========  ============================================
+
+A tile-queue entry is 320 bits over five macros: the tile word in bits 287:0
+and the rate-map index in bits 299:288. A staging entry is one 384-bit beat
+over six macros. The rate map holds half h in macros 2h and 2h+1, and index bit
+11 selects the macro of the half.
+
+6.3 Unit ports
+--------------
+
+The ports of each unit are listed below, apart from ``clk`` and ``reset``.
+The lane and output-stage units and the derivative unit also take
+``scan_en``, ``test_mode`` and ``bist_en`` for their clock gates. A signal
+marked "cycle 1" is combinational from the tile-queue head in the admission
+cycle, which is the cycle whose closing edge captures the macro addresses.
+
+The packet decoder's ports are these.
+
+==========================  =====  ============================================
+Port                        Dir    Function
+==========================  =====  ============================================
+``bist_en``                 in     Holds ``setup_ready`` low
+``setup_valid/ready/data``  both   Setup stream
+``slot_live[255:0]``        out    Slot is live (registered)
+``slot_half[255:0]``        out    Rate-map half recorded with the slot
+``admit_valid``             in     Cycle 1: a tile is admitted; it is also the
+                                   coefficient read request
+``admit_slot[7:0]``         in     Cycle 1: its slot
+``admit_last``              in     Cycle 1: it is a last tile (frees the slot)
+``coef_write_busy``         out    Registered: the decoder writes the
+                                   coefficient memories in this cycle, so no
+                                   tile may be admitted
+``coef_ce, coef_we``        out    Coefficient memory enable and write
+``coef_addr[7:0]``          out    Coefficient memory address
+``coef_wdata[319:0]``       out    Coefficient word to write
+``rm_write_en``             out    Rate-map write, one cycle
+``rm_write_half``           out    Its half
+``rm_write_addr[8:0]``      out    Its word address in the half
+``rm_write_data[31:0]``     out    Its word
+==========================  =====  ============================================
+
+The tile queue's ports are these.
+
+===========================  =====  ===========================================
+Port                         Dir    Function
+===========================  =====  ===========================================
+``bist_en``                  in     Holds ``tile_ready`` low
+``tile_valid/ready/data``    both   Tile link
+``tq_read_en``               out    Tile-queue memory read
+``tq_read_addr[5:0]``        out    Its entry
+``tq_write_en``              out    Tile-queue memory write
+``tq_write_addr[5:0]``       out    Its entry
+``tq_wdata[319:0]``          out    Entry to write
+``tq_rdata[319:0]``          in     Entry read, the cycle after the request
+``slot_live, slot_half``     in     From the decoder
+``coef_write_busy``          in     From the decoder
+``admit_valid/slot/last``    out    Cycle 1: admission
+``rm_read_en``               out    Cycle 1: rate-map lookup
+``rm_read_half``             out    Cycle 1: half of the admitted tile's slot
+``rm_read_addr[8:0]``        out    Cycle 1: index bits 11:3
+``out_valid``                out    Cycle 1: admitted tile, same as admit
+``out_tile[287:0]``          out    Cycle 1: the tile word
+``out_code_sel[2:0]``        out    Cycle 1: index bits 2:0
+``tile_credit_return``       in     Merge has freed one tile buffer
+===========================  =====  ===========================================
+
+The rate combiner's ports are these. Its output is registered at the end of
+cycle 3.
+
+==========================  =====  ============================================
+Port                        Dir    Function
+==========================  =====  ============================================
+``rm_write_*``              in     From the decoder
+``rm_read_*``               in     From the tile queue
+``in_valid``                in     Cycle 1: admitted tile
+``in_tile[287:0]``          in     Cycle 1: its word
+``in_code_sel[2:0]``        in     Cycle 1: code within the rate-map word
+``rm_ce[3:0], rm_we[3:0]``  out    Rate-map memory enables, one per macro
+``rm_addr[31:0]``           out    Rate-map addresses, 8 bits per macro
+``rm_wdata[31:0]``          out    Rate-map word to write
+``rm_rdata[127:0]``         in     Rate-map words read, 32 bits per macro
+``coef_state[31:0]``        in     Coefficient word bits 319:288, cycle 2
+``out_valid``               out    Tile with its combined rate
+``out_tile[287:0]``         out    The tile word
+``out_rate[3:0]``           out    Combined, clamped rate
+==========================  =====  ============================================
+
+Tile setup takes ``in_valid``, ``in_tile_x[8:0]`` and ``in_tile_y[8:0]`` in
+cycle 1 and ``coef_planes[287:0]`` (coefficient word bits 287:0) in cycle 2,
+and gives ``out_valid`` and ``out_planes[287:0]`` (a, b and c' of each plane,
+in the order of the coefficient word) after a fixed latency, in tile order,
+without stalls.
+
+The coverage merge's ports are these.
+
+============================  =====  ==========================================
+Port                          Dir    Function
+============================  =====  ==========================================
+``tile_valid``                in     From the rate combiner
+``tile_data[287:0]``          in     Tile word
+``tile_rate[3:0]``            in     Combined rate
+``planes_valid``              in     From tile setup
+``planes[287:0]``             in     Rebased planes
+``tile_credit_return``        out    One tile buffer freed
+``quad_credit_ok``            in     Output stage can take one more quad
+``quad_issued``               out    A quad (two beats) was issued
+``lane_valid[LANES-1:0]``     out    Lane record valid
+``lane_planes[287:0]``        out    Rebased planes, shared by the lanes
+``lane_ox[7*LANES-1:0]``      out    Centre x offsets, 1/16 pixel
+``lane_oy[7*LANES-1:0]``      out    Centre y offsets, 1/16 pixel
+``lane_side[106*LANES-1:0]``  out    Sideband per lane (below)
+``grad_valid``                out    With pixel 0 of a quad
+``grad_data[191:0]``          out    a and b of the three planes
+============================  =====  ==========================================
+
+``grad_data`` holds a and b of the 1/w, i/w and j/w planes in that order,
+each a in the lower 32 bits of its pair. The 106-bit sideband is laid out as
+below. The merge sets quad_x, quad_y, slot, rate and the flags alike on all
+four pixels of a quad.
+
+=======  ===========  =================================================
+Bits     Field        Meaning
+=======  ===========  =================================================
+63:0     coverage     Coarse pixel coverage (interface section 5.3)
+64       helper       Helper pixel
+66:65    pixel        Position in the quad, 0 to 3
+78:67    quad_x       As in the quad beat
+90:79    quad_y       As in the quad beat
+98:91    slot         Slot
+102:99   rate         Combined rate
+103      last_quad    Last quad of the tile
+104      last_prim    Last quad of the primitive
+105      no_pixels    End-only quad
+=======  ===========  =================================================
+
+The evaluation lane takes ``in_valid``, ``in_planes[287:0]``, ``in_ox[6:0]``,
+``in_oy[6:0]`` and ``in_side[SIDE_WIDTH-1:0]``, and gives ``out_valid``,
+``out_w``, ``out_i``, ``out_j`` (FP32) and ``out_side`` after a fixed latency.
+
+The derivative unit takes the lanes' outputs (``lane_valid[LANES-1:0]``,
+``lane_w``, ``lane_i``, ``lane_j`` at 32 bits and ``lane_side`` at 106 bits per
+lane) and ``grad_valid`` and ``grad_data``, which it queues until pixel 0
+of that quad leaves lane 0. It gives ``beat_valid`` and ``beat_data[383:0]``.
+
+The output stage takes ``beat_valid`` and ``beat_data``, and has
+``quad_credit_ok``, ``quad_issued``, the staging memory port
+(``st_read_en``, ``st_read_addr[6:0]``, ``st_write_en``,
+``st_write_addr[6:0]``, ``st_wdata[383:0]``, ``st_rdata[383:0]``) and the quad
+link.
+
+7 Memories
+==========
+
+The twenty macros are listed below. Each sits behind a wrapper that holds its
+BIST collar, a multiplexer on the address, data and enable pins selected by
+``bist_en``.
+
+==================  ======================  =====  =======  =======================
+Memory              Macro                   Count  Ports    Use
+==================  ======================  =====  =======  =======================
+Rate map            ``fakeram7_256x32``     4      1RW      Two halves of two macros
+Plane coefficients  ``fakeram_256x64``      5      1RW      One primitive a word
+Tile queue          ``fakeregfile_64x64``   5      1R1W     One tile an entry
+Output staging      ``fakeregfile_128x64``  6      1R1W     One beat an entry
+==================  ======================  =====  =======  =======================
+
+The register files' shipped models have the wrong ports, so the project has
+its own model of each of the four macros. A read returns the word at the
+rising edge after the request. A read and a write of the same register-file
+entry in one cycle return the old word; the block never makes such a pair
+unless it bypasses the read. The macros have typical views only, so every
+figure that rests on them is an estimate, and timing derates them by 10%.
+
+8 Clock, Reset and Test
+=======================
+
+8.1 Clock
+---------
+
+``clk`` enters on the south edge and drives one tree. The macros' clock pins
+hang on the register tree and never behind a functional clock gate. Clock
+gates sit on every lane pipeline stage and on the output stage's registers.
+Each gate's test enable is ``scan_en`` OR ``test_mode``, and its enable is
+forced on while the unit's reset is asserted and while ``bist_en`` is 1, so
+the synchronous reset reaches every gated register.
+
+8.2 Reset
+---------
+
+``rst_n`` passes a two-flop synchronizer, then one distribution flop per
+unit. Every register has a synchronous reset where it needs one, since no
+ASAP7 scan flop has an asynchronous reset. The minimum length of 6 cycles is
+derived in *cps_interp Interface Specification*, section 9.
+
+8.3 Scan
+--------
+
+Scan is full. Flip-flops are replaced by scan flops after the floorplan, and
+sixteen chains are stitched by location after global placement, balanced
+within 2% and never ending on a synchronizer's first stage. ``SDFH`` flops
+have only QN, so the chains invert between flops. In shift mode ``scan_en``
+and ``test_mode`` are 1.
+
+8.4 Memory BIST
+---------------
+
+In bist mode ``bist_en`` is 1 and the three controllers run in parallel. Each
+runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0),
+ten operations an address, with two data backgrounds (all zeros and
+0x5555...), over all macros of its group at once. A memory shallower than the
+controller's address range ignores the addresses beyond it.
+
+=============  =========================  ===============================
+Controller     Macros                     Length
+=============  =========================  ===============================
+West (0)       Rate map 4, tile queue 5   2 x 10 x 256 = 5,120 cycles
+North (1)      Coefficients 5             2 x 10 x 256 = 5,120 cycles
+East (2)       Output staging 6           2 x 10 x 128 = 2,560 cycles
+=============  =========================  ===============================
+
+With its start-up and read latency each controller ends within about 5,200
+cycles, against the limit of 12,000.
+
+9 Floorplan
+===========
+
+9.1 Outline
+-----------
+
+The first outline is 207 x 138 um (1.5:1) from 15,200 um2 of cells and
+macros at 53%. Utilization counts standard cells with every buffer and tap,
+and the macros, over the core area, on the routed design. The outline is
+fixed at RTL freeze from the first full pass's routed area.
+
+9.2 Regions
+-----------
+
+Every macro's signal pins lie on M4 on its west edge. In orientation N or FS a
+macro faces west, and in FN or S it faces east. Macros stand in face-to-face
+pairs across shared channels that hold their collars, hold buffers and first
+flops.
+
+=====================  ========================================================
+Region                 Content
+=====================  ========================================================
+North row              Rate map (two pairs) in the west, coefficients (pairs)
+                       to the east, along the north edge
+Under the north row    Tile setup and coverage merge below the coefficients;
+                       packet decoder and rate combiner west of them
+West band              Tile queue in two columns face to face, with the tile
+                       input register in their channel
+Lower half             Lane 0 west of the keep-out, lane 1 east of it
+East band              Staging macros in two columns around the output stage;
+                       the derivative unit west of them
+=====================  ========================================================
+
+The monitor keep-out (10 x 10 um plus a 2 um halo) is centred at 60% of the
+width and 40% of the height. It is a placement blockage and a routing
+blockage on M1 to M7. The coefficient bus and the BIST wiring route around it.
+
+9.3 Pins
+--------
+
+Tile link pins are on the west edge, setup stream pins on the north edge,
+quad link pins on the east edge, and clock, reset, scan and BIST pins on the
+south edge.
+
+9.4 Power grid
+--------------
+
+The grid has M1 rails, straps up to M7, and a mesh on M8 and M9 with the
+block's supply pins on M9. M8 and M9 may cross the keep-out. Macro supply
+pins on M4 are joined by M5 straps across each macro. The grid is sized for
+about 180 mW (section 10.4) and a drop within 2% (14 mV) on each rail.
+
+10 Budgets
+==========
+
+10.1 Timing
+-----------
+
+The cycle budget is set below.
+
+=========================================  ==========
+Item                                       Figure
+=========================================  ==========
+Period                                     943 ps
+Setup uncertainty                          30 ps
+Macro clock to output (218 ps, plus 10%)   240 ps
+Logic after a macro read                   about 600 ps
+Functional macro input paths               40 ps slack or more
+Tile input to first flop                   about 500 ps
+Output flop to quad_data                   about 480 ps
+=========================================  ==========
+
+10.2 Port budgets
+-----------------
+
+A port budget is the external delay counted from the mean clock arrival at the
+registers. The tile link's 380 ps leaves 943 - 380 - 30 = 533 ps for the input
+path to its first flop, and the quad link's 425 ps leaves 488 ps from the
+output flop to the pin.
+
+10.3 Size
+---------
+
+The first synthesis replaces the plan's estimate of 63,000 cells with two
+lanes. Both lane settings are synthesized and placed, and the placed counts
+are recorded. ``LANES`` stays at 2, because one lane halves the quad rate and
+cannot meet the throughput target, while two lanes fit under the cell
+ceiling of 106,000.
+
+10.4 Power
+----------
+
+Power is taken at the typical corner. The specification's macro power (2.5 mW
+per 256x64 macro and 1.5 mW per other macro, 35 mW in all) comes on top of
+the Liberty figure, which charges about 2.85 mW per macro clock pin at
+1.06 GHz. The IR check therefore sees about 126 mW of macro power and an
+estimated 40 to 60 mW of logic, about 180 mW in all.
