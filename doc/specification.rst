@@ -480,6 +480,17 @@ The derivative unit takes the lanes' outputs (``lane_valid[LANES-1:0]``,
 lane) and ``grad_valid`` and ``grad_data``, which it queues until pixel 0
 of that quad leaves lane 0. It gives ``beat_valid`` and ``beat_data[383:0]``.
 
+The tile queue holds a credit count that starts at 4, the number of tile
+buffers in the merge. Admission takes one credit and ``tile_credit_return``
+gives one back, so the fixed pipeline between them never overruns the merge.
+
+The clock gate ``cps_clock_gate`` has ``clk``, ``enable``, ``test_enable`` and
+``gated_clk``, and holds one ``ICGx1_ASAP7_75t_R`` cell. A unit drives
+``enable`` with its stage's load condition OR ``reset`` OR ``bist_en``, and
+``test_enable`` with ``scan_en`` OR ``test_mode``. Valid bits stay on the free
+clock. ``cps_reset_sync`` has ``clk``, ``rst_n`` and ``reset[OUTPUTS-1:0]``, one
+registered copy for each unit.
+
 The output stage takes ``beat_valid`` and ``beat_data``, and has
 ``quad_credit_ok``, ``quad_issued``, the staging memory port
 (``st_read_en``, ``st_read_addr[6:0]``, ``st_write_en``,
