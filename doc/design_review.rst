@@ -1,0 +1,70 @@
+.. ============================================================================
+.. design_review.rst : review findings on the block plan
+.. ============================================================================
+
+=========================
+cps_interp Design Review
+=========================
+
+1 Findings
+==========
+
+The plan was reviewed against the requirements by working concrete cases
+through it. Each finding below was fixed in the plan before RTL work, and each
+has a test or a run that covers it. Findings O are of ordinary operation, L of
+limits, errors and mode changes, B of budgets, and S of the second review of
+the plan.
+
+===  ========  =====================================  ======================================  ==========================================
+Id   Severity  Failing case                           Fix                                     Covering test or run
+===  ========  =====================================  ======================================  ==========================================
+O1   high      Derivatives between clamped centres    Analytic derivative carried through     Model accuracy check against double
+               mix in the other axis: at 4x4 on an    the perspective divide at pixel 0       precision at every rate, with the O1
+               edge with x - y >= 3, di/dx read       (Block Specification 4.7)               edge quad (bad method shown failing);
+               0.0152 against 0.04                                                            bench runs ``corners`` and ``stalls``
+O2   high      A 7-bit engine-local tile position     Screen tile position (9 + 9 bits),      Bench run ``corners``: tiles at all four
+               misplaces screen-space planes by up    screen-space planes, rate-map index     screen corners and rate codes at the
+               to 24 gradients                        from the 4 x 2 interleave               first and last index of both halves
+O3   high      One output register after the          Prefetch buffer of two beats refilled   Bench run ``workload`` (950 beats per
+               staging macros drops a beat on a       from registered occupancy; quad_ready   1,000 cycles) and ``stalls`` (random
+               stall, or limits the link to one       drives only the output register         quad_ready, every beat checked)
+               beat in three cycles
+O4   moderate  One-tile primitives need a three-      Bound stated: one primitive every       Bench run ``small``
+               beat plane packet each, so one quad    three cycles, two beats every three
+               leaves every three cycles              cycles
+L1   high      A primitive whose last tile is empty   End-only beat pair for every last       Bench run ``ordering``: empty last tiles,
+               sends no beat with its end flag        tile that yields no quad                all-empty primitives, runs of them
+L2   high      A closed clock gate keeps a phantom    Every clock gate forced open while its  Bench run ``reset`` from a random start
+               lane entry through a synchronous       unit's reset is asserted and in bist    with quad_ready low
+               reset                                  mode
+L3   high      A reset in mid-packet makes the        Start-of-packet bit on every beat,      Bench run ``reset`` (mid-packet and
+               decoder read beat 2 as a kind, and     beats dropped up to the next start;     mid-primitive) and ``malformed``
+               tiles take another primitive's planes  a tile waits for a slot written since
+                                                      reset
+L4   moderate  Staging macros clocked behind a        Macro clock pins never behind a         Bench run ``bist``; BIST on the final
+               functional gate get no edges in bist   functional gate; gates open in bist     netlist (open, see the README)
+               mode, and BIST fails a good die        mode
+L5   moderate  Empty tiles dropped before the         Every last tile reaches the slot        Bench run ``ordering`` with a plane
+               coefficient read never free their      release                                 write to the same slot after an empty
+               slot, so writes wait for ever                                                  last tile
+B1   high      Macro power from Liberty and the       Grid and macro straps sized for about   IR estimate at the floorplan; sign-off
+               specification is about 126 mW, not     180 mW                                  ``ir`` at the first full pass (open)
+               35 mW
+B2   high      An outline sized on synthesized area   Utilization counted on the routed       Floorplan check on the placed and routed
+               lands at 60 to 65% routed              design; outline fixed at RTL freeze     layout
+B3   high      Lanes chosen on synthesized counts     Both settings synthesized and placed    Run record of both placed counts
+               ignore 8,000 to 12,000 placed cells
+B4   moderate  Lane 0 north of the keep-out sits at   Tile setup and merge under the          Global placement density and congestion
+               92% density while the west half sits   coefficient row, lanes either side of   in the run record
+               at 24%                                 the keep-out in the lower half
+B5   high      No orientation faces the north row     Face-to-face macro pairs across         Floorplan check (orientation, pin sides)
+               south, and five 28 um queue macros     shared channels; the queue in two       and global route without overflow
+               do not fit one column                  columns
+S1   high      The lane rule picks one lane, which    LANES fixed at 2 (Block Specification   Bench run ``workload``; run record of
+               sends at most 500 beats per 1,000      10.3); two lanes fit under the cell     both placed counts
+               cycles against the target of 950       ceiling of 106,000
+S2   high      Readies rise while BIST owns the       Readies and quad_valid held low while   Bench run ``bist`` (links checked idle,
+               memories, so planes and tiles taken    bist_en is 1; a reset and a rate-map    then reset and traffic)
+               during BIST are lost or read march     reload required after BIST (Interface
+               data as planes                         Specification 8)
+===  ========  =====================================  ======================================  ==========================================
