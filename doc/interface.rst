@@ -413,11 +413,13 @@ layout.
 
 ``rst_n`` may change at any time. It passes a two-flop synchronizer, and a
 registered distribution stage takes the synchronized reset to every unit. The
-block is therefore in reset from the third rising edge after ``rst_n`` falls
-until the third rising edge after it rises.
+units' reset is therefore asserted from the third rising edge after ``rst_n``
+falls until the third rising edge after it rises, and the registers that it
+clears hold their reset values from the fourth edge after the fall until the
+fourth edge after the rise.
 
-While the block is in reset every ready and ``quad_valid`` is 0, so no port
-accepts a transfer. Reset clears every valid bit, pointer, counter, slot and
+In that window every ready and ``quad_valid`` is 0, so no port accepts a
+transfer. Reset clears every valid bit, pointer, counter, slot and
 the draw state, and stops the BIST controllers. The contents of the memories,
 the rate map among them, are kept. A beat pair in flight on the quad link is
 lost.
