@@ -8,7 +8,7 @@ import sys
 
 from cps_model.block import Block
 from cps_model.coverage import SAMPLE_X, SAMPLE_Y
-from cps_model.formats import QuadBeat, Tile, draw_state_beat, plane_packet, rate_map_beat
+from cps_model.formats import Tile, draw_state_beat, plane_packet, rate_map_beat
 from cps_model.fp32 import from_float, to_float
 from cps_model.rates import SUPPORTED, join, rate_map_address, rate_map_index, size
 from cps_model.scene import random_triangle, tile_coverage
