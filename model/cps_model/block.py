@@ -159,7 +159,7 @@ class Block:
     half, and a lookup is made only for a live slot, so a tile sees exactly the
     rate-map writes that precede its plane packet in the stream. Draw state is
     recorded at the plane write in stream order. The schedule below may therefore
-    interleave the two streams in any legal order, and run() takes a seed to prove it.
+    interleave the two streams in any legal order, and run() takes a seed to check it.
     """
 
     def __init__(self):
