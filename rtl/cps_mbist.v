@@ -124,9 +124,12 @@ module cps_mbist #(
     // ------------------------------------------------------------------------
 
     // Read data arrives the cycle after the request and is registered before
-    // the compare, so the check runs two cycles behind the request.
+    // the compare. Each memory's result is registered again before the fail
+    // flag, which therefore trails the request by three cycles.
     reg                   check_issued;
     reg                   check_loaded;
+    reg                   check_compared;
+    reg [MEMORIES-1:0]    mismatch_compared;
     reg [63:0]            expect_issued;
     reg [63:0]            expect_loaded;
     reg [MEMORIES-1:0]    present_issued;
@@ -150,24 +153,27 @@ module cps_mbist #(
     endgenerate
 
     always @(posedge clk) begin
-        present_issued <= present;
-        present_loaded <= present_issued;
-        expect_issued  <= mem_wdata;
-        expect_loaded  <= expect_issued;
-        read_data      <= mem_rdata;
+        present_issued    <= present;
+        present_loaded    <= present_issued;
+        expect_issued     <= mem_wdata;
+        expect_loaded     <= expect_issued;
+        read_data         <= mem_rdata;
+        mismatch_compared <= mismatch;
     end
 
     always @(posedge clk) begin
         if (reset | ~bist_en) begin
-            check_issued <= 1'b0;
-            check_loaded <= 1'b0;
-            done         <= 1'b0;
-            fail         <= 1'b0;
+            check_issued   <= 1'b0;
+            check_loaded   <= 1'b0;
+            check_compared <= 1'b0;
+            done           <= 1'b0;
+            fail           <= 1'b0;
         end else begin
-            check_issued <= mem_ce & ~mem_we;
-            check_loaded <= check_issued;
-            done         <= finished & ~check_issued & ~check_loaded;
-            fail         <= fail | (check_loaded & (|mismatch));
+            check_issued   <= mem_ce & ~mem_we;
+            check_loaded   <= check_issued;
+            check_compared <= check_loaded;
+            done           <= finished & ~check_issued & ~check_loaded & ~check_compared;
+            fail           <= fail | (check_compared & (|mismatch_compared));
         end
     end
 
