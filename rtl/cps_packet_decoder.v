@@ -1,0 +1,251 @@
+// ============================================================================
+// cps_packet_decoder.v : setup packets, slot scoreboard, coefficient port
+// ============================================================================
+
+module cps_packet_decoder (
+    input  wire         clk,
+    input  wire         reset,
+    input  wire         bist_en,
+
+    input  wire         setup_valid,
+    output reg          setup_ready,
+    input  wire [127:0] setup_data,
+
+    output reg  [255:0] slot_live,
+    output reg  [255:0] slot_half,
+
+    input  wire         admit_valid,
+    input  wire [7:0]   admit_slot,
+    input  wire         admit_last,
+
+    output reg          coef_write_busy,
+    output wire         coef_ce,
+    output wire         coef_we,
+    output wire [7:0]   coef_addr,
+    output wire [319:0] coef_wdata,
+
+    output reg          rm_write_en,
+    output reg          rm_write_half,
+    output reg  [8:0]   rm_write_addr,
+    output reg  [31:0]  rm_write_data
+);
+
+    // ------------------------------------------------------------------------
+    // Input register and skid entry
+    // ------------------------------------------------------------------------
+
+    reg         beat_valid;
+    reg [127:0] beat;
+    reg         skid_valid;
+    reg [127:0] skid;
+
+    wire stall;
+
+    wire taken     = setup_valid & setup_ready;
+    wire advance   = beat_valid & ~stall;
+    wire beat_free = ~beat_valid | advance;
+    wire skid_next = skid_valid ? ~advance : (taken & ~beat_free);
+
+    always @(posedge clk) begin
+        if (reset) begin
+            beat_valid  <= 1'b0;
+            skid_valid  <= 1'b0;
+            setup_ready <= 1'b0;
+        end else begin
+            beat_valid  <= skid_valid | taken | ~beat_free;
+            skid_valid  <= skid_next;
+            setup_ready <= ~bist_en & ~skid_next;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (beat_free)
+            beat <= skid_valid ? skid : setup_data;
+        if (~skid_valid)
+            skid <= setup_data;
+    end
+
+    // ------------------------------------------------------------------------
+    // Beat decode
+    // ------------------------------------------------------------------------
+
+    localparam PLANE_NONE  = 2'd0;
+    localparam PLANE_BEAT1 = 2'd1;
+    localparam PLANE_BEAT2 = 2'd2;
+
+    reg [1:0] plane_expect;
+
+    wire       beat_start = beat[127];
+    wire [2:0] beat_kind  = beat[126:124];
+
+    wire plane_start = beat_valid & beat_start & (beat_kind == 3'd0);
+    wire draw_state  = beat_valid & beat_start & (beat_kind == 3'd1);
+    wire rate_write  = beat_valid & beat_start & (beat_kind == 3'd2);
+    wire plane_beat1 = beat_valid & ~beat_start & (plane_expect == PLANE_BEAT1);
+    wire plane_beat2 = beat_valid & ~beat_start & (plane_expect == PLANE_BEAT2);
+
+    // ------------------------------------------------------------------------
+    // Draw state
+    // ------------------------------------------------------------------------
+
+    reg [3:0] draw_rate;
+    reg [2:0] draw_first_op;
+    reg [2:0] draw_second_op;
+    reg       draw_half;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            draw_rate      <= 4'd0;
+            draw_first_op  <= 3'd0;
+            draw_second_op <= 3'd0;
+            draw_half      <= 1'b0;
+        end else if (draw_state) begin
+            draw_rate      <= beat[3:0];
+            draw_first_op  <= beat[6:4];
+            draw_second_op <= beat[9:7];
+            draw_half      <= beat[10];
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Plane word and write
+    // ------------------------------------------------------------------------
+
+    // A complete word waits in plane_word until its slot is free. Beat 0 of
+    // the next packet may load in the write cycle itself.
+    reg [302:0] plane_word;
+    reg [7:0]   plane_slot;
+    reg         plane_full;
+
+    wire write_waiting = plane_full & ~coef_write_busy;
+    wire write_half    = plane_beat2 ? draw_half : plane_word[302];
+    wire write_start   = (plane_beat2 | write_waiting) & ~slot_live[plane_slot];
+
+    always @(posedge clk) begin
+        if (plane_start & advance) begin
+            plane_word[95:0]    <= beat[95:0];
+            plane_word[291:288] <= beat[111:108];
+            plane_slot          <= beat[119:112];
+        end
+        if (plane_beat1)
+            plane_word[191:96] <= beat[95:0];
+        if (plane_beat2) begin
+            plane_word[287:192] <= beat[95:0];
+            plane_word[302:292] <= {draw_half, draw_second_op, draw_first_op, draw_rate};
+        end
+    end
+
+    always @(posedge clk) begin
+        if (reset) begin
+            plane_expect    <= PLANE_NONE;
+            plane_full      <= 1'b0;
+            coef_write_busy <= 1'b0;
+        end else begin
+            if (advance) begin
+                if (beat_start)
+                    plane_expect <= (beat_kind == 3'd0) ? PLANE_BEAT1 : PLANE_NONE;
+                else
+                    plane_expect <= (plane_expect == PLANE_BEAT1) ? PLANE_BEAT2 : PLANE_NONE;
+            end
+            if (plane_beat2)
+                plane_full <= 1'b1;
+            else if (coef_write_busy)
+                plane_full <= 1'b0;
+            coef_write_busy <= write_start;
+        end
+    end
+
+    assign coef_we    = coef_write_busy;
+    assign coef_ce    = coef_write_busy | admit_valid;
+    assign coef_addr  = coef_write_busy ? plane_slot : admit_slot;
+    assign coef_wdata = {17'd0, plane_word};
+
+    // ------------------------------------------------------------------------
+    // Slot scoreboard
+    // ------------------------------------------------------------------------
+
+    // A slot turns live at the edge that starts its write, so a later packet
+    // for the same slot already waits during the write cycle.
+    reg [8:0] live_count [0:1];
+
+    wire release_slot = admit_valid & admit_last;
+    wire release_half = slot_half[admit_slot];
+
+    integer s;
+    integer h;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            slot_live <= 256'd0;
+        end else begin
+            for (s = 0; s < 256; s = s + 1) begin
+                if (write_start && plane_slot == s[7:0])
+                    slot_live[s] <= 1'b1;
+                else if (release_slot && admit_slot == s[7:0])
+                    slot_live[s] <= 1'b0;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (write_start)
+            slot_half[plane_slot] <= write_half;
+    end
+
+    always @(posedge clk) begin
+        for (h = 0; h < 2; h = h + 1) begin
+            if (reset)
+                live_count[h] <= 9'd0;
+            else
+                live_count[h] <= live_count[h]
+                               + {8'd0, write_start & (write_half == h[0])}
+                               - {8'd0, release_slot & (release_half == h[0])};
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Rate-map write
+    // ------------------------------------------------------------------------
+
+    // A rate-map write also waits for an earlier plane write, whose slot may
+    // refer to the same half once it is live.
+    wire rate_half_busy = (live_count[beat[41]] != 9'd0) | write_waiting;
+
+    always @(posedge clk) begin
+        if (reset)
+            rm_write_en <= 1'b0;
+        else
+            rm_write_en <= rate_write & ~rate_half_busy;
+    end
+
+    always @(posedge clk) begin
+        if (rate_write) begin
+            rm_write_half <= beat[41];
+            rm_write_addr <= beat[40:32];
+            rm_write_data <= beat[31:0];
+        end
+    end
+
+    assign stall = (plane_start & write_waiting) | (rate_write & rate_half_busy);
+
+    // ------------------------------------------------------------------------
+    // Assertions
+    // ------------------------------------------------------------------------
+
+    admit_while_write: assert property (@(posedge clk) disable iff (reset)
+        !(admit_valid && coef_write_busy))
+        else $error("tile admitted during a plane write");
+
+    admit_free_slot: assert property (@(posedge clk) disable iff (reset)
+        !(admit_valid && !slot_live[admit_slot]))
+        else $error("tile admitted for a free slot");
+
+    live_count_underflow: assert property (@(posedge clk) disable iff (reset)
+        !(release_slot && live_count[release_half] == 9'd0))
+        else $error("live count of a rate-map half underflows");
+
+    beat2_over_full_word: assert property (@(posedge clk) disable iff (reset)
+        !(plane_beat2 && plane_full))
+        else $error("plane beat 2 over a waiting word");
+
+endmodule
