@@ -1,0 +1,85 @@
+// ============================================================================
+// cps_fp_mul_tb.sv : FP32 multiplier against model vectors
+// ============================================================================
+
+module cps_fp_mul_tb;
+
+    localparam LATENCY     = 3;
+    localparam MAX_VECTORS = 16384;
+
+    reg clk;
+    initial clk = 1'b0;
+    always #5 clk = ~clk;
+
+    reg [95:0] vectors [0:MAX_VECTORS-1];
+    reg [31:0] count [0:0];
+
+    reg  [31:0] x;
+    reg  [31:0] y;
+    wire [31:0] result;
+
+    cps_fp_mul u_dut (
+        .stage_clk ({LATENCY{clk}}),
+        .x         (x),
+        .y         (y),
+        .result    (result)
+    );
+
+    integer total;
+    integer errors;
+    integer n;
+    reg [95:0] vector;
+    reg [1023:0] path;
+
+    initial begin
+        errors = 0;
+        if (!$value$plusargs("vectors=%s", path))
+            path = "tests/unit/cps_fp_mul/vectors.hex";
+        $readmemh(path, vectors);
+        $readmemh("tests/unit/cps_fp_mul/count.hex", count);
+        total = count[0];
+
+        if (^count[0] === 1'bx || total < 1 || total > MAX_VECTORS || ^vectors[total-1] === 1'bx) begin
+            $display("vector files missing or short");
+            $display("BENCH FAIL");
+            $fatal(1);
+        end
+
+        x = 32'd0;
+        y = 32'd0;
+        for (n = 0; n < total + LATENCY; n = n + 1) begin
+            @(negedge clk);
+            if (n >= LATENCY) begin
+                vector = vectors[n - LATENCY];
+                if (result !== vector[31:0]) begin
+                    errors = errors + 1;
+                    if (errors <= 10)
+                        $display("vector %0d: %08x * %08x gave %08x, expected %08x",
+                                 n - LATENCY, vector[95:64], vector[63:32], result, vector[31:0]);
+                end
+            end
+            if (n < total) begin
+                x = vectors[n][95:64];
+                y = vectors[n][63:32];
+            end
+        end
+
+        $display("%0d vectors, %0d mismatches", total, errors);
+        if (errors == 0) begin
+            $display("BENCH PASS");
+            $finish;
+        end else begin
+            $display("BENCH FAIL");
+            $fatal(1);
+        end
+    end
+
+    // Watchdog
+    initial begin
+        #((MAX_VECTORS + 100) * 10);
+        $display("watchdog expired");
+        $display("BENCH FAIL");
+        $fatal(1);
+    end
+
+endmodule
