@@ -31,38 +31,44 @@ module cps_packet_decoder (
 );
 
     // ------------------------------------------------------------------------
-    // Input register and skid entry
+    // Input buffer
     // ------------------------------------------------------------------------
 
-    reg         beat_valid;
-    reg [127:0] beat;
-    reg         skid_valid;
-    reg [127:0] skid;
+    // Two entries with pointers, so that a stall reaches only the pointers
+    // and the count. The free entry loads every cycle, taken or not, which
+    // keeps setup_valid off the enables of the data flops.
+    reg [127:0] beat_entry [0:1];
+    reg         beat_write;
+    reg         beat_read;
+    reg [1:0]   beat_count;
 
     wire stall;
 
-    wire taken     = setup_valid & setup_ready;
-    wire advance   = beat_valid & ~stall;
-    wire beat_free = ~beat_valid | advance;
-    wire skid_next = skid_valid ? ~advance : (taken & ~beat_free);
+    wire         taken      = setup_valid & setup_ready;
+    wire         beat_valid = (beat_count != 2'd0);
+    wire [127:0] beat       = beat_entry[beat_read];
+    wire         advance    = beat_valid & ~stall;
+    wire [1:0]   count_next = beat_count + {1'b0, taken} - {1'b0, advance};
 
     always @(posedge clk) begin
         if (reset) begin
-            beat_valid  <= 1'b0;
-            skid_valid  <= 1'b0;
+            beat_write  <= 1'b0;
+            beat_read   <= 1'b0;
+            beat_count  <= 2'd0;
             setup_ready <= 1'b0;
         end else begin
-            beat_valid  <= skid_valid | taken | ~beat_free;
-            skid_valid  <= skid_next;
-            setup_ready <= ~bist_en & ~skid_next;
+            if (taken)
+                beat_write <= ~beat_write;
+            if (advance)
+                beat_read <= ~beat_read;
+            beat_count  <= count_next;
+            setup_ready <= ~bist_en & (count_next != 2'd2);
         end
     end
 
     always @(posedge clk) begin
-        if (beat_free)
-            beat <= skid_valid ? skid : setup_data;
-        if (~skid_valid)
-            skid <= setup_data;
+        if (beat_count != 2'd2)
+            beat_entry[beat_write] <= setup_data;
     end
 
     // ------------------------------------------------------------------------
@@ -118,7 +124,6 @@ module cps_packet_decoder (
     reg         plane_full;
 
     wire write_waiting = plane_full & ~coef_write_busy;
-    wire write_half    = plane_beat2 ? draw_half : plane_word[302];
     wire write_start   = (plane_beat2 | write_waiting) & ~slot_live[plane_slot];
 
     always @(posedge clk) begin
@@ -164,12 +169,32 @@ module cps_packet_decoder (
     // Slot scoreboard
     // ------------------------------------------------------------------------
 
-    // A slot turns live at the edge that starts its write, so a later packet
-    // for the same slot already waits during the write cycle.
+    // A slot turns live at the end of its write cycle. The next packet for
+    // the same slot cannot reach its beat 2 before then.
     reg [8:0] live_count [0:1];
+    reg [1:0] live_any;
+    reg       released;
+    reg [7:0] released_slot;
 
+    wire written_half = plane_word[302];
     wire release_slot = admit_valid & admit_last;
-    wire release_half = slot_half[admit_slot];
+
+    // The live count drops one cycle after the release, because admit_valid
+    // comes late in the cycle. A rate-map write then waits one cycle longer.
+    // The half of a released slot cannot change before the lookup, since the
+    // next write to that slot ends a cycle later still.
+    always @(posedge clk) begin
+        if (reset)
+            released <= 1'b0;
+        else
+            released <= release_slot;
+    end
+
+    always @(posedge clk) begin
+        released_slot <= admit_slot;
+    end
+
+    wire released_half = slot_half[released_slot];
 
     integer s;
     integer h;
@@ -179,7 +204,7 @@ module cps_packet_decoder (
             slot_live <= 256'd0;
         end else begin
             for (s = 0; s < 256; s = s + 1) begin
-                if (write_start && plane_slot == s[7:0])
+                if (coef_write_busy && plane_slot == s[7:0])
                     slot_live[s] <= 1'b1;
                 else if (release_slot && admit_slot == s[7:0])
                     slot_live[s] <= 1'b0;
@@ -188,18 +213,29 @@ module cps_packet_decoder (
     end
 
     always @(posedge clk) begin
-        if (write_start)
-            slot_half[plane_slot] <= write_half;
+        if (coef_write_busy)
+            slot_half[plane_slot] <= written_half;
+    end
+
+    reg [8:0] live_next [0:1];
+
+    always @(*) begin
+        for (h = 0; h < 2; h = h + 1) begin
+            live_next[h] = live_count[h]
+                            + {8'd0, coef_write_busy & (written_half == h[0])}
+                            - {8'd0, released & (released_half == h[0])};
+        end
     end
 
     always @(posedge clk) begin
         for (h = 0; h < 2; h = h + 1) begin
-            if (reset)
+            if (reset) begin
                 live_count[h] <= 9'd0;
-            else
-                live_count[h] <= live_count[h]
-                               + {8'd0, write_start & (write_half == h[0])}
-                               - {8'd0, release_slot & (release_half == h[0])};
+                live_any[h]   <= 1'b0;
+            end else begin
+                live_count[h] <= live_next[h];
+                live_any[h]   <= (live_next[h] != 9'd0);
+            end
         end
     end
 
@@ -209,7 +245,7 @@ module cps_packet_decoder (
 
     // A rate-map write also waits for an earlier plane write, whose slot may
     // refer to the same half once it is live.
-    wire rate_half_busy = (live_count[beat[41]] != 9'd0) | write_waiting;
+    wire rate_half_busy = live_any[beat[41]] | plane_full;
 
     always @(posedge clk) begin
         if (reset)
@@ -241,7 +277,7 @@ module cps_packet_decoder (
         else $error("tile admitted for a free slot");
 
     live_count_underflow: assert property (@(posedge clk) disable iff (reset)
-        !(release_slot && live_count[release_half] == 9'd0))
+        !(released && live_count[released_half] == 9'd0))
         else $error("live count of a rate-map half underflows");
 
     beat2_over_full_word: assert property (@(posedge clk) disable iff (reset)

@@ -367,8 +367,6 @@ module cps_packet_decoder_tb;
     // Drivers and checks at the falling edge
     // ------------------------------------------------------------------------
 
-    reg [255:0] live_expected;
-
     always @(negedge clk) begin
         if (read_pending) begin
             reads_checked = reads_checked + 1;
@@ -379,19 +377,14 @@ module cps_packet_decoder_tb;
             end
         end
 
-        // scoreboard follows the writes and releases, a written slot turns
-        // live at the start of its write cycle
+        // scoreboard follows the writes and releases
         if (!reset) begin
-            live_expected = model_live;
-            if (coef_we === 1'b1)
-                live_expected[coef_addr] = 1'b1;
-            if (slot_live !== live_expected) begin
+            if (slot_live !== model_live) begin
                 if (errors < 10)
-                    $display("%0t: slot_live %h, expected %h", $time, slot_live, live_expected);
+                    $display("%0t: slot_live %h, expected %h", $time, slot_live, model_live);
                 errors = errors + 1;
             end
-            if (((slot_half ^ model_half) & model_live) != 256'd0 ||
-                (coef_we === 1'b1 && slot_half[coef_addr] !== coef_wdata[302])) begin
+            if (((slot_half ^ model_half) & model_live) != 256'd0) begin
                 $display("%0t: slot_half differs from the recorded half", $time);
                 errors = errors + 1;
             end
