@@ -131,19 +131,26 @@ module cps_tile_queue (
     reg [2:0] credit;
 
     // with nothing queued the input register is the head
-    wire bypass = ~buffer_valid[0] & stored_empty & ~read_pending;
+    reg bypass;
 
     wire [ENTRY-1:0] head       = bypass ? input_entry : buffer_entry[0];
     wire             head_valid = bypass ? input_valid : buffer_valid[0];
     wire [7:0]       head_slot  = head[281:274];
 
-    wire admit = head_valid & slot_live[head_slot] & ~coef_write_busy & (credit != 3'd0);
+    // Both candidates look up their slot before the head is chosen, which
+    // takes the head multiplexer out of the path to the macro enables.
+    wire [7:0] input_slot  = input_tile[281:274];
+    wire [7:0] buffer_slot = buffer_entry[0][281:274];
+    wire       head_live   = bypass ? slot_live[input_slot] : slot_live[buffer_slot];
+    wire       head_half   = bypass ? slot_half[input_slot] : slot_half[buffer_slot];
+
+    wire admit = head_valid & head_live & ~coef_write_busy & (credit != 3'd0);
 
     assign admit_valid  = admit;
     assign admit_slot   = head_slot;
     assign admit_last   = head[282];
     assign rm_read_en   = admit;
-    assign rm_read_half = slot_half[head_slot];
+    assign rm_read_half = head_half;
     assign rm_read_addr = head[299:291];
     assign out_valid    = admit;
     assign out_tile     = head[287:0];
@@ -180,10 +187,13 @@ module cps_tile_queue (
     integer k;
 
     always @(posedge clk) begin
-        if (reset)
+        if (reset) begin
             buffer_valid <= 3'd0;
-        else
+            bypass       <= 1'b1;
+        end else begin
             buffer_valid <= shift_valid | fill;
+            bypass       <= ~(shift_valid[0] | push) & (stored_next == 7'd0) & ~tq_read_en;
+        end
     end
 
     always @(posedge clk) begin
@@ -199,6 +209,10 @@ module cps_tile_queue (
     admit_while_write: assert property (@(posedge clk) disable iff (reset)
         !(admit_valid && coef_write_busy))
         else $error("tile admitted while the coefficients are written");
+
+    bypass_state: assert property (@(posedge clk) disable iff (reset)
+        bypass == (~buffer_valid[0] & stored_empty & ~read_pending))
+        else $error("bypass flop out of step with the queue");
 
     buffer_overrun: assert property (@(posedge clk) disable iff (reset)
         !(push && shift_valid[2]))
