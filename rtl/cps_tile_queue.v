@@ -129,22 +129,24 @@ module cps_tile_queue (
     // ------------------------------------------------------------------------
 
     reg [2:0] credit;
+    reg       credit_available;
 
     // with nothing queued the input register is the head
     reg bypass;
 
     wire [ENTRY-1:0] head       = bypass ? input_entry : buffer_entry[0];
-    wire             head_valid = bypass ? input_valid : buffer_valid[0];
     wire [7:0]       head_slot  = head[281:274];
 
     // Both candidates look up their slot before the head is chosen, which
     // takes the head multiplexer out of the path to the macro enables.
     wire [7:0] input_slot  = input_tile[281:274];
     wire [7:0] buffer_slot = buffer_entry[0][281:274];
-    wire       head_live   = bypass ? slot_live[input_slot] : slot_live[buffer_slot];
+    wire       input_live  = input_valid & slot_live[input_slot];
+    wire       buffer_live = buffer_valid[0] & slot_live[buffer_slot];
     wire       head_half   = bypass ? slot_half[input_slot] : slot_half[buffer_slot];
 
-    wire admit = head_valid & head_live & ~coef_write_busy & (credit != 3'd0);
+    wire admit_allowed = ~coef_write_busy & credit_available;
+    wire admit         = (bypass ? input_live : buffer_live) & admit_allowed;
 
     assign admit_valid  = admit;
     assign admit_slot   = head_slot;
@@ -156,18 +158,24 @@ module cps_tile_queue (
     assign out_tile     = head[287:0];
     assign out_code_sel = head[290:288];
 
+    wire [2:0] credit_next = credit - {2'd0, admit} + {2'd0, tile_credit_return};
+
     always @(posedge clk) begin
-        if (reset)
-            credit <= 3'd4;
-        else
-            credit <= credit - {2'd0, admit} + {2'd0, tile_credit_return};
+        if (reset) begin
+            credit           <= 3'd4;
+            credit_available <= 1'b1;
+        end else begin
+            credit           <= credit_next;
+            credit_available <= (credit_next != 3'd0);
+        end
     end
 
     // ------------------------------------------------------------------------
     // Buffer update
     // ------------------------------------------------------------------------
 
-    wire pop  = admit & ~bypass;
+    // the buffer pops without the input register's lookup in its path
+    wire pop  = ~bypass & buffer_live & admit_allowed;
     wire push = read_pending | (input_valid & direct_path & ~(bypass & admit));
 
     wire [ENTRY-1:0] push_entry = read_pending ? tq_rdata[ENTRY-1:0] : input_entry;
