@@ -142,7 +142,6 @@ module cps_rate_combiner_tb;
     // ------------------------------------------------------------------------
 
     integer errors   = 0;
-    integer expected = 0;
     integer checked  = 0;
 
     reg [291:0] expect_queue [$];
@@ -154,8 +153,6 @@ module cps_rate_combiner_tb;
             valid_history <= 3'd0;
         end else begin
             valid_history <= {valid_history[1:0], in_valid};
-            if (in_valid)
-                expected = expected + 1;
         end
     end
 

@@ -106,7 +106,7 @@ module cps_tile_queue_tb;
     integer     first_admit_cycle;
     integer     last_admit_cycle;
     integer     taken_cycle;
-    integer     last_taken_admit_gap;
+    integer     idle_admitted;
     reg         source_taken;
     reg         source_enabled = 1'b0;
     reg         reset_seen     = 1'b0;
@@ -209,7 +209,7 @@ module cps_tile_queue_tb;
                 if (first_admit_cycle < 0)
                     first_admit_cycle = cycle;
                 if (cycle == taken_cycle + 1)
-                    last_taken_admit_gap = 1;
+                    idle_admitted = 1;
                 credit_model = credit_model - 1;
                 return_due.push_back(cycle + return_delay);
             end
@@ -313,7 +313,6 @@ module cps_tile_queue_tb;
 
     integer i;
     integer accepted;
-    integer stalled;
 
     initial begin
         first_admit_cycle = -1;
@@ -325,13 +324,13 @@ module cps_tile_queue_tb;
 
         // one tile into an idle queue is admitted in the next cycle
         slot_live = {256{1'b1}};
-        last_taken_admit_gap = 0;
+        idle_admitted = 0;
         source_enabled = 1'b1;
         valid_percent  = 100;
         @(negedge clk);
         source_enabled = 1'b0;
         drain(20);
-        check(last_taken_admit_gap == 1, "idle tile not admitted in the cycle after it was taken");
+        check(idle_admitted == 1, "idle tile not admitted in the cycle after it was taken");
 
         // stream with every slot live, one admission a cycle
         wait_cycles(5);
