@@ -1,0 +1,7 @@
+--timescale 1ns/1ps
+${FLOW_HOME}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+rtl/cps_clock_gate.v
+rtl/cps_fp_mul.v
+rtl/cps_fp_sum3.v
+rtl/cps_derivative.v
+tests/unit/cps_derivative/cps_derivative_tb.sv
