@@ -43,9 +43,9 @@ module cps_derivative #(
     // Lane 0 fields
     // ------------------------------------------------------------------------
 
-    wire [105:0] side = lane_side[105:0];
-    wire [1:0]   pixel     = side[66:65];
-    wire         leaves_0  = lane_valid[0] & (pixel == 2'd0);
+    wire [105:0] side           = lane_side[105:0];
+    wire [1:0]   pixel          = side[66:65];
+    wire         pixel_0_leaves = lane_valid[0] & (pixel == 2'd0);
 
     // ------------------------------------------------------------------------
     // Gradient queue
@@ -66,7 +66,7 @@ module cps_derivative #(
         end else begin
             if (grad_valid)
                 write_pointer <= write_pointer + 4'd1;
-            if (leaves_0)
+            if (pixel_0_leaves)
                 read_pointer <= read_pointer + 4'd1;
         end
     end
@@ -94,24 +94,30 @@ module cps_derivative #(
     // Quad register, loaded as pixel 0 leaves lane 0
     // ------------------------------------------------------------------------
 
+    // End-only quads load zeros, so their derivatives come out as +0.
+    wire         no_pixels = side[105];
+    wire [191:0] head      = no_pixels ? 192'd0 : queue_entry[read_pointer[2:0]];
+    wire [95:0]  head_a    = {head[159:128], head[95:64], head[31:0]};
+    wire [95:0]  head_b    = {head[191:160], head[127:96], head[63:32]};
+
     wire        quad_clk;
     reg  [31:0] quad_w;
     reg  [31:0] quad_i;
     reg  [31:0] quad_j;
-    reg [191:0] quad_gradients;
+    reg  [95:0] quad_b;
 
     cps_clock_gate u_quad_gate (
         .clk         (clk),
-        .enable      (leaves_0 | reset | bist_en),
+        .enable      (pixel_0_leaves | reset | bist_en),
         .test_enable (test_enable),
         .gated_clk   (quad_clk)
     );
 
     always @(posedge quad_clk) begin
-        quad_w         <= lane_w[31:0];
-        quad_i         <= lane_i[31:0];
-        quad_j         <= lane_j[31:0];
-        quad_gradients <= queue_entry[read_pointer[2:0]];
+        quad_w <= no_pixels ? 32'd0 : lane_w[31:0];
+        quad_i <= no_pixels ? 32'd0 : lane_i[31:0];
+        quad_j <= no_pixels ? 32'd0 : lane_j[31:0];
+        quad_b <= head_b;
     end
 
     // ------------------------------------------------------------------------
@@ -123,12 +129,14 @@ module cps_derivative #(
     wire [128:0] pixel_a;
     wire [128:0] pixel_b;
     wire         pair_ready;
+    wire [95:0]  slopes_a;
 
     generate
         if (LANES == 2) begin : two_lanes
             assign pixel_a    = {side[64], side[63:0], lane_j[31:0], lane_i[31:0]};
             assign pixel_b    = {lane_side[170], lane_side[169:106], lane_j[63:32], lane_i[63:32]};
             assign pair_ready = lane_valid[0];
+            assign slopes_a   = head_a;
         end else begin : one_lane
             // Pixels 0 and 2 wait here for pixels 1 and 3.
             wire        first_clk;
@@ -145,9 +153,17 @@ module cps_derivative #(
             always @(posedge first_clk)
                 first <= {side[64], side[63:0], lane_j[31:0], lane_i[31:0]};
 
+            // Beat 0 forms a cycle after pixel 0 left, so its a coefficients
+            // are kept as well.
+            reg [95:0] quad_a;
+
+            always @(posedge quad_clk)
+                quad_a <= head_a;
+
             assign pixel_a    = first;
             assign pixel_b    = {side[64], side[63:0], lane_j[31:0], lane_i[31:0]};
             assign pair_ready = lane_valid[0] & pixel[0];
+            assign slopes_a   = quad_a;
         end
     endgenerate
 
@@ -156,7 +172,6 @@ module cps_derivative #(
     // ------------------------------------------------------------------------
 
     // End-only quads keep only their header and flags.
-    wire no_pixels = side[105];
     wire [128:0] kept_a = no_pixels ? 129'd0 : pixel_a;
     wire [128:0] kept_b = no_pixels ? 129'd0 : pixel_b;
 
@@ -181,11 +196,22 @@ module cps_derivative #(
         .gated_clk   (body_clk)
     );
 
-    always @(posedge body_clk)
-        body <= {header, kept_b[127:0], kept_a[127:0]};
+    // Beat 0 takes the a coefficients and the coarse width, beat 1 the b
+    // coefficients and the height.
+    wire [1:0] spacing_log  = pixel[1] ? side[100:99] : side[102:101];
+    wire [2:0] spacing_next = (spacing_log == 2'd0) ? 3'd1 :
+                              (spacing_log == 2'd1) ? 3'd2 : 3'd4;
 
-    wire       body_beat      = body[292];
-    wire [3:0] body_rate      = body[291:288];
+    reg [2:0]  spacing;
+    reg [31:0] slope_w;
+    reg [31:0] slope_i;
+    reg [31:0] slope_j;
+
+    always @(posedge body_clk) begin
+        body                        <= {header, kept_b[127:0], kept_a[127:0]};
+        spacing                     <= spacing_next;
+        {slope_j, slope_i, slope_w} <= pixel[1] ? quad_b : slopes_a;
+    end
 
     // ------------------------------------------------------------------------
     // Pipeline valids and stage clocks
@@ -214,19 +240,6 @@ module cps_derivative #(
     endgenerate
 
     assign beat_valid = valid[LATENCY-1];
-
-    // ------------------------------------------------------------------------
-    // Operands of the beat's axis
-    // ------------------------------------------------------------------------
-
-    // Beat 0 takes the a coefficients and the coarse width, beat 1 the b
-    // coefficients and the height.
-    wire [1:0]  spacing_log = body_beat ? body_rate[1:0] : body_rate[3:2];
-    wire [2:0]  spacing     = (spacing_log == 2'd0) ? 3'd1 :
-                              (spacing_log == 2'd1) ? 3'd2 : 3'd4;
-    wire [31:0] slope_w     = body_beat ? quad_gradients[63:32]   : quad_gradients[31:0];
-    wire [31:0] slope_i     = body_beat ? quad_gradients[127:96]  : quad_gradients[95:64];
-    wire [31:0] slope_j     = body_beat ? quad_gradients[191:160] : quad_gradients[159:128];
 
     // ------------------------------------------------------------------------
     // t = value0 times the 1/w slope
@@ -334,25 +347,20 @@ module cps_derivative #(
         end
     endgenerate
 
-    // End-only beats multiply +0 by +0, which gives +0 whatever was computed.
-    wire        scale_empty = body_chain[SCALE_FIRST][297];
-    wire [31:0] scale_w     = scale_empty ? 32'd0 : w_chain[SCALE_FIRST];
-    wire [31:0] scale_i     = scale_empty ? 32'd0 : change_i;
-    wire [31:0] scale_j     = scale_empty ? 32'd0 : change_j;
     wire [31:0] di;
     wire [31:0] dj;
 
     cps_fp_mul u_scale_i (
         .stage_clk (stage_clk[SCALE_FIRST +: MUL_LATENCY]),
-        .x         (scale_w),
-        .y         (scale_i),
+        .x         (w_chain[SCALE_FIRST]),
+        .y         (change_i),
         .result    (di)
     );
 
     cps_fp_mul u_scale_j (
         .stage_clk (stage_clk[SCALE_FIRST +: MUL_LATENCY]),
-        .x         (scale_w),
-        .y         (scale_j),
+        .x         (w_chain[SCALE_FIRST]),
+        .y         (change_j),
         .result    (dj)
     );
 
@@ -371,11 +379,11 @@ module cps_derivative #(
     wire [3:0] queue_count = write_pointer - read_pointer;
 
     queue_room: assert property (@(posedge clk) disable iff (reset)
-        grad_valid & ~leaves_0 |-> queue_count < QUEUE_DEPTH)
+        grad_valid & ~pixel_0_leaves |-> queue_count < QUEUE_DEPTH)
         else $error("gradient queue overrun");
 
     queue_filled: assert property (@(posedge clk) disable iff (reset)
-        leaves_0 |-> queue_count != 4'd0)
+        pixel_0_leaves |-> queue_count != 4'd0)
         else $error("pixel 0 left lane 0 with no gradients queued");
 
 endmodule

@@ -22,16 +22,18 @@ module cps_eval_lane #(
     output wire [SIDE_WIDTH-1:0] out_side
 );
 
-    // Stage map: input register, sums, reciprocal, products
+    // Stage map: input register, sums, reciprocal, products. The latencies
+    // repeat the units' own, and a mismatch shows as a width error on stage_clk.
     localparam SUM3_LATENCY  = 4;
     localparam RECIP_LATENCY = 5;
     localparam MUL_LATENCY   = 3;
     localparam SUM3_FIRST    = 1;
     localparam RECIP_FIRST   = SUM3_FIRST + SUM3_LATENCY;
     localparam MUL_FIRST     = RECIP_FIRST + RECIP_LATENCY;
-    localparam LATENCY       = MUL_FIRST + MUL_LATENCY;
+    localparam LATENCY       = MUL_FIRST + MUL_LATENCY;    // 13, in_valid to out_valid
 
     genvar s;
+    genvar p;
 
     // ------------------------------------------------------------------------
     // Valids and stage clocks
@@ -63,67 +65,44 @@ module cps_eval_lane #(
     assign out_valid = valid[LATENCY-1];
 
     // ------------------------------------------------------------------------
-    // Input register
-    // ------------------------------------------------------------------------
-
-    // The planes come from the merge's output multiplexer across the floorplan,
-    // so they are registered before any arithmetic.
-    reg [287:0] planes;
-    reg [6:0]   ox;
-    reg [6:0]   oy;
-
-    always @(posedge stage_clk[0]) begin
-        planes <= in_planes;
-        ox     <= in_ox;
-        oy     <= in_oy;
-    end
-
-    // ------------------------------------------------------------------------
     // Plane sums
     // ------------------------------------------------------------------------
 
-    wire [31:0] inverse_w;
-    wire [31:0] i_over_w;
-    wire [31:0] j_over_w;
+    // The planes come from the merge's output multiplexer across the floorplan,
+    // so they are registered before any arithmetic. Each plane has its own copy
+    // of the offsets to keep the multipliers' fan-out down.
+    wire [95:0] plane_value;
 
-    cps_fp_sum3 #(
-        .N (7),
-        .S (4)
-    ) u_sum_inverse_w (
-        .stage_clk (stage_clk[SUM3_FIRST +: SUM3_LATENCY]),
-        .a1        (planes[31:0]),
-        .k1        (ox),
-        .a2        (planes[63:32]),
-        .k2        (oy),
-        .c         (planes[95:64]),
-        .result    (inverse_w)
-    );
+    generate
+        for (p = 0; p < 3; p = p + 1) begin : plane
+            reg [95:0] coefficients;
+            reg [6:0]  ox;
+            reg [6:0]  oy;
 
-    cps_fp_sum3 #(
-        .N (7),
-        .S (4)
-    ) u_sum_i_over_w (
-        .stage_clk (stage_clk[SUM3_FIRST +: SUM3_LATENCY]),
-        .a1        (planes[127:96]),
-        .k1        (ox),
-        .a2        (planes[159:128]),
-        .k2        (oy),
-        .c         (planes[191:160]),
-        .result    (i_over_w)
-    );
+            always @(posedge stage_clk[0]) begin
+                coefficients <= in_planes[96*p +: 96];
+                ox           <= in_ox;
+                oy           <= in_oy;
+            end
 
-    cps_fp_sum3 #(
-        .N (7),
-        .S (4)
-    ) u_sum_j_over_w (
-        .stage_clk (stage_clk[SUM3_FIRST +: SUM3_LATENCY]),
-        .a1        (planes[223:192]),
-        .k1        (ox),
-        .a2        (planes[255:224]),
-        .k2        (oy),
-        .c         (planes[287:256]),
-        .result    (j_over_w)
-    );
+            cps_fp_sum3 #(
+                .N (7),
+                .S (4)
+            ) u_sum (
+                .stage_clk (stage_clk[SUM3_FIRST +: SUM3_LATENCY]),
+                .a1        (coefficients[31:0]),
+                .k1        (ox),
+                .a2        (coefficients[63:32]),
+                .k2        (oy),
+                .c         (coefficients[95:64]),
+                .result    (plane_value[32*p +: 32])
+            );
+        end
+    endgenerate
+
+    wire [31:0] inverse_w = plane_value[31:0];
+    wire [31:0] i_over_w  = plane_value[63:32];
+    wire [31:0] j_over_w  = plane_value[95:64];
 
     // ------------------------------------------------------------------------
     // Divide

@@ -15,7 +15,7 @@ module cps_tile_setup (
 
     // Cycle 1 admission, cycle 2 coefficients, then the sums
     localparam SUM3_LATENCY = 4;
-    localparam LATENCY      = 2 + SUM3_LATENCY;
+    localparam LATENCY      = 2 + SUM3_LATENCY;    // 6, in_valid to out_valid
 
     genvar s;
     genvar p;
@@ -41,15 +41,11 @@ module cps_tile_setup (
 
     reg [8:0]   admit_tile_x;
     reg [8:0]   admit_tile_y;
-    reg [8:0]   tile_x;
-    reg [8:0]   tile_y;
     reg [287:0] planes;
 
     always @(posedge clk) begin
         admit_tile_x <= in_tile_x;
         admit_tile_y <= in_tile_y;
-        tile_x       <= admit_tile_x;
-        tile_y       <= admit_tile_y;
         planes       <= coef_planes;
     end
 
@@ -59,6 +55,16 @@ module cps_tile_setup (
 
     generate
         for (p = 0; p < 3; p = p + 1) begin : plane
+            // Each plane has its own copy of the origin to keep the
+            // multipliers' fan-out down.
+            reg [8:0] tile_x;
+            reg [8:0] tile_y;
+
+            always @(posedge clk) begin
+                tile_x <= admit_tile_x;
+                tile_y <= admit_tile_y;
+            end
+
             wire [31:0] a = planes[96*p +: 32];
             wire [31:0] b = planes[96*p + 32 +: 32];
             wire [31:0] c = planes[96*p + 64 +: 32];
