@@ -148,6 +148,16 @@ module cps_derivative_harness #(
         end
     endtask
 
+    function readable(input [1023:0] name);
+        integer fd;
+        begin
+            fd = $fopen(name, "r");
+            readable = fd != 0;
+            if (fd != 0)
+                $fclose(fd);
+        end
+    endfunction
+
     initial begin
         done          = 1'b0;
         errors        = 0;
@@ -156,12 +166,17 @@ module cps_derivative_harness #(
         draw          = SEED;
         if (!$value$plusargs("vectors=%s", path))
             path = "tests/unit/cps_derivative/vectors.hex";
+        // Lines that are missing stay all ones, which no vector can be.
+        for (c = 0; c < MAX_QUADS; c = c + 1)
+            records[c] = {1792{1'b1}};
+        count[0] = 32'd0;
         $readmemh(path, records);
         $readmemh("tests/unit/cps_derivative/count.hex", count);
         total = count[0];
 
-        if (^count[0] === 1'bx || total <= RESET_QUAD || total > MAX_QUADS
-            || ^records[total-1] === 1'bx) begin
+        if (!readable(path) || !readable("tests/unit/cps_derivative/count.hex")
+            || ^count[0] === 1'bx || total <= RESET_QUAD || total > MAX_QUADS
+            || ^records[total-1] === 1'bx || &records[total-1]) begin
             $display("vector files missing or short");
             errors = 1;
             done   = 1'b1;

@@ -112,6 +112,16 @@ module cps_eval_lane_tb;
         end
     endtask
 
+    function readable(input [1023:0] name);
+        integer fd;
+        begin
+            fd = $fopen(name, "r");
+            readable = fd != 0;
+            if (fd != 0)
+                $fclose(fd);
+        end
+    endfunction
+
     initial begin
         errors  = 0;
         issued  = 0;
@@ -119,12 +129,17 @@ module cps_eval_lane_tb;
         dropped = 0;
         if (!$value$plusargs("vectors=%s", path))
             path = "tests/unit/cps_eval_lane/vectors.hex";
+        // Lines that are missing stay all ones, which no vector can be.
+        for (idle = 0; idle < MAX_VECTORS; idle = idle + 1)
+            vectors[idle] = {512{1'b1}};
+        count[0] = 32'd0;
         $readmemh(path, vectors);
         $readmemh("tests/unit/cps_eval_lane/count.hex", count);
         total = count[0];
 
-        if (^count[0] === 1'bx || total <= TEST_FROM || total > MAX_VECTORS
-            || ^vectors[total-1] === 1'bx) begin
+        if (!readable(path) || !readable("tests/unit/cps_eval_lane/count.hex")
+            || ^count[0] === 1'bx || total <= TEST_FROM || total > MAX_VECTORS
+            || ^vectors[total-1] === 1'bx || &vectors[total-1]) begin
             $display("vector files missing or short");
             $display("BENCH FAIL");
             $fatal(1);

@@ -29,15 +29,31 @@ module cps_fp_recip_tb;
     reg [63:0] vector;
     reg [1023:0] path;
 
+    function readable(input [1023:0] name);
+        integer fd;
+        begin
+            fd = $fopen(name, "r");
+            readable = fd != 0;
+            if (fd != 0)
+                $fclose(fd);
+        end
+    endfunction
+
     initial begin
         errors = 0;
         if (!$value$plusargs("vectors=%s", path))
             path = "tests/unit/cps_fp_recip/vectors.hex";
+        // Lines that are missing stay all ones, which no vector can be.
+        for (n = 0; n < MAX_VECTORS; n = n + 1)
+            vectors[n] = {64{1'b1}};
+        count[0] = 32'd0;
         $readmemh(path, vectors);
         $readmemh("tests/unit/cps_fp_recip/count.hex", count);
         total = count[0];
 
-        if (^count[0] === 1'bx || total < 1 || total > MAX_VECTORS || ^vectors[total-1] === 1'bx) begin
+        if (!readable(path) || !readable("tests/unit/cps_fp_recip/count.hex")
+            || ^count[0] === 1'bx || total < 1 || total > MAX_VECTORS
+            || ^vectors[total-1] === 1'bx || &vectors[total-1]) begin
             $display("vector files missing or short");
             $display("BENCH FAIL");
             $fatal(1);

@@ -71,10 +71,28 @@ module cps_fp_sum3_tb;
         endcase
     endfunction
 
+    function readable(input [1023:0] name);
+        integer fd;
+        begin
+            fd = $fopen(name, "r");
+            readable = fd != 0;
+            if (fd != 0)
+                $fclose(fd);
+        end
+    endfunction
+
     initial begin
         errors = 0;
         if (!$value$plusargs("vectors=%s", path))
             path = "tests/unit/cps_fp_sum3/vectors_rebase.hex";
+        // Lines that are missing stay all ones, which no vector can be.
+        for (n = 0; n < MAX_VECTORS; n = n + 1) begin
+            rebase_vectors[n]     = {160{1'b1}};
+            plane_vectors[n]      = {160{1'b1}};
+            derivative_vectors[n] = {160{1'b1}};
+        end
+        for (m = 0; m < SETTINGS; m = m + 1)
+            count[m] = 32'd0;
         $readmemh(path, rebase_vectors);
         $readmemh("tests/unit/cps_fp_sum3/vectors_plane.hex", plane_vectors);
         $readmemh("tests/unit/cps_fp_sum3/vectors_derivative.hex", derivative_vectors);
@@ -83,8 +101,11 @@ module cps_fp_sum3_tb;
         longest = 0;
         for (m = 0; m < SETTINGS; m = m + 1) begin
             total[m] = count[m];
-            if (^count[m] === 1'bx || total[m] < 1 || total[m] > MAX_VECTORS
-                || ^pick(m, total[m] - 1) === 1'bx) begin
+            if (!readable(path) || !readable("tests/unit/cps_fp_sum3/vectors_plane.hex")
+                || !readable("tests/unit/cps_fp_sum3/vectors_derivative.hex")
+                || !readable("tests/unit/cps_fp_sum3/count.hex")
+                || ^count[m] === 1'bx || total[m] < 1 || total[m] > MAX_VECTORS
+                || ^pick(m, total[m] - 1) === 1'bx || &pick(m, total[m] - 1)) begin
                 $display("vector files missing or short");
                 $display("BENCH FAIL");
                 $fatal(1);
