@@ -23,8 +23,7 @@ module cps_mbist #(
     output reg                    fail
 );
 
-    localparam [ADDR_WIDTH-1:0] LAST_ADDRESS = {ADDR_WIDTH{1'b1}};
-    localparam [63:0]           CHECKERBOARD = {32{2'b01}};
+    localparam [63:0] CHECKERBOARD = {32{2'b01}};
 
     // elements: up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0
     localparam [2:0] LAST_ELEMENT = 3'd5;
@@ -33,65 +32,21 @@ module cps_mbist #(
     // Sequencer
     // ------------------------------------------------------------------------
 
-    // The state names the operation on the request registers this cycle.
+    // The count always runs up and wraps at the end of an element. A
+    // descending element sends its inverse as the address, which keeps the
+    // adder and the end test out of the request path.
     reg                  running;
     reg                  finished;
     reg                  background;
     reg [2:0]            element;
     reg                  second;
-    reg [ADDR_WIDTH-1:0] address;
+    reg [ADDR_WIDTH-1:0] count;
 
-    wire single_op     = (element == 3'd0) | (element == LAST_ELEMENT);
-    wire last_op       = single_op | second;
-    wire descending    = (element == 3'd3) | (element == 3'd4);
-    wire last_address  = descending ? (address == {ADDR_WIDTH{1'b0}}) : (address == LAST_ADDRESS);
-    wire last_element  = (element == LAST_ELEMENT);
-    wire next_descends = (element == 3'd2) | (element == 3'd3);
+    wire last_op      = (element == 3'd0) | (element == LAST_ELEMENT) | second;
+    wire last_address = &count;
+    wire last_element = (element == LAST_ELEMENT);
+    wire element_end  = running & last_op & last_address;
 
-    // next operation
-    reg                  next_running;
-    reg                  next_background;
-    reg [2:0]            next_element;
-    reg                  next_second;
-    reg [ADDR_WIDTH-1:0] next_address;
-
-    always @(*) begin
-        next_running    = running;
-        next_background = background;
-        next_element    = element;
-        next_second     = 1'b0;
-        next_address    = address;
-
-        if (!running) begin
-            next_running = ~finished;
-        end else if (!last_op) begin
-            next_second = 1'b1;
-        end else if (!last_address) begin
-            next_address = descending ? address - 1'b1 : address + 1'b1;
-        end else if (!last_element) begin
-            next_element = element + 3'd1;
-            next_address = next_descends ? LAST_ADDRESS : {ADDR_WIDTH{1'b0}};
-        end else if (!background) begin
-            next_background = 1'b1;
-            next_element    = 3'd0;
-            next_address    = {ADDR_WIDTH{1'b0}};
-        end else begin
-            next_running = 1'b0;
-        end
-    end
-
-    // write on the second op of an element and throughout the first
-    wire next_write = (next_element == 3'd0) | next_second;
-
-    // elements 1 and 3 read the background and write its inverse, 2 and 4
-    // the other way round
-    wire next_inverse = ((next_element == 3'd1) | (next_element == 3'd3)) ? next_second :
-                        ((next_element == 3'd2) | (next_element == 3'd4)) ? ~next_second :
-                        1'b0;
-
-    wire [63:0] next_word = (next_background ? CHECKERBOARD : 64'd0) ^ {64{next_inverse}};
-
-    // state and request registers
     always @(posedge clk) begin
         if (reset | ~bist_en) begin
             running    <= 1'b0;
@@ -99,24 +54,58 @@ module cps_mbist #(
             background <= 1'b0;
             element    <= 3'd0;
             second     <= 1'b0;
-            address    <= {ADDR_WIDTH{1'b0}};
-            mem_ce     <= 1'b0;
-            mem_we     <= 1'b0;
+            count      <= {ADDR_WIDTH{1'b0}};
         end else begin
-            running    <= next_running;
-            finished   <= finished | (running & ~next_running);
-            background <= next_background;
-            element    <= next_element;
-            second     <= next_second;
-            address    <= next_address;
-            mem_ce     <= next_running;
-            mem_we     <= next_running & next_write;
+            if (!running && !finished) begin
+                running <= 1'b1;
+            end
+            if (running) begin
+                second <= ~last_op;
+            end
+            if (running && last_op) begin
+                count <= count + 1'b1;
+            end
+            if (element_end && !last_element) begin
+                element <= element + 3'd1;
+            end
+            if (element_end && last_element && !background) begin
+                background <= 1'b1;
+                element    <= 3'd0;
+            end
+            if (element_end && last_element && background) begin
+                running  <= 1'b0;
+                finished <= 1'b1;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Requests
+    // ------------------------------------------------------------------------
+
+    // The first element writes throughout, the others on their second op.
+    wire op_write   = (element == 3'd0) | second;
+    wire descending = (element == 3'd3) | (element == 3'd4);
+
+    // elements 1 and 3 read the background and write its inverse, 2 and 4
+    // the other way round
+    wire inverse = ((element == 3'd1) | (element == 3'd3)) ? second :
+                   ((element == 3'd2) | (element == 3'd4)) ? ~second :
+                   1'b0;
+
+    always @(posedge clk) begin
+        if (reset | ~bist_en) begin
+            mem_ce <= 1'b0;
+            mem_we <= 1'b0;
+        end else begin
+            mem_ce <= running;
+            mem_we <= running & op_write;
         end
     end
 
     always @(posedge clk) begin
-        mem_addr  <= next_address;
-        mem_wdata <= next_word;
+        mem_addr  <= count ^ {ADDR_WIDTH{descending}};
+        mem_wdata <= (background ? CHECKERBOARD : 64'd0) ^ {64{inverse}};
     end
 
     // ------------------------------------------------------------------------
@@ -172,7 +161,7 @@ module cps_mbist #(
             check_issued   <= mem_ce & ~mem_we;
             check_loaded   <= check_issued;
             check_compared <= check_loaded;
-            done           <= finished & ~check_issued & ~check_loaded & ~check_compared;
+            done           <= finished & ~mem_ce & ~check_issued & ~check_loaded & ~check_compared;
             fail           <= fail | (check_compared & (|mismatch_compared));
         end
     end
