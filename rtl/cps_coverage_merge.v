@@ -659,29 +659,29 @@ module cps_coverage_merge #(
 
     wire merge_idle = (free_seq == tile_write_seq) & ~group_valid & ~issue_valid;
 
-    credit_room: assert property (@(posedge clk) disable iff (reset)
+    credit_room: assert property (@(posedge clk) disable iff (reset !== 1'b0)
         tile_valid |-> (tile_write_seq - free_seq) < 4'd4)
         else $error("tile arrived with all four buffers held");
 
-    planes_behind_tile: assert property (@(posedge clk) disable iff (reset)
+    planes_behind_tile: assert property (@(posedge clk) disable iff (reset !== 1'b0)
         planes_valid |-> await_count != 4'd0)
         else $error("planes arrived ahead of their tile");
 
-    await_room: assert property (@(posedge clk) disable iff (reset)
+    await_room: assert property (@(posedge clk) disable iff (reset !== 1'b0)
         tile_valid |-> await_end < 4'd8)
         else $error("more than eight tiles wait for planes");
 
-    first_group_moves: assert property (@(posedge clk) disable iff (reset)
+    first_group_moves: assert property (@(posedge clk) disable iff (reset !== 1'b0)
         group_valid & (group_pixel == 2'd0) |-> group_move)
         else $error("first group held in the group register");
 
-    last_group_behind: assert property (@(posedge clk) disable iff (reset)
+    last_group_behind: assert property (@(posedge clk) disable iff (reset !== 1'b0)
         pick_valid & (pick_pixel == LAST_PIXEL) & group_valid & issue_valid |-> ~issue_first)
         else $error("last group waits behind the first group of another quad");
 
     // A tile taken into an idle merge at cycle 4 reaches the lanes at cycle 9
     // when its planes and the quad credit are there.
-    first_quad_latency: assert property (@(posedge clk) disable iff (reset)
+    first_quad_latency: assert property (@(posedge clk) disable iff (reset !== 1'b0)
         $past(~reset & merge_idle & arrive_keep, 5) & quad_credit_ok |-> lane_valid[0])
         else $error("first quad from idle later than five cycles after the tile");
 

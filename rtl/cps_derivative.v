@@ -378,11 +378,11 @@ module cps_derivative #(
 
     wire [3:0] queue_count = write_pointer - read_pointer;
 
-    queue_room: assert property (@(posedge clk) disable iff (reset)
+    queue_room: assert property (@(posedge clk) disable iff (reset !== 1'b0)
         grad_valid & ~pixel_0_leaves |-> queue_count < QUEUE_DEPTH)
         else $error("gradient queue overrun");
 
-    queue_filled: assert property (@(posedge clk) disable iff (reset)
+    queue_filled: assert property (@(posedge clk) disable iff (reset !== 1'b0)
         pixel_0_leaves |-> queue_count != 4'd0)
         else $error("pixel 0 left lane 0 with no gradients queued");
 

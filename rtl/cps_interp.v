@@ -721,20 +721,24 @@ module cps_interp #(
 
     // A tile that finds the block quiet for 16 cycles, with its slot live and
     // something to send, reaches lane 0 within nine cycles. Only a coefficient
-    // write in that window may hold it back. Verilator takes neither ranged
-    // delays nor repetition in a sequence, so it skips this check.
-`ifndef SYNTHESIS
-`ifndef VERILATOR
-    property tile_reaches_lane;
-        @(posedge clk) disable iff (unit_reset[RESET_TILE_QUEUE] || bist_en)
-        (!(tile_valid && tile_ready) && !admit_valid && !quad_issued && lane_in_valid == {LANES{1'b0}})[*16]
-        ##1 (tile_valid && tile_ready && quad_credit_ok && slot_live[tile_data[281:274]] &&
-             ((|tile_data[255:0]) || tile_data[282]))
-        |-> (##[1:9] lane_in_valid[0]) or (##[1:9] coef_write_busy);
-    endproperty
+    // write in that window may hold it back. The window is spelled out with
+    // $past because not every simulator takes ranged delays in a sequence.
+    wire block_quiet = !(tile_valid && tile_ready) && !admit_valid && !quad_issued && lane_in_valid == {LANES{1'b0}};
+    wire idle_accept = tile_valid && tile_ready && quad_credit_ok && slot_live[tile_data[281:274]] && ((|tile_data[255:0]) || tile_data[282]);
 
-    assert property (tile_reaches_lane);
-`endif
-`endif
+    tile_reaches_lane: assert property (@(posedge clk) disable iff (unit_reset[RESET_TILE_QUEUE] !== 1'b0 || bist_en)
+        ($past(idle_accept, 9)
+             && $past(block_quiet, 10) && $past(block_quiet, 11) && $past(block_quiet, 12) && $past(block_quiet, 13)
+             && $past(block_quiet, 14) && $past(block_quiet, 15) && $past(block_quiet, 16) && $past(block_quiet, 17)
+             && $past(block_quiet, 18) && $past(block_quiet, 19) && $past(block_quiet, 20) && $past(block_quiet, 21)
+             && $past(block_quiet, 22) && $past(block_quiet, 23) && $past(block_quiet, 24) && $past(block_quiet, 25))
+        |->
+         (lane_in_valid[0] || $past(lane_in_valid[0], 1) || $past(lane_in_valid[0], 2)
+             || $past(lane_in_valid[0], 3) || $past(lane_in_valid[0], 4) || $past(lane_in_valid[0], 5)
+             || $past(lane_in_valid[0], 6) || $past(lane_in_valid[0], 7) || $past(lane_in_valid[0], 8)
+             || coef_write_busy || $past(coef_write_busy, 1) || $past(coef_write_busy, 2)
+             || $past(coef_write_busy, 3) || $past(coef_write_busy, 4) || $past(coef_write_busy, 5)
+             || $past(coef_write_busy, 6) || $past(coef_write_busy, 7) || $past(coef_write_busy, 8)))
+        else $error("tile taken while idle did not reach lane 0 within nine cycles");
 
 endmodule

@@ -268,19 +268,19 @@ module cps_packet_decoder (
     // Assertions
     // ------------------------------------------------------------------------
 
-    admit_while_write: assert property (@(posedge clk) disable iff (reset)
+    admit_while_write: assert property (@(posedge clk) disable iff (reset !== 1'b0)
         !(admit_valid && coef_write_busy))
         else $error("tile admitted during a plane write");
 
-    admit_free_slot: assert property (@(posedge clk) disable iff (reset)
+    admit_free_slot: assert property (@(posedge clk) disable iff (reset !== 1'b0)
         !(admit_valid && !slot_live[admit_slot]))
         else $error("tile admitted for a free slot");
 
-    live_count_underflow: assert property (@(posedge clk) disable iff (reset)
+    live_count_underflow: assert property (@(posedge clk) disable iff (reset !== 1'b0)
         !(released && live_count[released_half] == 9'd0))
         else $error("live count of a rate-map half underflows");
 
-    beat2_over_full_word: assert property (@(posedge clk) disable iff (reset)
+    beat2_over_full_word: assert property (@(posedge clk) disable iff (reset !== 1'b0)
         !(plane_beat2 && plane_full))
         else $error("plane beat 2 over a waiting word");
 

@@ -165,11 +165,11 @@ module cps_rate_combiner (
     // Assertions
     // ------------------------------------------------------------------------
 
-    port_clash: assert property (@(posedge clk) disable iff (reset)
+    port_clash: assert property (@(posedge clk) disable iff (reset !== 1'b0)
         !(rm_write_en && rm_read_en && write_macro == read_macro))
         else $error("rate-map read and write on one macro");
 
-    lookup_with_tile: assert property (@(posedge clk) disable iff (reset)
+    lookup_with_tile: assert property (@(posedge clk) disable iff (reset !== 1'b0)
         rm_read_en == in_valid)
         else $error("rate-map read without its tile");
 

@@ -214,23 +214,23 @@ module cps_tile_queue (
     // Assertions
     // ------------------------------------------------------------------------
 
-    admit_while_write: assert property (@(posedge clk) disable iff (reset)
+    admit_while_write: assert property (@(posedge clk) disable iff (reset !== 1'b0)
         !(admit_valid && coef_write_busy))
         else $error("tile admitted while the coefficients are written");
 
-    bypass_state: assert property (@(posedge clk) disable iff (reset)
+    bypass_state: assert property (@(posedge clk) disable iff (reset !== 1'b0)
         bypass == (~buffer_valid[0] & stored_empty & ~read_pending))
         else $error("bypass flop out of step with the queue");
 
-    buffer_overrun: assert property (@(posedge clk) disable iff (reset)
+    buffer_overrun: assert property (@(posedge clk) disable iff (reset !== 1'b0)
         !(push && shift_valid[2]))
         else $error("tile buffer overrun");
 
-    fifo_overrun: assert property (@(posedge clk) disable iff (reset)
+    fifo_overrun: assert property (@(posedge clk) disable iff (reset !== 1'b0)
         !(tq_write_en && stored == 7'd64))
         else $error("tile FIFO overrun");
 
-    credit_overrun: assert property (@(posedge clk) disable iff (reset)
+    credit_overrun: assert property (@(posedge clk) disable iff (reset !== 1'b0)
         credit <= 3'd4)
         else $error("more tile credits returned than taken");
 
