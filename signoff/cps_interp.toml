@@ -1,0 +1,62 @@
+# ============================================================================
+# cps_interp.toml : sign-off configuration of the flat block
+# ============================================================================
+include = "signoff/cps_interp.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/flow/results/asap7/cps_interp/base/1_2_yosys.v"
+odb   = "build/flow/results/asap7/cps_interp/base/6_final.odb"
+gds   = "build/flow/results/asap7/cps_interp/base/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/cps_interp_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/cps_interp_shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc  = ["constraints/cps_interp_bist.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros, with the project's own models
+# ----------------------------------------------------------------------------
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["rtl/macros/fakeram7_256x32.v"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.v"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.v"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Asynchronous inputs
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func", "bist"]
+reason = "rst_n is asynchronous and passes the two-flop reset synchronizer"
