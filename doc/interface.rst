@@ -401,7 +401,9 @@ reset with ``bist_en`` at 1, run March C- with two data backgrounds on their
 memories, and finish within 12,000 cycles. ``bist_done`` then rises and stays
 at 1 while ``bist_en`` stays at 1. ``bist_fail[k]`` is 1 if controller k (0
 west, 1 north, 2 east) has read a wrong word, and is valid once
-``bist_done`` is 1. The memories' contents are lost. After ``bist_en`` falls
+``bist_done`` is 1. Dropping ``bist_en`` clears the controllers as a reset
+does, so ``bist_done`` falls and a later rise of ``bist_en`` runs the whole
+test again. The memories' contents are lost. After ``bist_en`` falls
 a reset must be applied before traffic, and the rate map must be loaded again.
 
 In scan shift ``test_mode`` and ``scan_en`` are 1 and ``scan_in`` and

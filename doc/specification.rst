@@ -66,7 +66,8 @@ Planned size                       about 53,000 cells as placed
 ---------
 
 Every unit is one module in one file. The top ``cps_interp`` holds the units,
-the twenty memory wrappers and the three BIST controllers, and no other logic.
+the twenty memory wrappers and the three BIST controllers, and no logic but the
+AND of the controllers' done flags.
 
 =====================  ========================  ===============================
 Unit                   Module                    Work

@@ -332,8 +332,10 @@ module cps_interp_tb;
                 low_edges = 0;
             high_edges = 0;
             low_edges  = low_edges + 1;
-            if (low_edges >= RESET_ACTS)
+            if (low_edges >= RESET_ACTS && !reset_acted) begin
                 reset_acted = 1'b1;
+                $asserton;
+            end
         end else begin
             high_edges = high_edges + 1;
         end
@@ -504,7 +506,8 @@ module cps_interp_tb;
         quad_mode = QUAD_HIGH;
         repeat (DRAIN_CYCLES)
             tick();
-        $display("%s: all %0d beats matched, no extra beat in %0d cycles of drain", case_name, beat_count, DRAIN_CYCLES);
+        $display("%s: all %0d beats matched by cycle %0d, no extra beat in %0d cycles of drain",
+                 case_name, beat_count, last_beat_cycle, DRAIN_CYCLES);
     endtask
 
     function automatic int beats_per_kcycle();
@@ -655,7 +658,11 @@ module cps_interp_tb;
     // Main
     // ========================================================================
 
+    // The design's assertions wait for the first reset, because from a
+    // random start state they would judge registers that reset has not yet
+    // cleared.
     initial begin
+        $assertoff;
         rst_n       = 1'b0;
         tile_valid  = 1'b0;
         tile_data   = '0;
