@@ -1,0 +1,227 @@
+# ============================================================================
+# floorplan.tcl : macro placement and keep-out for cps_interp
+# ============================================================================
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+
+set core_x [expr {double([$core xMin]) / $dbu}]
+set core_y [expr {double([$core yMin]) / $dbu}]
+set core_w [expr {double([$core dx]) / $dbu}]
+set core_h [expr {double([$core dy]) / $dbu}]
+
+# Channel between two facing macros, and room at the west and east edges for
+# the port buffers. Rows in a channel narrower than 14 um can be left without
+# taps, so the channel is kept just above that.
+set channel   14.04
+set edge_gap  3.24
+
+# ----------------------------------------------------------------------------
+# Macros by master and index
+# ----------------------------------------------------------------------------
+set kinds {
+    fakeram7_256x32     ratemap
+    fakeram_256x64      coeff
+    fakeregfile_64x64   tileq
+    fakeregfile_128x64  staging
+}
+set macros [dict create]
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $kinds $master]} {
+        continue
+    }
+    set kind [dict get $kinds $master]
+    set pattern u_$kind
+    append pattern {(\d+)[./]u_macro$}
+    if {![regexp $pattern [$inst getName] -> index]} {
+        error "$master [$inst getName] is not in a $kind wrapper"
+    }
+    dict set macros $kind $index $inst
+}
+
+set expected {ratemap 4 coeff 5 tileq 5 staging 6}
+dict for {kind count} $expected {
+    if {![dict exists $macros $kind] || [dict size [dict get $macros $kind]] != $count} {
+        error "expected $count $kind macros"
+    }
+}
+
+proc macro_size {inst} {
+    set master [$inst getMaster]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]
+}
+
+# Site width and row height in um, from the first row.
+proc site_size {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set site [[lindex [$block getRows] 0] getSite]
+    list [expr {double([$site getWidth]) / $dbu}] [expr {double([$site getHeight]) / $dbu}]
+}
+
+# Positions are in um from the core origin, snapped onto the site and row
+# grid: x up, so that abutting macros whose width is no whole number of sites
+# do not overlap, and y down, so that the north row stays inside the core.
+proc place_macro_at {inst x y orient} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    lassign [site_size] site_w row_h
+    set x [expr {[$core xMin] + round(ceil($x / $site_w - 1e-6) * $site_w * $dbu)}]
+    set y [expr {[$core yMin] + round(floor($y / $row_h + 1e-6) * $row_h * $dbu)}]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+}
+
+proc snap_up {y} {
+    set row_h [lindex [site_size] 1]
+    expr {ceil($y / $row_h - 1e-6) * $row_h}
+}
+
+# ----------------------------------------------------------------------------
+# North row
+# ----------------------------------------------------------------------------
+# Rate-map pairs in the west, then coefficient pairs, flush with the north
+# edge. In each pair the west macro faces east (MY) and the east one west
+# (R0), backs abutting between pairs. The fifth coefficient macro faces east
+# into the open area above the staging columns.
+set row [list]
+foreach index {0 1 2 3} { lappend row [dict get $macros ratemap $index] }
+foreach index {0 1 2 3 4} { lappend row [dict get $macros coeff $index] }
+
+set x $edge_gap
+set position 0
+foreach inst $row {
+    lassign [macro_size $inst] width height
+    set y [expr {$core_h - $height}]
+    set orient [expr {$position % 2 == 0 ? "MY" : "R0"}]
+    place_macro_at $inst $x $y $orient
+    set x [expr {double([[$inst getBBox] xMax] - [$core xMin]) / $dbu}]
+    if {$orient eq "MY"} {
+        set x [expr {$x + $channel}]
+    }
+    incr position
+}
+set north_row_end [expr {$x - $channel}]
+set north_row_bottom [expr {$core_h - [lindex [macro_size [lindex $row 0]] 1]}]
+
+# ----------------------------------------------------------------------------
+# West band: tile queue in two facing columns
+# ----------------------------------------------------------------------------
+set tile_width [lindex [macro_size [dict get $macros tileq 0]] 0]
+set west_column_x $edge_gap
+set east_column_x [expr {$edge_gap + $tile_width + $channel}]
+
+# The columns stand in the middle of the band below the north row, close to
+# the tile pins along the whole west edge.
+set tile_height [lindex [macro_size [dict get $macros tileq 0]] 1]
+set y [snap_up [expr {($north_row_bottom - 3 * $tile_height) / 2}]]
+foreach index {0 2 4} {
+    set inst [dict get $macros tileq $index]
+    place_macro_at $inst $west_column_x $y MY
+    set y [snap_up [expr {$y + $tile_height}]]
+}
+set west_column_top $y
+
+set y [snap_up [expr {($north_row_bottom - 2 * $tile_height) / 2}]]
+foreach index {1 3} {
+    set inst [dict get $macros tileq $index]
+    place_macro_at $inst $east_column_x $y R0
+    set y [snap_up [expr {$y + $tile_height}]]
+}
+
+if {$west_column_top > $north_row_bottom} {
+    error "tile queue column reaches the north row"
+}
+
+# ----------------------------------------------------------------------------
+# East band: staging in two facing columns around the output stage
+# ----------------------------------------------------------------------------
+set staging_width [lindex [macro_size [dict get $macros staging 0]] 0]
+set staging_east_x [expr {$core_w - $edge_gap - $staging_width}]
+set staging_west_x [expr {$staging_east_x - $channel - $staging_width}]
+
+# Both columns stand in the middle of the east edge, beside the quad pins.
+set staging_height [lindex [macro_size [dict get $macros staging 0]] 1]
+set staging_bottom [snap_up [expr {($core_h - 3 * $staging_height) / 2}]]
+foreach column {west east} indexes {{0 2 4} {1 3 5}} {
+    set y $staging_bottom
+    foreach index $indexes {
+        set inst [dict get $macros staging $index]
+        if {$column eq "west"} {
+            place_macro_at $inst $staging_west_x $y MY
+        } else {
+            place_macro_at $inst $staging_east_x $y R0
+        }
+        set y [snap_up [expr {$y + $staging_height}]]
+    }
+}
+set staging_top $y
+
+if {$staging_top > $north_row_bottom && $north_row_end > $staging_west_x - 2.0} {
+    error "north row runs into the staging columns; widen the outline"
+}
+
+# ----------------------------------------------------------------------------
+# Monitor keep-out
+# ----------------------------------------------------------------------------
+# 10 x 10 um plus a 2 um halo, centred at 60% of the die's width and 40% of
+# its height, kept free of cells and of every signal and supply layer up to
+# M7.
+set die [$block getDieArea]
+set keepout_size 14.0
+set keepout_x [expr {0.6 * [$die dx] / $dbu - $keepout_size / 2}]
+set keepout_y [expr {0.4 * [$die dy] / $dbu - $keepout_size / 2}]
+set keepout [lmap value [list $keepout_x $keepout_y \
+        [expr {$keepout_x + $keepout_size}] [expr {$keepout_y + $keepout_size}]] {
+    expr {round($value * $dbu)}
+}]
+
+odb::dbBlockage_create $block {*}$keepout
+set tech [ord::get_db_tech]
+
+# Rows are cut at the keep-out too, or the taps and the supply rails would
+# still be laid across it. One more row goes on each side, since the rails
+# that it shares with the keep-out's rows are clipped at the blockage and
+# would leave its taps unconnected.
+lassign $keepout keepout_x1 keepout_y1 keepout_x2 keepout_y2
+set row_dy [[[lindex [$block getRows] 0] getSite] getHeight]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $keepout_y1 - $row_dy || [$box yMin] >= $keepout_y2 + $row_dy ||
+        [$box xMax] <= $keepout_x1 || [$box xMin] >= $keepout_x2} {
+        continue
+    }
+    set site    [$row getSite]
+    set site_dx [$site getWidth]
+    set name    [$row getName]
+    set orient  [$row getOrient]
+    set row_x   [$box xMin]
+    set row_y   [$box yMin]
+    set row_end [$box xMax]
+    odb::dbRow_destroy $row
+
+    set west_sites [expr {($keepout_x1 - $row_x) / $site_dx}]
+    if {$west_sites > 0} {
+        odb::dbRow_create $block ${name}_west $site $row_x $row_y $orient HORIZONTAL \
+            $west_sites $site_dx
+    }
+    set east_x [expr {$row_x + int(ceil(double($keepout_x2 - $row_x) / $site_dx)) * $site_dx}]
+    set east_sites [expr {($row_end - $east_x) / $site_dx}]
+    if {$east_sites > 0} {
+        odb::dbRow_create $block ${name}_east $site $east_x $row_y $orient HORIZONTAL \
+            $east_sites $site_dx
+    }
+}
+
+foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+    odb::dbObstruction_create $block [$tech findLayer $layer] {*}$keepout
+}
+
+puts "floorplan: north row ends at [format %.2f $north_row_end] um,\
+      staging at [format %.2f $staging_west_x] um, keep-out at\
+      [format {%.2f %.2f} $keepout_x $keepout_y] um"

@@ -1,0 +1,39 @@
+# ============================================================================
+# pdn_check.tcl : supply connectivity and IR estimate at the floorplan
+# ============================================================================
+
+foreach net {VDD VSS} {
+    check_power_grid -net $net -floorplanning
+}
+
+# ----------------------------------------------------------------------------
+# IR estimate with the macros active
+# ----------------------------------------------------------------------------
+# The platform gives M8 and M9 no resistance, which stops the solver; these
+# are the values of the extraction rules, in kohm per um.
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.5e-01
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.5e-01
+
+# Each macro draws its specified power plus the 2.85 mW that its Liberty
+# charges per clock pin at 1.06 GHz (two pins on a register file). The
+# logic is not placed yet. The drop is taken at the typical 0.7 V.
+set macro_mw {fakeram_256x64 2.5 fakeram7_256x32 1.5 fakeregfile_64x64 1.5 fakeregfile_128x64 1.5}
+set total_mw 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[dict exists $macro_mw $master]} {
+        set clocks [llength [lsearch -all -regexp [lmap pin [[$inst getMaster] getMTerms] { $pin getName }] {^[rw]?clk$}]]
+        set power [expr {[dict get $macro_mw $master] + 2.85 * $clocks}]
+        set_pdnsim_inst_power -inst [$inst getName] -power [expr {$power * 1e-3}]
+        set total_mw [expr {$total_mw + $power}]
+    }
+}
+puts "pdn_check: macro power [format %.1f $total_mw] mW"
+
+set_pdnsim_net_voltage -net VDD -voltage 0.7 -corner slow
+
+set report_dir $::env(REPORTS_DIR)
+foreach net {VDD VSS} {
+    analyze_power_grid -net $net -corner slow \
+        -voltage_file $report_dir/ir_floorplan_$net.csv
+}
