@@ -1,0 +1,127 @@
+# ============================================================================
+# flow.mk : synthesis, place and route, equivalence and early sign-off
+# ============================================================================
+
+FLOW_HOME     ?= /opt/orfs/flow
+LANES         ?= 2
+THREADS       ?= 6
+RTL_LIST      ?= rtl/files.f
+FLOW_DIR      ?= build/flow/lanes$(LANES)
+
+SYNTH_DIR      = $(FLOW_DIR)/synth
+ORFS_DIR       = $(FLOW_DIR)/orfs
+RESULTS        = $(ORFS_DIR)/results/asap7/cps_interp/base
+REPORTS        = $(ORFS_DIR)/reports/asap7/cps_interp/base
+NETLIST        = $(SYNTH_DIR)/cps_interp.v
+PLACED_DEF     = $(FLOW_DIR)/cps_interp_placed.def
+PLACED_V       = $(FLOW_DIR)/cps_interp_placed.v
+EQUIVALENCE_V  = $(FLOW_DIR)/cps_interp_placed_functional.v
+
+LAYPNR        := $(shell command -v laypnr)
+LIB_DIR        = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+MACROS         = fakeram7_256x32 fakeram_256x64 fakeregfile_64x64 fakeregfile_128x64
+
+RTL_FILES      = $(filter-out rtl/macros/%,$(shell sed -e 's|//.*||' -e 's|\#.*||' $(RTL_LIST)))
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# A stage depends on a stamp that holds the hash of its inputs. The stamp is
+# rewritten, and the stage redone, only when that hash changes, so a touched
+# but unchanged file costs nothing.
+define content_stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+SYNTH_INPUTS   = $(RTL_LIST) $(RTL_FILES) tools/synth.tcl constraints/*.sdc
+
+$(SYNTH_DIR)/inputs.sha: FORCE
+	$(call content_stamp,$(SYNTH_INPUTS),LANES=$(LANES) $(RTL_FILES))
+
+$(NETLIST): $(SYNTH_DIR)/inputs.sha
+	@mkdir -p $(SYNTH_DIR)
+	rm -rf $(SYNTH_DIR)/stages
+	gatesyn tools/synth.tcl $(SYNTH_DIR) $(RTL_LIST) $(LANES) $(THREADS) 2>&1 | tee $(SYNTH_DIR)/synth.log; test $${PIPESTATUS[0]} -eq 0
+	@cat $(SYNTH_DIR)/cell_counts.txt
+
+.PHONY: synth
+synth: $(NETLIST)
+
+# ----------------------------------------------------------------------------
+# Floorplan and placement
+# ----------------------------------------------------------------------------
+# The platform sets DONT_USE_CELLS itself, so the list goes on the command
+# line. DFFHQx4 has no scan twin, and the HB delay cells stay barred. SLVT
+# is left to synthesis, which holds it under 28% of the cells: placement and
+# repair took it to 52% when they could choose it.
+DONT_USE       = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQNx1* DHLx* DLLx*
+
+ORFS           = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                 DESIGN_CONFIG=flow/config.mk WORK_HOME=$(ORFS_DIR) \
+                 OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
+                 SYNTH_NETLIST_FILES=$(NETLIST) DONT_USE_CELLS="$(DONT_USE)"
+
+FLOORPLAN_INPUTS = $(NETLIST) flow/config.mk flow/setup_check.tcl flow/floorplan.tcl flow/pins.tcl \
+                   flow/scan_swap.tcl flow/pdn.tcl flow/pdn_check.tcl constraints/*.sdc
+PLACE_INPUTS     = $(FLOW_DIR)/floorplan.sha flow/scan_stitch.tcl flow/scan_enable_tree.tcl \
+                   flow/place_repair.tcl flow/place_check.tcl flow/export.tcl
+
+$(FLOW_DIR)/floorplan.sha: FORCE
+	$(call content_stamp,$(FLOORPLAN_INPUTS),$(ORFS))
+
+$(RESULTS)/2_floorplan.odb: $(FLOW_DIR)/floorplan.sha
+	rm -rf $(ORFS_DIR)
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth do-floorplan
+
+.PHONY: floorplan
+floorplan: $(RESULTS)/2_floorplan.odb
+
+$(FLOW_DIR)/place.sha: FORCE
+	$(call content_stamp,$(PLACE_INPUTS))
+
+$(RESULTS)/3_place.odb: $(FLOW_DIR)/place.sha $(RESULTS)/2_floorplan.odb
+	$(ORFS) do-place
+
+$(PLACED_DEF): $(RESULTS)/3_place.odb
+	ODB_FILE=$< DEF_FILE=$@ VERILOG_FILE=$(PLACED_V) EQUIVALENCE_FILE=$(EQUIVALENCE_V) \
+	    $(LAYPNR) -exit flow/export.tcl
+
+.PHONY: place
+place: $(PLACED_DEF)
+	@cat $(REPORTS)/place_summary.txt
+
+# ----------------------------------------------------------------------------
+# Equivalence of the placed netlist with the RTL
+# ----------------------------------------------------------------------------
+# The checker refuses paths through a symbolic link and inputs in its own
+# folder, so it runs in the real build folder with its inputs one below.
+EQ_DIR         = $(realpath build)/flow/lanes$(LANES)/eqcheck
+EQ_LIBS        = $(foreach vt,LVT RVT SLVT,$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+                   $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+                   $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+                   $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz) \
+                 $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+comma         := ,
+
+$(FLOW_DIR)/eqcheck.pass: $(PLACED_DEF) tools/eqcheck.yaml
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/ref $(EQ_DIR)/net
+	gatesyn ref --top cps_interp -G LANES=$(LANES) --remove-port scan_out --threads $(THREADS) \
+	    $(addprefix --lib ,$(EQ_LIBS)) -o $(EQ_DIR)/ref/cps_interp_ref.v $(RTL_FILES)
+	cp $(EQUIVALENCE_V) $(EQ_DIR)/net/cps_interp_placed.v
+	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/hints
+	sed -e "s|@LIBERTY@|$(subst $(eval) ,$(comma) ,$(foreach lib,$(EQ_LIBS),'$(lib)'))|" \
+	    -e "s|@THREADS@|$(THREADS)|" tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
+	cd $(EQ_DIR) && eqcheck --config job.yaml 2>&1 | tee eqcheck.log; test $${PIPESTATUS[0]} -eq 0
+	touch $@
+
+.PHONY: eqcheck
+eqcheck: $(FLOW_DIR)/eqcheck.pass
