@@ -35,6 +35,9 @@ module cps_interp #(
 
     localparam SIDE_WIDTH = 106;
 
+    // The derivative unit reads only coverage and helper from lane 1.
+    localparam PAIR_SIDE_WIDTH = 65;
+
     // reset distribution, one flop per unit
     localparam RESET_DECODER       = 0;
     localparam RESET_TILE_QUEUE    = 1;
@@ -279,8 +282,12 @@ module cps_interp #(
     genvar k;
     generate
         for (k = 0; k < LANES; k = k + 1) begin : u_lane
+            localparam LANE_SIDE_WIDTH = (k == 0) ? SIDE_WIDTH : PAIR_SIDE_WIDTH;
+
+            wire [LANE_SIDE_WIDTH-1:0] side;
+
             cps_eval_lane #(
-                .SIDE_WIDTH (SIDE_WIDTH)
+                .SIDE_WIDTH (LANE_SIDE_WIDTH)
             ) u_eval (
                 .clk       (clk),
                 .reset     (unit_reset[RESET_LANE + k]),
@@ -291,13 +298,15 @@ module cps_interp #(
                 .in_planes (lane_in_planes),
                 .in_ox     (lane_in_ox[7*k +: 7]),
                 .in_oy     (lane_in_oy[7*k +: 7]),
-                .in_side   (lane_in_side[SIDE_WIDTH*k +: SIDE_WIDTH]),
+                .in_side   (lane_in_side[SIDE_WIDTH*k +: LANE_SIDE_WIDTH]),
                 .out_valid (lane_out_valid[k]),
                 .out_w     (lane_out_w[32*k +: 32]),
                 .out_i     (lane_out_i[32*k +: 32]),
                 .out_j     (lane_out_j[32*k +: 32]),
-                .out_side  (lane_out_side[SIDE_WIDTH*k +: SIDE_WIDTH])
+                .out_side  (side)
             );
+
+            assign lane_out_side[SIDE_WIDTH*k +: SIDE_WIDTH] = {{(SIDE_WIDTH - LANE_SIDE_WIDTH){1'b0}}, side};
         end
     endgenerate
 
