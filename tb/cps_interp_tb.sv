@@ -178,8 +178,7 @@ module cps_interp_tb;
         endcase
     endfunction
 
-    // Each link keeps a duty for a random stretch, so runs see long stalls
-    // and bursts as well as scattered gaps.
+    // duty held for a random stretch
     function automatic bit pace(int link);
         if (!pace_random)
             return 1'b1;
@@ -299,6 +298,7 @@ module cps_interp_tb;
         need_file({directory, "tiles.hex"});
         need_file({directory, "expect.hex"});
 
+        // counts first
         for (int i = 0; i < 3; i++)
             case_counts[i] = '1;
         $readmemh({directory, "counts.hex"}, case_counts);
@@ -322,10 +322,7 @@ module cps_interp_tb;
     // One clock cycle
     // ========================================================================
 
-    // Everything is driven and sampled on the falling edge. The outputs then
-    // hold what the last rising edge left, and the inputs settle half a
-    // period before the next one, which keeps zero-delay gate runs free of
-    // races with the clock tree.
+    // reset edge counts
     task automatic track_reset();
         if (!rst_n) begin
             if (high_edges != 0)
@@ -440,6 +437,10 @@ module cps_interp_tb;
             take_beat();
     endtask
 
+    // Everything is driven and sampled on the falling edge. The outputs then
+    // hold what the last rising edge left, and the inputs settle half a
+    // period before the next one, which keeps zero-delay gate runs free of
+    // races with the clock tree.
     event cycle_done;
 
     always @(negedge clk) begin
@@ -452,8 +453,9 @@ module cps_interp_tb;
         drive_quads();
 
         if (watchdog_armed && cycle - progress_cycle > STALL_LIMIT)
-            fail($sformatf("no transfer for %0d cycles: %s took %0d of %0d setup beats, %0d of %0d tiles, sent %0d of %0d beats",
-                           STALL_LIMIT, case_name, setup_next, setup_count, tile_next, tile_count, beat_index, beat_count));
+            fail($sformatf("%s: no transfer for %0d cycles, %s took %0d of %0d setup beats and %0d of %0d tiles, sent %0d of %0d beats",
+                           inputs_done() ? "missing beats" : "stalled", STALL_LIMIT, case_name,
+                           setup_next, setup_count, tile_next, tile_count, beat_index, beat_count));
         if (cycle > cycle_limit)
             fail($sformatf("watchdog: %0d cycles", cycle_limit));
 
@@ -468,8 +470,7 @@ module cps_interp_tb;
     // Sequences
     // ========================================================================
 
-    // The new stream is offered from the next falling edge, with valid set
-    // at once, and the beat count starts over for the prefix check.
+    // both input links from their first entry
     task automatic restart_links();
         setup_valid    = 1'b0;
         setup_taken    = 1'b0;
@@ -502,7 +503,7 @@ module cps_interp_tb;
         while (!(inputs_done() && beat_index == beat_count))
             tick();
 
-        // drain, so an extra beat shows
+        // drain
         quad_mode = QUAD_HIGH;
         repeat (DRAIN_CYCLES)
             tick();
@@ -523,12 +524,14 @@ module cps_interp_tb;
         bist_idle_check = 1'b1;
         load_case(name);
 
+        // reset from time 0
         hold_reset(RESET_CYCLES + 2 + random_below(8));
         reset_end = cycle;
         quad_mode = random_pace ? QUAD_RANDOM : QUAD_HIGH;
         restart_links();
         run_to_end();
 
+        // figures
         if (name == "workload") begin
             $display("FIGURE beats_per_kcycle %0d", beats_per_kcycle());
             $display("FIGURE cycles %0d", last_beat_cycle - reset_end);
@@ -555,6 +558,7 @@ module cps_interp_tb;
 
     task automatic reset_test();
         int target;
+        int plane_start;
         int plane_beat;
         int longer;
 
@@ -581,17 +585,17 @@ module cps_interp_tb;
         restart_links();
 
         // inside a plane packet, longer, quad_ready low
-        plane_beat = find_plane_packet();
-        if (plane_beat < 0)
+        plane_start = find_plane_packet();
+        if (plane_start < 0)
             fail("reset_a holds no plane packet");
-        plane_beat = plane_beat + random_below(2);
-        while (setup_took != plane_beat)
+        plane_beat = random_below(2);
+        while (setup_took != plane_start + plane_beat)
             tick();
         setup_enable = 1'b0;
         quad_mode    = QUAD_LOW;
         longer       = RESET_CYCLES + 4 + random_below(28);
-        $display("reset 2 (%0d cycles) after setup beat %0d, inside a plane packet, after beat %0d of %0d",
-                 longer, plane_beat, beat_index, beat_count);
+        $display("reset 2 (%0d cycles) after beat %0d of the plane packet at setup beat %0d, after quad beat %0d of %0d",
+                 longer, plane_beat, plane_start, beat_index, beat_count);
         rst_n = 1'b0;
         repeat (RESET_ACTS + 1)
             tick();
@@ -705,6 +709,7 @@ module cps_interp_tb;
             pace_hold[i]    = 0;
         end
 
+        // plusargs
         test_name = "workload";
         seed      = 1;
         void'($value$plusargs("test=%s", test_name));
