@@ -28,7 +28,7 @@ BAD_DEF = $(FLOW_DIR)/cps_interp_bad.def
 .PHONY: check-floorplan-bad
 check-floorplan-bad: $(PLACED_DEF)
 	sed -E -e '/^ *- u_coeff1[.]u_macro /s/\) N ;/) FN ;/' \
-	       -e '/^ *- tile_data\[5\] /,/;/s/PLACED \( [0-9-]+ [0-9-]+ \)/PLACED ( 100000 184950 )/' \
+	       -e '/^ *- tile_data\[5\] /,/;/s/(PLACED|FIXED) \( [0-9-]+ [0-9-]+ \)/\1 ( 100000 184938 )/' \
 	       $(PLACED_DEF) > $(BAD_DEF)
 	DEF_FILE=$(BAD_DEF) $(CHECK_FLOORPLAN) > $(FLOW_DIR)/check_floorplan_bad.log 2>&1; \
 	    status=$$?; grep -E '^(PASS|FAIL|check_floorplan)' $(FLOW_DIR)/check_floorplan_bad.log; \
@@ -42,7 +42,7 @@ check-floorplan-bad: $(PLACED_DEF)
 # ----------------------------------------------------------------------------
 .PHONY: early
 early: $(PLACED_DEF)
-	signoff run signoff/cps_interp.toml --early $(PLACED_DEF)
+	signoff run -j $(THREADS) signoff/cps_interp.toml --early $(PLACED_DEF)
 
 # ----------------------------------------------------------------------------
 # Lane comparison
