@@ -6,12 +6,14 @@ FLOW_HOME     ?= /opt/orfs/flow
 LANES         ?= 2
 THREADS       ?= 6
 RTL_LIST      ?= rtl/files.f
-FLOW_DIR      ?= build/flow/lanes$(LANES)
+# The chosen two lanes build in build/flow itself, one lane beside it.
+FLOW_DIR_2     = build/flow
+FLOW_DIR_1     = build/flow/lanes1
+FLOW_DIR      ?= $(FLOW_DIR_$(LANES))
 
 SYNTH_DIR      = $(FLOW_DIR)/synth
-ORFS_DIR       = $(FLOW_DIR)/orfs
-RESULTS        = $(ORFS_DIR)/results/asap7/cps_interp/base
-REPORTS        = $(ORFS_DIR)/reports/asap7/cps_interp/base
+RESULTS        = $(FLOW_DIR)/results/asap7/cps_interp/base
+REPORTS        = $(FLOW_DIR)/reports/asap7/cps_interp/base
 NETLIST        = $(SYNTH_DIR)/cps_interp.v
 PLACED_DEF     = $(FLOW_DIR)/cps_interp_placed.def
 PLACED_V       = $(FLOW_DIR)/cps_interp_placed.v
@@ -65,7 +67,7 @@ synth: $(NETLIST)
 DONT_USE       = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQNx1* DHLx* DLLx*
 
 ORFS           = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-                 DESIGN_CONFIG=flow/config.mk WORK_HOME=$(ORFS_DIR) \
+                 DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_DIR) \
                  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
                  SYNTH_NETLIST_FILES=$(NETLIST) DONT_USE_CELLS="$(DONT_USE)"
 
@@ -74,17 +76,26 @@ FLOORPLAN_INPUTS = $(NETLIST) flow/config.mk flow/setup_check.tcl flow/floorplan
 PLACE_INPUTS     = $(FLOW_DIR)/floorplan.sha flow/scan_stitch.tcl flow/scan_enable_tree.tcl \
                    flow/place_repair.tcl flow/place_check.tcl flow/export.tcl
 
-$(FLOW_DIR)/floorplan.sha: FORCE
+$(FLOW_DIR)/floorplan.sha: $(NETLIST) FORCE
 	$(call content_stamp,$(FLOORPLAN_INPUTS),$(ORFS))
 
+# A name in the constraints that matches nothing is only a warning of the
+# timer, so the log of the step that first reads them is searched for one.
+# $(1) is the work folder, $(2) the constraints.
+run_floorplan  = rm -rf $(addprefix $(1)/,results logs reports objects) && \
+                 $(ORFS) WORK_HOME=$(1) SDC_FILE=$(2) do-yosys-canonicalize do-yosys do-1_synth && \
+                 { ! grep -E '^\[WARNING STA-[0-9]+\] .*(not found|does nothing)' \
+                       $(1)/logs/asap7/cps_interp/base/1_synth.log || \
+                   { echo "constraints name objects that do not exist"; false; }; } && \
+                 $(ORFS) WORK_HOME=$(1) SDC_FILE=$(2) do-floorplan
+
 $(RESULTS)/2_floorplan.odb: $(FLOW_DIR)/floorplan.sha
-	rm -rf $(ORFS_DIR)
-	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth do-floorplan
+	$(call run_floorplan,$(FLOW_DIR),constraints/cps_interp_func.sdc)
 
 .PHONY: floorplan
 floorplan: $(RESULTS)/2_floorplan.odb
 
-$(FLOW_DIR)/place.sha: FORCE
+$(FLOW_DIR)/place.sha: $(FLOW_DIR)/floorplan.sha FORCE
 	$(call content_stamp,$(PLACE_INPUTS))
 
 $(RESULTS)/3_place.odb: $(FLOW_DIR)/place.sha $(RESULTS)/2_floorplan.odb
@@ -103,7 +114,7 @@ place: $(PLACED_DEF)
 # ----------------------------------------------------------------------------
 # The checker refuses paths through a symbolic link and inputs in its own
 # folder, so it runs in the real build folder with its inputs one below.
-EQ_DIR         = $(realpath build)/flow/lanes$(LANES)/eqcheck
+EQ_DIR         = $(realpath build)$(patsubst build%,%,$(FLOW_DIR))/eqcheck
 EQ_LIBS        = $(foreach vt,LVT RVT SLVT,$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
                    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
                    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
@@ -125,3 +136,26 @@ $(FLOW_DIR)/eqcheck.pass: $(PLACED_DEF) tools/eqcheck.yaml
 
 .PHONY: eqcheck
 eqcheck: $(FLOW_DIR)/eqcheck.pass
+
+# ----------------------------------------------------------------------------
+# Guards of the flow
+# ----------------------------------------------------------------------------
+# Each spoiled copy of the functional constraints must stop the flow before
+# placement, for its own reason: outputs without a budget, and a port name
+# that does not exist.
+GUARD_DIR      = $(FLOW_DIR)/guards
+INLINE_COMMON  = sed -e '/^source constraints/r constraints/cps_interp_common.sdc' \
+                     -e '/^source constraints/d' constraints/cps_interp_func.sdc
+
+.PHONY: check-flow-guards
+check-flow-guards: $(NETLIST)
+	rm -rf $(GUARD_DIR) && mkdir -p $(GUARD_DIR)
+	$(INLINE_COMMON) | grep -v 'quad_outputs$$' > $(GUARD_DIR)/unconstrained.sdc
+	{ $(INLINE_COMMON); echo 'set_input_delay 0 -clock clk [get_ports tile_last]'; } > $(GUARD_DIR)/unmatched.sdc
+	! { $(call run_floorplan,$(GUARD_DIR)/unconstrained,$(GUARD_DIR)/unconstrained.sdc); } \
+	    > $(GUARD_DIR)/unconstrained.log 2>&1
+	grep -q 'output ports missing set_output_delay' $(GUARD_DIR)/unconstrained.log
+	! { $(call run_floorplan,$(GUARD_DIR)/unmatched,$(GUARD_DIR)/unmatched.sdc); } \
+	    > $(GUARD_DIR)/unmatched.log 2>&1
+	grep -q "port 'tile_last' not found" $(GUARD_DIR)/unmatched.log
+	@echo "check-flow-guards: both spoiled constraints stopped the flow"
