@@ -17,8 +17,10 @@ module cps_derivative #(
     input  wire [106*LANES-1:0] lane_side,
     input  wire                 grad_valid,
     input  wire [191:0]         grad_data,
-    output wire                 beat_valid,
-    output wire [383:0]         beat_data
+    output reg                  body_valid,
+    output wire [319:0]         body_data,
+    output wire                 derivative_valid,
+    output wire [63:0]          derivative_data
 );
 
     localparam MUL_LATENCY  = 3;
@@ -30,9 +32,6 @@ module cps_derivative #(
     // Eight entries cover every quad in flight through a lane of up to 16
     // stages at full rate; an entry is written in the cycle it is read.
     localparam QUEUE_DEPTH = 8;
-
-    // Beat without its derivatives: bits 255:0 and 361:320 of the quad beat
-    localparam BODY_WIDTH = 298;
 
     genvar s;
     genvar e;
@@ -168,7 +167,7 @@ module cps_derivative #(
     endgenerate
 
     // ------------------------------------------------------------------------
-    // Beat register
+    // Body register
     // ------------------------------------------------------------------------
 
     // End-only quads keep only their header and flags.
@@ -178,9 +177,8 @@ module cps_derivative #(
     wire [41:0] header = {no_pixels, side[104], side[103], kept_b[128], kept_a[128],
                           pixel[1], side[102:99], side[98:91], side[90:79], side[78:67]};
 
-    wire                  body_clk;
-    reg                   body_valid;
-    reg  [BODY_WIDTH-1:0] body;
+    wire         body_clk;
+    reg  [297:0] body;
 
     always @(posedge clk) begin
         if (reset)
@@ -239,7 +237,7 @@ module cps_derivative #(
         end
     endgenerate
 
-    assign beat_valid = valid[LATENCY-1];
+    assign derivative_valid = valid[LATENCY-1];
 
     // ------------------------------------------------------------------------
     // t = value0 times the 1/w slope
@@ -332,21 +330,6 @@ module cps_derivative #(
         end
     endgenerate
 
-    wire [BODY_WIDTH-1:0] body_chain [0:LATENCY];
-
-    assign body_chain[0] = body;
-
-    generate
-        for (s = 0; s < LATENCY; s = s + 1) begin : body_delay
-            reg [BODY_WIDTH-1:0] held;
-
-            always @(posedge stage_clk[s])
-                held <= body_chain[s];
-
-            assign body_chain[s + 1] = held;
-        end
-    endgenerate
-
     wire [31:0] di;
     wire [31:0] dj;
 
@@ -365,12 +348,13 @@ module cps_derivative #(
     );
 
     // ------------------------------------------------------------------------
-    // Quad beat
+    // Beat parts
     // ------------------------------------------------------------------------
 
-    wire [BODY_WIDTH-1:0] body_out = body_chain[LATENCY];
-
-    assign beat_data = {22'd0, body_out[297:256], dj, di, body_out[255:0]};
+    // The body leaves the cycle after the lanes give it, and the derivatives
+    // follow it into the same staging entry LATENCY cycles later.
+    assign body_data       = {22'd0, body};
+    assign derivative_data = {dj, di};
 
     // ------------------------------------------------------------------------
     // Assertions

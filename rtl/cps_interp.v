@@ -124,14 +124,18 @@ module cps_interp #(
     wire [32*LANES-1:0]         lane_out_i;
     wire [32*LANES-1:0]         lane_out_j;
     wire [SIDE_WIDTH*LANES-1:0] lane_out_side;
-    wire                        beat_valid;
-    wire [383:0]                beat_data;
+    wire                        body_valid;
+    wire [319:0]                body_data;
+    wire                        derivative_valid;
+    wire [63:0]                 derivative_data;
 
     // staging memory
     wire         st_read_en;
     wire [6:0]   st_read_addr;
-    wire         st_write_en;
-    wire [6:0]   st_write_addr;
+    wire         st_body_write_en;
+    wire [6:0]   st_body_write_addr;
+    wire         st_derivative_write_en;
+    wire [6:0]   st_derivative_write_addr;
     wire [383:0] st_wdata;
     wire [383:0] st_rdata;
 
@@ -313,41 +317,47 @@ module cps_interp #(
     cps_derivative #(
         .LANES (LANES)
     ) u_derivative (
-        .clk        (clk),
-        .reset      (unit_reset[RESET_DERIVATIVE]),
-        .scan_en    (scan_en),
-        .test_mode  (test_mode),
-        .bist_en    (bist_en),
-        .lane_valid (lane_out_valid),
-        .lane_w     (lane_out_w),
-        .lane_i     (lane_out_i),
-        .lane_j     (lane_out_j),
-        .lane_side  (lane_out_side),
-        .grad_valid (grad_valid),
-        .grad_data  (grad_data),
-        .beat_valid (beat_valid),
-        .beat_data  (beat_data)
+        .clk              (clk),
+        .reset            (unit_reset[RESET_DERIVATIVE]),
+        .scan_en          (scan_en),
+        .test_mode        (test_mode),
+        .bist_en          (bist_en),
+        .lane_valid       (lane_out_valid),
+        .lane_w           (lane_out_w),
+        .lane_i           (lane_out_i),
+        .lane_j           (lane_out_j),
+        .lane_side        (lane_out_side),
+        .grad_valid       (grad_valid),
+        .grad_data        (grad_data),
+        .body_valid       (body_valid),
+        .body_data        (body_data),
+        .derivative_valid (derivative_valid),
+        .derivative_data  (derivative_data)
     );
 
     cps_output_stage u_output_stage (
-        .clk            (clk),
-        .reset          (unit_reset[RESET_OUTPUT]),
-        .scan_en        (scan_en),
-        .test_mode      (test_mode),
-        .bist_en        (bist_en),
-        .beat_valid     (beat_valid),
-        .beat_data      (beat_data),
-        .quad_credit_ok (quad_credit_ok),
-        .quad_issued    (quad_issued),
-        .st_read_en     (st_read_en),
-        .st_read_addr   (st_read_addr),
-        .st_write_en    (st_write_en),
-        .st_write_addr  (st_write_addr),
-        .st_wdata       (st_wdata),
-        .st_rdata       (st_rdata),
-        .quad_valid     (quad_valid),
-        .quad_ready     (quad_ready),
-        .quad_data      (quad_data)
+        .clk                      (clk),
+        .reset                    (unit_reset[RESET_OUTPUT]),
+        .scan_en                  (scan_en),
+        .test_mode                (test_mode),
+        .bist_en                  (bist_en),
+        .body_valid               (body_valid),
+        .body_data                (body_data),
+        .derivative_valid         (derivative_valid),
+        .derivative_data          (derivative_data),
+        .quad_credit_ok           (quad_credit_ok),
+        .quad_issued              (quad_issued),
+        .st_read_en               (st_read_en),
+        .st_read_addr             (st_read_addr),
+        .st_body_write_en         (st_body_write_en),
+        .st_body_write_addr       (st_body_write_addr),
+        .st_derivative_write_en   (st_derivative_write_en),
+        .st_derivative_write_addr (st_derivative_write_addr),
+        .st_wdata                 (st_wdata),
+        .st_rdata                 (st_rdata),
+        .quad_valid               (quad_valid),
+        .quad_ready               (quad_ready),
+        .quad_data                (quad_data)
     );
 
     // ------------------------------------------------------------------------
@@ -567,13 +577,15 @@ module cps_interp #(
     // Staging memories, east BIST group
     // ------------------------------------------------------------------------
 
+    // Macro 4 takes the derivatives, which come after the rest of the beat.
+
     cps_sram_staging u_staging0 (
         .clk        (clk),
         .bist_en    (bist_en),
         .read_en    (st_read_en),
         .read_addr  (st_read_addr),
-        .write_en   (st_write_en),
-        .write_addr (st_write_addr),
+        .write_en   (st_body_write_en),
+        .write_addr (st_body_write_addr),
         .wdata      (st_wdata[63:0]),
         .rdata      (st_rdata[63:0]),
         .bist_ce    (east_ce),
@@ -587,8 +599,8 @@ module cps_interp #(
         .bist_en    (bist_en),
         .read_en    (st_read_en),
         .read_addr  (st_read_addr),
-        .write_en   (st_write_en),
-        .write_addr (st_write_addr),
+        .write_en   (st_body_write_en),
+        .write_addr (st_body_write_addr),
         .wdata      (st_wdata[127:64]),
         .rdata      (st_rdata[127:64]),
         .bist_ce    (east_ce),
@@ -602,8 +614,8 @@ module cps_interp #(
         .bist_en    (bist_en),
         .read_en    (st_read_en),
         .read_addr  (st_read_addr),
-        .write_en   (st_write_en),
-        .write_addr (st_write_addr),
+        .write_en   (st_body_write_en),
+        .write_addr (st_body_write_addr),
         .wdata      (st_wdata[191:128]),
         .rdata      (st_rdata[191:128]),
         .bist_ce    (east_ce),
@@ -617,8 +629,8 @@ module cps_interp #(
         .bist_en    (bist_en),
         .read_en    (st_read_en),
         .read_addr  (st_read_addr),
-        .write_en   (st_write_en),
-        .write_addr (st_write_addr),
+        .write_en   (st_body_write_en),
+        .write_addr (st_body_write_addr),
         .wdata      (st_wdata[255:192]),
         .rdata      (st_rdata[255:192]),
         .bist_ce    (east_ce),
@@ -632,8 +644,8 @@ module cps_interp #(
         .bist_en    (bist_en),
         .read_en    (st_read_en),
         .read_addr  (st_read_addr),
-        .write_en   (st_write_en),
-        .write_addr (st_write_addr),
+        .write_en   (st_derivative_write_en),
+        .write_addr (st_derivative_write_addr),
         .wdata      (st_wdata[319:256]),
         .rdata      (st_rdata[319:256]),
         .bist_ce    (east_ce),
@@ -647,8 +659,8 @@ module cps_interp #(
         .bist_en    (bist_en),
         .read_en    (st_read_en),
         .read_addr  (st_read_addr),
-        .write_en   (st_write_en),
-        .write_addr (st_write_addr),
+        .write_en   (st_body_write_en),
+        .write_addr (st_body_write_addr),
         .wdata      (st_wdata[383:320]),
         .rdata      (st_rdata[383:320]),
         .bist_ce    (east_ce),

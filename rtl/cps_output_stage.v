@@ -9,9 +9,11 @@ module cps_output_stage (
     input  wire         test_mode,
     input  wire         bist_en,
 
-    // beats from the derivative unit
-    input  wire         beat_valid,
-    input  wire [383:0] beat_data,
+    // beat parts from the derivative unit
+    input  wire         body_valid,
+    input  wire [319:0] body_data,
+    input  wire         derivative_valid,
+    input  wire [63:0]  derivative_data,
 
     // credit to the coverage merge
     output reg          quad_credit_ok,
@@ -20,8 +22,10 @@ module cps_output_stage (
     // staging memory
     output wire         st_read_en,
     output wire [6:0]   st_read_addr,
-    output wire         st_write_en,
-    output wire [6:0]   st_write_addr,
+    output wire         st_body_write_en,
+    output wire [6:0]   st_body_write_addr,
+    output wire         st_derivative_write_en,
+    output wire [6:0]   st_derivative_write_addr,
     output wire [383:0] st_wdata,
     input  wire [383:0] st_rdata,
 
@@ -32,7 +36,10 @@ module cps_output_stage (
 );
 
     // One staging entry is kept out of the credit, so the FIFO never fills
-    // and a write never meets a read of the same entry.
+    // and a write never meets a read of the same entry. Bodies written ahead
+    // of their derivatives keep this: a read with fewer than two beats beyond
+    // the FIFO comes within two cycles of an empty FIFO, and otherwise the
+    // credit leaves at most 127 entries written.
     localparam [7:0] CAPACITY = 8'd130;
 
     wire test_enable = scan_en | test_mode;
@@ -41,14 +48,19 @@ module cps_output_stage (
     // Staging FIFO
     // ------------------------------------------------------------------------
 
-    reg [7:0] write_pointer;
+    // Macro 4 holds the derivatives and has its own write port. An entry
+    // is complete, and may be read, once its derivatives are written.
+    reg [7:0] body_pointer;
+    reg [7:0] derivative_pointer;
     reg [7:0] read_pointer;
 
-    wire staging_empty = (write_pointer == read_pointer);
+    wire staging_empty = (derivative_pointer == read_pointer);
 
-    assign st_write_en   = beat_valid;
-    assign st_write_addr = write_pointer[6:0];
-    assign st_wdata      = beat_data;
+    assign st_body_write_en         = body_valid;
+    assign st_body_write_addr       = body_pointer[6:0];
+    assign st_derivative_write_en   = derivative_valid;
+    assign st_derivative_write_addr = derivative_pointer[6:0];
+    assign st_wdata                 = {body_data[319:256], derivative_data, body_data[255:0]};
 
     // ------------------------------------------------------------------------
     // Prefetch buffer
@@ -76,15 +88,19 @@ module cps_output_stage (
     // pointers and occupancy
     always @(posedge clk) begin
         if (reset) begin
-            write_pointer  <= 8'd0;
-            read_pointer   <= 8'd0;
-            read_pending   <= 1'b0;
-            prefetch_count <= 2'd0;
-            prefetch_head  <= 1'b0;
-            prefetch_tail  <= 1'b0;
+            body_pointer       <= 8'd0;
+            derivative_pointer <= 8'd0;
+            read_pointer       <= 8'd0;
+            read_pending       <= 1'b0;
+            prefetch_count     <= 2'd0;
+            prefetch_head      <= 1'b0;
+            prefetch_tail      <= 1'b0;
         end else begin
-            if (beat_valid) begin
-                write_pointer <= write_pointer + 8'd1;
+            if (body_valid) begin
+                body_pointer <= body_pointer + 8'd1;
+            end
+            if (derivative_valid) begin
+                derivative_pointer <= derivative_pointer + 8'd1;
             end
             if (st_read_en) begin
                 read_pointer <= read_pointer + 8'd1;
@@ -175,5 +191,18 @@ module cps_output_stage (
             quad_credit_ok <= (outstanding_issued <= CAPACITY - 8'd2);
         end
     end
+
+    // ------------------------------------------------------------------------
+    // Assertions
+    // ------------------------------------------------------------------------
+
+    derivative_behind_body: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+        derivative_valid |-> derivative_pointer != body_pointer)
+        else $error("derivatives written ahead of their body");
+
+    read_apart_from_write: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+        st_read_en |-> !(body_valid && st_body_write_addr == st_read_addr)
+                       && !(derivative_valid && st_derivative_write_addr == st_read_addr))
+        else $error("staging read and write of one entry");
 
 endmodule

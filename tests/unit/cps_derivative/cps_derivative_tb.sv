@@ -15,6 +15,7 @@ module cps_derivative_harness #(
 
     localparam LANE_LATENCY = 13;
     localparam LATENCY      = 11;
+    localparam BODY_LEAD    = 10;
     localparam MAX_QUADS    = 4096;
     localparam MAX_CYCLES   = MAX_QUADS * 8;
     localparam RESET_QUAD   = 700;
@@ -30,8 +31,10 @@ module cps_derivative_harness #(
     reg [106*LANES-1:0] lane_side;
     reg                 grad_valid;
     reg [191:0]         grad_data;
-    wire                beat_valid;
-    wire [383:0]        beat_data;
+    wire                body_valid;
+    wire [319:0]        body_data;
+    wire                derivative_valid;
+    wire [63:0]         derivative_data;
 
     cps_derivative #(
         .LANES (LANES)
@@ -47,9 +50,11 @@ module cps_derivative_harness #(
         .lane_j     (lane_j),
         .lane_side  (lane_side),
         .grad_valid (grad_valid),
-        .grad_data  (grad_data),
-        .beat_valid (beat_valid),
-        .beat_data  (beat_data)
+        .grad_data        (grad_data),
+        .body_valid       (body_valid),
+        .body_data        (body_data),
+        .derivative_valid (derivative_valid),
+        .derivative_data  (derivative_data)
     );
 
     // A record is the gradients, four lane results (sideband, w, i, j) and
@@ -58,11 +63,13 @@ module cps_derivative_harness #(
     reg [31:0]   count [0:0];
 
     // Events by cycle: record of the gradients, quad * 4 + pixel in each lane,
-    // quad * 2 + beat expected at the output
+    // quad * 2 + beat expected at the derivative output. The beat's body comes
+    // BODY_LEAD cycles ahead of its derivatives.
     integer grad_at  [0:MAX_CYCLES-1];
     integer lane0_at [0:MAX_CYCLES-1];
     integer lane1_at [0:MAX_CYCLES-1];
     integer beat_at  [0:MAX_CYCLES-1];
+    integer body_at  [0:MAX_CYCLES-1];
 
     integer total;
     integer cycle;
@@ -105,6 +112,7 @@ module cps_derivative_harness #(
                 lane0_at[c] = -1;
                 lane1_at[c] = -1;
                 beat_at[c]  = -1;
+                body_at[c]  = -1;
             end
             start = 8;
             reset_cycle = -1;
@@ -119,6 +127,8 @@ module cps_derivative_harness #(
                             beat_at[c] = -1;
                             beats_dropped = beats_dropped + 1;
                         end
+                        if (c > reset_cycle)
+                            body_at[c] = -1;
                     end
                     start = start + 3;
                 end
@@ -135,12 +145,16 @@ module cps_derivative_harness #(
                     lane1_at[start + LANE_LATENCY + 1] = quad * 4 + 3;
                     beat_at[start + LANE_LATENCY + LATENCY]     = quad * 2;
                     beat_at[start + LANE_LATENCY + 1 + LATENCY] = quad * 2 + 1;
+                    body_at[start + LANE_LATENCY + LATENCY - BODY_LEAD]     = quad * 2;
+                    body_at[start + LANE_LATENCY + 1 + LATENCY - BODY_LEAD] = quad * 2 + 1;
                     start = start + 2;
                 end else begin
                     for (pixel = 0; pixel < 4; pixel = pixel + 1)
                         lane0_at[start + LANE_LATENCY + pixel] = quad * 4 + pixel;
                     beat_at[start + LANE_LATENCY + 1 + LATENCY] = quad * 2;
                     beat_at[start + LANE_LATENCY + 3 + LATENCY] = quad * 2 + 1;
+                    body_at[start + LANE_LATENCY + 1 + LATENCY - BODY_LEAD] = quad * 2;
+                    body_at[start + LANE_LATENCY + 3 + LATENCY - BODY_LEAD] = quad * 2 + 1;
                     start = start + 4;
                 end
             end
@@ -201,22 +215,41 @@ module cps_derivative_harness #(
             @(negedge clk);
             cycle = cycle + 1;
 
-            // Check
-            if (beat_valid === 1'bx) begin
+            // Check the body
+            if (body_valid === 1'bx) begin
                 errors = errors + 1;
-                $display("LANES=%0d cycle %0d: beat_valid unknown", LANES, cycle);
-            end else if (beat_valid != (beat_at[cycle] >= 0)) begin
+                $display("LANES=%0d cycle %0d: body_valid unknown", LANES, cycle);
+            end else if (body_valid != (body_at[cycle] >= 0)) begin
                 errors = errors + 1;
                 if (errors <= 10)
-                    $display("LANES=%0d cycle %0d: beat_valid %0d, expected beat %0d",
-                             LANES, cycle, beat_valid, beat_at[cycle]);
-            end else if (beat_valid) begin
-                expected = records[beat_at[cycle] / 2][384 * (beat_at[cycle] % 2) +: 384];
-                if (beat_data !== expected) begin
+                    $display("LANES=%0d cycle %0d: body_valid %0d, expected beat %0d",
+                             LANES, cycle, body_valid, body_at[cycle]);
+            end else if (body_valid) begin
+                expected = records[body_at[cycle] / 2][384 * (body_at[cycle] % 2) +: 384];
+                if (body_data !== {expected[383:320], expected[255:0]}) begin
                     errors = errors + 1;
                     if (errors <= 10)
-                        $display("LANES=%0d beat %0d: got %096x\n    expected %096x",
-                                 LANES, beat_at[cycle], beat_data, expected);
+                        $display("LANES=%0d body of beat %0d: got %080x\n    expected %080x",
+                                 LANES, body_at[cycle], body_data, {expected[383:320], expected[255:0]});
+                end
+            end
+
+            // Check the derivatives
+            if (derivative_valid === 1'bx) begin
+                errors = errors + 1;
+                $display("LANES=%0d cycle %0d: derivative_valid unknown", LANES, cycle);
+            end else if (derivative_valid != (beat_at[cycle] >= 0)) begin
+                errors = errors + 1;
+                if (errors <= 10)
+                    $display("LANES=%0d cycle %0d: derivative_valid %0d, expected beat %0d",
+                             LANES, cycle, derivative_valid, beat_at[cycle]);
+            end else if (derivative_valid) begin
+                expected = records[beat_at[cycle] / 2][384 * (beat_at[cycle] % 2) +: 384];
+                if (derivative_data !== expected[319:256]) begin
+                    errors = errors + 1;
+                    if (errors <= 10)
+                        $display("LANES=%0d derivatives of beat %0d: got %016x, expected %016x",
+                                 LANES, beat_at[cycle], derivative_data, expected[319:256]);
                 end
                 beats_checked = beats_checked + 1;
             end

@@ -4,8 +4,9 @@
 
 module cps_output_stage_tb;
 
-    localparam CAPACITY = 130;
-    localparam STAGING  = 128;
+    localparam CAPACITY       = 130;
+    localparam STAGING        = 128;
+    localparam DERIVATIVE_LAG = 10;
 
     reg clk;
     reg reset;
@@ -18,14 +19,18 @@ module cps_output_stage_tb;
     // Device and staging memory
     // ------------------------------------------------------------------------
 
-    reg          beat_valid;
-    reg  [383:0] beat_data;
+    reg          body_valid;
+    reg  [319:0] body_data;
+    reg          derivative_valid;
+    reg  [63:0]  derivative_data;
     wire         quad_credit_ok;
     wire         quad_issued;
     wire         st_read_en;
     wire [6:0]   st_read_addr;
-    wire         st_write_en;
-    wire [6:0]   st_write_addr;
+    wire         st_body_write_en;
+    wire [6:0]   st_body_write_addr;
+    wire         st_derivative_write_en;
+    wire [6:0]   st_derivative_write_addr;
     wire [383:0] st_wdata;
     wire [383:0] st_rdata;
     wire         quad_valid;
@@ -37,20 +42,24 @@ module cps_output_stage_tb;
         .reset          (reset),
         .scan_en        (1'b0),
         .test_mode      (1'b0),
-        .bist_en        (bist_en),
-        .beat_valid     (beat_valid),
-        .beat_data      (beat_data),
-        .quad_credit_ok (quad_credit_ok),
-        .quad_issued    (quad_issued),
-        .st_read_en     (st_read_en),
-        .st_read_addr   (st_read_addr),
-        .st_write_en    (st_write_en),
-        .st_write_addr  (st_write_addr),
-        .st_wdata       (st_wdata),
-        .st_rdata       (st_rdata),
-        .quad_valid     (quad_valid),
-        .quad_ready     (quad_ready),
-        .quad_data      (quad_data)
+        .bist_en                  (bist_en),
+        .body_valid               (body_valid),
+        .body_data                (body_data),
+        .derivative_valid         (derivative_valid),
+        .derivative_data          (derivative_data),
+        .quad_credit_ok           (quad_credit_ok),
+        .quad_issued              (quad_issued),
+        .st_read_en               (st_read_en),
+        .st_read_addr             (st_read_addr),
+        .st_body_write_en         (st_body_write_en),
+        .st_body_write_addr       (st_body_write_addr),
+        .st_derivative_write_en   (st_derivative_write_en),
+        .st_derivative_write_addr (st_derivative_write_addr),
+        .st_wdata                 (st_wdata),
+        .st_rdata                 (st_rdata),
+        .quad_valid               (quad_valid),
+        .quad_ready               (quad_ready),
+        .quad_data                (quad_data)
     );
 
     genvar k;
@@ -61,8 +70,8 @@ module cps_output_stage_tb;
                 .bist_en    (bist_en),
                 .read_en    (st_read_en),
                 .read_addr  (st_read_addr),
-                .write_en   (st_write_en),
-                .write_addr (st_write_addr),
+                .write_en   (k == 4 ? st_derivative_write_en : st_body_write_en),
+                .write_addr (k == 4 ? st_derivative_write_addr : st_body_write_addr),
                 .wdata      (st_wdata[64*k +: 64]),
                 .rdata      (st_rdata[64*k +: 64]),
                 .bist_ce    (1'b0),
@@ -77,8 +86,9 @@ module cps_output_stage_tb;
     // Merge and lane pipeline model
     // ------------------------------------------------------------------------
 
-    // The merge issues at most one quad every two cycles, and its two beats
-    // reach the output stage after a fixed latency.
+    // The merge issues at most one quad every two cycles, and the bodies of
+    // its two beats reach the output stage after a fixed latency. Their
+    // derivatives follow DERIVATIVE_LAG cycles later.
     integer      latency;
     integer      issue_percent;
     integer      ready_percent;
@@ -86,8 +96,11 @@ module cps_output_stage_tb;
     reg          want_issue;
     reg  [255:0] slot_valid;
     reg  [383:0] slot_data [0:255];
+    reg  [DERIVATIVE_LAG-1:0] lag_valid;
+    reg  [63:0]  lag_data [0:DERIVATIVE_LAG-1];
     integer      cycle;
     integer      sequence_number;
+    integer      lag;
 
     assign quad_issued = want_issue & quad_credit_ok & ~issued_last & ~reset & ~bist_en;
 
@@ -156,8 +169,11 @@ module cps_output_stage_tb;
         end
 
         // staging memory use
-        if (st_read_en && st_write_en && st_read_addr == st_write_addr) fail("read and write of one staging entry");
-        if (st_write_en) staging_count = staging_count + 1;
+        if (st_read_en && st_body_write_en && st_read_addr == st_body_write_addr)
+            fail("read and body write of one staging entry");
+        if (st_read_en && st_derivative_write_en && st_read_addr == st_derivative_write_addr)
+            fail("read and derivative write of one staging entry");
+        if (st_body_write_en) staging_count = staging_count + 1;
         if (st_read_en) staging_count = staging_count - 1;
         if (staging_count > STAGING) fail("staging FIFO overflow");
         if (staging_count < 0) fail("staging FIFO underflow");
@@ -176,9 +192,17 @@ module cps_output_stage_tb;
         if (outstanding > max_outstanding) max_outstanding = outstanding;
         issued_last <= quad_issued;
 
-        // beat delivery
-        beat_valid <= slot_valid[(cycle + 1) % 256];
-        beat_data  <= slot_data[(cycle + 1) % 256];
+        // beat delivery, body first
+        body_valid       <= slot_valid[(cycle + 1) % 256];
+        body_data        <= {slot_data[(cycle + 1) % 256][383:320], slot_data[(cycle + 1) % 256][255:0]};
+        derivative_valid <= lag_valid[DERIVATIVE_LAG-1];
+        derivative_data  <= lag_data[DERIVATIVE_LAG-1];
+        for (lag = DERIVATIVE_LAG - 1; lag > 0; lag = lag - 1) begin
+            lag_valid[lag] = lag_valid[lag-1];
+            lag_data[lag]  = lag_data[lag-1];
+        end
+        lag_valid[0] = slot_valid[(cycle + 1) % 256];
+        lag_data[0]  = slot_data[(cycle + 1) % 256][319:256];
         if (slot_valid[(cycle + 1) % 256]) begin
             expected.push_back(slot_data[(cycle + 1) % 256]);
             slot_valid[(cycle + 1) % 256] = 1'b0;
@@ -191,9 +215,11 @@ module cps_output_stage_tb;
         // reset and BIST lose everything in flight
         if (reset || bist_en) begin
             expected.delete();
-            slot_valid  = 256'd0;
-            beat_valid  <= 1'b0;
-            outstanding = 0;
+            slot_valid       = 256'd0;
+            lag_valid        = {DERIVATIVE_LAG{1'b0}};
+            body_valid       <= 1'b0;
+            derivative_valid <= 1'b0;
+            outstanding      = 0;
         end
         if (reset) staging_count = 0;
     end
@@ -246,8 +272,11 @@ module cps_output_stage_tb;
         ready_percent   = 100;
         reset           = 1'b1;
         bist_en         = 1'b0;
-        beat_valid      = 1'b0;
-        beat_data       = 384'd0;
+        body_valid       = 1'b0;
+        body_data        = 320'd0;
+        derivative_valid = 1'b0;
+        derivative_data  = 64'd0;
+        lag_valid        = {DERIVATIVE_LAG{1'b0}};
         quad_ready      = 1'b0;
         want_issue      = 1'b0;
         issued_last     = 1'b0;
