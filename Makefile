@@ -60,6 +60,7 @@ ci-flow:
 	$(MAKE) place
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-bad
+	$(MAKE) check-flow-guards
 	$(MAKE) eqcheck
 	$(MAKE) early
 

@@ -17,7 +17,12 @@ set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.5e-01
 # Each macro draws its specified power plus the 2.85 mW that its Liberty
 # charges per clock pin at 1.06 GHz (two pins on a register file). The
 # logic is not placed yet. The drop is taken at the typical 0.7 V.
-set macro_mw {fakeram_256x64 2.5 fakeram7_256x32 1.5 fakeregfile_64x64 1.5 fakeregfile_128x64 1.5}
+set macro_mw {
+    fakeram_256x64      2.5
+    fakeram7_256x32     1.5
+    fakeregfile_64x64   1.5
+    fakeregfile_128x64  1.5
+}
 set total_mw 0.0
 foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
@@ -30,10 +35,25 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "pdn_check: macro power [format %.1f $total_mw] mW"
 
-set_pdnsim_net_voltage -net VDD -voltage 0.7 -corner slow
+set supply 0.7
+set_pdnsim_net_voltage -net VDD -voltage $supply -corner slow
 
 set report_dir $::env(REPORTS_DIR)
-foreach net {VDD VSS} {
-    analyze_power_grid -net $net -corner slow \
-        -voltage_file $report_dir/ir_floorplan_$net.csv
+set summary [open $report_dir/ir_floorplan.txt w]
+foreach net {VDD VSS} nominal [list $supply 0.0] {
+    set file $report_dir/ir_floorplan_$net.csv
+    analyze_power_grid -net $net -corner slow -voltage_file $file
+
+    # Worst drop over all pins, from the voltage file
+    set channel [open $file]
+    gets $channel
+    set worst 0.0
+    while {[gets $channel line] >= 0} {
+        set drop [expr {abs($nominal - [lindex [split $line ,] end])}]
+        set worst [expr {max($worst, $drop)}]
+    }
+    close $channel
+    puts $summary [format "%-4s worst drop %.1f mV, %.2f%% of %.2f V, macros %.1f mW" \
+        $net [expr {$worst * 1e3}] [expr {100 * $worst / $supply}] $supply $total_mw]
 }
+close $summary
