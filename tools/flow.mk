@@ -45,10 +45,10 @@ FORCE:
 # ----------------------------------------------------------------------------
 SYNTH_INPUTS   = $(RTL_LIST) $(RTL_FILES) tools/synth.tcl constraints/*.sdc
 
-$(SYNTH_DIR)/inputs.sha: FORCE
+$(SYNTH_DIR)/synth.sha: FORCE
 	$(call content_stamp,$(SYNTH_INPUTS),LANES=$(LANES) $(RTL_FILES))
 
-$(NETLIST): $(SYNTH_DIR)/inputs.sha
+$(NETLIST): $(SYNTH_DIR)/synth.sha
 	@mkdir -p $(SYNTH_DIR)
 	rm -rf $(SYNTH_DIR)/stages
 	gatesyn tools/synth.tcl $(SYNTH_DIR) $(RTL_LIST) $(LANES) $(THREADS) 2>&1 | tee $(SYNTH_DIR)/synth.log; test $${PIPESTATUS[0]} -eq 0
@@ -81,13 +81,13 @@ $(FLOW_DIR)/floorplan.sha: $(NETLIST) FORCE
 
 # A name in the constraints that matches nothing is only a warning of the
 # timer, so the log of the step that first reads them is searched for one.
-# $(1) is the work folder, $(2) the constraints.
+# $(1) is the work folder, $(2) the constraints, $(3) further settings.
 run_floorplan  = rm -rf $(addprefix $(1)/,results logs reports objects) && \
-                 $(ORFS) WORK_HOME=$(1) SDC_FILE=$(2) do-yosys-canonicalize do-yosys do-1_synth && \
+                 $(ORFS) WORK_HOME=$(1) SDC_FILE=$(2) $(3) do-yosys-canonicalize do-yosys do-1_synth && \
                  { ! grep -E '^\[WARNING STA-[0-9]+\] .*(not found|does nothing)' \
                        $(1)/logs/asap7/cps_interp/base/1_synth.log || \
                    { echo "constraints name objects that do not exist"; false; }; } && \
-                 $(ORFS) WORK_HOME=$(1) SDC_FILE=$(2) do-floorplan
+                 $(ORFS) WORK_HOME=$(1) SDC_FILE=$(2) $(3) do-floorplan
 
 $(RESULTS)/2_floorplan.odb: $(FLOW_DIR)/floorplan.sha
 	$(call run_floorplan,$(FLOW_DIR),constraints/cps_interp_func.sdc)
@@ -108,6 +108,12 @@ $(PLACED_DEF): $(RESULTS)/3_place.odb
 .PHONY: place
 place: $(PLACED_DEF)
 	@cat $(REPORTS)/place_summary.txt
+
+# The clock tree is not part of the placement flow yet. This target runs it
+# on the placed design, with the constraints read again behind it.
+.PHONY: cts
+cts: $(RESULTS)/3_place.odb
+	$(ORFS) do-cts
 
 # ----------------------------------------------------------------------------
 # Equivalence of the placed netlist with the RTL
@@ -140,22 +146,35 @@ eqcheck: $(FLOW_DIR)/eqcheck.pass
 # ----------------------------------------------------------------------------
 # Guards of the flow
 # ----------------------------------------------------------------------------
-# Each spoiled copy of the functional constraints must stop the flow before
-# placement, for its own reason: outputs without a budget, and a port name
-# that does not exist.
+# Each spoiled input must stop the flow before detailed placement ends, for
+# its own reason: outputs without a budget, a port name that does not
+# exist, a macro moved onto its neighbour, and macros cut off from the
+# supply mesh.
 GUARD_DIR      = $(FLOW_DIR)/guards
+FUNC_SDC       = constraints/cps_interp_func.sdc
 INLINE_COMMON  = sed -e '/^source constraints/r constraints/cps_interp_common.sdc' \
-                     -e '/^source constraints/d' constraints/cps_interp_func.sdc
+                     -e '/^source constraints/d' $(FUNC_SDC)
+
+# $(1) is the case, $(2) the constraints, $(3) further settings, $(4) what
+# its log must show.
+define expect_stop
+	! { $(call run_floorplan,$(GUARD_DIR)/$(1),$(2),$(3)) && \
+	    $(ORFS) WORK_HOME=$(GUARD_DIR)/$(1) SDC_FILE=$(2) $(3) do-place; } > $(GUARD_DIR)/$(1).log 2>&1
+	grep -q -e $(4) $(GUARD_DIR)/$(1).log
+	@echo "check-flow-guards: $(1) stopped the flow"
+endef
 
 .PHONY: check-flow-guards
 check-flow-guards: $(NETLIST)
 	rm -rf $(GUARD_DIR) && mkdir -p $(GUARD_DIR)
 	$(INLINE_COMMON) | grep -v 'quad_outputs$$' > $(GUARD_DIR)/unconstrained.sdc
 	{ $(INLINE_COMMON); echo 'set_input_delay 0 -clock clk [get_ports tile_last]'; } > $(GUARD_DIR)/unmatched.sdc
-	! { $(call run_floorplan,$(GUARD_DIR)/unconstrained,$(GUARD_DIR)/unconstrained.sdc); } \
-	    > $(GUARD_DIR)/unconstrained.log 2>&1
-	grep -q 'output ports missing set_output_delay' $(GUARD_DIR)/unconstrained.log
-	! { $(call run_floorplan,$(GUARD_DIR)/unmatched,$(GUARD_DIR)/unmatched.sdc); } \
-	    > $(GUARD_DIR)/unmatched.log 2>&1
-	grep -q "port 'tile_last' not found" $(GUARD_DIR)/unmatched.log
-	@echo "check-flow-guards: both spoiled constraints stopped the flow"
+	printf '%s\n' 'source flow/floorplan.tcl' \
+	    'set moved [[ord::get_db_block] findInst u_coeff4.u_macro]' \
+	    'lassign [$$moved getLocation] x y' '$$moved setPlacementStatus PLACED' \
+	    '$$moved setLocation [expr {$$x - 2000}] $$y' '$$moved setPlacementStatus FIRM' > $(GUARD_DIR)/overlap.tcl
+	grep -v 'layers {M7 M8}' flow/pdn.tcl > $(GUARD_DIR)/open_supply.tcl
+	$(call expect_stop,unconstrained,$(GUARD_DIR)/unconstrained.sdc,,'output ports missing set_output_delay')
+	$(call expect_stop,unmatched,$(GUARD_DIR)/unmatched.sdc,,"port 'tile_last' not found")
+	$(call expect_stop,overlap,$(FUNC_SDC),POST_FLOORPLAN_TCL=$(GUARD_DIR)/overlap.tcl,'u_coeff4.u_macro overlaps')
+	$(call expect_stop,open_supply,$(FUNC_SDC),PDN_TCL=$(GUARD_DIR)/open_supply.tcl,'Check connectivity failed')
