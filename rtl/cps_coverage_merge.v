@@ -7,6 +7,9 @@ module cps_coverage_merge #(
 ) (
     input  wire                 clk,
     input  wire                 reset,
+    input  wire                 scan_en,
+    input  wire                 test_mode,
+    input  wire                 bist_en,
 
     input  wire                 tile_valid,
     input  wire [287:0]         tile_data,
@@ -32,6 +35,8 @@ module cps_coverage_merge #(
     genvar l;
     genvar i;
     genvar j;
+
+    wire test_enable = scan_en | test_mode;
 
     // ========================================================================
     // Quad occupancy of the arriving tile
@@ -102,29 +107,55 @@ module cps_coverage_merge #(
     reg  [3:0]   head_seq;
     reg  [3:0]   free_seq;
 
-    reg  [255:0] buffer_coverage  [0:3];
-    reg  [8:0]   buffer_tile_x    [0:3];
-    reg  [8:0]   buffer_tile_y    [0:3];
-    reg  [7:0]   buffer_slot      [0:3];
-    reg          buffer_last      [0:3];
-    reg  [3:0]   buffer_rate      [0:3];
-    reg  [15:0]  buffer_occupancy [0:3];
-    reg  [287:0] buffer_planes    [0:3];
+    wire [255:0] buffer_coverage  [0:3];
+    wire [8:0]   buffer_tile_x    [0:3];
+    wire [8:0]   buffer_tile_y    [0:3];
+    wire [7:0]   buffer_slot      [0:3];
+    wire         buffer_last      [0:3];
+    wire [3:0]   buffer_rate      [0:3];
+    wire [15:0]  buffer_occupancy [0:3];
+    wire [287:0] buffer_planes    [0:3];
 
     // Every arriving tile is written, so the write enable does not wait for
     // the occupancy. A dropped tile still holds its credit, so the entry is free,
     // and the pointer does not move past it.
-    always @(posedge clk) begin
-        if (tile_valid) begin
-            buffer_coverage[tile_write_seq[1:0]]  <= tile_data[255:0];
-            buffer_tile_x[tile_write_seq[1:0]]    <= tile_data[264:256];
-            buffer_tile_y[tile_write_seq[1:0]]    <= tile_data[273:265];
-            buffer_slot[tile_write_seq[1:0]]      <= tile_data[281:274];
-            buffer_last[tile_write_seq[1:0]]      <= tile_data[282];
-            buffer_rate[tile_write_seq[1:0]]      <= tile_rate;
-            buffer_occupancy[tile_write_seq[1:0]] <= arrive_occupancy;
+    generate
+        for (i = 0; i < 4; i = i + 1) begin : tile_entry
+            wire        entry_clk;
+            reg [255:0] coverage;
+            reg [8:0]   tile_x;
+            reg [8:0]   tile_y;
+            reg [7:0]   slot;
+            reg         last;
+            reg [3:0]   rate;
+            reg [15:0]  occupancy;
+
+            cps_clock_gate u_gate (
+                .clk         (clk),
+                .enable      ((tile_valid & (tile_write_seq[1:0] == i)) | reset | bist_en),
+                .test_enable (test_enable),
+                .gated_clk   (entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                coverage  <= tile_data[255:0];
+                tile_x    <= tile_data[264:256];
+                tile_y    <= tile_data[273:265];
+                slot      <= tile_data[281:274];
+                last      <= tile_data[282];
+                rate      <= tile_rate;
+                occupancy <= arrive_occupancy;
+            end
+
+            assign buffer_coverage[i]  = coverage;
+            assign buffer_tile_x[i]    = tile_x;
+            assign buffer_tile_y[i]    = tile_y;
+            assign buffer_slot[i]      = slot;
+            assign buffer_last[i]      = last;
+            assign buffer_rate[i]      = rate;
+            assign buffer_occupancy[i] = occupancy;
         end
-    end
+    endgenerate
 
     // Tiles waiting for their planes, oldest at bit 0, 1 where the tile was
     // kept. Planes follow tile order, so this tells whose planes come next.
@@ -150,10 +181,24 @@ module cps_coverage_merge #(
     // A released tile's planes may still arrive after a later tile has taken
     // the entry. They only touch the planes field, and that tile's own planes
     // overwrite them before it can use them.
-    always @(posedge clk) begin
-        if (planes_kept)
-            buffer_planes[planes_seq[1:0]] <= planes;
-    end
+    generate
+        for (i = 0; i < 4; i = i + 1) begin : planes_entry
+            wire        entry_clk;
+            reg [287:0] stored;
+
+            cps_clock_gate u_gate (
+                .clk         (clk),
+                .enable      ((planes_kept & (planes_seq[1:0] == i)) | reset | bist_en),
+                .test_enable (test_enable),
+                .gated_clk   (entry_clk)
+            );
+
+            always @(posedge entry_clk)
+                stored <= planes;
+
+            assign buffer_planes[i] = stored;
+        end
+    endgenerate
 
     always @(posedge clk) begin
         if (reset) begin
@@ -615,12 +660,17 @@ module cps_coverage_merge #(
     wire       group_planes_stored = (group_planes_lead != 4'd0) & ~group_planes_lead[3];
     wire       group_planes_come   = planes_kept & (planes_seq == group_seq);
     wire       issue_planes_load   = group_valid & (group_pixel == 2'd0);
+    wire       issue_planes_clk;
 
-    always @(posedge clk) begin
-        if (issue_planes_load)
-            issue_planes <= group_planes_stored ? buffer_planes[group_seq[1:0]] : planes;
-        else if (issue_planes_come & ~issue_planes_ok)
-            issue_planes <= planes;
+    cps_clock_gate u_issue_planes_gate (
+        .clk         (clk),
+        .enable      (issue_planes_load | (issue_planes_come & ~issue_planes_ok) | reset | bist_en),
+        .test_enable (test_enable),
+        .gated_clk   (issue_planes_clk)
+    );
+
+    always @(posedge issue_planes_clk) begin
+        issue_planes <= (issue_planes_load & group_planes_stored) ? buffer_planes[group_seq[1:0]] : planes;
     end
 
     always @(posedge clk) begin

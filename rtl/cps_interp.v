@@ -174,6 +174,8 @@ module cps_interp #(
     cps_packet_decoder u_packet_decoder (
         .clk             (clk),
         .reset           (unit_reset[RESET_DECODER]),
+        .scan_en         (scan_en),
+        .test_mode       (test_mode),
         .bist_en         (bist_en),
         .setup_valid     (setup_valid),
         .setup_ready     (setup_ready),
@@ -197,6 +199,8 @@ module cps_interp #(
     cps_tile_queue u_tile_queue (
         .clk                (clk),
         .reset              (unit_reset[RESET_TILE_QUEUE]),
+        .scan_en            (scan_en),
+        .test_mode          (test_mode),
         .bist_en            (bist_en),
         .tile_valid         (tile_valid),
         .tile_ready         (tile_ready),
@@ -266,6 +270,9 @@ module cps_interp #(
     ) u_coverage_merge (
         .clk                (clk),
         .reset              (unit_reset[RESET_MERGE]),
+        .scan_en            (scan_en),
+        .test_mode          (test_mode),
+        .bist_en            (bist_en),
         .tile_valid         (rated_valid),
         .tile_data          (rated_tile),
         .tile_rate          (rated_rate),

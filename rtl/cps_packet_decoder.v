@@ -5,6 +5,8 @@
 module cps_packet_decoder (
     input  wire         clk,
     input  wire         reset,
+    input  wire         scan_en,
+    input  wire         test_mode,
     input  wire         bist_en,
 
     input  wire         setup_valid,
@@ -36,11 +38,11 @@ module cps_packet_decoder (
 
     // Two entries with pointers, so that a stall reaches only the pointers
     // and the count. The free entry loads every cycle, taken or not, which
-    // keeps setup_valid off the enables of the data flops.
-    reg [127:0] beat_entry [0:1];
-    reg         beat_write;
-    reg         beat_read;
-    reg [1:0]   beat_count;
+    // keeps setup_valid off the entries' clock gates.
+    wire [127:0] beat_entry [0:1];
+    reg          beat_write;
+    reg          beat_read;
+    reg  [1:0]   beat_count;
 
     wire stall;
 
@@ -66,10 +68,28 @@ module cps_packet_decoder (
         end
     end
 
-    always @(posedge clk) begin
-        if (beat_count != 2'd2)
-            beat_entry[beat_write] <= setup_data;
-    end
+    wire test_enable = scan_en | test_mode;
+
+    genvar e;
+
+    generate
+        for (e = 0; e < 2; e = e + 1) begin : input_entry
+            wire        entry_clk;
+            reg [127:0] stored;
+
+            cps_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (((beat_count != 2'd2) & (beat_write == e)) | reset | bist_en),
+                .test_enable (test_enable),
+                .gated_clk   (entry_clk)
+            );
+
+            always @(posedge entry_clk)
+                stored <= setup_data;
+
+            assign beat_entry[e] = stored;
+        end
+    endgenerate
 
     // ------------------------------------------------------------------------
     // Beat decode
@@ -119,26 +139,49 @@ module cps_packet_decoder (
 
     // A complete word waits in plane_word until its slot is free. Beat 0 of
     // the next packet may load in the write cycle itself.
-    reg [302:0] plane_word;
-    reg [7:0]   plane_slot;
-    reg         plane_full;
+    wire [302:0] plane_word;
+    reg  [95:0]  plane_inverse_w;
+    reg  [95:0]  plane_i;
+    reg  [95:0]  plane_j;
+    reg  [3:0]   plane_rate;
+    reg  [10:0]  plane_state;
+    reg  [7:0]   plane_slot;
+    reg          plane_full;
 
     wire write_waiting = plane_full & ~coef_write_busy;
     wire write_start   = (plane_beat2 | write_waiting) & ~slot_live[plane_slot];
 
-    always @(posedge clk) begin
-        if (plane_start & advance) begin
-            plane_word[95:0]    <= beat[95:0];
-            plane_word[291:288] <= beat[111:108];
-            plane_slot          <= beat[119:112];
+    // one clock gate for each beat of the packet
+    wire [2:0] plane_load = {plane_beat2, plane_beat1, plane_start & advance};
+    wire [2:0] plane_clk;
+
+    generate
+        for (e = 0; e < 3; e = e + 1) begin : plane_gate
+            cps_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (plane_load[e] | reset | bist_en),
+                .test_enable (test_enable),
+                .gated_clk   (plane_clk[e])
+            );
         end
-        if (plane_beat1)
-            plane_word[191:96] <= beat[95:0];
-        if (plane_beat2) begin
-            plane_word[287:192] <= beat[95:0];
-            plane_word[302:292] <= {draw_half, draw_second_op, draw_first_op, draw_rate};
-        end
+    endgenerate
+
+    always @(posedge plane_clk[0]) begin
+        plane_inverse_w <= beat[95:0];
+        plane_rate      <= beat[111:108];
+        plane_slot      <= beat[119:112];
     end
+
+    always @(posedge plane_clk[1]) begin
+        plane_i <= beat[95:0];
+    end
+
+    always @(posedge plane_clk[2]) begin
+        plane_j     <= beat[95:0];
+        plane_state <= {draw_half, draw_second_op, draw_first_op, draw_rate};
+    end
+
+    assign plane_word = {plane_state, plane_rate, plane_j, plane_i, plane_inverse_w};
 
     always @(posedge clk) begin
         if (reset) begin
@@ -254,12 +297,19 @@ module cps_packet_decoder (
             rm_write_en <= rate_write & ~rate_half_busy;
     end
 
-    always @(posedge clk) begin
-        if (rate_write) begin
-            rm_write_half <= beat[41];
-            rm_write_addr <= beat[40:32];
-            rm_write_data <= beat[31:0];
-        end
+    wire rate_clk;
+
+    cps_clock_gate u_rate_gate (
+        .clk         (clk),
+        .enable      (rate_write | reset | bist_en),
+        .test_enable (test_enable),
+        .gated_clk   (rate_clk)
+    );
+
+    always @(posedge rate_clk) begin
+        rm_write_half <= beat[41];
+        rm_write_addr <= beat[40:32];
+        rm_write_data <= beat[31:0];
     end
 
     assign stall = (plane_start & write_waiting) | (rate_write & rate_half_busy);

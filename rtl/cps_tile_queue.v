@@ -5,6 +5,8 @@
 module cps_tile_queue (
     input  wire         clk,
     input  wire         reset,
+    input  wire         scan_en,
+    input  wire         test_mode,
     input  wire         bist_en,
 
     input  wire         tile_valid,
@@ -80,8 +82,8 @@ module cps_tile_queue (
     reg       read_pending;
 
     // buffer after the macros, entry 0 is the head
-    reg [ENTRY-1:0] buffer_entry [0:2];
-    reg [2:0]       buffer_valid;
+    wire [ENTRY-1:0] buffer_entry [0:2];
+    reg  [2:0]       buffer_valid;
 
     // The input goes straight to the buffer only while every older tile is
     // already there, which keeps the order.
@@ -181,18 +183,15 @@ module cps_tile_queue (
     wire [ENTRY-1:0] push_entry = read_pending ? tq_rdata[ENTRY-1:0] : input_entry;
 
     // entries move up by one on a pop, a push fills the first free entry
-    wire [2:0]       shift_valid = pop ? {1'b0, buffer_valid[2:1]} : buffer_valid;
-    wire [ENTRY-1:0] shift_entry [0:2];
-
-    assign shift_entry[0] = pop ? buffer_entry[1] : buffer_entry[0];
-    assign shift_entry[1] = pop ? buffer_entry[2] : buffer_entry[1];
-    assign shift_entry[2] = buffer_entry[2];
+    wire [2:0] shift_valid = pop ? {1'b0, buffer_valid[2:1]} : buffer_valid;
 
     wire [2:0] fill = {shift_valid[1] & ~shift_valid[2],
                        shift_valid[0] & ~shift_valid[1],
                        ~shift_valid[0]} & {3{push}};
 
-    integer k;
+    wire test_enable = scan_en | test_mode;
+
+    genvar k;
 
     always @(posedge clk) begin
         if (reset) begin
@@ -204,11 +203,37 @@ module cps_tile_queue (
         end
     end
 
-    always @(posedge clk) begin
-        for (k = 0; k < 3; k = k + 1) begin
-            buffer_entry[k] <= shift_valid[k] ? shift_entry[k] : push_entry;
+    // The valid bits fill from entry 0 up, so an entry whose successor is
+    // valid loads only on a pop. Its choice of data therefore needs the
+    // successor's valid bit and not the pop, which stays on the gate.
+    generate
+        for (k = 0; k < 3; k = k + 1) begin : entry
+            wire             entry_clk;
+            wire             shift_in;
+            wire [ENTRY-1:0] next_entry;
+            reg  [ENTRY-1:0] stored;
+
+            if (k < 2) begin : inner
+                assign shift_in   = buffer_valid[k+1];
+                assign next_entry = buffer_entry[k+1];
+            end else begin : last
+                assign shift_in   = 1'b0;
+                assign next_entry = {ENTRY{1'b0}};
+            end
+
+            cps_clock_gate u_gate (
+                .clk         (clk),
+                .enable      ((pop & shift_in) | fill[k] | reset | bist_en),
+                .test_enable (test_enable),
+                .gated_clk   (entry_clk)
+            );
+
+            always @(posedge entry_clk)
+                stored <= shift_in ? next_entry : push_entry;
+
+            assign buffer_entry[k] = stored;
         end
-    end
+    endgenerate
 
     // ------------------------------------------------------------------------
     // Assertions
@@ -225,6 +250,10 @@ module cps_tile_queue (
     buffer_overrun: assert property (@(posedge clk) disable iff (reset !== 1'b0)
         !(push && shift_valid[2]))
         else $error("tile buffer overrun");
+
+    buffer_fill_order: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+        buffer_valid == 3'b000 || buffer_valid == 3'b001 || buffer_valid == 3'b011 || buffer_valid == 3'b111)
+        else $error("tile buffer entries valid out of order");
 
     fifo_overrun: assert property (@(posedge clk) disable iff (reset !== 1'b0)
         !(tq_write_en && stored == 7'd64))

@@ -61,6 +61,9 @@ module cps_coverage_merge_tb;
     cps_coverage_merge #(.LANES(LANES)) dut (
         .clk                (clk),
         .reset              (reset),
+        .scan_en            (1'b0),
+        .test_mode          (1'b0),
+        .bist_en            (1'b0),
         .tile_valid         (tile_valid),
         .tile_data          (tile_data),
         .tile_rate          (tile_rate),

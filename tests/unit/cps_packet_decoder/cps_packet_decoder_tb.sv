@@ -37,6 +37,8 @@ module cps_packet_decoder_tb;
     cps_packet_decoder dut (
         .clk             (clk),
         .reset           (reset),
+        .scan_en         (1'b0),
+        .test_mode       (1'b0),
         .bist_en         (bist_en),
         .setup_valid     (setup_valid),
         .setup_ready     (setup_ready),

@@ -41,6 +41,8 @@ module cps_tile_queue_tb;
     cps_tile_queue dut (
         .clk                (clk),
         .reset              (reset),
+        .scan_en            (1'b0),
+        .test_mode          (1'b0),
         .bist_en            (bist_en),
         .tile_valid         (tile_valid),
         .tile_ready         (tile_ready),
