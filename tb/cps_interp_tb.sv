@@ -651,6 +651,7 @@ module cps_interp_tb;
 
         // part of the workload after BIST
         goal = (beat_count < AFTER_BIST) ? beat_count : AFTER_BIST;
+        bist_idle_check = 1'b1;
         restart_links();
         watchdog_armed = 1'b1;
         while (beat_index < goal)
