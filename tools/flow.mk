@@ -61,9 +61,7 @@ synth: $(NETLIST)
 # Floorplan and placement
 # ----------------------------------------------------------------------------
 # The platform sets DONT_USE_CELLS itself, so the list goes on the command
-# line. DFFHQx4 has no scan twin, and the HB delay cells stay barred. SLVT
-# is left to synthesis, which holds it under 28% of the cells: placement and
-# repair took it to 52% when they could choose it.
+# line. DFFHQx4 has no scan twin, and the HB delay cells stay barred.
 DONT_USE       = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQNx1* DHLx* DLLx*
 
 ORFS           = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -120,7 +118,7 @@ cts: $(RESULTS)/3_place.odb
 # ----------------------------------------------------------------------------
 # The checker refuses paths through a symbolic link and inputs in its own
 # folder, so it runs in the real build folder with its inputs one below.
-EQ_DIR         = $(realpath build)$(patsubst build%,%,$(FLOW_DIR))/eqcheck
+EQ_DIR         = $(or $(realpath build),$(CURDIR)/build)$(patsubst build%,%,$(FLOW_DIR))/eqcheck
 EQ_LIBS        = $(foreach vt,LVT RVT SLVT,$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
                    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
                    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
@@ -128,6 +126,8 @@ EQ_LIBS        = $(foreach vt,LVT RVT SLVT,$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_n
                    $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz) \
                  $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 comma         := ,
+empty         :=
+space         := $(empty) $(empty)
 
 $(FLOW_DIR)/eqcheck.pass: $(PLACED_DEF) tools/eqcheck.yaml
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/ref $(EQ_DIR)/net
@@ -135,7 +135,7 @@ $(FLOW_DIR)/eqcheck.pass: $(PLACED_DEF) tools/eqcheck.yaml
 	    $(addprefix --lib ,$(EQ_LIBS)) -o $(EQ_DIR)/ref/cps_interp_ref.v $(RTL_FILES)
 	cp $(EQUIVALENCE_V) $(EQ_DIR)/net/cps_interp_placed.v
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/hints
-	sed -e "s|@LIBERTY@|$(subst $(eval) ,$(comma) ,$(foreach lib,$(EQ_LIBS),'$(lib)'))|" \
+	sed -e "s|@LIBERTY@|$(subst $(space),$(comma)$(space),$(foreach lib,$(EQ_LIBS),'$(lib)'))|" \
 	    -e "s|@THREADS@|$(THREADS)|" tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
 	cd $(EQ_DIR) && eqcheck --config job.yaml 2>&1 | tee eqcheck.log; test $${PIPESTATUS[0]} -eq 0
 	touch $@
