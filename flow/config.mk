@@ -2,75 +2,81 @@
 # config.mk : flow settings for cps_interp on ASAP7
 # ============================================================================
 
-export DESIGN_NAME      = cps_interp
-export DESIGN_NICKNAME  = cps_interp
-export PLATFORM         = asap7
+export DESIGN_NAME                    = cps_interp
+export DESIGN_NICKNAME                = cps_interp
+export PLATFORM                       = asap7
 
 # ----------------------------------------------------------------------------
 # Netlist, constraints and views
 # ----------------------------------------------------------------------------
-export SDC_FILE         = constraints/cps_interp_func.sdc
+export SDC_FILE                       = constraints/cps_interp_func.sdc
 
-MACROS                  = fakeram7_256x32 fakeram_256x64 fakeregfile_64x64 fakeregfile_128x64
-export ADDITIONAL_LEFS  = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
-export ADDITIONAL_LIBS  = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+MACROS                                = fakeram7_256x32 fakeram_256x64 fakeregfile_64x64 fakeregfile_128x64
+export ADDITIONAL_LEFS                = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS                = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
 # LVT gives the flops, clock buffers, ties and fill.
-export ASAP7_USE_VT     = LVT RVT SLVT
-export CORNER           = WC
-export CORNERS          = slow fast
-export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export ASAP7_USE_VT                   = LVT RVT SLVT
+export CORNER                         = WC
+export CORNERS                        = slow fast
+export SLOW_LIB_FILES                 = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES                 = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
 # The core is 5075 sites by 677 rows (274.05 x 182.79 um), 1.5:1, inside a
-# 1.08 um margin. Synthesis gives 15,008 um2 of cells. Scan, taps, repair
-# and the clock tree add about 25%, the macros 7,772 um2, and the sum over
-# 0.53 is the core area, 50,090 um2. To resize after a change of the RTL,
-# take area.txt of synthesis less the macros, and redo that sum on whole
-# sites (0.054 um) and rows (0.27 um) at 1.5:1.
-export DIE_AREA         = 0 0 276.21 184.95
-export CORE_AREA        = 1.08 1.08 275.13 183.87
+# 1.08 um margin. The first synthesis of the RTL gave 15,008 um2 of cells.
+# Scan, taps, repair and the clock tree add about 25%, the macros 7,772 um2,
+# and the sum over 0.53 is the core area, 50,090 um2. To resize after a
+# change of the RTL, take area.txt of synthesis less the macros, and redo
+# that sum on whole sites (0.054 um) and rows (0.27 um) at 1.5:1.
+export DIE_AREA                       = 0 0 276.21 184.95
+export CORE_AREA                      = 1.08 1.08 275.13 183.87
 
-export PRE_FLOORPLAN_TCL   = flow/setup_check.tcl
-export POST_FLOORPLAN_TCL  = flow/floorplan.tcl
-export IO_CONSTRAINTS      = flow/pins.tcl
-export PRE_MACRO_PLACE_TCL = flow/scan_swap.tcl
-export PDN_TCL             = flow/pdn.tcl
-export POST_PDN_TCL        = flow/pdn_check.tcl
+export PRE_FLOORPLAN_TCL              = flow/setup_check.tcl
+export POST_FLOORPLAN_TCL             = flow/floorplan.tcl
+export IO_CONSTRAINTS                 = flow/pins.tcl
+export PRE_MACRO_PLACE_TCL            = flow/scan_swap.tcl
+export PDN_TCL                        = flow/pdn.tcl
+export POST_PDN_TCL                   = flow/pdn_check.tcl
 
-export MACRO_ROWS_HALO_X   = 1
-export MACRO_ROWS_HALO_Y   = 1
+export MACRO_ROWS_HALO_X              = 1
+export MACRO_ROWS_HALO_Y              = 1
 
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-export PLACE_DENSITY       = 0.62
-export GPL_TIMING_DRIVEN   = 1
-export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scan_stitch.tcl
-export POST_GLOBAL_PLACE_TCL = flow/scan_enable_tree.tcl
-export POST_RESIZE_TCL     = flow/place_repair.tcl
+export PLACE_DENSITY                  = 0.62
+export GPL_TIMING_DRIVEN              = 1
+export GPL_ROUTABILITY_DRIVEN         = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL  = flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL          = flow/scan_enable_tree.tcl
+export POST_RESIZE_TCL                = flow/place_repair.tcl
+export POST_DETAIL_PLACE_TCL          = flow/place_check.tcl
 
-# Repair swaps to SLVT freely, which took it past the 28% ceiling, so Vt
-# swaps are left out and repair sizes and buffers instead.
-export SKIP_VT_SWAP        = 1
-export POST_DETAIL_PLACE_TCL = flow/place_check.tcl
+# The flow's own repairs swap to SLVT freely, which took it past the 28%
+# ceiling. They keep to sizes and buffers, and place_repair.tcl alone adds
+# SLVT within that ceiling.
+export SKIP_VT_SWAP                   = 1
 
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 # Port budgets follow the tree, so the constraints are read again after it
 # and timing is repaired there rather than inside the tree step.
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL        = flow/cts_constraints.tcl
-export CPS_SDC             = $(SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING         = 1
+export POST_CTS_TCL                   = flow/cts_constraints.tcl
+export CPS_SDC                        = $(SDC_FILE)
 
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 # M8 and M9 carry only the supply mesh.
-export MIN_ROUTING_LAYER   = M2
-export MAX_ROUTING_LAYER   = M7
+export MIN_ROUTING_LAYER              = M2
+export MAX_ROUTING_LAYER              = M7
+
+# ----------------------------------------------------------------------------
+# Final report
+# ----------------------------------------------------------------------------
+export PRE_FINAL_REPORT_TCL           = flow/supply_rc.tcl

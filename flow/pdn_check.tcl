@@ -9,10 +9,7 @@ foreach net {VDD VSS} {
 # ----------------------------------------------------------------------------
 # IR estimate with the macros active
 # ----------------------------------------------------------------------------
-# The platform gives M8 and M9 no resistance, which stops the solver; these
-# are the values of the extraction rules, in kohm per um.
-set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.5e-01
-set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.5e-01
+source flow/supply_rc.tcl
 
 # Each macro draws its specified power plus the 2.85 mW that its Liberty
 # charges per clock pin at 1.06 GHz (two pins on a register file). The

@@ -33,11 +33,13 @@ if {[llength $found]} {
 # Summary
 # ----------------------------------------------------------------------------
 set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
 set cells 0
-set slvt 0
+set area  0.0
 set flavours {L 0 R 0 SL 0}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     if {[$master getType] eq "BLOCK" || [string match TAPCELL* [$master getName]]} {
         continue
     }
@@ -46,13 +48,15 @@ foreach inst [$block getInsts] {
         dict incr flavours $flavour
     }
 }
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 
 set summary [open $report_dir/place_summary.txt w]
 puts $summary "cells_placed       $cells"
 dict for {flavour count} $flavours {
     puts $summary [format "cells_%-12s %d (%.1f%%)" $flavour $count [expr {100.0 * $count / $cells}]]
 }
+puts $summary [format "utilization        %.1f%%" [expr {100.0 * $area / $core_area}]]
 puts $summary "wns_ps             [format %.1f [sta::worst_slack -max]]"
 puts $summary "tns_ps             [format %.1f [sta::total_negative_slack -max]]"
 close $summary
-report_design_area
