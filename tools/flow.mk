@@ -70,7 +70,7 @@ ORFS           = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FL
                  SYNTH_NETLIST_FILES=$(NETLIST) DONT_USE_CELLS="$(DONT_USE)"
 
 FLOORPLAN_INPUTS = $(NETLIST) flow/config.mk flow/setup_check.tcl flow/floorplan.tcl flow/pins.tcl \
-                   flow/scan_swap.tcl flow/pdn.tcl flow/pdn_check.tcl constraints/*.sdc
+                   flow/scan_swap.tcl flow/pdn.tcl flow/pdn_check.tcl flow/supply_rc.tcl constraints/*.sdc
 PLACE_INPUTS     = $(FLOW_DIR)/floorplan.sha flow/scan_stitch.tcl flow/scan_enable_tree.tcl \
                    flow/place_repair.tcl flow/place_check.tcl flow/export.tcl
 
