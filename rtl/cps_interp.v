@@ -35,8 +35,11 @@ module cps_interp #(
 
     localparam SIDE_WIDTH = 106;
 
-    // The derivative unit reads only coverage and helper from lane 1.
-    localparam PAIR_SIDE_WIDTH = 65;
+    // Lane 1 carries only the coverage and helper bits, which are all the
+    // derivative unit reads from it. Lane 0 leaves out quad_x and quad_y bit
+    // 0, which are always 0, and with two lanes pixel bit 0 as well.
+    localparam PAIR_SIDE_WIDTH  = 65;
+    localparam FIRST_SIDE_WIDTH = (LANES == 2) ? 103 : 104;
 
     // reset distribution, one flop per unit
     localparam RESET_DECODER       = 0;
@@ -293,9 +296,23 @@ module cps_interp #(
     genvar k;
     generate
         for (k = 0; k < LANES; k = k + 1) begin : u_lane
-            localparam LANE_SIDE_WIDTH = (k == 0) ? SIDE_WIDTH : PAIR_SIDE_WIDTH;
+            localparam LANE_SIDE_WIDTH = (k == 0) ? FIRST_SIDE_WIDTH : PAIR_SIDE_WIDTH;
 
-            wire [LANE_SIDE_WIDTH-1:0] side;
+            wire [SIDE_WIDTH-1:0]      record_in = lane_in_side[SIDE_WIDTH*k +: SIDE_WIDTH];
+            wire [SIDE_WIDTH-1:0]      record_out;
+            wire [LANE_SIDE_WIDTH-1:0] side_in;
+            wire [LANE_SIDE_WIDTH-1:0] side_out;
+
+            if (k > 0) begin : pair
+                assign side_in    = record_in[64:0];
+                assign record_out = {41'd0, side_out};
+            end else if (LANES == 2) begin : first_of_two
+                assign side_in    = {record_in[105:80], record_in[78:68], record_in[66], record_in[64:0]};
+                assign record_out = {side_out[102:77], 1'b0, side_out[76:66], 1'b0, side_out[65], 1'b0, side_out[64:0]};
+            end else begin : single
+                assign side_in    = {record_in[105:80], record_in[78:68], record_in[66:0]};
+                assign record_out = {side_out[103:78], 1'b0, side_out[77:67], 1'b0, side_out[66:0]};
+            end
 
             cps_eval_lane #(
                 .SIDE_WIDTH (LANE_SIDE_WIDTH)
@@ -309,15 +326,15 @@ module cps_interp #(
                 .in_planes (lane_in_planes),
                 .in_ox     (lane_in_ox[7*k +: 7]),
                 .in_oy     (lane_in_oy[7*k +: 7]),
-                .in_side   (lane_in_side[SIDE_WIDTH*k +: LANE_SIDE_WIDTH]),
+                .in_side   (side_in),
                 .out_valid (lane_out_valid[k]),
                 .out_w     (lane_out_w[32*k +: 32]),
                 .out_i     (lane_out_i[32*k +: 32]),
                 .out_j     (lane_out_j[32*k +: 32]),
-                .out_side  (side)
+                .out_side  (side_out)
             );
 
-            assign lane_out_side[SIDE_WIDTH*k +: SIDE_WIDTH] = {{(SIDE_WIDTH - LANE_SIDE_WIDTH){1'b0}}, side};
+            assign lane_out_side[SIDE_WIDTH*k +: SIDE_WIDTH] = record_out;
         end
     endgenerate
 
