@@ -228,7 +228,8 @@ report macro_grid [expr {![llength $off_grid]}] \
 # Scan chains
 # ----------------------------------------------------------------------------
 # Each chain is traced from its scan_in port through SI and QN, passing
-# buffers and inverters that repair put on the way.
+# buffers and inverters, clock inverters among them, that repair put on the
+# way.
 proc next_scan_pin {net} {
     set seen {}
     set nets [list $net]
@@ -244,7 +245,7 @@ proc next_scan_pin {net} {
             set master [[$pin getInst] getMaster]
             if {[string match SDFH* [$master getName]] && [[$pin getMTerm] getName] eq "SI"} {
                 lappend found [$pin getInst]
-            } elseif {[regexp {^(BUF|INV|HB)} [$master getName]] && [$pin isInputSignal]} {
+            } elseif {[regexp {^(BUF|INV|HB|CKINV|CKBUF)} [$master getName]] && [$pin isInputSignal]} {
                 foreach out [[$pin getInst] getITerms] {
                     if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
                         lappend nets [$out getNet]
