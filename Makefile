@@ -66,3 +66,23 @@ ci-flow:
 
 .PHONY: all
 all: ci-flow lanes
+
+# ----------------------------------------------------------------------------
+# Model, bench and mutants
+# ----------------------------------------------------------------------------
+.PHONY: model-check
+model-check:
+	python3 -m pytest model -q
+	python3 model/check_accuracy.py
+
+# The bench, its mutants and the lock, judged by the sign-off command in a
+# folder of their own so that a later run does not empty it.
+.PHONY: bench-check
+bench-check:
+	signoff run -j $(THREADS) signoff/cps_interp.toml --only lock,design,bench,coverage,mutants --out build/signoff_bench
+
+# ----------------------------------------------------------------------------
+# The test command of the README, which CI runs
+# ----------------------------------------------------------------------------
+.PHONY: test
+test: model-check bench-check ci-flow
