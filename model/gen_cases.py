@@ -10,7 +10,7 @@ import sys
 
 from cps_model.formats import (START_OF_PACKET, QuadBeat, draw_state_beat, packet_start,
                                plane_packet, rate_map_beat)
-from cps_model.fp32 import CANONICAL_NAN, from_float
+from cps_model.fp32 import CANONICAL_NAN, from_float, pack
 from cps_model.rates import (MAXIMUM, OVERRIDE, PASSTHROUGH, SUM, SUPPORTED, join,
                              rate_map_address, rate_map_index)
 from cps_model.scene import perspective_planes, random_triangle, tile_coverage
@@ -169,9 +169,26 @@ def random_traffic(case, rng, primitives, slots, area_tiles=(96, 48)):
         case.primitive(slot, rng.randrange(16), planes, tiles)
 
 
+def merge_bursts(case, rng, rounds=4):
+    """Tiles of 16 quads, then runs of one-quad primitives past the sequence wrap."""
+    slots = iter(range(24, 256))
+    for _ in range(rounds):
+        left, top = rng.randrange(88), rng.randrange(44)
+        case.draw_state(0x0, PASSTHROUGH, PASSTHROUGH, rng.randrange(2))
+        case.primitive(next(slots), 0, planes_near(rng, left, top),
+                       [(x, y, FULL_COVERAGE) for x, y in block_of_tiles(left, top, 4, 2)])
+
+        case.draw_state(0xA, PASSTHROUGH, PASSTHROUGH, rng.randrange(2))
+        for _ in range(20):
+            tile_x, tile_y = rng.randrange(96), rng.randrange(48)
+            coverage = FULL_COVERAGE if rng.random() < 0.8 else 0
+            case.primitive(next(slots), 0, planes_near(rng, tile_x, tile_y), [(tile_x, tile_y, coverage)])
+
+
 def stalls(rng):
     case = CaseBuilder()
     random_traffic(case, rng, 150, list(range(24)))
+    merge_bursts(case, rng)
     return case
 
 
@@ -360,6 +377,44 @@ def corners(rng):
     slot = next(slot_counter)
     case.primitive(slot, 0, planes_near(rng, 0, 269),
                    [(0, 269, 0), (511, 511, pixel_mask(7, 7)), (0, 0, pixel_mask(0, 0))])
+
+    # 1/w near the top of the range, so w lands on the lowest exponents or flushes
+    case.draw_state(0xA, PASSTHROUGH, PASSTHROUGH, 0)
+    unit = constant_plane(1.0)
+    for exponent, fraction in ((254, 0), (254, 1), (253, 0), (253, 1), (252, 0), (252, 1), (251, 1),
+                               (249, 1), (245, 1), (237, 1), (221, 1), (189, 1), (125, 1)):
+        if fraction:
+            fraction = rng.getrandbits(23) | 1
+        inverse_w = (0, 0, pack(exponent & 1, exponent, fraction))
+        one_tile(4, 2, planes=(inverse_w, unit, constant_plane(-0.5)))
+
+    # 1/w at pixels 1 and 3 rounds to a biased exponent of exactly 0
+    # 6a + c cancels to 2^-127 at the centre (96, 32). The pair was found with both scaled
+    # by 2^60, where the sum keeps its exponent instead of flushing.
+    cancelling = ((0x0ADECA9E, 0, 0x8C2717F6), unit, constant_plane(0.25))
+    one_tile(0, 0, planes=cancelling)
+
+    # terms 128 or more binades apart in the evaluation (tile 0, 0) and in the rebase (tile 1, 1)
+    def term(exponent, sign=0):
+        return pack(sign, exponent, rng.getrandbits(23))
+
+    for tile, (large, small) in (((0, 0), (187, 50)), ((0, 0), (170, 10)), ((1, 1), (187, 59))):
+        wide_products = tuple((term(large), term(large - 1, 1), term(small + plane)) for plane in range(3))
+        wide_constant = tuple((term(small + plane), term(small - 3, 1), term(large)) for plane in range(3))
+        one_tile(*tile, planes=wide_products)
+        one_tile(*tile, planes=wide_constant)
+
+    # two lookups of one rate-map word in every macro, after a write of other data
+    for half in (0, 1):
+        for tile_x, tile_y in ((16, 8), (100, 200)):
+            address, position = rate_map_address(rate_map_index(tile_x, tile_y))
+            codes = [0x5] * 8
+            codes[position] = 0xA
+            case.rate_map_codes(half, address, codes)
+            case.rate_map_codes(half, address ^ 1, [0x0] * 8)
+            case.draw_state(0, PASSTHROUGH, OVERRIDE, half)
+            one_tile(tile_x, tile_y)
+            one_tile(tile_x, tile_y)
     return case
 
 
