@@ -16,6 +16,9 @@ module cps_interp_tb;
     localparam int AFTER_BIST     = 400;
     localparam int WORKLOAD_FLOOR = 950;
     localparam int SMALL_FLOOR    = 600;
+    localparam int IDLE_POINTS    = 4;
+    localparam int IDLE_QUIET     = 30;
+    localparam int IDLE_LIMIT     = 3000;
 
     // reset window in edges after the fall and after the rise
     localparam int RESET_ACTS     = 4;
@@ -137,6 +140,20 @@ module cps_interp_tb;
     bit  pace_random;
     int  pace_percent [0:2];
     int  pace_hold    [0:2];
+
+    bit  tile_hold;
+    bit  idle_enable;
+    int  idle_count;
+    int  idle_next;
+    int  idle_points     [0:IDLE_POINTS-1];
+    int  idle_plane_end  [0:IDLE_POINTS-1];
+    int  idle_first_beat [0:IDLE_POINTS-1];
+    int  idle_waited;
+    int  idle_quiet;
+    bit  idle_released;
+    int  idle_accept;
+    int  idle_worst;
+    int  idle_quad_mode;
 
     logic [63:0] random_state;
 
@@ -392,7 +409,7 @@ module cps_interp_tb;
             tile_taken = 1'b0;
         end
 
-        if (!tile_valid && tile_enable && tile_next < tile_count && (tile_force || pace(TILE_LINK))) begin
+        if (!tile_valid && tile_enable && !tile_hold && tile_next < tile_count && (tile_force || pace(TILE_LINK))) begin
             tile_valid = 1'b1;
             tile_data  = tile_words[tile_next];
             tile_force = 1'b0;
@@ -402,6 +419,8 @@ module cps_interp_tb;
         end
 
         if (tile_valid && tile_ready === 1'b1) begin
+            if (idle_released && tile_next == idle_points[idle_next])
+                idle_accept = cycle;
             tile_taken     = 1'b1;
             tile_next      = tile_next + 1;
             progress_cycle = cycle;
@@ -417,6 +436,17 @@ module cps_interp_tb;
                      cycle, beat_index, case_name, beat_index + 1);
             show_beat(quad_data, expected_beats[beat_index]);
             fail($sformatf("first mismatch at beat %0d of %s", beat_index, case_name));
+        end
+
+        if (idle_accept >= 0 && beat_index == idle_first_beat[idle_next]) begin
+            $display("idle point %0d: tile %0d to its first beat in %0d cycles",
+                     idle_next, idle_points[idle_next], cycle - idle_accept);
+            if (cycle - idle_accept > idle_worst)
+                idle_worst = cycle - idle_accept;
+            quad_mode     = idle_quad_mode;
+            idle_accept   = -1;
+            idle_released = 1'b0;
+            idle_next     = idle_next + 1;
         end
 
         if (beat_index == 0)
@@ -437,6 +467,39 @@ module cps_interp_tb;
             take_beat();
     endtask
 
+    // At an idle point the tile link holds the point's tile until every
+    // earlier beat has left, its plane packet has been taken, and the block
+    // has then been quiet for IDLE_QUIET cycles.
+    task automatic idle_step();
+        if (!idle_enable || idle_next >= idle_count || idle_released || tile_next != idle_points[idle_next])
+            return;
+
+        if (!tile_hold) begin
+            tile_hold      = 1'b1;
+            idle_waited    = 0;
+            idle_quiet     = 0;
+            idle_quad_mode = quad_mode;
+            quad_mode      = QUAD_HIGH;
+        end
+
+        idle_waited = idle_waited + 1;
+        if (idle_waited > IDLE_LIMIT)
+            fail($sformatf("idle point %0d: tile %0d still held after %0d cycles, %0d of %0d beats, setup beat %0d of %0d",
+                           idle_next, tile_next, IDLE_LIMIT, beat_index, idle_first_beat[idle_next],
+                           setup_next, idle_plane_end[idle_next] + 1));
+
+        if (beat_index >= idle_first_beat[idle_next] && setup_next > idle_plane_end[idle_next])
+            idle_quiet = idle_quiet + 1;
+        else
+            idle_quiet = 0;
+
+        if (idle_quiet >= IDLE_QUIET) begin
+            tile_hold     = 1'b0;
+            tile_force    = 1'b1;
+            idle_released = 1'b1;
+        end
+    endtask
+
     // Everything is driven and sampled on the falling edge. The outputs then
     // hold what the last rising edge left, and the inputs settle half a
     // period before the next one, which keeps zero-delay gate runs free of
@@ -449,6 +512,7 @@ module cps_interp_tb;
         track_reset();
         check_ports();
         drive_setup();
+        idle_step();
         drive_tiles();
         drive_quads();
 
@@ -517,12 +581,96 @@ module cps_interp_tb;
         return (beat_count * 1000) / (last_beat_cycle - first_beat_cycle + 1);
     endfunction
 
-    task automatic functional_test(string name, bit random_pace);
+    // ========================================================================
+    // Idle points
+    // ========================================================================
+
+    // The n-th primitive of a slot in the tile stream reads the n-th complete
+    // plane packet of that slot.
+    function automatic int plane_packet_end(int tile);
+        int slot;
+        int ordinal;
+        int seen;
+
+        slot    = int'(tile_words[tile][281:274]);
+        ordinal = 0;
+        for (int k = 0; k < tile; k++) begin
+            if (int'(tile_words[k][281:274]) == slot && tile_words[k][282])
+                ordinal = ordinal + 1;
+        end
+
+        seen = 0;
+        for (int i = 0; i + 2 < setup_count; i++) begin
+            if (setup_beats[i][127:124] == 4'b1000 && int'(setup_beats[i][119:112]) == slot &&
+                !setup_beats[i + 1][127] && !setup_beats[i + 2][127]) begin
+                if (seen == ordinal)
+                    return i + 2;
+                seen = seen + 1;
+            end
+        end
+        return -1;
+    endfunction
+
+    // A tile sends beats when it has coverage or is a last tile, and its
+    // final beat is beat 1 with last_quad set.
+    function automatic bit sends_beats(int tile);
+        return (tile_words[tile][255:0] != '0) || tile_words[tile][282];
+    endfunction
+
+    function automatic int first_beat_of(int tile);
+        int sending;
+        int beat;
+
+        sending = 0;
+        for (int k = 0; k < tile; k++) begin
+            if (sends_beats(k))
+                sending = sending + 1;
+        end
+
+        beat = 0;
+        while (sending > 0 && beat < beat_count) begin
+            if (expected_beats[beat][359] && expected_beats[beat][356])
+                sending = sending - 1;
+            beat = beat + 1;
+        end
+        return (sending == 0) ? beat : -1;
+    endfunction
+
+    // first tile of a primitive, with beats, from each fifth of the stream
+    task automatic plan_idle_points();
+        int tile;
+
+        idle_count = 0;
+        for (int p = 1; p <= IDLE_POINTS; p++) begin
+            tile = tile_count * p / (IDLE_POINTS + 1);
+            if (idle_count > 0 && tile <= idle_points[idle_count - 1])
+                tile = idle_points[idle_count - 1] + 1;
+            while (tile < tile_count && !((tile == 0 || tile_words[tile - 1][282]) && sends_beats(tile)))
+                tile = tile + 1;
+            if (tile >= tile_count)
+                break;
+
+            idle_points[idle_count]     = tile;
+            idle_plane_end[idle_count]  = plane_packet_end(tile);
+            idle_first_beat[idle_count] = first_beat_of(tile);
+            if (idle_plane_end[idle_count] < 0 || idle_first_beat[idle_count] < 0)
+                fail($sformatf("%s: no plane packet or no beats found for tile %0d", case_name, tile));
+            idle_count = idle_count + 1;
+        end
+
+        if (idle_count == 0)
+            fail($sformatf("%s: no tile qualifies as an idle point", case_name));
+        idle_enable = 1'b1;
+    endtask
+
+    task automatic functional_test(string name, bit random_pace, bit idle_points_on);
         int reset_end;
 
         pace_random     = random_pace;
         bist_idle_check = 1'b1;
         load_case(name);
+        if (idle_points_on)
+            plan_idle_points();
 
         // reset from time 0
         hold_reset(RESET_CYCLES + 2 + random_below(8));
@@ -542,6 +690,11 @@ module cps_interp_tb;
             $display("FIGURE small_beats_per_kcycle %0d", beats_per_kcycle());
             if (beats_per_kcycle() < SMALL_FLOOR)
                 fail($sformatf("small: %0d beats per 1,000 cycles, below %0d", beats_per_kcycle(), SMALL_FLOOR));
+        end
+        if (idle_points_on) begin
+            if (idle_next < idle_count)
+                fail($sformatf("%s: %0d of %0d idle points timed", name, idle_next, idle_count));
+            $display("FIGURE idle_tile_to_beat_cycles %0d", idle_worst);
         end
     endtask
 
@@ -611,38 +764,79 @@ module cps_interp_tb;
         run_to_end();
     endtask
 
+    // cycles to bist_done, with no failure
+    task automatic bist_pass(string label, output int cycles);
+        cycles = 0;
+        while (bist_done !== 1'b1) begin
+            tick();
+            cycles = cycles + 1;
+            if (cycles > BIST_LIMIT)
+                fail($sformatf("%s: bist_done still 0 after %0d cycles", label, BIST_LIMIT));
+        end
+        if (bist_fail !== 3'b000)
+            fail($sformatf("%s: bist_fail is %b", label, bist_fail));
+    endtask
+
+    task automatic drop_bist(int cycles);
+        bist_en = 1'b0;
+        repeat (2)
+            tick();
+        if (bist_done !== 1'b0)
+            fail($sformatf("bist_done is %b two cycles after bist_en fell", bist_done));
+        bist_idle_check = 1'b1;
+        repeat (cycles)
+            tick();
+        bist_idle_check = 1'b0;
+    endtask
+
     task automatic bist_test();
         int bist_cycles;
+        int again_cycles;
+        int cut;
         int goal;
 
         pace_random     = 1'b0;
         bist_idle_check = 1'b0;
         load_case("workload");
-        cycle_limit = BIST_LIMIT + 2000;
+        cycle_limit = 3 * BIST_LIMIT + 4000;
 
         bist_en = 1'b1;
         quad_mode = QUAD_HIGH;
         hold_reset(RESET_CYCLES + 2 + random_below(8));
 
-        // wait for done
-        while (bist_done !== 1'b1) begin
+        // The first pass is cut while the east controller is still in its
+        // first background. A controller that went on instead of starting over
+        // would skip writes and then read words that it never wrote.
+        cut = 150 + random_below(550);
+        repeat (cut) begin
             tick();
-            if (high_edges - RESET_RELEASES > BIST_LIMIT)
-                fail($sformatf("bist_done still 0 after %0d cycles", BIST_LIMIT));
+            if (bist_done !== 1'b0)
+                fail("bist_done rose early in a pass that is cut");
         end
-        bist_cycles = high_edges - RESET_RELEASES;
+        drop_bist(16 + random_below(280));
+        $display("first pass cut after %0d cycles", cut);
+
+        // whole pass after the rise
+        bist_en = 1'b1;
+        bist_pass("pass after the cut", bist_cycles);
         $display("FIGURE bist_cycles %0d", bist_cycles);
         if (bist_cycles < BIST_MARCH)
             fail($sformatf("bist_done after %0d cycles, shorter than the %0d of a March C- pass of the west controller",
                            bist_cycles, BIST_MARCH));
-        if (bist_fail !== 3'b000)
-            fail($sformatf("bist_fail is %b", bist_fail));
 
         repeat (BIST_HOLD) begin
             tick();
             if (bist_done !== 1'b1 || bist_fail !== 3'b000)
                 fail($sformatf("after done, bist_done %b bist_fail %b", bist_done, bist_fail));
         end
+
+        // bist_en low without reset, then the same pass again
+        drop_bist(4 + random_below(40));
+        bist_en = 1'b1;
+        bist_pass("second pass", again_cycles);
+        $display("second pass after bist_en fell and rose: %0d cycles", again_cycles);
+        if (again_cycles != bist_cycles)
+            fail($sformatf("second pass took %0d cycles against %0d", again_cycles, bist_cycles));
 
         bist_en = 1'b0;
         repeat (2)
@@ -705,6 +899,13 @@ module cps_interp_tb;
         beat_count       = 0;
         case_name        = "none";
         pace_random      = 1'b0;
+        tile_hold        = 1'b0;
+        idle_enable      = 1'b0;
+        idle_count       = 0;
+        idle_next        = 0;
+        idle_released    = 1'b0;
+        idle_accept      = -1;
+        idle_worst       = 0;
         for (int i = 0; i < 3; i++) begin
             pace_percent[i] = 100;
             pace_hold[i]    = 0;
@@ -721,12 +922,12 @@ module cps_interp_tb;
         $display("test %s, seed %0d", test_name, seed);
 
         case (test_name)
-            "workload":  functional_test("workload", 1'b0);
-            "small":     functional_test("small", 1'b0);
-            "stalls":    functional_test("stalls", 1'b1);
-            "ordering":  functional_test("ordering", 1'b1);
-            "corners":   functional_test("corners", 1'b1);
-            "malformed": functional_test("malformed", 1'b1);
+            "workload":  functional_test("workload", 1'b0, 1'b0);
+            "small":     functional_test("small", 1'b0, 1'b0);
+            "stalls":    functional_test("stalls", 1'b1, 1'b0);
+            "ordering":  functional_test("ordering", 1'b1, 1'b1);
+            "corners":   functional_test("corners", 1'b1, 1'b0);
+            "malformed": functional_test("malformed", 1'b1, 1'b0);
             "reset":     reset_test();
             "bist":      bist_test();
             default:     fail($sformatf("unknown test %s", test_name));
