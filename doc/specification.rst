@@ -137,8 +137,12 @@ and 1 in one cycle and pixels 2 and 3 in the next (with one lane, one pixel a
 cycle in the order 0 to 3). An end-only beat pair is issued as a quad with no
 pixels. The lanes have a fixed latency and keep order. The derivative unit
 takes pixel 0's w, i and j from lane 0 and the quad's plane gradients,
-computes the x derivatives for beat 0 and the y derivatives for beat 1, and
-assembles each beat. The output stage writes the beats into the staging FIFO.
+computes the x derivatives for beat 0 and the y derivatives for beat 1. Each
+beat is written to the staging FIFO in two parts. Its body (quad beat bits
+383:320 and 255:0) is written in the cycle after the lanes give it, and its
+two derivatives (bits 319:256) follow ten cycles later into staging macro 4 at
+the same entry, through that macro's own write port. The output stage reads an
+entry only after both parts are written.
 A prefetch buffer of two beats, refilled by reads issued from its registered
 occupancy, sits between the staging memories and the output register.
 ``quad_ready`` drives only the output register's enable, and the prefetch
@@ -348,8 +352,9 @@ over six macros. The rate map holds half h in macros 2h and 2h+1, and index bit
 --------------
 
 The ports of each unit are listed below, apart from ``clk`` and ``reset``.
-The lane and output-stage units and the derivative unit also take
-``scan_en``, ``test_mode`` and ``bist_en`` for their clock gates. A signal
+The packet decoder, tile queue, coverage merge, lanes, derivative unit and
+output stage also take ``scan_en``, ``test_mode`` and ``bist_en`` for their
+clock gates. A signal
 marked "cycle 1" is combinational from the tile-queue head in the admission
 cycle, which is the cycle whose closing edge captures the macro addresses.
 
@@ -474,12 +479,19 @@ Bits     Field        Meaning
 
 The evaluation lane takes ``in_valid``, ``in_planes[287:0]``, ``in_ox[6:0]``,
 ``in_oy[6:0]`` and ``in_side[SIDE_WIDTH-1:0]``, and gives ``out_valid``,
-``out_w``, ``out_i``, ``out_j`` (FP32) and ``out_side`` after a fixed latency.
+``out_w``, ``out_i``, ``out_j`` (FP32) and ``out_side`` after a fixed latency
+of 13 cycles. Lane 0 carries a sideband of 103 bits (104 with one lane),
+without quad_x and quad_y bit 0 and, with two lanes, pixel bit 0, which are
+always 0. Lane 1 carries 65 bits (coverage and helper). The top sets the
+missing bits to 0 at the derivative unit's input.
 
 The derivative unit takes the lanes' outputs (``lane_valid[LANES-1:0]``,
 ``lane_w``, ``lane_i``, ``lane_j`` at 32 bits and ``lane_side`` at 106 bits per
 lane) and ``grad_valid`` and ``grad_data``, which it queues until pixel 0
-of that quad leaves lane 0. It gives ``beat_valid`` and ``beat_data[383:0]``.
+of that quad leaves lane 0. It gives ``body_valid`` and ``body_data[319:0]``
+(quad beat bits 383:320 above bits 255:0) in the cycle after the lanes give a
+beat, and ``derivative_valid`` and ``derivative_data[63:0]`` (dj above di) ten
+cycles later, in beat order.
 
 The tile queue holds a credit count that starts at 4, the number of tile
 buffers in the merge. Admission takes one credit and ``tile_credit_return``
@@ -492,11 +504,12 @@ The clock gate ``cps_clock_gate`` has ``clk``, ``enable``, ``test_enable`` and
 clock. ``cps_reset_sync`` has ``clk``, ``rst_n`` and ``reset[OUTPUTS-1:0]``, one
 registered copy for each unit.
 
-The output stage takes ``beat_valid`` and ``beat_data``, and has
-``quad_credit_ok``, ``quad_issued``, the staging memory port
-(``st_read_en``, ``st_read_addr[6:0]``, ``st_write_en``,
-``st_write_addr[6:0]``, ``st_wdata[383:0]``, ``st_rdata[383:0]``) and the quad
-link.
+The output stage takes ``body_valid``, ``body_data``, ``derivative_valid``
+and ``derivative_data``, and has ``quad_credit_ok``, ``quad_issued``, the quad
+link and the staging memory port: ``st_read_en``, ``st_read_addr[6:0]``,
+``st_body_write_en`` and ``st_body_write_addr[6:0]`` (macros 0 to 3 and 5),
+``st_derivative_write_en`` and ``st_derivative_write_addr[6:0]`` (macro 4),
+``st_wdata[383:0]`` and ``st_rdata[383:0]``.
 
 7 Memories
 ==========
@@ -529,7 +542,11 @@ figure that rests on them is an estimate, and timing derates them by 10%.
 
 ``clk`` enters on the south edge and drives one tree. The macros' clock pins
 hang on the register tree and never behind a functional clock gate. Clock
-gates sit on every lane pipeline stage and on the output stage's registers.
+gates sit on every lane pipeline stage, the derivative unit's stages and
+gradient queue, and the output stage's registers. Wide registers that load
+seldom are gated too, in place of enable multiplexers: the merge's tile and
+plane buffers, the tile queue's head and prefetch entries, and the decoder's
+input entries, plane word and rate-map write register.
 Each gate's test enable is ``scan_en`` OR ``test_mode``, and its enable is
 forced on while the unit's reset is asserted and while ``bist_en`` is 1, so
 the synchronous reset reaches every gated register.
