@@ -65,7 +65,7 @@ ci-flow:
 	$(MAKE) early
 
 .PHONY: all
-all: ci-flow lanes
+all: test lanes
 
 # ----------------------------------------------------------------------------
 # Model, bench and mutants
