@@ -51,7 +51,7 @@ $(SYNTH_DIR)/synth.sha: FORCE
 $(NETLIST): $(SYNTH_DIR)/synth.sha
 	@mkdir -p $(SYNTH_DIR)
 	rm -rf $(SYNTH_DIR)/stages
-	gatesyn tools/synth.tcl $(SYNTH_DIR) $(RTL_LIST) $(LANES) $(THREADS) 2>&1 | tee $(SYNTH_DIR)/synth.log; test $${PIPESTATUS[0]} -eq 0
+	FLOW_HOME=$(FLOW_HOME) gatesyn tools/synth.tcl $(SYNTH_DIR) $(RTL_LIST) $(LANES) $(THREADS) 2>&1 | tee $(SYNTH_DIR)/synth.log; test $${PIPESTATUS[0]} -eq 0
 	@cat $(SYNTH_DIR)/cell_counts.txt
 
 .PHONY: synth
