@@ -1,0 +1,34 @@
+.. ============================================================================
+.. runs.rst : table of flow runs of cps_interp
+.. ============================================================================
+
+=================
+cps_interp Runs
+=================
+
+1 Table
+=======
+
+Each run that decided something is listed below, with the stage it reached.
+Timing is setup at SS in func mode with scan in, on the estimated parasitics
+of the stage named. Cells leave out taps, fill and decap. Area is the
+standard-cell area reported by the flow at that stage.
+
+====  =========  ===========  ========  =======  ========  ========  =====  ===========  =======
+Run   Commit     Stage        WNS (ps)  TNS      Hold      Overflow  DRC    Area (um2)   Cells
+====  =========  ===========  ========  =======  ========  ========  =====  ===========  =======
+R1    0568ab4    placement    +32.3     0        not run   not run   --     25,549       109,470
+R2    1cc2374    placement    +23.0     0        not run   not run   --     see R2       96,360
+R2b   1cc2374    placement,   +31.9     0        not run   not run   --     see R2       77,549
+                 LANES = 1
+R3    1cc2374    clock tree,  +15       see R3   see R3    1 edge    --     see R3       about
+                 global                                                                115,000
+                 route
+                 (trial)
+====  =========  ===========  ========  =======  ========  ========  =====  ===========  =======
+
+2 Records
+=========
+
+The records are ``r1_first_placement.rst``, ``r2_storage_cut.rst`` and
+``r3_clock_tree_trial.rst`` in this folder.
