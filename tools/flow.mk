@@ -140,8 +140,8 @@ $(FLOW_DIR)/eqcheck.pass: $(PLACED_DEF) tools/eqcheck.yaml
 	cd $(EQ_DIR) && eqcheck --config job.yaml 2>&1 | tee eqcheck.log; test $${PIPESTATUS[0]} -eq 0
 	touch $@
 
-.PHONY: eqcheck
-eqcheck: $(FLOW_DIR)/eqcheck.pass
+.PHONY: equivalence
+equivalence: $(FLOW_DIR)/eqcheck.pass
 
 # ----------------------------------------------------------------------------
 # Guards of the flow
