@@ -61,7 +61,7 @@ ci-flow:
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-bad
 	$(MAKE) check-flow-guards
-	$(MAKE) eqcheck
+	$(MAKE) equivalence
 	$(MAKE) early
 
 .PHONY: all

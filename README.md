@@ -51,7 +51,7 @@ command's lock, design, bench, coverage and mutant checks, and the flow
 through placement with the floorplan check, the flow guards, equivalence and
 early sign-off. It takes about 15 minutes on 15 cores. `make` also places the
 one-lane setting for comparison. Other targets are `synth`, `floorplan`,
-`place`, `check-floorplan`, `eqcheck` and `early`. Results go to `build/`.
+`place`, `check-floorplan`, `equivalence` and `early`. Results go to `build/`.
 
 Needed tools, all installed on the development machines: the `signoff`
 command (the project's sign-off), the synthesis, place-and-route, simulation
