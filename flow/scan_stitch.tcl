@@ -20,33 +20,80 @@ if {$unplaced > 0} {
 }
 
 # ----------------------------------------------------------------------------
-# Flops by place
+# Flops by clock branch and place
 # ----------------------------------------------------------------------------
-set flops {}
-foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
-        lassign [$inst getLocation] x y
-        lappend flops [list $inst $x $y]
+# A link between two clock gates' branches sees their whole skew and the
+# derates of both, and needed a hold buffer one time in four at FF. Each
+# branch is therefore stitched in one run, in the order of a Hilbert curve
+# over the core, and the branches follow each other by their centres. The
+# long list is then cut into equal chains, whose ends are routed to the
+# scan pins.
+proc hilbert_index {x y order} {
+    set index 0
+    for {set size [expr {1 << ($order - 1)}]} {$size > 0} {set size [expr {$size >> 1}]} {
+        set right [expr {($x & $size) > 0}]
+        set upper [expr {($y & $size) > 0}]
+        incr index [expr {$size * $size * ((3 * $right) ^ $upper)}]
+        if {!$upper} {
+            if {$right} {
+                set x [expr {$size - 1 - ($x & ($size - 1))}]
+                set y [expr {$size - 1 - ($y & ($size - 1))}]
+            }
+            lassign [list $y $x] x y
+        }
     }
+    return $index
 }
-set flop_count [llength $flops]
+
+# Cells of about 0.27 x 0.18 um, on a curve of order 10
+set core [$block getCoreArea]
+set grid [list [$core xMin] [$core yMin] [expr {[$core dx] / 1024.0}] [expr {[$core dy] / 1024.0}]]
+
+proc curve_position {x y grid} {
+    lassign $grid x0 y0 cell_x cell_y
+    set column [expr {min(1023, max(0, int(($x - $x0) / $cell_x)))}]
+    set row    [expr {min(1023, max(0, int(($y - $y0) / $cell_y)))}]
+    hilbert_index $column $row 10
+}
+
+set branches [dict create]
+set flop_count 0
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    set clock_net [[$inst findITerm CLK] getNet]
+    dict lappend branches [$clock_net getName] [list $inst [curve_position $x $y $grid] $x $y]
+    incr flop_count
+}
 if {$flop_count < $chain_count} {
     error "only $flop_count scan flops"
 }
 
-# Equal strips from west to east. Each chain climbs the west half of its
-# strip and comes back down the east half, so it starts and ends near the
-# scan pins on the south edge.
-set flops [lsort -integer -index 1 $flops]
+set ranked {}
+dict for {branch members} $branches {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach member $members {
+        set sum_x [expr {$sum_x + [lindex $member 2]}]
+        set sum_y [expr {$sum_y + [lindex $member 3]}]
+    }
+    set count [llength $members]
+    lappend ranked [list $branch [curve_position [expr {$sum_x / $count}] [expr {$sum_y / $count}] $grid]]
+}
+set flops {}
+foreach entry [lsort -integer -index 1 $ranked] {
+    foreach member [lsort -integer -index 1 [dict get $branches [lindex $entry 0]]] {
+        lappend flops [lindex $member 0]
+    }
+}
+
 set chains {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set first [expr {$chain * $flop_count / $chain_count}]
     set last  [expr {($chain + 1) * $flop_count / $chain_count - 1}]
-    set strip [lrange $flops $first $last]
-    set half  [expr {[llength $strip] / 2}]
-    set up    [lsort -integer -index 2 [lrange $strip 0 [expr {$half - 1}]]]
-    set down  [lsort -integer -decreasing -index 2 [lrange $strip $half end]]
-    set order [lmap entry [concat $up $down] { lindex $entry 0 }]
+    set order [lrange $flops $first $last]
 
     # A chain must not end on a synchronizer's first stage, whose output
     # would then reach a port.

@@ -37,7 +37,8 @@ in the table below.
 | IR drop per rail | 2% | 1.25% VDD, 1.37% VSS, macros only, at the floorplan | R2, 1cc2374 |
 | Hold, routing, DRC, LVS, power | as signed off | not yet run | |
 | Equivalence of the placed netlist | proved | proved | R2, 1cc2374 |
-| Mutants caught | 85% of 30, 70% of 20 | 80% (24 of 30), 90% (18 of 20) | sign-off `mutants`, 0568ab4 |
+| Mutants caught | 85% of 30, 70% of 20 | 90% (27 of 30), 95% (19 of 20) | sign-off `mutants`, fbc05f7 |
+| Tile to first quad in lane 0, from idle | 9 cycles | within 9, by the RTL assertion at four idle points; 35 cycles to the first output beat | bench `test=ordering`, fbc05f7 |
 | Coverage of lines and branches | 90% | passed | sign-off `coverage`, 0568ab4 |
 
 ## Building and testing
