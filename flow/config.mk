@@ -69,6 +69,15 @@ export SKIP_CTS_REPAIR_TIMING         = 1
 export POST_CTS_TCL                   = flow/cts_constraints.tcl
 export CPS_SDC                        = $(SDC_FILE)
 
+# The tree builder picks RVT buffers, which gave 345 to 372 ps of insertion
+# delay at SS. SLVT buffers give 220 to 250 ps, and the smaller derated
+# latency cut hold repair at FF by a third.
+export CTS_BUF_LIST                   = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+
+# Hold repair, here and at global route, at SS and FF. The margin, in ps,
+# covers the step from estimated to extracted wires.
+export HOLD_SLACK_MARGIN              = 5
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
@@ -76,7 +85,15 @@ export CPS_SDC                        = $(SDC_FILE)
 export MIN_ROUTING_LAYER              = M2
 export MAX_ROUTING_LAYER              = M7
 
+export POST_GLOBAL_ROUTE_TCL          = flow/global_route_check.tcl
+export POST_DETAIL_ROUTE_TCL          = flow/route_check.tcl
+
 # ----------------------------------------------------------------------------
-# Final report
+# Final report and GDS
 # ----------------------------------------------------------------------------
 export PRE_FINAL_REPORT_TCL           = flow/supply_rc.tcl
+export POST_FINAL_REPORT_TCL          = flow/final_timing.tcl
+
+# No macro has a layout. The register files would stop the merge under the
+# platform's pattern, which names only the fakerams.
+export GDS_ALLOW_EMPTY                = fake.*

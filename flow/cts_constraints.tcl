@@ -10,3 +10,7 @@ read_sdc $::env(CPS_SDC)
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
+
+estimate_parasitics -placement
+set report_stage cts
+source flow/stage_report.tcl
