@@ -107,11 +107,68 @@ $(PLACED_DEF): $(RESULTS)/3_place.odb
 place: $(PLACED_DEF)
 	@cat $(REPORTS)/place_summary.txt
 
-# The clock tree is not part of the placement flow yet. This target runs it
-# on the placed design, with the constraints read again behind it.
+# ----------------------------------------------------------------------------
+# Clock tree, routing and finish
+# ----------------------------------------------------------------------------
+# From the clock tree on, hold repair may use the HB delay cells, which the
+# platform's *xp* pattern bars with the weak gates. The other xp sizes are
+# therefore named one by one. The later setting wins on make's command line.
+DONT_USE_LATE  = *x1p*_ASAP7* *xp2_ASAP7* *xp25_ASAP7* *xp33_ASAP7* *xp5_ASAP7* *xp75_ASAP7* \
+                 INVxp67* NAND2xp67* NOR2xp67* AOI31xp67* OAI31xp67* \
+                 SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQNx1* DHLx* DLLx*
+ORFS_LATE      = $(ORFS) DONT_USE_CELLS="$(DONT_USE_LATE)"
+
+CTS_INPUTS     = $(FLOW_DIR)/place.sha flow/cts_constraints.tcl flow/stage_report.tcl
+GRT_INPUTS     = $(FLOW_DIR)/cts.sha flow/global_route_check.tcl
+ROUTE_INPUTS   = $(FLOW_DIR)/grt.sha flow/route_check.tcl
+FINISH_INPUTS  = $(FLOW_DIR)/route.sha flow/supply_rc.tcl flow/final_timing.tcl
+
+$(FLOW_DIR)/cts.sha: $(FLOW_DIR)/place.sha FORCE
+	$(call content_stamp,$(CTS_INPUTS),$(ORFS_LATE))
+
+$(RESULTS)/4_cts.odb: $(FLOW_DIR)/cts.sha $(RESULTS)/3_place.odb
+	$(ORFS_LATE) do-cts
+
 .PHONY: cts
-cts: $(RESULTS)/3_place.odb
-	$(ORFS) do-cts
+cts: $(RESULTS)/4_cts.odb
+	@cat $(REPORTS)/cts_summary.txt
+
+$(FLOW_DIR)/grt.sha: $(FLOW_DIR)/cts.sha FORCE
+	$(call content_stamp,$(GRT_INPUTS))
+
+$(RESULTS)/5_1_grt.odb: $(FLOW_DIR)/grt.sha $(RESULTS)/4_cts.odb
+	$(ORFS_LATE) do-5_1_grt
+
+.PHONY: grt
+grt: $(RESULTS)/5_1_grt.odb
+	@cat $(REPORTS)/grt_summary.txt
+
+$(FLOW_DIR)/route.sha: $(FLOW_DIR)/grt.sha FORCE
+	$(call content_stamp,$(ROUTE_INPUTS))
+
+$(RESULTS)/5_route.odb: $(FLOW_DIR)/route.sha $(RESULTS)/5_1_grt.odb
+	$(ORFS_LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+.PHONY: route
+route: $(RESULTS)/5_route.odb
+	@cat $(REPORTS)/route_summary.txt
+
+$(FLOW_DIR)/finish.sha: $(FLOW_DIR)/route.sha FORCE
+	$(call content_stamp,$(FINISH_INPUTS))
+
+$(RESULTS)/6_final.def: $(FLOW_DIR)/finish.sha $(RESULTS)/5_route.odb
+	$(ORFS_LATE) do-finish
+
+.PHONY: finish
+finish: $(RESULTS)/6_final.def
+	@cat $(REPORTS)/final_summary.txt
+
+# The layout merge runs in KLayout, from the final DEF and the cells' GDS.
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
+	$(ORFS_LATE) do-gds
+
+.PHONY: gds
+gds: $(RESULTS)/6_final.gds
 
 # ----------------------------------------------------------------------------
 # Equivalence of the placed netlist with the RTL
