@@ -74,9 +74,11 @@ export CPS_SDC                        = $(SDC_FILE)
 # latency cut hold repair at FF by a third.
 export CTS_BUF_LIST                   = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 
-# Hold repair, here and at global route, at SS and FF. The margin, in ps,
-# covers the step from estimated to extracted wires.
-export HOLD_SLACK_MARGIN              = 5
+# Hold repair, here and at global route, at SS and FF. From a margin of 0
+# up, repair also pads ends that already meet. At global route 5 ps took
+# 1,897 buffers for 133 failing ends, while -1 ps (in ps, as the libraries)
+# took 391 and still left +4.9 ps at FF.
+export HOLD_SLACK_MARGIN              = -1
 
 # ----------------------------------------------------------------------------
 # Routing
