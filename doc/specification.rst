@@ -117,7 +117,7 @@ Cycle  Unit                Work
 3      Rate combiner       Both combiners and clamp, combined rate registered;
                            rebase products start
 4-5    Coverage merge      Fold, quad occupancy, first quad, centre clamp
-4-8    Tile setup          Three-term sums, rounded once
+3-6    Tile setup          Three-term sums, rounded once
 9      Lanes               First quad in lane stage 1
 =====  ==================  ================================================
 
@@ -594,10 +594,26 @@ cycles, against the limit of 12,000.
 9.1 Outline
 -----------
 
-The first outline is 207 x 138 um (1.5:1) from 15,200 um2 of cells and
-macros at 53%. Utilization counts standard cells with every buffer and tap,
-and the macros, over the core area, on the routed design. The outline is
-fixed at RTL freeze from the first full pass's routed area.
+Utilization counts standard cells with every buffer and tap, and the
+macros, over the core area, on the routed design. The plan's first outline
+of 207 x 138 um assumed 15,200 um2 of cells and macros, but the first
+synthesis of the complete RTL gave 15,008 um2 of cells alone. The working
+outline is derived from it in the table below.
+
+=====================================  =====================
+Item                                   Figure
+=====================================  =====================
+Standard cells at first synthesis      15,008 um2
+Scan, taps, repair and clock tree      about 25% more
+Macros                                 7,772 um2
+Core area at 53%                       50,090 um2
+Core, 5,075 sites by 677 rows          274.05 x 182.79 um
+Die, with a 1.08 um margin             276.21 x 184.95 um
+=====================================  =====================
+
+The storage cut of the RTL (runs R2) then removed about 11% of the cells, so
+the working outline places at about 47%. The outline is fixed at RTL freeze
+from the first full pass's routed area.
 
 9.2 Regions
 -----------
@@ -671,11 +687,21 @@ output flop to the pin.
 10.3 Size
 ---------
 
-The first synthesis replaces the plan's estimate of 63,000 cells with two
-lanes. Both lane settings are synthesized and placed, and the placed counts
-are recorded. ``LANES`` stays at 2, because one lane halves the quad rate and
-cannot meet the throughput target, while two lanes fit under the cell
-ceiling of 106,000.
+The first synthesis replaced the plan's estimate of 63,000 cells with
+101,882, most of the difference in the floating-point units and in flops. The
+storage cut brought it to 90,548. Both lane settings were synthesized and
+placed, as the table below gives.
+
+==================  ==============  ==============
+Figure              LANES = 2       LANES = 1
+==================  ==============  ==============
+Cells synthesized   90,548          72,201
+Cells placed        96,360          77,549
+==================  ==============  ==============
+
+``LANES`` stays at 2, because one lane halves the quad rate and cannot meet
+the throughput target, while two lanes fit under the cell ceiling of
+106,000.
 
 10.4 Power
 ----------
