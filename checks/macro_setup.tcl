@@ -1,0 +1,91 @@
+# ============================================================================
+# macro_setup.tcl : setup slack estimate at every macro input pin
+# ============================================================================
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set macros   {fakeram7_256x32 fakeram_256x64 fakeregfile_64x64 fakeregfile_128x64}
+
+# ----------------------------------------------------------------------------
+# Views at the slow corner
+# ----------------------------------------------------------------------------
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour {L R SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+foreach macro $macros {
+    read_lef $platform/lef/$macro.lef
+}
+
+# The kit's Liberty files raise one warning a timing group from an output.
+suppress_message STA 1212
+foreach flavour {LVT RVT SLVT} {
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavour}_SS_nldm_220123.lib
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${flavour}_SS_nldm_220122.lib.gz
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${flavour}_SS_nldm_211120.lib.gz
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${flavour}_SS_nldm_211120.lib.gz
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${flavour}_SS_nldm_211120.lib.gz
+}
+foreach macro $macros {
+    read_liberty $platform/lib/NLDM/$macro.lib
+}
+
+read_def $::env(DEF_FILE)
+
+# ----------------------------------------------------------------------------
+# Constraints and parasitics
+# ----------------------------------------------------------------------------
+# Clocks are propagated once a tree stands between the clock port and the
+# registers. On a placed design the port drives them directly, and clocks
+# stay ideal. Wires are estimated from placement with the platform's values.
+set block [ord::get_db_block]
+set direct 0
+foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isSequential]} {
+        incr direct
+    }
+}
+set ::clock_tree_built [expr {$direct == 0}]
+set clocks [expr {$::clock_tree_built ? "propagated clocks" : "ideal clocks"}]
+
+read_sdc $::env(SDC_FILE)
+source $platform/setRC.tcl
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Slack to each input pin
+# ----------------------------------------------------------------------------
+set output [open $::env(REPORT_FILE) w]
+puts $output "# Flow estimate of setup slack at the macro inputs, func mode, SS, placement parasitics, $clocks"
+puts $output "# design $::env(DEF_FILE), constraints $::env(SDC_FILE)"
+puts $output "# pin\tslack_ps"
+
+set pins 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+        if {$pin eq ""} {
+            puts $output "[$inst getName]/[[$iterm getMTerm] getName]\tmissing"
+            continue
+        }
+        if {[sta::is_clock $pin]} {
+            continue
+        }
+        set value [sta::pin_sim_logic_value $pin]
+        if {$value in {0 1}} {
+            puts $output "[get_full_name $pin]\tconstant"
+        } else {
+            set slack [get_property $pin slack_max]
+            puts $output "[get_full_name $pin]\t$slack"
+        }
+        incr pins
+    }
+}
+puts $output "# end, $pins pins"
+close $output
+puts "macro_setup: $pins macro input pins written to $::env(REPORT_FILE)"
