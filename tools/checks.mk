@@ -1,0 +1,112 @@
+# ============================================================================
+# checks.mk : Poppy runs of the project checks
+# ============================================================================
+
+FLOW_HOME      ?= /opt/orfs/flow
+CHECK_DIR       = build/checks
+CHECK_THREADS   = 2
+CHECK_TIMEOUT   = 1800
+
+# The routed design is judged once it exists, the placed one until then.
+ROUTED_BASE     = build/flow/results/asap7/cps_interp/base/6_final
+CHECK_NETLIST  ?= $(if $(wildcard $(ROUTED_BASE).v),$(ROUTED_BASE).v,build/flow/cps_interp_placed.v)
+CHECK_DEF      ?= $(if $(wildcard $(ROUTED_BASE).def),$(ROUTED_BASE).def,build/flow/cps_interp_placed.def)
+
+CHECK_RTL       = $(shell sed -e 's|//.*||' -e 's|\#.*||' rtl/files.f)
+MACRO_MODELS    = $(sort $(wildcard rtl/macros/*.v))
+KIT_SEQ_MODEL   = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+CELL_MODELS     = $(CHECK_DIR)/cell_models.v
+NETLIST_MODELS  = $(CELL_MODELS) checks/icg_models.v $(MACRO_MODELS)
+
+# Four-state throughout, every register and memory from X.
+POPPY_SIM       = timeout $(CHECK_TIMEOUT) poppy sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) \
+                  --timescale 1ns/1ps -nospecify --seed 1
+
+# ----------------------------------------------------------------------------
+# Scan shift through every chain
+# ----------------------------------------------------------------------------
+SCAN_DIR        = $(CHECK_DIR)/scan
+SCAN_ITEMS      = $(foreach chain,0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15,'scan_shift[$(chain)]')
+
+# $(1) is the netlist, $(2) the name of the run. Both the trace and the
+# simulation run whatever the other finds, and either one fails the check.
+define scan_shift
+	rm -f $(SCAN_DIR)/$(2).hex; \
+	    python3 checks/scan_chains.py trace $(1) $(SCAN_DIR)/$(2).hex | tee $(SCAN_DIR)/$(2)_trace.log; \
+	    trace=$${PIPESTATUS[0]}; \
+	    $(POPPY_SIM) --top scan_shift_tb $(NETLIST_MODELS) $(1) checks/scan_shift_tb.sv \
+	        +chains=$(SCAN_DIR)/$(2).hex > $(SCAN_DIR)/$(2).log 2>&1; \
+	    python3 checks/verdict.py scan_shift $(SCAN_DIR)/$(2).log $$? 'scan_shift done:' $(SCAN_ITEMS); \
+	    shift=$$?; test $$trace -eq 0 -a $$shift -eq 0
+endef
+
+.PHONY: scan-shift
+scan-shift: $(NETLIST_MODELS)
+	@mkdir -p $(SCAN_DIR)
+	$(call scan_shift,$(CHECK_NETLIST),shift)
+
+# Chains 5 and 9 swap their tails at the middle flop, so each scan input
+# reaches the other chain's scan output after the same length.
+.PHONY: scan-shift-bad
+scan-shift-bad: $(NETLIST_MODELS)
+	@mkdir -p $(SCAN_DIR)
+	python3 checks/scan_chains.py spoil $(CHECK_NETLIST) $(SCAN_DIR)/spoiled.v
+	! { $(call scan_shift,$(SCAN_DIR)/spoiled.v,spoiled); } > $(SCAN_DIR)/spoiled_check.log 2>&1
+	grep -E '^(PASS|FAIL)|misses' $(SCAN_DIR)/spoiled_check.log
+	test "$$(grep -c '^FAIL' $(SCAN_DIR)/spoiled_check.log)" -eq 6
+	grep -q '^FAIL scan_trace\[5\] .* ends at scan_out\[9\]' $(SCAN_DIR)/spoiled_check.log
+	grep -q '^FAIL scan_trace\[9\] .* ends at scan_out\[5\]' $(SCAN_DIR)/spoiled_check.log
+	grep -q '^FAIL scan_shift\[5\]' $(SCAN_DIR)/spoiled_check.log
+	grep -q '^FAIL scan_shift\[9\]' $(SCAN_DIR)/spoiled_check.log
+	@echo "scan-shift-bad: the crossed chains failed as expected"
+
+# ----------------------------------------------------------------------------
+# Control outputs known after reset
+# ----------------------------------------------------------------------------
+RESET_DIR       = $(CHECK_DIR)/reset
+RESET_ITEMS     = unknown_start tile_ready setup_ready quad_valid bist_done bist_fail traffic
+
+# $(1) is the design's sources, $(2) the name of the run.
+define reset_known
+	$(POPPY_SIM) --top reset_known_tb $(1) checks/reset_known_tb.sv > $(RESET_DIR)/$(2).log 2>&1; \
+	    python3 checks/verdict.py reset_known $(RESET_DIR)/$(2).log $$? 'reset_known done:' $(RESET_ITEMS)
+endef
+
+.PHONY: reset-known
+reset-known:
+	@mkdir -p $(RESET_DIR)
+	$(call reset_known,$(CHECK_RTL) $(MACRO_MODELS) $(KIT_SEQ_MODEL),rtl)
+
+.PHONY: reset-known-netlist
+reset-known-netlist: $(NETLIST_MODELS)
+	@mkdir -p $(RESET_DIR)
+	$(call reset_known,$(NETLIST_MODELS) $(CHECK_NETLIST),netlist)
+
+# The copy loses the reset of read_pending, the staging read's valid flop.
+# It stays unknown after reset and poisons the prefetch count, and with it
+# quad_valid.
+BAD_RTL_DIR     = $(RESET_DIR)/bad_rtl
+BAD_RTL         = $(addprefix $(BAD_RTL_DIR)/,$(notdir $(CHECK_RTL)))
+
+.PHONY: reset-known-bad
+reset-known-bad:
+	rm -rf $(BAD_RTL_DIR) && mkdir -p $(BAD_RTL_DIR)
+	cp $(CHECK_RTL) $(BAD_RTL_DIR)/
+	sed -i -E '/^ *read_pending +<= +1.b0;/d' $(BAD_RTL_DIR)/cps_output_stage.v
+	! cmp -s rtl/cps_output_stage.v $(BAD_RTL_DIR)/cps_output_stage.v
+	! { $(call reset_known,$(BAD_RTL) $(MACRO_MODELS) $(KIT_SEQ_MODEL),bad_rtl); } > $(RESET_DIR)/bad_rtl_check.log 2>&1
+	grep -E '^(PASS|FAIL)|misses' $(RESET_DIR)/bad_rtl_check.log
+	grep -q '^FAIL quad_valid' $(RESET_DIR)/bad_rtl_check.log
+	@echo "reset-known-bad: the copy without the reset term failed as expected"
+
+# ----------------------------------------------------------------------------
+# BIST length from the bench
+# ----------------------------------------------------------------------------
+# The log is kept only when the run passes, so a failed run is redone.
+BENCH_BIST_LOG  = $(CHECK_DIR)/bench_bist.log
+
+$(BENCH_BIST_LOG): $(CHECK_RTL) $(MACRO_MODELS) tb/cps_interp_tb.sv
+	@mkdir -p $(CHECK_DIR)
+	$(POPPY_SIM) --top cps_interp_tb $(CHECK_RTL) $(MACRO_MODELS) $(KIT_SEQ_MODEL) tb/cps_interp_tb.sv \
+	    +test=bist +period_ns=0.943 > $@.run 2>&1; \
+	    status=$$?; tail -3 $@.run; test $$status -eq 0 && mv $@.run $@
