@@ -86,3 +86,102 @@ bench-check:
 # ----------------------------------------------------------------------------
 .PHONY: test
 test: model-check bench-check ci-flow
+
+# ----------------------------------------------------------------------------
+# Project checks on the placed or routed design
+# ----------------------------------------------------------------------------
+# CHECK_NETLIST and CHECK_DEF name the design, by default the routed one once
+# it exists and the placed one until then. The simulator runs are in
+# tools/checks.mk.
+MACRO_DIR       = $(CHECK_DIR)/macro
+FIGURES_DIR     = $(CHECK_DIR)/figures
+LIBERTY_DIR     = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+CHECK_OPENROAD  = FLOW_HOME=$(FLOW_HOME) timeout $(CHECK_TIMEOUT) openroad -no_splash -threads $(CHECK_THREADS) -exit
+
+$(CELL_MODELS): checks/cell_models.tcl
+	@mkdir -p $(dir $@)
+	FLOW_HOME=$(FLOW_HOME) MODELS_FILE=$@ yosys -q -c checks/cell_models.tcl
+
+# Setup slack into the macros, from the sign-off's timing of the func mode
+# at SS, or as the flow's own estimate from the DEF.
+SIGNOFF_TIMING ?= $(wildcard build/signoff*/timing/func/SS/sta.tsv build/signoff/*/timing/func/SS/sta.tsv)
+MACRO_SETUP     = python3 checks/macro_setup.py --liberty $(LIBERTY_DIR)
+
+.PHONY: macro-setup
+macro-setup:
+	$(MACRO_SETUP) signoff $(SIGNOFF_TIMING)
+
+# $(1) is the DEF, $(2) the constraints, $(3) the name of the run.
+define macro_estimate
+	rm -f $(MACRO_DIR)/$(3).tsv; \
+	    DEF_FILE=$(1) SDC_FILE=$(2) REPORT_FILE=$(MACRO_DIR)/$(3).tsv \
+	        $(CHECK_OPENROAD) checks/macro_setup.tcl > $(MACRO_DIR)/$(3).log 2>&1; \
+	    timing=$$?; $(MACRO_SETUP) estimate $(MACRO_DIR)/$(3).tsv; \
+	    judged=$$?; test $$timing -eq 0 -a $$judged -eq 0
+endef
+
+.PHONY: macro-setup-estimate
+macro-setup-estimate:
+	@mkdir -p $(MACRO_DIR)
+	$(call macro_estimate,$(CHECK_DEF),constraints/cps_interp_func.sdc,estimate)
+
+# A second nanosecond of setup uncertainty takes every macro input below
+# the margin.
+.PHONY: macro-setup-bad
+macro-setup-bad:
+	@mkdir -p $(MACRO_DIR)
+	{ cat constraints/cps_interp_func.sdc; echo 'set_clock_uncertainty -setup 1000 [get_clocks clk]'; } \
+	    > $(MACRO_DIR)/uncertain_func.sdc
+	! { $(call macro_estimate,$(CHECK_DEF),$(MACRO_DIR)/uncertain_func.sdc,uncertain); } > $(MACRO_DIR)/uncertain_check.log 2>&1
+	grep -E '^(PASS|FAIL)|misses' $(MACRO_DIR)/uncertain_check.log
+	grep -q '^FAIL u_' $(MACRO_DIR)/uncertain_check.log
+	! grep -q '^PASS u_' $(MACRO_DIR)/uncertain_check.log
+	@echo "macro-setup-bad: the tightened constraints failed as expected"
+
+# Cells, SLVT share and BIST length, then the floorplan items of the DEF.
+BIST_FIGURE    ?= $(BENCH_BIST_LOG)
+
+.PHONY: design-figures
+design-figures: $(BIST_FIGURE)
+	@mkdir -p $(FIGURES_DIR)
+	python3 checks/design_figures.py $(CHECK_DEF) $(BIST_FIGURE); figures=$$?; \
+	    DEF_FILE=$(CHECK_DEF) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) $(CHECK_OPENROAD) flow/check_floorplan.tcl \
+	        > $(FIGURES_DIR)/check_floorplan.log 2>&1; floorplan=$$?; \
+	    grep -E '^(PASS|FAIL|check_floorplan)' $(FIGURES_DIR)/check_floorplan.log; \
+	    test $$figures -eq 0 -a $$floorplan -eq 0
+
+# Every LVT cell of the copy turns SLVT, and the bench log's BIST length
+# grows past the limit.
+.PHONY: design-figures-bad
+design-figures-bad: $(BENCH_BIST_LOG)
+	@mkdir -p $(FIGURES_DIR)
+	sed -E '/^COMPONENTS/,/^END COMPONENTS/s/_ASAP7_75t_L /_ASAP7_75t_SL /' $(CHECK_DEF) > $(FIGURES_DIR)/slvt.def
+	sed -E 's/^FIGURE bist_cycles .*/FIGURE bist_cycles 12001/' $(BENCH_BIST_LOG) > $(FIGURES_DIR)/bench_bist_long.log
+	! python3 checks/design_figures.py $(FIGURES_DIR)/slvt.def $(FIGURES_DIR)/bench_bist_long.log \
+	    > $(FIGURES_DIR)/bad_check.log 2>&1
+	cat $(FIGURES_DIR)/bad_check.log
+	grep -q '^PASS placed_cells' $(FIGURES_DIR)/bad_check.log
+	grep -q '^FAIL slvt_share' $(FIGURES_DIR)/bad_check.log
+	grep -q '^FAIL bist_cycles' $(FIGURES_DIR)/bad_check.log
+	@echo "design-figures-bad: the spoiled DEF and log failed as expected"
+
+# Every check runs, whatever the others find, and each one's time is shown.
+CHECKS          = scan-shift reset-known reset-known-netlist macro-setup macro-setup-estimate design-figures
+CHECKS_BAD      = scan-shift-bad reset-known-bad macro-setup-bad design-figures-bad
+
+define run_all
+	@failed=""; for check in $(1); do \
+	    start=$$(date +%s); \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	    echo "$$check: $$(( $$(date +%s) - start )) s"; \
+	done; \
+	echo "$(2):$${failed:- none}"; test -z "$$failed"
+endef
+
+.PHONY: checks
+checks:
+	$(call run_all,$(CHECKS),checks that failed on $(CHECK_NETLIST) and $(CHECK_DEF))
+
+.PHONY: checks-bad
+checks-bad:
+	$(call run_all,$(CHECKS_BAD),spoiled inputs that did not fail as expected)
