@@ -87,6 +87,7 @@ export HOLD_SLACK_MARGIN              = -1
 export MIN_ROUTING_LAYER              = M2
 export MAX_ROUTING_LAYER              = M7
 
+export PRE_GLOBAL_ROUTE_TCL           = flow/macro_pin_access.tcl
 export POST_GLOBAL_ROUTE_TCL          = flow/global_route_check.tcl
 export POST_DETAIL_ROUTE_TCL          = flow/route_check.tcl
 

@@ -62,24 +62,40 @@ proc site_size {} {
     list [expr {double([$site getWidth]) / $dbu}] [expr {double([$site getHeight]) / $dbu}]
 }
 
-# Positions are in um from the core origin, snapped onto the site and row
-# grid: x up, so that abutting macros whose width is no whole number of sites
-# do not overlap, and y down, so that the north row stays inside the core.
+# Macro pins meet the M4 tracks only where the macro's origin lies on a
+# whole number of M4 pitches (48 nm) from the die's origin, which one row in
+# eight does. Off that grid the router found no access to any macro pin.
+proc macro_row {y direction} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set core_y [[$block getCoreArea] yMin]
+    set row_h [lindex [site_size] 1]
+    set pitch [expr {round(0.048 * $dbu)}]
+    set row [expr {$direction eq "up" ? int(ceil($y / $row_h - 1e-6)) : int(floor($y / $row_h + 1e-6))}]
+    while {($core_y + round($row * $row_h * $dbu)) % $pitch} {
+        incr row [expr {$direction eq "up" ? 1 : -1}]
+    }
+    expr {$row * $row_h}
+}
+
+# Positions are in um from the core origin, snapped onto the site grid and
+# the macro rows: x up, so that abutting macros whose width is no whole
+# number of sites do not overlap, and y down, so that the north row stays
+# inside the core.
 proc place_macro_at {inst x y orient} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set core [$block getCoreArea]
-    lassign [site_size] site_w row_h
+    set site_w [lindex [site_size] 0]
     set x [expr {[$core xMin] + round(ceil($x / $site_w - 1e-6) * $site_w * $dbu)}]
-    set y [expr {[$core yMin] + round(floor($y / $row_h + 1e-6) * $row_h * $dbu)}]
+    set y [expr {[$core yMin] + round([macro_row $y down] * $dbu)}]
     $inst setOrient $orient
     $inst setLocation $x $y
     $inst setPlacementStatus FIRM
 }
 
 proc snap_up {y} {
-    set row_h [lindex [site_size] 1]
-    expr {ceil($y / $row_h - 1e-6) * $row_h}
+    macro_row $y up
 }
 
 # ----------------------------------------------------------------------------
@@ -87,8 +103,13 @@ proc snap_up {y} {
 # ----------------------------------------------------------------------------
 # Rate-map pairs in the west, then coefficient pairs, flush with the north
 # edge. In each pair the west macro faces east (MY) and the east one west
-# (R0), backs abutting between pairs. The fifth coefficient macro faces east
+# (R0), backs together between pairs. The fifth coefficient macro faces east
 # into the open area above the staging columns.
+#
+# Backs stand at least 0.072 um apart, the M4 spacing to wide metal, which
+# the macros' blockages are. Snapped alone they were 10 to 20 nm apart, and
+# each pair left the router a marker on each of M1 to M4.
+set back_gap 0.072
 set row [list]
 foreach index {0 1 2 3} { lappend row [dict get $macros ratemap $index] }
 foreach index {0 1 2 3 4} { lappend row [dict get $macros coeff $index] }
@@ -103,6 +124,8 @@ foreach inst $row {
     set x [expr {double([[$inst getBBox] xMax] - [$core xMin]) / $dbu}]
     if {$orient eq "MY"} {
         set x [expr {$x + $channel}]
+    } else {
+        set x [expr {$x + $back_gap}]
     }
     incr position
 }
