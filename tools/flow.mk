@@ -119,7 +119,7 @@ DONT_USE_LATE  = *x1p*_ASAP7* *xp2_ASAP7* *xp25_ASAP7* *xp33_ASAP7* *xp5_ASAP7* 
 ORFS_LATE      = $(ORFS) DONT_USE_CELLS="$(DONT_USE_LATE)"
 
 CTS_INPUTS     = $(FLOW_DIR)/place.sha flow/cts_constraints.tcl flow/stage_report.tcl
-GRT_INPUTS     = $(FLOW_DIR)/cts.sha flow/global_route_check.tcl
+GRT_INPUTS     = $(FLOW_DIR)/cts.sha flow/macro_pin_access.tcl flow/global_route_check.tcl
 ROUTE_INPUTS   = $(FLOW_DIR)/grt.sha flow/route_check.tcl
 FINISH_INPUTS  = $(FLOW_DIR)/route.sha flow/supply_rc.tcl flow/final_timing.tcl
 
