@@ -56,7 +56,7 @@ SLVT share                         at most 28% of cells
 Scan                               16 chains, balanced within 2%
 Memory BIST                        20 macros, 3 controllers, 12,000 cycles
 Macro input setup slack            40 ps with the test collar in
-Planned size                       about 53,000 cells as placed
+Cells as placed                    at most 106,000 (plan: about 53,000)
 =================================  ==========================================
 
 3 Data Flow
