@@ -1,5 +1,5 @@
 # ============================================================================
-# Makefile : cps_interp flow, checks and early sign-off
+# Makefile : cps_interp flow, checks and sign-off
 # ============================================================================
 
 SHELL := /bin/bash
@@ -43,6 +43,27 @@ check-floorplan-bad: $(PLACED_DEF)
 .PHONY: early
 early: $(PLACED_DEF)
 	signoff run -j $(THREADS) signoff/cps_interp.toml --early $(PLACED_DEF)
+
+# ----------------------------------------------------------------------------
+# Sign-off and picture of the routed block
+# ----------------------------------------------------------------------------
+# One whole sign-off at a time: the full run takes most of the machine's
+# memory at this size, so it keeps to four jobs.
+SIGNOFF_JOBS  ?= 4
+ROUTED_DEF     = $(RESULTS)/6_final.def
+
+.PHONY: signoff-layout
+signoff-layout: $(RESULTS)/6_final.gds
+	signoff run -j $(SIGNOFF_JOBS) signoff/cps_interp.toml --only timing,layout --out build/signoff_layout
+
+.PHONY: signoff
+signoff: $(RESULTS)/6_final.gds
+	signoff run -j $(SIGNOFF_JOBS) signoff/cps_interp.toml --out build/signoff_full
+
+.PHONY: picture
+picture: $(ROUTED_DEF)
+	FLOW_HOME=$(FLOW_HOME) klayout -zz -r flow/picture.py -rd layout=$(ROUTED_DEF) \
+	    -rd image=doc/images/cps_interp_routed.png
 
 # ----------------------------------------------------------------------------
 # Lane comparison

@@ -6,7 +6,7 @@ design  = "design.json"
 
 [files]
 synth = "build/flow/results/asap7/cps_interp/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/cps_interp/base/6_final.odb"
+def   = "build/flow/results/asap7/cps_interp/base/6_final.def"
 gds   = "build/flow/results/asap7/cps_interp/base/6_final.gds"
 
 # ----------------------------------------------------------------------------
