@@ -92,6 +92,12 @@ export POST_GLOBAL_ROUTE_TCL          = flow/global_route_check.tcl
 export POST_DETAIL_ROUTE_TCL          = flow/route_check.tcl
 
 # ----------------------------------------------------------------------------
+# ECO on the routed block
+# ----------------------------------------------------------------------------
+# Sign-off's extraction read hold at FF up to 5 ps worse than the flow's.
+export ECO_HOLD_MARGIN                = 3
+
+# ----------------------------------------------------------------------------
 # Final report and GDS
 # ----------------------------------------------------------------------------
 export PRE_FINAL_REPORT_TCL           = flow/supply_rc.tcl

@@ -8,6 +8,10 @@ foreach scene {slow fast} {
     read_spef -corner $scene $::env(RESULTS_DIR)/6_final.spef
 }
 
+# Budgets from the final tree, as sign-off takes them
+set ::clock_tree_built 1
+read_sdc $::env(CPS_SDC)
+
 set report_stage final
 source flow/stage_report.tcl
 

@@ -45,13 +45,16 @@ while {[gets $map line] >= 0} {
 }
 close $map
 
+# Nets and buffers get different names. A net and a cell of one name make
+# the routed netlist unreadable to Yosys, and sign-off's timing then finds
+# the net without parasitics.
 set leaves 0
 set chain 0
 foreach names $chains {
-    set branch_net [odb::dbNet_create $block "scan_en_branch_$chain"]
+    set branch_net [odb::dbNet_create $block "scan_en_branch_net_$chain"]
     set leaf_pins {}
     for {set first 0} {$first < [llength $names]} {incr first $leaf_size} {
-        set leaf_net [odb::dbNet_create $block "scan_en_leaf_${chain}_$first"]
+        set leaf_net [odb::dbNet_create $block "scan_en_leaf_net_${chain}_$first"]
         set pins {}
         foreach name [lrange $names $first [expr {$first + $leaf_size - 1}]] {
             set pin [[$block findInst $name] findITerm SE]

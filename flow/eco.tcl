@@ -1,0 +1,41 @@
+# ============================================================================
+# eco.tcl : timing repair on the routed block, then fill cells
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route.odb 5_1_grt.sdc
+set_dont_use $::env(DONT_USE_CELLS)
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Port budgets on the routed tree
+# ----------------------------------------------------------------------------
+# The reference pin of the budgets was chosen at the clock tree. Routing
+# moved the mean arrival, and a tile input that the flow read at +3 ps of
+# hold missed by 1.8 ps at sign-off. The constraints are read again on
+# extracted wires, as sign-off reads them.
+set extract_args [list -ext_model_file $::env(RCX_RULES)]
+extract_parasitics {*}$extract_args -for_timing
+set ::clock_tree_built 1
+read_sdc $::env(CPS_SDC)
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# Without -hold_missed_only the repair also pads every end that meets the
+# margin: 1,465 buffers for three ends under 3 ps.
+repair_routed_timing -hold_margin $::env(ECO_HOLD_MARGIN) -extract_args $extract_args \
+    -repair_args {-skip_vt_swap} -hold_args {-hold_missed_only}
+orfs_write_db $::env(RESULTS_DIR)/5_2_eco.odb
+
+extract_parasitics {*}$extract_args -for_timing
+set report_stage eco
+source flow/stage_report.tcl
+
+# ----------------------------------------------------------------------------
+# Fill cells
+# ----------------------------------------------------------------------------
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+orfs_write_db $::env(RESULTS_DIR)/5_3_fillcell.odb
