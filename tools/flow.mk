@@ -121,7 +121,8 @@ ORFS_LATE      = $(ORFS) DONT_USE_CELLS="$(DONT_USE_LATE)"
 CTS_INPUTS     = $(FLOW_DIR)/place.sha flow/cts_constraints.tcl flow/stage_report.tcl
 GRT_INPUTS     = $(FLOW_DIR)/cts.sha flow/macro_pin_access.tcl flow/global_route_check.tcl
 ROUTE_INPUTS   = $(FLOW_DIR)/grt.sha flow/route_check.tcl
-FINISH_INPUTS  = $(FLOW_DIR)/route.sha flow/supply_rc.tcl flow/final_timing.tcl
+ECO_INPUTS     = $(FLOW_DIR)/route.sha flow/eco.tcl flow/stage_report.tcl
+FINISH_INPUTS  = $(FLOW_DIR)/eco.sha flow/supply_rc.tcl flow/final_timing.tcl
 
 $(FLOW_DIR)/cts.sha: $(FLOW_DIR)/place.sha FORCE
 	$(call content_stamp,$(CTS_INPUTS),$(ORFS_LATE))
@@ -146,14 +147,27 @@ grt: $(RESULTS)/5_1_grt.odb
 $(FLOW_DIR)/route.sha: $(FLOW_DIR)/grt.sha FORCE
 	$(call content_stamp,$(ROUTE_INPUTS))
 
-$(RESULTS)/5_route.odb: $(FLOW_DIR)/route.sha $(RESULTS)/5_1_grt.odb
-	$(ORFS_LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(RESULTS)/5_2_route.odb: $(FLOW_DIR)/route.sha $(RESULTS)/5_1_grt.odb
+	$(ORFS_LATE) do-5_2_route
 
 .PHONY: route
-route: $(RESULTS)/5_route.odb
+route: $(RESULTS)/5_2_route.odb
 	@cat $(REPORTS)/route_summary.txt
 
-$(FLOW_DIR)/finish.sha: $(FLOW_DIR)/route.sha FORCE
+# The ECO repairs timing on extracted wires and lays the fill cells, in
+# place of the stock fill step.
+$(FLOW_DIR)/eco.sha: $(FLOW_DIR)/route.sha FORCE
+	$(call content_stamp,$(ECO_INPUTS))
+
+$(RESULTS)/5_route.odb: $(FLOW_DIR)/eco.sha $(RESULTS)/5_2_route.odb
+	$(ORFS_LATE) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_3_eco
+	$(ORFS_LATE) do-5_route do-5_route.sdc
+
+.PHONY: eco
+eco: $(RESULTS)/5_route.odb
+	@cat $(REPORTS)/eco_summary.txt
+
+$(FLOW_DIR)/finish.sha: $(FLOW_DIR)/eco.sha FORCE
 	$(call content_stamp,$(FINISH_INPUTS))
 
 $(RESULTS)/6_final.def: $(FLOW_DIR)/finish.sha $(RESULTS)/5_route.odb
