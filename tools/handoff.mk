@@ -1,0 +1,26 @@
+# ============================================================================
+# handoff.mk : laypnr runs that write the hand-off views
+# ============================================================================
+
+HANDOFF_DIR      = build/handoff
+HANDOFF_THREADS  = 3
+HANDOFF_CORNERS  = slow typical fast
+ROUTED_FILES     = $(addprefix $(RESULTS)/6_final.,odb def gds spef sdc) $(RESULTS)/scan_chains.txt
+
+HANDOFF_RUN      = FLOW_HOME=$(FLOW_HOME) ROUTED=$(RESULTS)/6_final HANDOFF_DIR=$(HANDOFF_DIR) \
+                   $(LAYPNR) -no_splash -threads $(HANDOFF_THREADS) -exit flow/handoff.tcl
+HANDOFF_SDC      = constraints/cps_interp_views.sdc constraints/cps_interp_func.sdc constraints/cps_interp_common.sdc
+
+# ----------------------------------------------------------------------------
+# Abstract, netlist and pin order
+# ----------------------------------------------------------------------------
+$(addprefix $(HANDOFF_DIR)/cps_interp,.lef .v _pins.txt) &: $(HANDOFF_DIR)/routed.sha flow/handoff.tcl
+	HANDOFF_VIEW=abstract $(HANDOFF_RUN) > $(HANDOFF_DIR)/abstract.log 2>&1 || { tail -20 $(HANDOFF_DIR)/abstract.log; false; }
+	@grep -E '^\[(WARNING|ERROR)' $(HANDOFF_DIR)/abstract.log | sort | uniq -c | sort -rn | head -5 || true
+
+# ----------------------------------------------------------------------------
+# Timing views, one laypnr session a corner
+# ----------------------------------------------------------------------------
+$(HANDOFF_DIR)/cps_interp_%.lib: $(HANDOFF_DIR)/routed.sha flow/handoff.tcl $(HANDOFF_SDC)
+	HANDOFF_VIEW=timing CORNER=$* $(HANDOFF_RUN) > $(HANDOFF_DIR)/timing_$*.log 2>&1 || { tail -20 $(HANDOFF_DIR)/timing_$*.log; false; }
+	@grep -A2 '^Endpoint' $(HANDOFF_DIR)/timing_$*.log | tail -1
