@@ -206,3 +206,45 @@ checks:
 .PHONY: checks-bad
 checks-bad:
 	$(call run_all,$(CHECKS_BAD),spoiled inputs that did not fail as expected)
+
+# ----------------------------------------------------------------------------
+# Hand-off views of the routed block
+# ----------------------------------------------------------------------------
+# The views are built from the routed results, which are read and never
+# written. A stamp holds their hash, so the views are redone only when the
+# routed design changes, and the build fails if it changed meanwhile.
+PLATFORM_LEF    = $(FLOW_HOME)/platforms/asap7/lef
+HANDOFF_LEFS    = $(foreach flavour,L R SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+                  $(foreach macro,$(MACROS),$(PLATFORM_LEF)/$(macro).lef)
+HANDOFF_VIEWS   = $(addprefix $(HANDOFF_DIR)/cps_interp,.gds .lef .v .spef .sdc _pins.txt _scan_map.txt) \
+                  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/cps_interp_$(corner).lib)
+
+$(HANDOFF_DIR)/routed.sha: FORCE
+	@mkdir -p $(HANDOFF_DIR)
+	@for file in $(ROUTED_FILES); do \
+	    test -s $$file || { echo "handoff: $$file is missing, so the block must be routed first"; exit 1; }; \
+	done
+	@sha256sum $(ROUTED_FILES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "handoff: routed results changed"; fi
+
+$(HANDOFF_DIR)/cps_interp.gds: $(HANDOFF_DIR)/routed.sha
+	cp $(RESULTS)/6_final.gds $@
+
+$(HANDOFF_DIR)/cps_interp.spef: $(HANDOFF_DIR)/routed.sha
+	cp $(RESULTS)/6_final.spef $@
+
+# The flow's own constraints of the routed block, written with both corners
+# loaded, so their reference pin is the register nearest the mean arrival
+# at SS and at FF.
+$(HANDOFF_DIR)/cps_interp.sdc: $(HANDOFF_DIR)/routed.sha
+	cp $(RESULTS)/6_final.sdc $@
+
+$(HANDOFF_DIR)/cps_interp_scan_map.txt: $(HANDOFF_DIR)/routed.sha flow/scan_map.py
+	python3 flow/scan_map.py --def $(RESULTS)/6_final.def --chains $(RESULTS)/scan_chains.txt \
+	    --lef $(HANDOFF_LEFS) -o $@
+
+.PHONY: handoff
+handoff: $(HANDOFF_VIEWS)
+	@sha256sum --quiet --check $(HANDOFF_DIR)/routed.sha || \
+	    { echo "handoff: the routed results changed during the build, so it must be run again"; exit 1; }
+	@ls -l $(HANDOFF_VIEWS)
