@@ -248,3 +248,96 @@ handoff: $(HANDOFF_VIEWS)
 	@sha256sum --quiet --check $(HANDOFF_DIR)/routed.sha || \
 	    { echo "handoff: the routed results changed during the build, so it must be run again"; exit 1; }
 	@ls -l $(HANDOFF_VIEWS)
+
+# ----------------------------------------------------------------------------
+# Checks of the hand-off views
+# ----------------------------------------------------------------------------
+# Each view is read back and judged against the routed DEF. The timing
+# views are compared port by port with the flow's own timer on the DEF at
+# the same corner, both with the ports at zero delay into 5 fF.
+HANDOFF_CHECK   = $(HANDOFF_DIR)/check
+HANDOFF_SESSION     = FLOW_HOME=$(FLOW_HOME) timeout $(CHECK_TIMEOUT)
+HANDOFF_JUDGE   = python3 checks/handoff_views.py
+
+$(HANDOFF_CHECK)/wrapper.v: $(HANDOFF_DIR)/routed.sha checks/handoff_views.py
+	@mkdir -p $(dir $@)
+	$(HANDOFF_JUDGE) wrapper $(RESULTS)/6_final.def $@
+
+$(HANDOFF_CHECK)/routed_%.tsv: $(HANDOFF_DIR)/routed.sha $(HANDOFF_DIR)/cps_interp.spef checks/handoff_timing.tcl
+	@mkdir -p $(dir $@)
+	SESSION=routed CORNER=$* DEF_FILE=$(RESULTS)/6_final.def SPEF_FILE=$(HANDOFF_DIR)/cps_interp.spef \
+	    FIGURES_FILE=$@.new $(HANDOFF_SESSION) openroad -no_splash -threads $(HANDOFF_THREADS) -exit \
+	    checks/handoff_timing.tcl > $(HANDOFF_CHECK)/routed_$*.log 2>&1 || { tail -20 $(HANDOFF_CHECK)/routed_$*.log; false; }
+	mv $@.new $@
+
+# $(1) is the view, $(2) the figures, $(3) the log.
+define view_figures
+	SESSION=view CORNER=$(patsubst view_%.tsv,%,$(notdir $(2))) VIEW_FILE=$(1) WRAPPER_FILE=$(HANDOFF_CHECK)/wrapper.v \
+	    FIGURES_FILE=$(2).new $(HANDOFF_SESSION) sta -no_splash -threads $(HANDOFF_THREADS) -exit \
+	    checks/handoff_timing.tcl > $(3) 2>&1 || { tail -20 $(3); false; }
+	mv $(2).new $(2)
+endef
+
+$(HANDOFF_CHECK)/view_%.tsv: $(HANDOFF_DIR)/cps_interp_%.lib $(HANDOFF_CHECK)/wrapper.v checks/handoff_timing.tcl
+	$(call view_figures,$<,$@,$(HANDOFF_CHECK)/view_$*.log)
+
+HANDOFF_FIGURES = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK)/routed_$(corner).tsv $(HANDOFF_CHECK)/view_$(corner).tsv)
+
+# $(1) is the folder of the timing figures, $(2) to $(4) the LEF, GDS and
+# netlist.
+define handoff_judge
+	$(HANDOFF_JUDGE) lef $(2) $(RESULTS)/6_final.def; lef=$$?; \
+	    $(HANDOFF_JUDGE) gds $(3) $(RESULTS)/6_final.def; gds=$$?; \
+	    $(HANDOFF_JUDGE) netlist $(4) $(RESULTS)/6_final.def; netlist=$$?; \
+	    $(HANDOFF_JUDGE) timing $(1) $(RESULTS)/6_final.def $(HANDOFF_CORNERS); timing=$$?; \
+	    test $$lef -eq 0 -a $$gds -eq 0 -a $$netlist -eq 0 -a $$timing -eq 0
+endef
+
+.PHONY: handoff-check
+handoff-check: handoff $(HANDOFF_FIGURES)
+	@{ $(call handoff_judge,$(HANDOFF_CHECK),$(HANDOFF_DIR)/cps_interp.lef,$(HANDOFF_DIR)/cps_interp.gds,$(HANDOFF_DIR)/cps_interp.v); } \
+	    2>&1 | tee $(HANDOFF_CHECK)/check.log; test $${PIPESTATUS[0]} -eq 0
+
+# Each view is spoiled once, and each spoil must fail its own items:
+# tile_data[5] moved to the north edge and M4 blocked over the whole die in
+# the LEF, a GDS of another name and size, quad_valid turned into an input
+# in the netlist and in the slow view, the slow view standing in for the
+# fast one as when both corners share a session, and two flops of scan
+# chain 3 swapped in the chain file.
+HANDOFF_BAD     = $(HANDOFF_DIR)/check_bad
+
+.PHONY: handoff-check-bad
+handoff-check-bad: handoff $(HANDOFF_FIGURES)
+	rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)
+	sed -e '/^  PIN tile_data\[5\]$$/,/^  END tile_data\[5\]$$/s/RECT .*/RECT  100 184.866 100.024 184.95 ;/' \
+	    $(HANDOFF_DIR)/cps_interp.lef | \
+	    awk '/^  OBS/ { obs = 1 } obs && /LAYER/ { m4 = ($$2 == "M4") } \
+	         m4 && /RECT/ { if (!done) print "     RECT  0 0 276.21 184.95 ;"; done = 1; next } { print }' \
+	    > $(HANDOFF_BAD)/cps_interp.lef
+	python3 -c 'import klayout.db as db, sys; layout = db.Layout(); top = layout.create_cell("cps_interp_old"); \
+	    top.shapes(layout.layer(1, 0)).insert(db.Box(0, 0, 200000, 150000)); layout.write(sys.argv[1])' \
+	    $(HANDOFF_BAD)/cps_interp.gds
+	sed -e 's/^ output quad_valid;/ input quad_valid;/' $(HANDOFF_DIR)/cps_interp.v > $(HANDOFF_BAD)/cps_interp.v
+	awk '/pin\("quad_valid"\)/ { pin = 1 } pin && /direction/ { sub(/output/, "input"); pin = 0 } { print }' \
+	    $(HANDOFF_DIR)/cps_interp_slow.lib > $(HANDOFF_BAD)/cps_interp_slow.lib
+	cp $(HANDOFF_DIR)/cps_interp_slow.lib $(HANDOFF_BAD)/cps_interp_fast.lib
+	$(call view_figures,$(HANDOFF_BAD)/cps_interp_slow.lib,$(HANDOFF_BAD)/view_slow.tsv,$(HANDOFF_BAD)/view_slow.log)
+	$(call view_figures,$(HANDOFF_BAD)/cps_interp_fast.lib,$(HANDOFF_BAD)/view_fast.tsv,$(HANDOFF_BAD)/view_fast.log)
+	cp $(HANDOFF_CHECK)/view_typical.tsv $(HANDOFF_CHECK)/routed_*.tsv $(HANDOFF_BAD)/
+	awk '$$1 == 3 { swap = $$4; $$4 = $$5; $$5 = swap } { print }' $(RESULTS)/scan_chains.txt > $(HANDOFF_BAD)/scan_chains.txt
+	! { $(call handoff_judge,$(HANDOFF_BAD),$(HANDOFF_BAD)/cps_interp.lef,$(HANDOFF_BAD)/cps_interp.gds,$(HANDOFF_BAD)/cps_interp.v); } \
+	    > $(HANDOFF_BAD)/check.log 2>&1
+	! python3 flow/scan_map.py --def $(RESULTS)/6_final.def --chains $(HANDOFF_BAD)/scan_chains.txt \
+	    --lef $(HANDOFF_LEFS) -o $(HANDOFF_BAD)/cps_interp_scan_map.txt >> $(HANDOFF_BAD)/check.log 2>&1
+	grep -E '^(FAIL|scan_map)' $(HANDOFF_BAD)/check.log
+	grep -q '^FAIL lef_edges .*tile_data\[5\]' $(HANDOFF_BAD)/check.log
+	grep -q '^FAIL lef_pin_shapes .*tile_data\[5\]' $(HANDOFF_BAD)/check.log
+	grep -q '^FAIL lef_obs\[M4\] .* 676 of 676 pins covered, .* keep-out 0.0 of' $(HANDOFF_BAD)/check.log
+	grep -q '^FAIL gds_top ' $(HANDOFF_BAD)/check.log
+	grep -q '^FAIL gds_outline ' $(HANDOFF_BAD)/check.log
+	grep -q '^FAIL netlist_ports .*quad_valid' $(HANDOFF_BAD)/check.log
+	grep -q '^FAIL view_ports\[slow\] .*quad_valid' $(HANDOFF_BAD)/check.log
+	grep -q '^FAIL view_clock_to_output\[fast\] ' $(HANDOFF_BAD)/check.log
+	grep -q '^FAIL view_corner_order ' $(HANDOFF_BAD)/check.log
+	grep -q '^scan_map: chain 3 in the DEF differs' $(HANDOFF_BAD)/check.log
+	@echo "handoff-check-bad: every spoiled view failed as expected"

@@ -1,0 +1,465 @@
+#!/usr/bin/env python3
+# ============================================================================
+# handoff_views.py : hand-off views against the routed layout
+# ============================================================================
+
+import argparse
+import re
+import sys
+from collections import defaultdict
+
+ROUTING_LAYERS = [f"M{level}" for level in range(1, 8)]
+PIN_HALO_UM = 0.1
+KEEPOUT_UM = 14.0
+
+# About 1% of the period
+TIMING_TOLERANCE_PS = 10.0
+
+# Edge and layer of every port (cps_interp Integration Notes, section 2)
+EDGES = [
+    (re.compile(r"^tile_(valid|ready|data\[\d+\])$"), "west", "M4"),
+    (re.compile(r"^setup_(valid|ready|data\[\d+\])$"), "north", "M5"),
+    (re.compile(r"^quad_(valid|ready|data\[\d+\])$"), "east", "M4"),
+    (re.compile(r"^(clk|rst_n|test_mode|scan_en|scan_in\[\d+\]|scan_out\[\d+\]|bist_en|bist_done|bist_fail\[\d+\])$"),
+     "south", "M5"),
+]
+LINKS = [
+    ("tile", re.compile(r"^tile_")),
+    ("setup", re.compile(r"^setup_")),
+    ("quad", re.compile(r"^quad_")),
+    ("other", re.compile(r"")),
+]
+
+
+def report(passed, item, detail):
+    print(f"{'PASS' if passed else 'FAIL'} {item:<22} {detail}")
+    return 0 if passed else 1
+
+
+def sample(names, count=4):
+    names = sorted(names)
+    return ", ".join(names[:count]) + (f" and {len(names) - count} more" if len(names) > count else "")
+
+
+# ----------------------------------------------------------------------------
+# Rectangles
+# ----------------------------------------------------------------------------
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def contains(outer, inner, slack=1e-6):
+    return (outer[0] - slack <= inner[0] and outer[1] - slack <= inner[1] and
+            inner[2] <= outer[2] + slack and inner[3] <= outer[3] + slack)
+
+
+def grow(box, amount):
+    return (box[0] - amount, box[1] - amount, box[2] + amount, box[3] + amount)
+
+
+def uncovered(box, rects):
+    """Rectangles of box that no rect covers, in slabs between x edges."""
+    x1, y1, x2, y2 = box
+    inside = [(max(r[0], x1), max(r[1], y1), min(r[2], x2), min(r[3], y2)) for r in rects if overlaps(r, box)]
+    edges = sorted({x1, x2} | {r[0] for r in inside} | {r[2] for r in inside})
+    pieces = []
+    for left, right in zip(edges, edges[1:]):
+        spans = sorted((r[1], r[3]) for r in inside if r[0] <= left and r[2] >= right)
+        y = y1
+        for low, high in spans:
+            if low > y:
+                pieces.append((left, y, right, low))
+            y = max(y, high)
+        if y < y2:
+            pieces.append((left, y, right, y2))
+    return pieces
+
+
+# ----------------------------------------------------------------------------
+# DEF ports and outline
+# ----------------------------------------------------------------------------
+def read_def_ports(path):
+    """Die box, signal ports {name: (direction, layer, box)} and supply
+    ports {name: (use, [(layer, box)])}, all in um."""
+    dbu = 1000
+    die = None
+    signals = {}
+    supplies = {}
+    words = []
+    with open(path) as source:
+        for line in source:
+            head = line.split()[:1]
+            if head == ["UNITS"]:
+                dbu = int(line.split()[3])
+            elif head == ["DIEAREA"]:
+                numbers = [int(value) for value in re.findall(r"-?\d+", line)]
+                die = tuple(value / dbu for value in numbers[:4])
+            elif head == ["PINS"]:
+                words = []
+                for line in source:
+                    if line.startswith("END PINS"):
+                        break
+                    words += line.split()
+                break
+    text = " ".join(words)
+    for entry in text.split(" ;"):
+        entry = entry.strip()
+        if not entry.startswith("- "):
+            continue
+        name = entry.split()[1]
+        direction = re.search(r"\+ DIRECTION (\w+)", entry).group(1)
+        use = re.search(r"\+ USE (\w+)", entry)
+        use = use.group(1) if use else "SIGNAL"
+        place = re.search(r"\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\w+)", entry)
+        if not place or place.group(3) != "N":
+            raise ValueError(f"{path}: port {name} is not placed in orientation N")
+        px, py = int(place.group(1)), int(place.group(2))
+        shapes = [(layer, ((px + int(ax)) / dbu, (py + int(ay)) / dbu, (px + int(bx)) / dbu, (py + int(by)) / dbu))
+                  for layer, ax, ay, bx, by in
+                  re.findall(r"\+ LAYER (\w+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry)]
+        if use in ("POWER", "GROUND"):
+            supplies[name] = (use, shapes)
+        else:
+            if len(shapes) != 1:
+                raise ValueError(f"{path}: port {name} has {len(shapes)} shapes")
+            signals[name] = (direction, shapes[0][0], shapes[0][1])
+    if die is None:
+        raise ValueError(f"{path} has no DIEAREA")
+    return die, signals, supplies
+
+
+# ----------------------------------------------------------------------------
+# LEF abstract
+# ----------------------------------------------------------------------------
+def read_lef(path):
+    size = None
+    pins = {}
+    obstructions = defaultdict(list)
+    pin = layer = None
+    in_obs = False
+    with open(path) as source:
+        for line in source:
+            words = line.replace(";", " ").split()
+            if not words:
+                continue
+            if words[0] == "SIZE":
+                size = (float(words[1]), float(words[3]))
+            elif words[0] == "PIN":
+                pin = words[1]
+                pins[pin] = {"direction": None, "use": None, "shapes": []}
+            elif words[0] == "END" and pin and words[1:2] == [pin]:
+                pin = None
+            elif words[0] == "OBS":
+                in_obs = True
+            elif words[0] == "END" and in_obs and len(words) == 1:
+                in_obs = False
+            elif words[0] == "DIRECTION" and pin:
+                pins[pin]["direction"] = words[1]
+            elif words[0] == "USE" and pin:
+                pins[pin]["use"] = words[1]
+            elif words[0] == "LAYER":
+                layer = words[1]
+            elif words[0] == "RECT":
+                box = tuple(float(value) for value in words[1:5])
+                if in_obs:
+                    obstructions[layer].append(box)
+                elif pin:
+                    pins[pin]["shapes"].append((layer, box))
+    return size, pins, obstructions
+
+
+def keepout_box(die):
+    centre_x = die[0] + 0.6 * (die[2] - die[0])
+    centre_y = die[1] + 0.4 * (die[3] - die[1])
+    half = KEEPOUT_UM / 2
+    return (centre_x - half, centre_y - half, centre_x + half, centre_y + half)
+
+
+def edge_of(box, die):
+    if box[0] == die[0]:
+        return "west"
+    if box[2] == die[2]:
+        return "east"
+    if box[1] == die[1]:
+        return "south"
+    if box[3] == die[3]:
+        return "north"
+    return "inside"
+
+
+def check_lef(arguments):
+    misses = 0
+    die, signals, supplies = read_def_ports(arguments.def_file)
+    size, pins, obstructions = read_lef(arguments.lef)
+
+    width, height = die[2] - die[0], die[3] - die[1]
+    misses += report(size is not None and abs(size[0] - width) < 1e-6 and abs(size[1] - height) < 1e-6,
+                     "lef_size", f"{size} against the DEF's die of {width:g} x {height:g} um")
+
+    lef_signals = {name for name, pin in pins.items() if pin["use"] not in ("POWER", "GROUND")}
+    missing = set(signals) - lef_signals
+    extra = lef_signals - set(signals)
+    misses += report(not missing and not extra, "lef_ports",
+                     f"{len(lef_signals)} signal pins for {len(signals)} DEF ports"
+                     + (f", missing {sample(missing)}" if missing else "") + (f", extra {sample(extra)}" if extra else ""))
+
+    wrong_direction, wrong_place, wrong_shape = [], [], []
+    for name in sorted(set(signals) & lef_signals):
+        direction, layer, box = signals[name]
+        pin = pins[name]
+        if pin["direction"] != direction:
+            wrong_direction.append(name)
+        rule = next(((edge, rule_layer) for pattern, edge, rule_layer in EDGES if pattern.match(name)), None)
+        shapes = pin["shapes"]
+        if len(shapes) != 1 or shapes[0][0] != layer or any(abs(a - b) > 1e-6 for a, b in zip(shapes[0][1], box)):
+            wrong_shape.append(name)
+        if rule is None or not shapes or (edge_of(shapes[0][1], die), shapes[0][0]) != rule:
+            wrong_place.append(name)
+    misses += report(not wrong_direction, "lef_directions",
+                     f"{len(wrong_direction)} pins differ from the DEF" + (f": {sample(wrong_direction)}" if wrong_direction else ""))
+    misses += report(not wrong_place, "lef_edges",
+                     f"{len(wrong_place)} pins off their edge or layer" + (f": {sample(wrong_place)}" if wrong_place else ""))
+    misses += report(not wrong_shape, "lef_pin_shapes",
+                     f"{len(wrong_shape)} pin shapes differ from the DEF" + (f": {sample(wrong_shape)}" if wrong_shape else ""))
+
+    supply_problems = []
+    for name, use in (("VDD", "POWER"), ("VSS", "GROUND")):
+        pin = pins.get(name)
+        expected = sorted(box for layer, box in supplies.get(name, ("", []))[1])
+        if pin is None or pin["use"] != use:
+            supply_problems.append(f"{name} is not a {use} pin")
+        elif {layer for layer, _ in pin["shapes"]} != {"M9"} or sorted(box for _, box in pin["shapes"]) != expected:
+            supply_problems.append(f"{name} has {len(pin['shapes'])} shapes against the DEF's {len(expected)} on M9")
+    misses += report(not supply_problems, "lef_supply",
+                     "; ".join(supply_problems) if supply_problems else
+                     f"VDD and VSS on M9, {len(pins['VDD']['shapes'])} and {len(pins['VSS']['shapes'])} straps as in the DEF")
+
+    keepout = keepout_box(die)
+    for layer in ROUTING_LAYERS + ["M8", "M9"]:
+        layer_pins = [box for layer_name, box in
+                      [(l, b) for pin in pins.values() for l, b in pin["shapes"]] if layer_name == layer]
+        rects = obstructions.get(layer, [])
+        blocked = [box for box in layer_pins if any(overlaps(box, rect) for rect in rects)]
+        if layer == "M9":
+            misses += report(not blocked, f"lef_obs[{layer}]",
+                             f"{len(rects)} rectangles, {len(blocked)} of {len(layer_pins)} supply straps covered")
+            continue
+        holes = uncovered(die, rects)
+        allowed = [grow(box, PIN_HALO_UM) for box in layer_pins]
+        if layer in ROUTING_LAYERS:
+            allowed.append(keepout)
+        stray = [hole for hole in holes if not any(contains(box, hole) for box in allowed)]
+        open_keepout = sum((min(h[2], keepout[2]) - max(h[0], keepout[0])) * (min(h[3], keepout[3]) - max(h[1], keepout[1]))
+                           for h in holes if overlaps(h, keepout))
+        keepout_open = abs(open_keepout - KEEPOUT_UM ** 2) < 1e-3
+        passed = bool(rects) and not blocked and not stray and (keepout_open if layer in ROUTING_LAYERS else True)
+        detail = (f"{len(rects)} rectangles, {len(blocked)} of {len(layer_pins)} pins covered, "
+                  f"{len(stray)} openings away from pins and keep-out")
+        if layer in ROUTING_LAYERS:
+            detail += f", keep-out {open_keepout:.1f} of {KEEPOUT_UM ** 2:.0f} um2 open"
+        if stray:
+            detail += f", first at {stray[0]}"
+        misses += report(passed, f"lef_obs[{layer}]", detail)
+
+    print(f"handoff_lef: {misses} misses")
+    return 1 if misses else 0
+
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+def check_gds(arguments):
+    import klayout.db as db
+
+    misses = 0
+    die, _, _ = read_def_ports(arguments.def_file)
+    layout = db.Layout()
+    layout.read(arguments.gds)
+    tops = layout.top_cells()
+    names = [cell.name for cell in tops]
+    misses += report(names == ["cps_interp"], "gds_top", f"top cells {names}")
+    if tops:
+        box = tops[0].dbbox()
+        outline = (box.left, box.bottom, box.right, box.top)
+        misses += report(contains(grow(die, 1e-6), outline) and contains(outline, grow(die, -1.0)), "gds_outline",
+                         f"{outline} against the die {die}")
+    empty = sorted(cell.name for cell in layout.each_cell() if cell.is_empty())
+    print(f"OPEN gds_macros             {len(empty)} cells without layout ({sample(empty)}), "
+          f"the kit ships no macro layout, so the top merges its own")
+    print(f"handoff_gds: {misses} misses")
+    return 1 if misses else 0
+
+
+# ----------------------------------------------------------------------------
+# Netlist against the DEF
+# ----------------------------------------------------------------------------
+def check_netlist(arguments):
+    misses = 0
+    _, signals, _ = read_def_ports(arguments.def_file)
+    with open(arguments.netlist) as source:
+        text = source.read()
+    ports = {}
+    for direction, width, names in re.findall(r"^\s*(input|output|inout)\s*(\[\d+:\d+\])?\s*([^;]+);", text, re.M):
+        for name in (word.strip() for word in names.split(",")):
+            if width:
+                high, low = (int(value) for value in re.findall(r"\d+", width))
+                for bit in range(min(high, low), max(high, low) + 1):
+                    ports[f"{name}[{bit}]"] = direction.upper()
+            else:
+                ports[name] = direction.upper()
+    differ = sorted(name for name in set(ports) | set(signals)
+                    if ports.get(name) != (signals[name][0] if name in signals else None))
+    misses += report(not differ, "netlist_ports",
+                     f"{len(ports)} ports, {len(differ)} differ from the DEF" + (f": {sample(differ)}" if differ else ""))
+    physical = len(re.findall(r"^\s*(TAPCELL|FILLER|DECAP)\w*\s", text, re.M))
+    misses += report(physical == 0, "netlist_physical", f"{physical} tap, fill or decap instances")
+    print(f"handoff_netlist: {misses} misses")
+    return 1 if misses else 0
+
+
+# ----------------------------------------------------------------------------
+# Wrapper for the read-back of a view
+# ----------------------------------------------------------------------------
+def write_wrapper(arguments):
+    _, signals, _ = read_def_ports(arguments.def_file)
+    buses = defaultdict(list)
+    for name, (direction, _, _) in signals.items():
+        match = re.match(r"^(\w+)\[(\d+)\]$", name)
+        base, bit = (match.group(1), int(match.group(2))) if match else (name, None)
+        buses[base].append((bit, direction))
+    lines = ["// Generated by checks/handoff_views.py from the routed DEF, do not edit",
+             f"module handoff_top ({', '.join(sorted(buses))});"]
+    for base in sorted(buses):
+        bits = buses[base]
+        direction = bits[0][1].lower()
+        if bits[0][0] is None:
+            lines.append(f"    {direction} {base};")
+        else:
+            lines.append(f"    {direction} [{max(bit for bit, _ in bits)}:{min(bit for bit, _ in bits)}] {base};")
+    connections = ", ".join(f".{base}({base})" for base in sorted(buses))
+    lines += [f"    cps_interp u_block ({connections});", "endmodule"]
+    with open(arguments.output, "w") as target:
+        target.write("\n".join(lines) + "\n")
+    return 0
+
+
+# ----------------------------------------------------------------------------
+# Timing views against the routed DEF
+# ----------------------------------------------------------------------------
+def read_figures(path):
+    """{port: (direction, late figure, early figure)} of one session, a
+    figure None where the port has no path."""
+    figures = {}
+    with open(path) as source:
+        for line in source:
+            if line.startswith("#") or not line.strip():
+                continue
+            port, direction, late, early = line.split()
+            figures[port] = (direction,) + tuple(None if value == "untimed" else float(value) for value in (late, early))
+    return figures
+
+
+def link_of(port):
+    return next(name for name, pattern in LINKS if pattern.match(port))
+
+
+def check_timing(arguments):
+    misses = 0
+    _, signals, _ = read_def_ports(arguments.def_file)
+    outputs = {}
+    for corner in arguments.corners:
+        try:
+            view = read_figures(f"{arguments.directory}/view_{corner}.tsv")
+            routed = read_figures(f"{arguments.directory}/routed_{corner}.tsv")
+        except OSError as error:
+            misses += report(False, f"view_read[{corner}]", str(error))
+            continue
+
+        expected = {name: direction for name, (direction, _, _) in signals.items() if name != "clk"}
+        differ = sorted(name for name in set(expected) | set(view) if view.get(name, (None,))[0] != expected.get(name))
+        misses += report(not differ, f"view_ports[{corner}]",
+                         f"{len(view)} pins read back in OpenSTA, {len(differ)} missing or of another direction"
+                         + (f": {sample(differ)}" if differ else ""))
+
+        timed = [port for port in expected if port in view and port in routed]
+        mismatched = [port for port in timed
+                      if any((view[port][side] is None) != (routed[port][side] is None) for side in (1, 2))]
+        misses += report(not mismatched, f"view_arcs[{corner}]",
+                         f"{sum(view[port][1] is not None for port in timed)} ports with arcs, "
+                         f"{len(mismatched)} timed on one side only" + (f": {sample(mismatched)}" if mismatched else ""))
+
+        # Each link shows its binding port: the largest setup, hold and clock
+        # to output, and the smallest early clock to output.
+        for kind, direction, side, binding in (("setup", "INPUT", 1, max), ("hold", "INPUT", 2, max),
+                                               ("clock_to_output", "OUTPUT", 1, max),
+                                               ("early_clock_to_output", "OUTPUT", 2, min)):
+            compared = [port for port in timed if expected[port] == direction
+                        and view[port][side] is not None and routed[port][side] is not None]
+            far = [port for port in compared if abs(view[port][side] - routed[port][side]) > TIMING_TOLERANCE_PS]
+            worst = max(compared, key=lambda port: abs(view[port][side] - routed[port][side]), default=None)
+            detail = f"{len(compared)} ports, {len(far)} more than {TIMING_TOLERANCE_PS:g} ps from the routed DEF"
+            if worst:
+                detail += f", largest gap {view[worst][side] - routed[worst][side]:+.1f} ps at {worst}"
+            misses += report(compared and not far, f"view_{kind}[{corner}]", detail)
+            for link, _ in LINKS:
+                ports = [port for port in compared if link_of(port) == link]
+                if ports:
+                    port = binding(ports, key=lambda name: routed[name][side])
+                    print(f"FIGURE {corner:<8} {link:<6} {kind:<22} {port:<16} view {view[port][side]:8.1f} ps"
+                          f"  routed {routed[port][side]:8.1f} ps")
+        outputs[corner] = {port: view[port][1] for port in timed
+                           if expected[port] == "OUTPUT" and view[port][1] is not None}
+
+    if "slow" in outputs and "fast" in outputs:
+        ports = sorted(set(outputs["slow"]) & set(outputs["fast"]))
+        order = [corner for corner in ("fast", "typical", "slow") if corner in outputs]
+        unordered = [port for port in ports
+                     if not all(outputs[a].get(port, 0) < outputs[b].get(port, 0) for a, b in zip(order, order[1:]))]
+        ratio = [outputs["fast"][port] / outputs["slow"][port] for port in ports if outputs["slow"][port] > 0]
+        misses += report(ports and not unordered, "view_corner_order",
+                         f"{len(ports)} outputs, {len(unordered)} not faster at each corner from slow to fast"
+                         + (f", fast at {min(ratio):.2f} to {max(ratio):.2f} of slow" if ratio else "")
+                         + (f": {sample(unordered)}" if unordered else ""))
+    else:
+        misses += report(False, "view_corner_order", "slow and fast views are both needed")
+
+    print(f"handoff_timing: {misses} misses")
+    return 1 if misses else 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Check the hand-off views against the routed layout")
+    commands = parser.add_subparsers(dest="command", required=True)
+
+    lef = commands.add_parser("lef")
+    lef.add_argument("lef")
+    lef.add_argument("def_file")
+    lef.set_defaults(run=check_lef)
+
+    gds = commands.add_parser("gds")
+    gds.add_argument("gds")
+    gds.add_argument("def_file")
+    gds.set_defaults(run=check_gds)
+
+    netlist = commands.add_parser("netlist")
+    netlist.add_argument("netlist")
+    netlist.add_argument("def_file")
+    netlist.set_defaults(run=check_netlist)
+
+    wrapper = commands.add_parser("wrapper")
+    wrapper.add_argument("def_file")
+    wrapper.add_argument("output")
+    wrapper.set_defaults(run=write_wrapper)
+
+    timing = commands.add_parser("timing")
+    timing.add_argument("directory", help="folder of the view_CORNER.tsv and routed_CORNER.tsv figures")
+    timing.add_argument("def_file")
+    timing.add_argument("corners", nargs="+")
+    timing.set_defaults(run=check_timing)
+
+    arguments = parser.parse_args()
+    return arguments.run(arguments)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
