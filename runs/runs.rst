@@ -25,10 +25,16 @@ R3    1cc2374    clock tree,  +15       see R3   see R3    1 edge    --     see 
                  global                                                                115,000
                  route
                  (trial)
+R4    b0b860a    GDS, sign-   +35.1     0        +0.6 FF   0         0      16,077       100,414
+                 off timing
+                 and layout
 ====  =========  ===========  ========  =======  ========  ========  =====  ===========  =======
+
+Figures of R4 are the sign-off command's, on extracted parasitics. The DRC
+column is the router's own check; the kit's DRC deck has not been run.
 
 2 Records
 =========
 
-The records are ``r1_first_placement.rst``, ``r2_storage_cut.rst`` and
-``r3_clock_tree_trial.rst`` in this folder.
+The records are ``r1_first_placement.rst``, ``r2_storage_cut.rst``,
+``r3_clock_tree_trial.rst`` and ``r4_first_full_pass.rst`` in this folder.
