@@ -10,36 +10,42 @@ one coarse quad every two cycles. It is one flat ASAP7 block at 943 ps
 (1.06 GHz) with twenty SRAM macros, three memory BIST controllers and sixteen
 scan chains. The GPU places eight copies.
 
-![Placed layout of cps_interp](doc/images/cps_interp_placed.png)
+![Routed layout of cps_interp](doc/images/cps_interp_routed.png)
 
-The picture shows the placed block of run R2 (commit 1cc2374): the rate-map
-and coefficient macros along the north edge, the tile queue in the west band,
-the staging macros in the east band and the monitor keep-out at 60% of the
-width and 40% of the height.
+The picture shows the routed block of run R4 (commit b0b860a), with the
+upper supply layers hidden: the rate-map and coefficient macros along the
+north edge, the tile queue in the west band, the staging macros in the east
+band and the monitor keep-out at 60% of the width and 40% of the height.
 
 ## Status
 
-The block is **not signed off**. The RTL, its testbench and the flow through
-placement are complete, and the first full pass through routing is in
-progress. Every open item is listed in `tb/pending` and `signoff/pending`, and
-in the table below.
+The block is **not signed off**. The RTL, its testbench, the flow to GDS and
+the hand-off views are complete. The sign-off command's timing and layout
+groups pass on the routed design of R4; its function, logic and deck groups
+(gate-level simulation, equivalence, structure, crossings, DRC and LVS) have
+not yet run on it, and RTL freeze is not yet declared. Open items are listed
+in `tb/pending`, `signoff/pending` and the table below.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, func and bist | 943 ps | +23.0 ps setup slack at placement, SS | R2, 1cc2374 |
-| Throughput | 950 beats per 1,000 cycles | 1,000 | bench `test=workload`, 0568ab4 |
-| One-quad primitives | 667 beats per 1,000 cycles | 667 | bench `test=small`, 0568ab4 |
-| BIST length | 12,000 cycles | 5,126 | bench `test=bist`, 0568ab4 |
-| Cells as placed | about 53,000, ceiling 106,000 | 96,360 before the clock tree | R2, 1cc2374 |
-| Utilization, routed | 53% | 47.1% at placement | R2, 1cc2374 |
-| SLVT share | at most 28% | 7.1% at placement | R2, 1cc2374 |
-| Scan | 16 chains within 2% | 16 chains, 0.07% apart | R2, 1cc2374 |
-| IR drop per rail | 2% | 1.25% VDD, 1.37% VSS, macros only, at the floorplan | R2, 1cc2374 |
-| Hold, routing, DRC, LVS, power | as signed off | not yet run | |
+| Core clock, func and bist, SS | 943 ps | +35.1 ps setup slack | sign-off timing, R4, b0b860a |
+| Scan shift clock, SS | 4.0 ns | +1,554.8 ps setup slack | sign-off timing, R4, b0b860a |
+| Hold, every mode, FF | 0 ps or more | +0.6 ps | sign-off timing, R4, b0b860a |
+| Port register skew | 5% of the period | 13.3 ps | sign-off clocks, R4, b0b860a |
+| Throughput | 950 beats per 1,000 cycles | 1,000 | bench `test=workload`, fbc05f7 |
+| One-quad primitives | 667 beats per 1,000 cycles | 667 | bench `test=small`, fbc05f7 |
+| Tile to first quad in lane 0, from idle | 9 cycles | within 9 (RTL assertion at four idle points) | bench `test=ordering`, fbc05f7 |
+| BIST length | 12,000 cycles | 5,126 | bench `test=bist`, fbc05f7 |
+| Cells as placed | at most 106,000 | 100,414 | sign-off placement, R4, b0b860a |
+| Utilization, routed | 53% | 48.1% (outline before freeze) | sign-off placement, R4, b0b860a |
+| SLVT share | at most 28% | 6.9% | flow report, R4, b0b860a |
+| Scan | 16 chains within 2% | 16 chains, 1,332 to 1,333 flops | floorplan check, R2, 1cc2374 |
+| Static IR drop per rail | 2% | 1.51% (10.6 mV) at 179.2 mW | sign-off ir, R4, b0b860a |
+| Router violations | none | 0 | sign-off routing, R4, b0b860a |
 | Equivalence of the placed netlist | proved | proved | R2, 1cc2374 |
 | Mutants caught | 85% of 30, 70% of 20 | 90% (27 of 30), 95% (19 of 20) | sign-off `mutants`, fbc05f7 |
-| Tile to first quad in lane 0, from idle | 9 cycles | within 9, by the RTL assertion at four idle points; 35 cycles to the first output beat | bench `test=ordering`, fbc05f7 |
-| Coverage of lines and branches | 90% | passed | sign-off `coverage`, 0568ab4 |
+| Coverage of lines and branches | 90% | passed | sign-off `coverage`, fbc05f7 |
+| Gate-level simulation, equivalence, structure, crossings, DRC, LVS | pass | not yet run on R4 | |
 
 ## Building and testing
 
@@ -50,9 +56,13 @@ The test command, which CI runs through `.ci/run`, is
 It runs the reference model's tests and its accuracy check, the sign-off
 command's lock, design, bench, coverage and mutant checks, and the flow
 through placement with the floorplan check, the flow guards, equivalence and
-early sign-off. It takes about 15 minutes on 15 cores. `make` also places the
-one-lane setting for comparison. Other targets are `synth`, `floorplan`,
-`place`, `check-floorplan`, `equivalence` and `early`. Results go to `build/`.
+early sign-off. It takes about 17 minutes on 15 cores. `make` also places the
+one-lane setting for comparison. The later stages are `cts`, `grt`, `route`,
+`eco`, `finish` and `gds`; `make signoff` runs the whole sign-off on the
+routed design, `make checks` the project's own checks (scan shift, reset in
+four-state simulation, macro input setup, design figures) and `make handoff`
+writes the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC,
+pin order and scan map) to `build/handoff`. Results go to `build/`.
 
 Needed tools, all installed on the development machines: the `signoff`
 command (the project's sign-off), the synthesis, place-and-route, simulation
