@@ -24,7 +24,7 @@ the hand-off views are complete. The sign-off command's timing and layout
 groups pass on the routed design of R4; its function, logic and deck groups
 (gate-level simulation, equivalence, structure, crossings, DRC and LVS) have
 not yet run on it, and RTL freeze is not yet declared. Open items are listed
-in `tb/pending`, `signoff/pending` and the table below.
+in `signoff/pending` and the table below.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
