@@ -94,8 +94,9 @@ export POST_DETAIL_ROUTE_TCL          = flow/route_check.tcl
 # ----------------------------------------------------------------------------
 # ECO on the routed block
 # ----------------------------------------------------------------------------
-# Sign-off's extraction read hold at FF up to 5 ps worse than the flow's.
-export ECO_HOLD_MARGIN                = 3
+# After an ECO at 3 ps, sign-off read the worst hold at FF as +0.6 ps
+# where the flow read +3.4 ps, so the margin leaves 5 ps.
+export ECO_HOLD_MARGIN                = 5
 
 # ----------------------------------------------------------------------------
 # Final report and GDS
