@@ -27,9 +27,11 @@ BAD_DEF = $(FLOW_DIR)/cps_interp_bad.def
 
 .PHONY: check-floorplan-bad
 check-floorplan-bad: $(PLACED_DEF)
-	sed -E -e '/^ *- u_coeff1[.]u_macro /s/\) N ;/) FN ;/' \
-	       -e '/^ *- tile_data\[5\] /,/;/s/(PLACED|FIXED) \( [0-9-]+ [0-9-]+ \)/\1 ( 100000 184938 )/' \
-	       $(PLACED_DEF) > $(BAD_DEF)
+	north=$$(sed -n -E 's/^DIEAREA \( 0 0 \) \( [0-9]+ ([0-9]+) \) ;/\1/p' $(PLACED_DEF)); \
+	    test -n "$$north" && \
+	    sed -E -e '/^ *- u_coeff1[.]u_macro /s/\) N ;/) FN ;/' \
+	           -e "/^ *- tile_data\[5\] /,/;/s/(PLACED|FIXED) \( [0-9-]+ [0-9-]+ \)/\1 ( 100000 $$((north - 12)) )/" \
+	           $(PLACED_DEF) > $(BAD_DEF)
 	DEF_FILE=$(BAD_DEF) $(CHECK_FLOORPLAN) > $(FLOW_DIR)/check_floorplan_bad.log 2>&1; \
 	    status=$$?; grep -E '^(PASS|FAIL|check_floorplan)' $(FLOW_DIR)/check_floorplan_bad.log; \
 	    test $$status -ne 0 && test "$$(grep -c '^FAIL' $(FLOW_DIR)/check_floorplan_bad.log)" -eq 2 && \

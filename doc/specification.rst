@@ -596,24 +596,28 @@ cycles, against the limit of 12,000.
 
 Utilization counts standard cells with every buffer and tap, and the
 macros, over the core area, on the routed design. The plan's first outline
-of 207 x 138 um assumed 15,200 um2 of cells and macros, but the first
-synthesis of the complete RTL gave 15,008 um2 of cells alone. The working
-outline is derived from it in the table below.
+of 207 x 138 um assumed 15,200 um2 of cells and macros, but the complete RTL
+needs far more, so the outline was derived twice.
 
-=====================================  =====================
-Item                                   Figure
-=====================================  =====================
-Standard cells at first synthesis      15,008 um2
-Scan, taps, repair and clock tree      about 25% more
-Macros                                 7,772 um2
-Core area at 53%                       50,090 um2
-Core, 5,075 sites by 677 rows          274.05 x 182.79 um
-Die, with a 1.08 um margin             276.21 x 184.95 um
-=====================================  =====================
+The working outline of the first full pass came from the first synthesis
+(15,008 um2 of cells, about 25% added for scan, taps, repair and the clock
+tree, 7,772 um2 of macros, all over 0.53), and gave a core of 274.05 x
+182.79 um. After the storage cut the routed design filled only 48.1% of it.
 
-The storage cut of the RTL (runs R2) then removed about 11% of the cells, so
-the working outline places at about 47%. The outline is fixed at RTL freeze
-from the first full pass's routed area.
+At RTL freeze the outline is set from the first full pass's routed area, as
+the table below derives. It is the outline of the block from then on.
+
+=========================================  =====================
+Item                                       Figure
+=========================================  =====================
+Standard cells, routed (run R4)            16,077 um2
+Macros                                     7,771 um2
+Core area at 53%                           44,997 um2
+Core, 4,811 sites by 641 rows              259.794 x 173.07 um
+Core area                                  44,963 um2 (1.501:1)
+Die, with a 1.08 um margin                 261.954 x 175.23 um
+Die area                                   45,902 um2
+=========================================  =====================
 
 9.2 Regions
 -----------

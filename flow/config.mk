@@ -25,14 +25,12 @@ export FAST_LIB_FILES                 = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# The core is 5075 sites by 677 rows (274.05 x 182.79 um), 1.5:1, inside a
-# 1.08 um margin. The first synthesis of the RTL gave 15,008 um2 of cells.
-# Scan, taps, repair and the clock tree add about 25%, the macros 7,772 um2,
-# and the sum over 0.53 is the core area, 50,090 um2. To resize after a
-# change of the RTL, take area.txt of synthesis less the macros, and redo
-# that sum on whole sites (0.054 um) and rows (0.27 um) at 1.5:1.
-export DIE_AREA                       = 0 0 276.21 184.95
-export CORE_AREA                      = 1.08 1.08 275.13 183.87
+# The outline is fixed at RTL freeze from the routed area of the first full
+# pass: 16,077 um2 of cells and 7,771 um2 of macros over 0.53 give 44,997 um2.
+# At 1.5:1 that is a core of 4811 sites by 641 rows (259.794 x 173.07 um),
+# inside a 1.08 um margin.
+export DIE_AREA                       = 0 0 261.954 175.23
+export CORE_AREA                      = 1.08 1.08 260.874 174.15
 
 export PRE_FLOORPLAN_TCL              = flow/setup_check.tcl
 export POST_FLOORPLAN_TCL             = flow/floorplan.tcl

@@ -199,10 +199,11 @@ set die [$block getDieArea]
 set keepout_size 14.0
 set keepout_x [expr {0.6 * [$die dx] / $dbu - $keepout_size / 2}]
 set keepout_y [expr {0.4 * [$die dy] / $dbu - $keepout_size / 2}]
-set keepout [lmap value [list $keepout_x $keepout_y \
-        [expr {$keepout_x + $keepout_size}] [expr {$keepout_y + $keepout_size}]] {
-    expr {round($value * $dbu)}
-}]
+# Rounded outward to the database grid, so the blockages cover the exact
+# keep-out on any outline.
+set keepout [list [expr {int(floor($keepout_x * $dbu))}] [expr {int(floor($keepout_y * $dbu))}] \
+        [expr {int(ceil(($keepout_x + $keepout_size) * $dbu))}] \
+        [expr {int(ceil(($keepout_y + $keepout_size) * $dbu))}]]
 
 odb::dbBlockage_create $block {*}$keepout
 set tech [ord::get_db_tech]
