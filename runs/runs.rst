@@ -28,6 +28,9 @@ R3    1cc2374    clock tree,  +15       see R3   see R3    1 edge    --     see 
 R4    b0b860a    GDS, sign-   +35.1     0        +0.6 FF   0         0      16,077       100,414
                  off timing
                  and layout
+R5    ae2fbca    GDS, freeze  +34.1     0        +5.1 FF   0         0      see R5       97,937
+                 outline,
+                 flow figures
 ====  =========  ===========  ========  =======  ========  ========  =====  ===========  =======
 
 Figures of R4 are the sign-off command's, on extracted parasitics. The DRC
@@ -37,4 +40,12 @@ column is the router's own check; the kit's DRC deck has not been run.
 =========
 
 The records are ``r1_first_placement.rst``, ``r2_storage_cut.rst``,
-``r3_clock_tree_trial.rst`` and ``r4_first_full_pass.rst`` in this folder.
+``r3_clock_tree_trial.rst``, ``r4_first_full_pass.rst`` and
+``r5_freeze_outline.rst`` in this folder.
+
+3 RTL Freeze
+============
+
+RTL freeze is declared on the RTL of R4, whose files are unchanged at commit
+ae2fbca. Later RTL changes need a reason from a report, a review or a failing
+test.
