@@ -23,7 +23,10 @@ The block is **not signed off**. The RTL, its testbench, the flow to GDS and
 the hand-off views are complete. The sign-off command's timing and layout
 groups pass on the routed design of R4; its function, logic and deck groups
 (gate-level simulation, equivalence, structure, crossings, DRC and LVS) have
-not yet run on it, and RTL freeze is not yet declared. Open items are listed
+not completed on it. RTL freeze is declared on the RTL of R4 (`runs/runs.rst`),
+and the outline is fixed from R4's routed area at 261.954 x 175.23 um (die).
+The layout on that outline (R5, commit ae2fbca) routes clean with the flow's
+timing met; the sign-off command has not yet run on it. Open items are listed
 in `signoff/pending` and the table below.
 
 | Target | Specification | Measured | Run, commit |
@@ -37,7 +40,8 @@ in `signoff/pending` and the table below.
 | Tile to first quad in lane 0, from idle | 9 cycles | within 9 (RTL assertion at four idle points) | bench `test=ordering`, fbc05f7 |
 | BIST length | 12,000 cycles | 5,126 | bench `test=bist`, fbc05f7 |
 | Cells as placed | at most 106,000 | 100,414 | sign-off placement, R4, b0b860a |
-| Utilization, routed | 53% | 48.1% (outline before freeze) | sign-off placement, R4, b0b860a |
+| Utilization, routed | 53% | 53.1% on the freeze outline (flow figure); 48.1% on the outline before freeze | flow report, R5, ae2fbca; sign-off placement, R4, b0b860a |
+| Timing on the freeze outline | met | +34.1 ps setup at SS, +5.1 ps hold at FF (flow figures) | flow report, R5, ae2fbca |
 | SLVT share | at most 28% | 6.9% | flow report, R4, b0b860a |
 | Scan | 16 chains within 2% | 16 chains, 1,332 to 1,333 flops | floorplan check, R2, 1cc2374 |
 | Static IR drop per rail | 2% | 1.51% (10.6 mV) at 179.2 mW | sign-off ir, R4, b0b860a |
