@@ -50,15 +50,15 @@ L5   moderate  Empty tiles dropped before the         Every last tile reaches th
 B1   high      Macro power from Liberty and the       Grid and macro straps sized for about   IR estimate at the floorplan; sign-off
                specification is about 126 mW, not     180 mW                                  ``ir`` at the first full pass (open)
                35 mW
-B2   high      An outline sized on synthesized area   Utilization counted on the routed       Floorplan check on the placed and routed
-               lands at 60 to 65% routed              design; outline fixed at RTL freeze     layout
-B3   high      Lanes chosen on synthesized counts     Both settings synthesized and placed    Run record of both placed counts
+B2   high      An outline sized on synthesized area   Utilization counted on the routed       Floorplan check; 53.1% routed on the
+               lands at 60 to 65% routed              design; outline fixed at RTL freeze     freeze outline (run R5)
+B3   high      Lanes chosen on synthesized counts     Both settings synthesized and placed    Run record R2 (96,360 against 77,549)
                ignore 8,000 to 12,000 placed cells
 B4   moderate  Lane 0 north of the keep-out sits at   Tile setup and merge under the          Global placement density and congestion
                92% density while the west half sits   coefficient row, lanes either side of   in the run record
                at 24%                                 the keep-out in the lower half
-B5   high      No orientation faces the north row     Face-to-face macro pairs across         Floorplan check (orientation, pin sides)
-               south, and five 28 um queue macros     shared channels; the queue in two       and global route without overflow
+B5   high      No orientation faces the north row     Face-to-face macro pairs across         Floorplan check (orientation, pin sides);
+               south, and five 28 um queue macros     shared channels; the queue in two       routes R4 and R5 with no violation
                do not fit one column                  columns
 S1   high      The lane rule picks one lane, which    LANES fixed at 2 (Block Specification   Bench run ``workload``; run record of
                sends at most 500 beats per 1,000      10.3); two lanes fit under the cell     both placed counts
