@@ -200,10 +200,10 @@ The sum is formed in a window and rounded once.
    Q_k = floor(P_k 2^G / 2^(E - E_k)), which is 0 when E - E_k is 24 + n + G
    or more. Bits shifted out are dropped and do not reach the sticky bit.
 #. S is the sum of the Q_k with their signs. If S is 0 the result is +0.
-#. Let p be the position of the leading one of |S|. If p is 24 or more the
-   significand is |S| >> (p - 23), the guard bit is bit p - 24 and the sticky
+#. Let p be the position of the leading one of ``|S|``. If p is 24 or more the
+   significand is ``|S| >> (p - 23)``, the guard bit is bit p - 24 and the sticky
    bit the OR of the bits below it. Otherwise the significand is
-   |S| << (23 - p) and guard and sticky are 0. Rounding is as in 4.2.
+   ``|S| << (23 - p)`` and guard and sticky are 0. Rounding is as in 4.2.
 #. The biased exponent is E - 23 - n - G + p + 127, plus one on a rounding
    carry, and the sign is that of S. Section 4.1 then applies.
 

@@ -21,10 +21,11 @@ R1    0568ab4    placement    +32.3     0        not run   not run   --     25,5
 R2    1cc2374    placement    +23.0     0        not run   not run   --     see R2       96,360
 R2b   1cc2374    placement,   +31.9     0        not run   not run   --     see R2       77,549
                  LANES = 1
-R3    1cc2374    clock tree,  +15       see R3   see R3    1 edge    --     see R3       about
-                 global                                                                115,000
+R3    1cc2374    clock tree,  +15       see R3   see R3    1 edge    --     see R3       115,000
+                 global
                  route
-                 (trial)
+                 (trial,
+                 estimate)
 R4    b0b860a    GDS, sign-   +35.1     0        +0.6 FF   0         0      16,077       100,414
                  off timing
                  and layout
