@@ -279,8 +279,7 @@ axis's gradient into every edge quad. End-only beats carry zero.
 
 The reference model checks its results against a double-precision evaluation
 of the same formulas from the same FP32 coefficients. For i and j the error is
-at most 2^-16 max(1, |ref|). For a derivative the error is at most 2^-14
-(|w0 s a_i/w| + |w0 i0 s a_1/w|), with s the spacing.
+at most ``2^-16 max(1, |ref|)``. For a derivative the error is at most ``2^-14 (|w0 s a_i/w| + |w0 i0 s a_1/w|)``, with s the spacing.
 
 5 Coverage Merge
 ================
