@@ -60,3 +60,13 @@ scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func", "bist"]
 reason = "rst_n is asynchronous and passes the two-flop reset synchronizer"
+
+# ----------------------------------------------------------------------------
+# Listed structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["setup_data[96]", "setup_data[97]", "setup_data[98]", "setup_data[99]", "setup_data[100]", "setup_data[101]",
+          "setup_data[102]", "setup_data[103]", "setup_data[104]", "setup_data[105]", "setup_data[106]", "setup_data[107]",
+          "setup_data[120]", "setup_data[121]", "setup_data[122]", "setup_data[123]"]
+reason = "no setup packet names these bits, so the decoder ignores them (Interface Specification, section 4.1)"
