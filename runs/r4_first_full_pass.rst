@@ -58,5 +58,26 @@ hold at FF on scan_in[12], which the ECO stage's hold margin closed.
 3 Not run
 =========
 
-This run did not include the function, logic and deck groups (gate-level
+The timing and layout run did not include the function, logic and deck groups (gate-level
 simulation, equivalence, structure, crossings, DRC, LVS), nor the record.
+
+4 Whole sign-off run
+====================
+
+With the ECO's hold margin raised to 5 ps (commit 6f57a70), the layout was
+rebuilt (100,424 cells, 2,092 hold cells) and the whole sign-off run was made
+on it in 45 minutes at four jobs. It passed 27 checks, among them gate-level
+simulation of every bench run on the synthesized and final netlists,
+equivalence, the RTL match, crossings, DRC (83,404 markers, all in rules that
+stock blocks also break), LVS, power, IR and the goals. Hold at FF read
++4.0 ps. Two items were left:
+
+=============  ==========================================================
+Check          Outcome
+=============  ==========================================================
+structure      Failed on 16 unread inputs, setup_data[107:96] and
+               setup_data[123:120], which no setup packet names. They are
+               now listed as unread by design, and ``--only structure``
+               passes.
+record         Open: runs/signoff.csv has no row yet.
+=============  ==========================================================

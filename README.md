@@ -20,26 +20,28 @@ band and the monitor keep-out at 60% of the width and 40% of the height.
 ## Status
 
 The block is **not signed off**. The RTL, its testbench, the flow to GDS and
-the hand-off views are complete. The sign-off command's timing and layout
-groups pass on the routed design of R4; its function, logic and deck groups
-(gate-level simulation, equivalence, structure, crossings, DRC and LVS) have
-not completed on it. RTL freeze is declared on the RTL of R4 (`runs/runs.rst`),
-and the outline is fixed from R4's routed area at 261.954 x 175.23 um (die).
-The layout on that outline (R5, commit ae2fbca) routes clean with the flow's
-timing met; the sign-off command has not yet run on it. Open items are listed
-in `signoff/pending` and the table below.
+the hand-off views are complete. The whole sign-off run on the routed design
+of R4 (commit 6f57a70, build of its 5 ps ECO margin) passed 27 checks,
+gate-level simulation, equivalence, DRC and LVS among them, failed
+`structure` on 16 setup beat bits that no packet uses (now listed as unread
+by design, and the check passes), and left `record` open. RTL freeze is
+declared on the RTL of R4 (`runs/runs.rst`), and the outline is fixed from
+R4's routed area at 261.954 x 175.23 um (die). The layout on that outline
+(R5, commit ae2fbca) routes clean with the flow's timing met, but the sign-off
+command has not yet run on it, so the figures below that matter for sign-off
+are R4's. Open items are listed in `signoff/pending`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Core clock, func and bist, SS | 943 ps | +35.1 ps setup slack | sign-off timing, R4, b0b860a |
 | Scan shift clock, SS | 4.0 ns | +1,554.8 ps setup slack | sign-off timing, R4, b0b860a |
-| Hold, every mode, FF | 0 ps or more | +0.6 ps | sign-off timing, R4, b0b860a |
+| Hold, every mode, FF | 0 ps or more | +4.0 ps | whole sign-off, R4, 6f57a70 |
 | Port register skew | 5% of the period | 13.3 ps | sign-off clocks, R4, b0b860a |
 | Throughput | 950 beats per 1,000 cycles | 1,000 | bench `test=workload`, fbc05f7 |
 | One-quad primitives | 667 beats per 1,000 cycles | 667 | bench `test=small`, fbc05f7 |
 | Tile to first quad in lane 0, from idle | 9 cycles | within 9 (RTL assertion at four idle points) | bench `test=ordering`, fbc05f7 |
 | BIST length | 12,000 cycles | 5,126 | bench `test=bist`, fbc05f7 |
-| Cells as placed | at most 106,000 | 100,414 | sign-off placement, R4, b0b860a |
+| Cells as placed | at most 106,000 | 100,424 | whole sign-off, R4, 6f57a70 |
 | Utilization, routed | 53% | 53.1% on the freeze outline (flow figure); 48.1% on the outline before freeze | flow report, R5, ae2fbca; sign-off placement, R4, b0b860a |
 | Timing on the freeze outline | met | +34.1 ps setup at SS, +5.1 ps hold at FF (flow figures) | flow report, R5, ae2fbca |
 | SLVT share | at most 28% | 6.9% | flow report, R4, b0b860a |
@@ -49,7 +51,9 @@ in `signoff/pending` and the table below.
 | Equivalence of the placed netlist | proved | proved | R2, 1cc2374 |
 | Mutants caught | 85% of 30, 70% of 20 | 90% (27 of 30), 95% (19 of 20) | sign-off `mutants`, fbc05f7 |
 | Coverage of lines and branches | 90% | passed | sign-off `coverage`, fbc05f7 |
-| Gate-level simulation, equivalence, structure, crossings, DRC, LVS | pass | not yet run on R4 | |
+| Gate-level simulation, equivalence, RTL match, crossings, DRC, LVS, power, goals | pass | pass (DRC: 83,404 markers only in rules that stock blocks also break) | whole sign-off, R4, 6f57a70 |
+| Structure | pass | 16 unused setup bits unread; passes with them listed | whole sign-off, R4, 6f57a70; `--only structure` after the listing |
+| Record of figures | runs/signoff.csv | not yet written | open |
 
 ## Building and testing
 
