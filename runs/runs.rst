@@ -26,17 +26,17 @@ R3    1cc2374    clock tree,  +15       see R3   see R3    1 edge    --     see 
                  route
                  (trial,
                  estimate)
-R4    b0b860a    GDS, sign    +35.1     0        +0.6 FF   0         0      16,077       100,414
-                 off timing
-                 and layout
+R4    6f57a70    GDS, whole   +35.1     0        +4.0 FF   0         0      16,077       100,424
+                 sign-off
 R5    ae2fbca    GDS, freeze  +34.1     0        +5.1 FF   0         0      see R5       97,937
                  outline,
                  flow
 ====  =========  ===========  ========  =======  ========  ========  =====  ===========  =======
 
 Figures of R4 are the sign-off command's, on extracted parasitics, and
-figures of R5 the flow's own. The DRC
-column is the router's own check; the kit's DRC deck has not been run.
+figures of R5 the flow's own. The DRC column is the router's own check; the
+kit's DRC deck on R4 found only markers of rules that stock blocks also
+break.
 
 2 Records
 =========
