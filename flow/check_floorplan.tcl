@@ -34,6 +34,28 @@ proc um {value} {
     expr {double($value) / $dbu}
 }
 
+# Routing level and box of each wire segment, empty before routing
+proc wire_shapes {wire} {
+    set shapes {}
+    if {$wire eq "NULL"} {
+        return $shapes
+    }
+    set paths [odb::dbWirePathItr]
+    $paths begin $wire
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            set layer [$shape getTechLayer]
+            if {$layer ne "NULL"} {
+                lappend shapes [list [$layer getRoutingLevel] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            }
+        }
+    }
+    return $shapes
+}
+
 proc overlaps {a b} {
     expr {[lindex $a 0] < [lindex $b 2] && [lindex $b 0] < [lindex $a 2] &&
           [lindex $a 1] < [lindex $b 3] && [lindex $b 1] < [lindex $a 3]}
@@ -49,6 +71,11 @@ set macro_area 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    # Fill and decap fill the rows of a routed design, and count in no utilization
+    if {[$master getType] eq "CORE_SPACER" || [string match DECAP* [$master getName]] ||
+        [string match FILLER* [$master getName]]} {
+        continue
+    }
     if {[$master getType] eq "BLOCK"} {
         set macro_area [expr {$macro_area + $area}]
     } else {
@@ -106,14 +133,10 @@ foreach net [$block getNets] {
             }
         }
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-            set layer [$shape getTechLayer]
-            if {$layer ne "NULL" && [$layer getRoutingLevel] <= 7 &&
-                [overlaps $keepout [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]} {
-                incr wires
-            }
+    foreach shape [wire_shapes [$net getWire]] {
+        lassign $shape level x1 y1 x2 y2
+        if {$level <= 7 && [overlaps $keepout [list $x1 $y1 $x2 $y2]]} {
+            incr wires
         }
     }
 }
@@ -127,7 +150,19 @@ foreach obstruction [$block getObstructions] {
     }
 }
 set blocked [lsort -unique $blocked]
-report keepout_wires [expr {$wires == 0 && [llength $blocked] == 7}] \
+# The routed DEF keeps only the placement blockage, so on a routed design
+# the absence of wires stands for the routing blockages.
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+if {$routed && ![llength $blocked]} {
+    set blocked [list "none in the DEF, design routed"]
+}
+report keepout_wires [expr {$wires == 0 && ([llength $blocked] == 7 || $routed)}] \
     "$wires wire shapes on M1-M7 inside, routing blockages on [join $blocked {, }]"
 
 # ----------------------------------------------------------------------------
@@ -334,13 +369,9 @@ foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
         continue
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-            set layer [$shape getTechLayer]
-            if {$layer ne "NULL" && [$layer getRoutingLevel] > 7} {
-                incr high_wires
-            }
+    foreach shape [wire_shapes [$net getWire]] {
+        if {[lindex $shape 0] > 7} {
+            incr high_wires
         }
     }
 }
