@@ -33,7 +33,7 @@ against the bist constraints, which took 15 hold buffers on that build.
 ========
 
 The figures below are the flow's own, on extracted parasitics after the ECO
-stage. The sign-off command has not yet run on this layout.
+stage. The sign-off command's figures follow in section 4.
 
 ===================================  ===========================
 Figure                               Value
@@ -48,4 +48,32 @@ Clock skew, SS                       59.0 ps
 SLVT share                           8.6%
 Router violations                    0
 Floorplan check                      11 of 11 items pass
+===================================  ===========================
+
+4 Whole sign-off run
+====================
+
+The whole sign-off run with ``--record`` was then made on this layout, rebuilt
+from commit f6e0fa2 at four threads (97,937 cells, the same layout), in
+about 40 minutes at four jobs. Every one of its 28 checks passed. The verdict
+was FAIL only because the record's pending row had nothing left to fail under
+once the run had written runs/signoff.csv; the row is removed. A whole run to
+confirm SIGNOFF PASS with the committed record has not been made.
+
+===================================  ===========================
+Figure                               Value
+===================================  ===========================
+Cells (placed_cells)                 97,937
+Utilization, routed                  53.1%
+Setup slack, every mode, SS          +40.5 ps
+Hold slack, every mode, FF           +4.4 ps
+Clock skew                           27.3 ps
+Port register skew                   16.4 ps
+Clock pin slew at TT                 32.8 ps (limit 60 ps)
+Power, workload at TT                177.9 mW (126.2 mW macros)
+Static IR drop                       1.25% (8.8 mV), limit 2%
+DRC                                  75,460 markers, all in rules
+                                     that stock blocks also break
+Mutants                              28 of 30, 19 of 20
+Worst macro input setup slack        102.9 ps (own check, limit 40 ps)
 ===================================  ===========================

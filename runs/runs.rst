@@ -28,15 +28,15 @@ R3    1cc2374    clock tree,  +15       see R3   see R3    1 edge    --     see 
                  estimate)
 R4    6f57a70    GDS, whole   +35.1     0        +4.0 FF   0         0      16,077       100,424
                  sign-off
-R5    ae2fbca    GDS, freeze  +34.1     0        +5.1 FF   0         0      see R5       97,937
+R5    f6e0fa2    GDS, freeze  +40.5     0        +4.4 FF   0         0      15,866       97,937
                  outline,
-                 flow
+                 whole
+                 sign-off
 ====  =========  ===========  ========  =======  ========  ========  =====  ===========  =======
 
-Figures of R4 are the sign-off command's, on extracted parasitics, and
-figures of R5 the flow's own. The DRC column is the router's own check; the
-kit's DRC deck on R4 found only markers of rules that stock blocks also
-break.
+Figures of R4 and R5 are the sign-off command's, on extracted parasitics. The DRC column is the router's own check; the
+kit's DRC deck on R4 and R5 found only markers of rules that stock blocks
+also break.
 
 2 Records
 =========

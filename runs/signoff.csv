@@ -1,0 +1,18 @@
+name,figure,value
+cps_interp,bench_beats_per_kcycle,1000
+cps_interp,bench_bist_cycles,5126
+cps_interp,bench_cycles,5047
+cps_interp,bench_idle_tile_to_beat_cycles,35
+cps_interp,bench_small_beats_per_kcycle,667
+cps_interp,cell_area_um2,15865.8
+cps_interp,core_area_um2,44962.5
+cps_interp,die_area_um2,45902.2
+cps_interp,excepted_endpoints,0
+cps_interp,exceptions,9
+cps_interp,hold_slack_ns,0.004379
+cps_interp,period_ns,0.943
+cps_interp,power_mw,177.864
+cps_interp,setup_slack_ns,0.040537
+cps_interp,synth_cells,90528
+cps_interp,timed_endpoints,132933
+cps_interp,wire_length_um,569276

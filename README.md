@@ -12,48 +12,45 @@ scan chains. The GPU places eight copies.
 
 ![Routed layout of cps_interp](doc/images/cps_interp_routed.png)
 
-The picture shows the routed block of run R4 (commit b0b860a), with the
+The picture shows the routed block of run R4 (commit b0b860a, the outline
+before RTL freeze), with the
 upper supply layers hidden: the rate-map and coefficient macros along the
 north edge, the tile queue in the west band, the staging macros in the east
 band and the monitor keep-out at 60% of the width and 40% of the height.
 
 ## Status
 
-The block is **not signed off**. The RTL, its testbench, the flow to GDS and
-the hand-off views are complete. The whole sign-off run on the routed design
-of R4 (commit 6f57a70, build of its 5 ps ECO margin) passed 27 checks,
-gate-level simulation, equivalence, DRC and LVS among them, failed
-`structure` on 16 setup beat bits that no packet uses (now listed as unread
-by design, and the check passes), and left `record` open. RTL freeze is
-declared on the RTL of R4 (`runs/runs.rst`), and the outline is fixed from
-R4's routed area at 261.954 x 175.23 um (die). The layout on that outline
-(R5, commit ae2fbca) routes clean with the flow's timing met, but the sign-off
-command has not yet run on it, so the figures below that matter for sign-off
-are R4's. Open items are listed in `signoff/pending`.
+The block is **not yet signed off**. The whole sign-off run on the layout
+of run R5 (the outline fixed at RTL freeze, commit f6e0fa2) passed all 28 of
+its checks, gate-level simulation, equivalence, the RTL match, crossings,
+timing in all three modes, power, IR, DRC and LVS among them. Its verdict
+was FAIL only on the record's pending row, which the run itself resolved by
+writing `runs/signoff.csv`; a whole run that confirms SIGNOFF PASS with the
+committed record has not been made. RTL freeze is declared on the RTL of run
+R4 (`runs/runs.rst`).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, func and bist, SS | 943 ps | +35.1 ps setup slack | sign-off timing, R4, b0b860a |
-| Scan shift clock, SS | 4.0 ns | +1,554.8 ps setup slack | sign-off timing, R4, b0b860a |
-| Hold, every mode, FF | 0 ps or more | +4.0 ps | whole sign-off, R4, 6f57a70 |
-| Port register skew | 5% of the period | 13.3 ps | sign-off clocks, R4, b0b860a |
-| Throughput | 950 beats per 1,000 cycles | 1,000 | bench `test=workload`, fbc05f7 |
-| One-quad primitives | 667 beats per 1,000 cycles | 667 | bench `test=small`, fbc05f7 |
-| Tile to first quad in lane 0, from idle | 9 cycles | within 9 (RTL assertion at four idle points) | bench `test=ordering`, fbc05f7 |
-| BIST length | 12,000 cycles | 5,126 | bench `test=bist`, fbc05f7 |
-| Cells as placed | at most 106,000 | 100,424 | whole sign-off, R4, 6f57a70 |
-| Utilization, routed | 53% | 53.1% on the freeze outline (flow figure); 48.1% on the outline before freeze | flow report, R5, ae2fbca; sign-off placement, R4, b0b860a |
-| Timing on the freeze outline | met | +34.1 ps setup at SS, +5.1 ps hold at FF (flow figures) | flow report, R5, ae2fbca |
-| SLVT share | at most 28% | 6.9% | flow report, R4, b0b860a |
-| Scan | 16 chains within 2% | 16 chains, 1,332 to 1,333 flops | floorplan check, R2, 1cc2374 |
-| Static IR drop per rail | 2% | 1.51% (10.6 mV) at 179.2 mW | sign-off ir, R4, b0b860a |
-| Router violations | none | 0 | sign-off routing, R4, b0b860a |
-| Equivalence of the placed netlist | proved | proved | R2, 1cc2374 |
-| Mutants caught | 85% of 30, 70% of 20 | 90% (27 of 30), 95% (19 of 20) | sign-off `mutants`, fbc05f7 |
-| Coverage of lines and branches | 90% | passed | sign-off `coverage`, fbc05f7 |
-| Gate-level simulation, equivalence, RTL match, crossings, DRC, LVS, power, goals | pass | pass (DRC: 83,404 markers only in rules that stock blocks also break) | whole sign-off, R4, 6f57a70 |
-| Structure | pass | 16 unused setup bits unread; passes with them listed | whole sign-off, R4, 6f57a70; `--only structure` after the listing |
-| Record of figures | runs/signoff.csv | not yet written | open |
+| Core clock, func and bist, SS | 943 ps | +40.5 ps setup slack | whole sign-off, R5, f6e0fa2 |
+| Scan shift clock, SS | 4.0 ns | met (every mode passes) | whole sign-off, R5, f6e0fa2 |
+| Hold, every mode, FF | 0 ps or more | +4.4 ps | whole sign-off, R5, f6e0fa2 |
+| Port register skew | 5% of the period | 16.4 ps | whole sign-off, R5, f6e0fa2 |
+| Macro input setup slack, collars in | 40 ps | 102.9 ps worst | `make macro-setup` on R5's sign-off timing |
+| Throughput | 950 beats per 1,000 cycles | 1,000 | bench `test=workload`, R5 |
+| One-quad primitives | 667 beats per 1,000 cycles | 667 | bench `test=small`, R5 |
+| Tile to first quad in lane 0, from idle | 9 cycles | within 9 (RTL assertion at four idle points) | bench `test=ordering`, R5 |
+| BIST length | 12,000 cycles | 5,126, also on the final netlist | bench `test=bist` and gate-level simulation, R5 |
+| Cells as placed | at most 106,000 | 97,937 | whole sign-off, R5, f6e0fa2 |
+| Utilization, routed | 53% | 53.1% | whole sign-off, R5, f6e0fa2 |
+| Outline | about 1.5:1 | 261.954 x 175.23 um die, 1.501:1 core | R5, f6e0fa2 |
+| SLVT share | at most 28% | 8.6% | `make design-figures`, R5 |
+| Scan | 16 chains within 2% | 1,332 to 1,333 flops, every chain shifted on the final netlist | `make scan-shift`, R5 |
+| Control outputs after reset, four-state | known | known in every cycle | `make reset-known`, R5 |
+| Static IR drop per rail | 2% | 1.25% (8.8 mV) at 177.9 mW | whole sign-off, R5, f6e0fa2 |
+| Router violations, DRC, LVS | none beyond a stock block's | 0; DRC only stock rules; LVS passes | whole sign-off, R5, f6e0fa2 |
+| Mutants caught | 85% of 30, 70% of 20 | 93% (28 of 30), 95% (19 of 20) | whole sign-off, R5, f6e0fa2 |
+| Coverage of lines and branches | 90% | passed | whole sign-off, R5, f6e0fa2 |
+| Record of figures | runs/signoff.csv | written by the R5 run | R5, f6e0fa2 |
 
 ## Building and testing
 
