@@ -12,8 +12,7 @@ scan chains. The GPU places eight copies.
 
 ![Routed layout of cps_interp](doc/images/cps_interp_routed.png)
 
-The picture shows the routed block of run R4 (commit b0b860a, the outline
-before RTL freeze), with the
+The picture shows the routed block of run R5 (commit f6e0fa2), with the
 upper supply layers hidden: the rate-map and coefficient macros along the
 north edge, the tile queue in the west band, the staging macros in the east
 band and the monitor keep-out at 60% of the width and 40% of the height.
