@@ -60,7 +60,10 @@ signoff-layout: $(RESULTS)/6_final.gds
 
 .PHONY: signoff
 signoff: $(RESULTS)/6_final.gds
-	signoff run -j $(SIGNOFF_JOBS) signoff/cps_interp.toml --out build/signoff_full
+	status=0; \
+	    signoff run -j $(SIGNOFF_JOBS) signoff/cps_interp.toml --out build/signoff_full || status=$$?; \
+	    $(MAKE) checks || status=1; \
+	    exit $$status
 
 .PHONY: picture
 picture: $(ROUTED_DEF)
