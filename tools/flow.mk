@@ -4,7 +4,9 @@
 
 FLOW_HOME     ?= /opt/orfs/flow
 LANES         ?= 2
-THREADS       ?= 6
+# Runs repeat exactly only at a fixed thread count: the freeze layout (R5)
+# and its sign-off were built at four.
+THREADS       ?= 4
 RTL_LIST      ?= rtl/files.f
 # The chosen two lanes build in build/flow itself, one lane beside it.
 FLOW_DIR_2     = build/flow
