@@ -314,11 +314,13 @@ HANDOFF_BAD     = $(HANDOFF_DIR)/check_bad
 .PHONY: handoff-check-bad
 handoff-check-bad: handoff $(HANDOFF_FIGURES)
 	rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)
-	sed -e '/^  PIN tile_data\[5\]$$/,/^  END tile_data\[5\]$$/s/RECT .*/RECT  100 184.866 100.024 184.95 ;/' \
-	    $(HANDOFF_DIR)/cps_interp.lef | \
-	    awk '/^  OBS/ { obs = 1 } obs && /LAYER/ { m4 = ($$2 == "M4") } \
-	         m4 && /RECT/ { if (!done) print "     RECT  0 0 276.21 184.95 ;"; done = 1; next } { print }' \
-	    > $(HANDOFF_BAD)/cps_interp.lef
+	set -- $$(awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(HANDOFF_DIR)/cps_interp.lef) && \
+	    awk -v width=$$1 -v height=$$2 \
+	        '/^  PIN tile_data\[5\]$$/ { pin = 1 } pin && /RECT/ { sub(/RECT .*/, "RECT  100 " height - 0.084 " 100.024 " height " ;") } \
+	         /^  END tile_data\[5\]$$/ { pin = 0 } \
+	         /^  OBS/ { obs = 1 } obs && /LAYER/ { m4 = ($$2 == "M4") } \
+	         m4 && /RECT/ { if (!done) print "     RECT  0 0 " width " " height " ;"; done = 1; next } { print }' \
+	        $(HANDOFF_DIR)/cps_interp.lef > $(HANDOFF_BAD)/cps_interp.lef
 	python3 -c 'import klayout.db as db, sys; layout = db.Layout(); top = layout.create_cell("cps_interp_old"); \
 	    top.shapes(layout.layer(1, 0)).insert(db.Box(0, 0, 200000, 150000)); layout.write(sys.argv[1])' \
 	    $(HANDOFF_BAD)/cps_interp.gds

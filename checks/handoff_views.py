@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import math
 import re
 import sys
 from collections import defaultdict
@@ -168,11 +169,24 @@ def read_lef(path):
     return size, pins, obstructions
 
 
-def keepout_box(die):
+def def_units(path):
+    """Database units per um of a DEF."""
+    with open(path) as source:
+        for line in source:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                return int(line.split()[3])
+    raise SystemExit(f"{path}: no UNITS line")
+
+
+def keepout_box(die, dbu):
+    """The keep-out, rounded outward to the database grid as the floorplan
+    draws it, since at 60% of some widths its edges fall between units."""
     centre_x = die[0] + 0.6 * (die[2] - die[0])
     centre_y = die[1] + 0.4 * (die[3] - die[1])
     half = KEEPOUT_UM / 2
-    return (centre_x - half, centre_y - half, centre_x + half, centre_y + half)
+    exact = (centre_x - half, centre_y - half, centre_x + half, centre_y + half)
+    return (math.floor(round(exact[0] * dbu, 6)) / dbu, math.floor(round(exact[1] * dbu, 6)) / dbu,
+            math.ceil(round(exact[2] * dbu, 6)) / dbu, math.ceil(round(exact[3] * dbu, 6)) / dbu)
 
 
 def edge_of(box, die):
@@ -234,7 +248,7 @@ def check_lef(arguments):
                      "; ".join(supply_problems) if supply_problems else
                      f"VDD and VSS on M9, {len(pins['VDD']['shapes'])} and {len(pins['VSS']['shapes'])} straps as in the DEF")
 
-    keepout = keepout_box(die)
+    keepout = keepout_box(die, def_units(arguments.def_file))
     for layer in ROUTING_LAYERS + ["M8", "M9"]:
         layer_pins = [box for layer_name, box in
                       [(l, b) for pin in pins.values() for l, b in pin["shapes"]] if layer_name == layer]
@@ -251,12 +265,13 @@ def check_lef(arguments):
         stray = [hole for hole in holes if not any(contains(box, hole) for box in allowed)]
         open_keepout = sum((min(h[2], keepout[2]) - max(h[0], keepout[0])) * (min(h[3], keepout[3]) - max(h[1], keepout[1]))
                            for h in holes if overlaps(h, keepout))
-        keepout_open = abs(open_keepout - KEEPOUT_UM ** 2) < 1e-3
+        keepout_area = (keepout[2] - keepout[0]) * (keepout[3] - keepout[1])
+        keepout_open = abs(open_keepout - keepout_area) < 1e-3
         passed = bool(rects) and not blocked and not stray and (keepout_open if layer in ROUTING_LAYERS else True)
         detail = (f"{len(rects)} rectangles, {len(blocked)} of {len(layer_pins)} pins covered, "
                   f"{len(stray)} openings away from pins and keep-out")
         if layer in ROUTING_LAYERS:
-            detail += f", keep-out {open_keepout:.1f} of {KEEPOUT_UM ** 2:.0f} um2 open"
+            detail += f", keep-out {open_keepout:.1f} of {keepout_area:.1f} um2 open"
         if stray:
             detail += f", first at {stray[0]}"
         misses += report(passed, f"lef_obs[{layer}]", detail)
