@@ -98,3 +98,57 @@ sixteen chains from ``scan_in[k]`` to ``scan_out[k]``, stitched by location
 after placement and balanced within 2%. ASAP7's scan flop has only an
 inverted output, so each chain inverts from one flop to the next; the chain
 map written with the layout gives every flop's position and polarity.
+
+7 Hand-off Views
+================
+
+``make handoff`` writes the views below to ``build/handoff`` from the routed
+database, and ``make handoff-check`` reads each one back and compares it with
+the routed DEF.
+
+=================================  ==========================================
+File                               Content
+=================================  ==========================================
+``cps_interp.gds``                 Routed layout with the standard cells'
+                                   layouts merged. The four macro cells have
+                                   no layout, since the kit ships none: the
+                                   top merges its own.
+``cps_interp.lef``                 Abstract: the die, every pin as in the
+                                   DEF, ``VDD`` and ``VSS`` as the M9 straps,
+                                   M1 to M8 blocked except around the pins,
+                                   and M1 to M7 open over the monitor
+                                   keep-out.
+``cps_interp_slow.lib``,           Timing views at SS, TT and FF, each
+``cps_interp_typical.lib``,        written in a session of its own, in func
+``cps_interp_fast.lib``            mode, on extracted parasitics. The ports'
+                                   driving cell is left out, so the top's
+                                   drivers come in through the slew tables.
+``cps_interp.v``                   Netlist without taps, fill and decaps.
+``cps_interp.spef``,               Parasitics and constraints of the routed
+``cps_interp.sdc``                 block.
+``cps_interp_pins.txt``            Pin order by edge, with layer and
+                                   position.
+``cps_interp_scan_map.txt``        Scan chains with every flop's position
+                                   and polarity, and the memory groups of
+                                   the three BIST controllers.
+=================================  ==========================================
+
+The views hold func mode only. Scan shift and BIST have no timing views: the
+top times them flat, with the netlist and the parasitics.
+
+The check's timing items compare each view with the open timer on the routed
+DEF at the same corner, port by port, with a tolerance of 10 ps. On the R5
+layout (``make handoff-check`` at commit 337f3b2), 36 of its 39 items pass.
+The other three are these:
+
+* ``view_clock_to_output[slow]`` and ``view_early_clock_to_output[slow]``
+  fail at ``bist_done`` alone, by +10.5 ps and -15.5 ps. The timer that
+  writes the views and the open timer differ by 10 to 13 ps on the OR3 gate
+  that joins the three controllers' done bits (74.5 against 64.6 ps on the
+  late path, 21.3 against 34.7 ps on the early one). The view's window is the
+  wider on both sides, so the top reads ``bist_done`` later for setup and
+  earlier for hold than the open timer does. At TT and FF the gaps at
+  ``bist_done`` are within the tolerance (+8.5 and -9.7 ps, +7.1 and
+  -7.8 ps).
+* ``gds_macros`` stays open: the four macro cells have no layout in the
+  GDS.
