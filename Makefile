@@ -221,8 +221,14 @@ checks-bad:
 PLATFORM_LEF    = $(FLOW_HOME)/platforms/asap7/lef
 HANDOFF_LEFS    = $(foreach flavour,L R SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
                   $(foreach macro,$(MACROS),$(PLATFORM_LEF)/$(macro).lef)
+# A timing view's key is its corner in func mode and MODE_CORNER in the test
+# modes, so the func views keep their plain names.
+HANDOFF_MODES   = func shift bist
+HANDOFF_KEYS    = $(HANDOFF_CORNERS) $(foreach mode,$(filter-out func,$(HANDOFF_MODES)),$(addprefix $(mode)_,$(HANDOFF_CORNERS)))
+view_mode       = $(if $(findstring _,$(1)),$(firstword $(subst _, ,$(1))),func)
+view_corner     = $(lastword $(subst _, ,$(1)))
 HANDOFF_VIEWS   = $(addprefix $(HANDOFF_DIR)/cps_interp,.gds .lef .v .spef .sdc _pins.txt _scan_map.txt) \
-                  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/cps_interp_$(corner).lib)
+                  $(foreach key,$(HANDOFF_KEYS),$(HANDOFF_DIR)/cps_interp_$(key).lib)
 
 $(HANDOFF_DIR)/routed.sha: FORCE
 	@mkdir -p $(HANDOFF_DIR)
@@ -270,15 +276,16 @@ $(HANDOFF_CHECK)/wrapper.v: $(HANDOFF_DIR)/routed.sha checks/handoff_views.py
 
 $(HANDOFF_CHECK)/routed_%.tsv: $(HANDOFF_DIR)/routed.sha $(HANDOFF_DIR)/cps_interp.spef checks/handoff_timing.tcl
 	@mkdir -p $(dir $@)
-	SESSION=routed CORNER=$* DEF_FILE=$(RESULTS)/6_final.def SPEF_FILE=$(HANDOFF_DIR)/cps_interp.spef \
-	    FIGURES_FILE=$@.new $(HANDOFF_SESSION) openroad -no_splash -threads $(HANDOFF_THREADS) -exit \
+	SESSION=routed MODE=$(call view_mode,$*) CORNER=$(call view_corner,$*) DEF_FILE=$(RESULTS)/6_final.def SPEF_FILE=$(HANDOFF_DIR)/cps_interp.spef \
+	    FIGURES_FILE=$@.new $(HANDOFF_SESSION) $(HANDOFF_TIMER) \
 	    checks/handoff_timing.tcl > $(HANDOFF_CHECK)/routed_$*.log 2>&1 || { tail -20 $(HANDOFF_CHECK)/routed_$*.log; false; }
 	mv $@.new $@
 
 # $(1) is the view, $(2) the figures, $(3) the log.
 define view_figures
-	SESSION=view CORNER=$(patsubst view_%.tsv,%,$(notdir $(2))) VIEW_FILE=$(1) WRAPPER_FILE=$(HANDOFF_CHECK)/wrapper.v \
-	    FIGURES_FILE=$(2).new $(HANDOFF_SESSION) sta -no_splash -threads $(HANDOFF_THREADS) -exit \
+	SESSION=view MODE=$(call view_mode,$(patsubst view_%.tsv,%,$(notdir $(2)))) \
+	    CORNER=$(call view_corner,$(patsubst view_%.tsv,%,$(notdir $(2)))) VIEW_FILE=$(1) WRAPPER_FILE=$(HANDOFF_CHECK)/wrapper.v \
+	    FIGURES_FILE=$(2).new $(HANDOFF_SESSION) $(HANDOFF_TIMER) \
 	    checks/handoff_timing.tcl > $(3) 2>&1 || { tail -20 $(3); false; }
 	mv $(2).new $(2)
 endef
@@ -286,7 +293,7 @@ endef
 $(HANDOFF_CHECK)/view_%.tsv: $(HANDOFF_DIR)/cps_interp_%.lib $(HANDOFF_CHECK)/wrapper.v checks/handoff_timing.tcl
 	$(call view_figures,$<,$@,$(HANDOFF_CHECK)/view_$*.log)
 
-HANDOFF_FIGURES = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK)/routed_$(corner).tsv $(HANDOFF_CHECK)/view_$(corner).tsv)
+HANDOFF_FIGURES = $(foreach key,$(HANDOFF_KEYS),$(HANDOFF_CHECK)/routed_$(key).tsv $(HANDOFF_CHECK)/view_$(key).tsv)
 
 # $(1) is the folder of the timing figures, $(2) to $(4) the LEF, GDS and
 # netlist.
@@ -294,7 +301,7 @@ define handoff_judge
 	$(HANDOFF_JUDGE) lef $(2) $(RESULTS)/6_final.def; lef=$$?; \
 	    $(HANDOFF_JUDGE) gds $(3) $(RESULTS)/6_final.def; gds=$$?; \
 	    $(HANDOFF_JUDGE) netlist $(4) $(RESULTS)/6_final.def; netlist=$$?; \
-	    $(HANDOFF_JUDGE) timing $(1) $(RESULTS)/6_final.def $(HANDOFF_CORNERS); timing=$$?; \
+	    $(HANDOFF_JUDGE) timing $(1) $(RESULTS)/6_final.def $(HANDOFF_KEYS); timing=$$?; \
 	    test $$lef -eq 0 -a $$gds -eq 0 -a $$netlist -eq 0 -a $$timing -eq 0
 endef
 
@@ -328,9 +335,9 @@ handoff-check-bad: handoff $(HANDOFF_FIGURES)
 	awk '/pin\("quad_valid"\)/ { pin = 1 } pin && /direction/ { sub(/output/, "input"); pin = 0 } { print }' \
 	    $(HANDOFF_DIR)/cps_interp_slow.lib > $(HANDOFF_BAD)/cps_interp_slow.lib
 	cp $(HANDOFF_DIR)/cps_interp_slow.lib $(HANDOFF_BAD)/cps_interp_fast.lib
+	cp $(HANDOFF_CHECK)/view_*.tsv $(HANDOFF_CHECK)/routed_*.tsv $(HANDOFF_BAD)/
 	$(call view_figures,$(HANDOFF_BAD)/cps_interp_slow.lib,$(HANDOFF_BAD)/view_slow.tsv,$(HANDOFF_BAD)/view_slow.log)
 	$(call view_figures,$(HANDOFF_BAD)/cps_interp_fast.lib,$(HANDOFF_BAD)/view_fast.tsv,$(HANDOFF_BAD)/view_fast.log)
-	cp $(HANDOFF_CHECK)/view_typical.tsv $(HANDOFF_CHECK)/routed_*.tsv $(HANDOFF_BAD)/
 	awk '$$1 == 3 { swap = $$4; $$4 = $$5; $$5 = swap } { print }' $(RESULTS)/scan_chains.txt > $(HANDOFF_BAD)/scan_chains.txt
 	! { $(call handoff_judge,$(HANDOFF_BAD),$(HANDOFF_BAD)/cps_interp.lef,$(HANDOFF_BAD)/cps_interp.gds,$(HANDOFF_BAD)/cps_interp.v); } \
 	    > $(HANDOFF_BAD)/check.log 2>&1

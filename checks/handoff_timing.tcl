@@ -3,8 +3,19 @@
 # ============================================================================
 
 set corner  $::env(CORNER)
+set mode    $::env(MODE)
 set session $::env(SESSION)
-set period  943
+# The mode's period and the values its constraints hold the test inputs at:
+# test_mode, scan_en and bist_en.
+set modes {
+    func  {943  {0 0 0}}
+    shift {4000 {1 1 0}}
+    bist  {943  {0 0 1}}
+}
+if {![dict exists $modes $mode]} {
+    error "handoff_timing: no mode $mode"
+}
+lassign [dict get $modes $mode] period held
 
 # ----------------------------------------------------------------------------
 # Routed DEF, or the view inside a wrapper
@@ -42,11 +53,13 @@ if {$session eq "routed"} {
 }
 
 # ----------------------------------------------------------------------------
-# Clock and func mode
+# Clock and mode
 # ----------------------------------------------------------------------------
 create_clock -name clk -period $period [get_ports clk]
 set_propagated_clock [get_clocks clk]
-set_case_analysis 0 [get_ports {test_mode scan_en bist_en}]
+foreach port {test_mode scan_en bist_en} value $held {
+    set_case_analysis $value [get_ports $port]
+}
 
 # The view's checks already hold the block's derates, but its delay arcs
 # are written without them and take the top's. Both sessions therefore get
@@ -76,7 +89,7 @@ report_checks -path_delay max -format end -group_path_count 1
 # time, so the period less it is the setup time at the port, and its hold
 # time is the negated hold slack. An output's clock to output is the period
 # less its setup slack, and its early clock to output its hold slack. A port
-# without a path reads a slack of 0 in openroad and INF in sta.
+# without a path reads a slack of 0 in some timers and INF in others.
 proc figure {port side late} {
     upvar period period
     set slack [get_property $port [expr {$late ? "slack_max" : "slack_min"}]]

@@ -393,7 +393,7 @@ def check_timing(arguments):
         expected = {name: direction for name, (direction, _, _) in signals.items() if name != "clk"}
         differ = sorted(name for name in set(expected) | set(view) if view.get(name, (None,))[0] != expected.get(name))
         misses += report(not differ, f"view_ports[{corner}]",
-                         f"{len(view)} pins read back in OpenSTA, {len(differ)} missing or of another direction"
+                         f"{len(view)} pins read back in the timer, {len(differ)} missing or of another direction"
                          + (f": {sample(differ)}" if differ else ""))
 
         timed = [port for port in expected if port in view and port in routed]
@@ -420,23 +420,30 @@ def check_timing(arguments):
                 ports = [port for port in compared if link_of(port) == link]
                 if ports:
                     port = binding(ports, key=lambda name: routed[name][side])
-                    print(f"FIGURE {corner:<8} {link:<6} {kind:<22} {port:<16} view {view[port][side]:8.1f} ps"
+                    print(f"FIGURE {corner:<13} {link:<6} {kind:<22} {port:<16} view {view[port][side]:8.1f} ps"
                           f"  routed {routed[port][side]:8.1f} ps")
         outputs[corner] = {port: view[port][1] for port in timed
                            if expected[port] == "OUTPUT" and view[port][1] is not None}
 
-    if "slow" in outputs and "fast" in outputs:
-        ports = sorted(set(outputs["slow"]) & set(outputs["fast"]))
-        order = [corner for corner in ("fast", "typical", "slow") if corner in outputs]
+    # A key is a corner in func mode and MODE_CORNER in a test mode; the
+    # corners are ordered within each mode.
+    modes = sorted({key.rpartition("_")[0] for key in arguments.corners})
+    for mode in modes:
+        prefix = f"{mode}_" if mode else ""
+        label = "view_corner_order" + (f"[{mode}]" if mode else "")
+        slow, fast = outputs.get(prefix + "slow"), outputs.get(prefix + "fast")
+        if slow is None or fast is None:
+            misses += report(False, label, "slow and fast views are both needed")
+            continue
+        ports = sorted(set(slow) & set(fast))
+        order = [outputs[prefix + corner] for corner in ("fast", "typical", "slow") if prefix + corner in outputs]
         unordered = [port for port in ports
-                     if not all(outputs[a].get(port, 0) < outputs[b].get(port, 0) for a, b in zip(order, order[1:]))]
-        ratio = [outputs["fast"][port] / outputs["slow"][port] for port in ports if outputs["slow"][port] > 0]
-        misses += report(ports and not unordered, "view_corner_order",
+                     if not all(a.get(port, 0) < b.get(port, 0) for a, b in zip(order, order[1:]))]
+        ratio = [fast[port] / slow[port] for port in ports if slow[port] > 0]
+        misses += report(ports and not unordered, label,
                          f"{len(ports)} outputs, {len(unordered)} not faster at each corner from slow to fast"
                          + (f", fast at {min(ratio):.2f} to {max(ratio):.2f} of slow" if ratio else "")
                          + (f": {sample(unordered)}" if unordered else ""))
-    else:
-        misses += report(False, "view_corner_order", "slow and fast views are both needed")
 
     print(f"handoff_timing: {misses} misses")
     return 1 if misses else 0
@@ -467,9 +474,9 @@ def main():
     wrapper.set_defaults(run=write_wrapper)
 
     timing = commands.add_parser("timing")
-    timing.add_argument("directory", help="folder of the view_CORNER.tsv and routed_CORNER.tsv figures")
+    timing.add_argument("directory", help="folder of the view_KEY.tsv and routed_KEY.tsv figures")
     timing.add_argument("def_file")
-    timing.add_argument("corners", nargs="+")
+    timing.add_argument("corners", nargs="+", metavar="key", help="a corner in func mode, MODE_CORNER in a test mode")
     timing.set_defaults(run=check_timing)
 
     arguments = parser.parse_args()

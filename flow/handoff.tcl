@@ -8,13 +8,14 @@ set out      $::env(HANDOFF_DIR)
 read_db $routed.odb
 
 # ----------------------------------------------------------------------------
-# Timing view of one corner
+# Timing view of one mode and corner
 # ----------------------------------------------------------------------------
 # With several corners loaded, the fast view has been seen to take the slow
 # corner's clock to output, so each corner is written in a session of its
 # own.
 if {$::env(HANDOFF_VIEW) eq "timing"} {
     set corner   $::env(CORNER)
+    set mode     $::env(MODE)
     set lib_dir  $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
     set process  [dict get {slow SS typical TT fast FF} $corner]
     foreach vt {LVT RVT SLVT} {
@@ -32,9 +33,12 @@ if {$::env(HANDOFF_VIEW) eq "timing"} {
 
     read_spef $routed.spef
     set ::clock_tree_built 1
+    set ::views_mode $mode
     read_sdc constraints/cps_interp_views.sdc
     report_checks -path_delay max -format end -group_path_count 1
-    write_timing_model -library_name cps_interp_$corner -cell_name cps_interp $out/cps_interp_$corner.lib
+    # The func views keep the plain names; the test modes' carry the mode.
+    set name [expr {$mode eq "func" ? $corner : "${mode}_$corner"}]
+    write_timing_model -library_name cps_interp_$name -cell_name cps_interp $out/cps_interp_$name.lib
     exit
 }
 
