@@ -9,7 +9,13 @@ ROUTED_FILES     = $(addprefix $(RESULTS)/6_final.,odb def gds spef sdc) $(RESUL
 
 HANDOFF_RUN      = FLOW_HOME=$(FLOW_HOME) ROUTED=$(RESULTS)/6_final HANDOFF_DIR=$(HANDOFF_DIR) \
                    $(LAYPNR) -no_splash -threads $(HANDOFF_THREADS) -exit flow/handoff.tcl
-HANDOFF_SDC      = constraints/cps_interp_views.sdc constraints/cps_interp_func.sdc constraints/cps_interp_common.sdc
+# The hand-off check reads the routed DEF and each view back in laypnr's
+# timer. OpenSTA leaves the registers behind a clock gate whose enable or
+# test enable is held at 1 untimed, which in shift and bist modes took 520
+# ports off the comparison.
+HANDOFF_TIMER    = $(LAYPNR) -no_splash -threads $(HANDOFF_THREADS) -exit
+HANDOFF_SDC      = constraints/cps_interp_views.sdc constraints/cps_interp_common.sdc \
+                   $(foreach mode,$(HANDOFF_MODES),constraints/cps_interp_$(mode).sdc)
 
 # ----------------------------------------------------------------------------
 # Abstract, netlist and pin order
@@ -19,8 +25,8 @@ $(addprefix $(HANDOFF_DIR)/cps_interp,.lef .v _pins.txt) &: $(HANDOFF_DIR)/route
 	@grep -E '^\[(WARNING|ERROR)' $(HANDOFF_DIR)/abstract.log | sort | uniq -c | sort -rn | head -5 || true
 
 # ----------------------------------------------------------------------------
-# Timing views, one laypnr session a corner
+# Timing views, one laypnr session a mode and corner
 # ----------------------------------------------------------------------------
 $(HANDOFF_DIR)/cps_interp_%.lib: $(HANDOFF_DIR)/routed.sha flow/handoff.tcl $(HANDOFF_SDC)
-	HANDOFF_VIEW=timing CORNER=$* $(HANDOFF_RUN) > $(HANDOFF_DIR)/timing_$*.log 2>&1 || { tail -20 $(HANDOFF_DIR)/timing_$*.log; false; }
+	HANDOFF_VIEW=timing MODE=$(call view_mode,$*) CORNER=$(call view_corner,$*) $(HANDOFF_RUN) > $(HANDOFF_DIR)/timing_$*.log 2>&1 || { tail -20 $(HANDOFF_DIR)/timing_$*.log; false; }
 	@grep -A2 '^Endpoint' $(HANDOFF_DIR)/timing_$*.log | tail -1
