@@ -57,8 +57,8 @@ The whole sign-off run with ``--record`` was then made on this layout, rebuilt
 from commit f6e0fa2 at four threads (97,937 cells, the same layout), in
 about 40 minutes at four jobs. Every one of its 28 checks passed. The verdict
 was FAIL only because the record's pending row had nothing left to fail under
-once the run had written runs/signoff.csv; the row is removed. A whole run to
-confirm SIGNOFF PASS with the committed record has not been made.
+once the run had written runs/signoff.csv; the row is removed. The run that
+confirmed SIGNOFF PASS with the committed record is in section 5.
 
 ===================================  ===========================
 Figure                               Value
@@ -77,3 +77,49 @@ DRC                                  75,460 markers, all in rules
 Mutants                              28 of 30, 19 of 20
 Worst macro input setup slack        102.9 ps (own check, limit 40 ps)
 ===================================  ===========================
+
+5 Release sign-off run
+======================
+
+The release run was made on a clean clone of commit ea6100b, with an empty
+build folder, by ``make signoff``: synthesis to GDS at four threads, the whole
+sign-off run, then the project's own checks. The flow rebuilt the R5 layout
+exactly (the routed DEF, netlist and parasitics are byte for byte those of
+section 4). Excerpt of the sign-off command's output:
+
+::
+
+    PASS  lvs          7 of 7 items passed, 252 s
+    PASS  equiv        6 of 6 items passed, 622 s
+    PASS  slack        54 of 54 items passed, 900 s
+    PASS  ir           2 of 2 items passed, 1354 s
+    PASS  gatesim      18 of 18 items passed, 1584 s
+    PASS  drc          3 of 3 items passed, 2286 s
+    PASS  mutants      2 of 2 items passed, 2366 s
+    PASS  record       19 of 19 items passed, 0 s
+    figures: ... power_mw=177.86 period_ns=0.943 setup_slack_ns=0.040537
+             hold_slack_ns=0.004379 timed_endpoints=1.3293e+05 ...
+    SIGNOFF PASS cps_interp: 28 passed; not applicable: lock, frozen,
+             antenna, rebuilt, levels, faults
+
+The record check compared the committed ``runs/signoff.csv`` with the run
+and passed, so the record stands unchanged. The lock check was not
+applicable in the clone, which lies outside the project's own folder; it was
+run on its own in the development checkout at the same commit's limits and
+passed (2 of 2 items). The project's own checks that followed all passed:
+scan trace and shift through all 16 chains of the final netlist (1,332 to
+1,333 flops, 0.08% apart), control outputs known after reset in the RTL and
+the netlist, macro input setup slack (worst 102.9 ps at u_ratemap0, limit
+40 ps) and the design figures. The run took about 45 minutes.
+
+The stock flow's final report in the same run also analyzes the grid, and
+reads a worst drop of 10.3% on VDD and 9.7% on VSS. That analysis is not the
+sign-off figure and differs from it in three ways: it takes the slow
+corner's power at the flow's default activity (352 mW, twice the workload's
+177.9 mW at TT), it places its own source points, and it counts no
+per-macro power from the specification. Sign-off's check feeds the grid
+over the full length of the 24 M9 straps of each rail, the block's supply
+pins, as the top joins them, and reads 1.12% on VDD and 1.25% on VSS; the
+floorplan estimate read 1.29% and 1.32%. How far the stock report's source
+points alone account for the gap was not traced. The top's own drop comes on
+top of the block's (*cps_interp Integration Notes*, section 3).

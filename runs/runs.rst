@@ -32,9 +32,17 @@ R5    f6e0fa2    GDS, freeze  +40.5     0        +4.4 FF   0         0      15,8
                  outline,
                  whole
                  sign-off
+R5    ea6100b    release run  +40.5     0        +4.4 FF   0         0      15,866       97,937
+                 from a
+                 clean
+                 clone,
+                 SIGNOFF
+                 PASS
 ====  =========  ===========  ========  =======  ========  ========  =====  ===========  =======
 
-Figures of R4 and R5 are the sign-off command's, on extracted parasitics. The DRC column is the router's own check; the
+Figures of R4 and R5 are the sign-off command's, on extracted parasitics.
+The second R5 line is the release run, which rebuilt the same layout from a
+clean clone and signed it off (*R5 Layout on the Freeze Outline*, section 5). The DRC column is the router's own check; the
 kit's DRC deck on R4 and R5 found only markers of rules that stock blocks
 also break.
 

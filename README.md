@@ -19,37 +19,39 @@ band and the monitor keep-out at 60% of the width and 40% of the height.
 
 ## Status
 
-The block is **not yet signed off**. The whole sign-off run on the layout
-of run R5 (the outline fixed at RTL freeze, commit f6e0fa2) passed all 28 of
-its checks, gate-level simulation, equivalence, the RTL match, crossings,
-timing in all three modes, power, IR, DRC and LVS among them. Its verdict
-was FAIL only on the record's pending row, which the run itself resolved by
-writing `runs/signoff.csv`; a whole run that confirms SIGNOFF PASS with the
-committed record has not been made. RTL freeze is declared on the RTL of run
-R4 (`runs/runs.rst`).
+The block is **signed off**. The release run, `make signoff` on a clean
+clone of commit ea6100b with an empty build folder, rebuilt the layout of
+run R5 (the outline fixed at RTL freeze) from the RTL and gave SIGNOFF PASS:
+all 28 checks passed, gate-level simulation, equivalence, the RTL match,
+crossings, timing in all three modes, power, IR, DRC, LVS and the record
+among them. The lock check is not applicable in a clone outside the
+project's folder; it was run on its own in the development checkout and
+passed. The project's own checks that `make signoff` runs after the command
+all passed. RTL freeze is declared on the RTL of run R4 (`runs/runs.rst`).
+Open items are listed under Open below.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, func and bist, SS | 943 ps | +40.5 ps setup slack | whole sign-off, R5, f6e0fa2 |
-| Scan shift clock, SS | 4.0 ns | met (every mode passes) | whole sign-off, R5, f6e0fa2 |
-| Hold, every mode, FF | 0 ps or more | +4.4 ps | whole sign-off, R5, f6e0fa2 |
-| Port register skew | 5% of the period | 16.4 ps | whole sign-off, R5, f6e0fa2 |
-| Macro input setup slack, collars in | 40 ps | 102.9 ps worst | `make macro-setup` on R5's sign-off timing |
+| Core clock, func and bist, SS | 943 ps | +40.5 ps setup slack | release run, R5 layout, ea6100b |
+| Scan shift clock, SS | 4.0 ns | met (every mode passes) | release run, R5 layout, ea6100b |
+| Hold, every mode, FF | 0 ps or more | +4.4 ps | release run, R5 layout, ea6100b |
+| Port register skew | 5% of the period | 16.4 ps | release run, R5 layout, ea6100b |
+| Macro input setup slack, collars in | 40 ps | 102.9 ps worst | `make macro-setup` on the release run's timing, ea6100b |
 | Throughput | 950 beats per 1,000 cycles | 1,000 | bench `test=workload`, R5 |
 | One-quad primitives | 667 beats per 1,000 cycles | 667 | bench `test=small`, R5 |
 | Tile to first quad in lane 0, from idle | 9 cycles | within 9 (RTL assertion at four idle points) | bench `test=ordering`, R5 |
 | BIST length | 12,000 cycles | 5,126, also on the final netlist | bench `test=bist` and gate-level simulation, R5 |
-| Cells as placed | at most 106,000 | 97,937 | whole sign-off, R5, f6e0fa2 |
-| Utilization, routed | 53% | 53.1% | whole sign-off, R5, f6e0fa2 |
+| Cells as placed | at most 106,000 | 97,937 | release run, R5 layout, ea6100b |
+| Utilization, routed | 53% | 53.1% | release run, R5 layout, ea6100b |
 | Outline | about 1.5:1 | 261.954 x 175.23 um die, 1.501:1 core | R5, f6e0fa2 |
 | SLVT share | at most 28% | 8.6% | `make design-figures`, R5 |
 | Scan | 16 chains within 2% | 1,332 to 1,333 flops, every chain shifted on the final netlist | `make scan-shift`, R5 |
 | Control outputs after reset, four-state | known | known in every cycle | `make reset-known`, R5 |
-| Static IR drop per rail | 2% | 1.25% (8.8 mV) at 177.9 mW | whole sign-off, R5, f6e0fa2 |
-| Router violations, DRC, LVS | none beyond a stock block's | 0; DRC only stock rules; LVS passes | whole sign-off, R5, f6e0fa2 |
-| Mutants caught | 85% of 30, 70% of 20 | 93% (28 of 30), 95% (19 of 20) | whole sign-off, R5, f6e0fa2 |
-| Coverage of lines and branches | 90% | passed | whole sign-off, R5, f6e0fa2 |
-| Record of figures | runs/signoff.csv | written by the R5 run | R5, f6e0fa2 |
+| Static IR drop per rail | 2% | 1.25% (8.8 mV) at 177.9 mW | release run, R5 layout, ea6100b |
+| Router violations, DRC, LVS | none beyond a stock block's | 0; DRC only stock rules; LVS passes | release run, R5 layout, ea6100b |
+| Mutants caught | 85% of 30, 70% of 20 | 93% (28 of 30), 95% (19 of 20) | release run, R5 layout, ea6100b |
+| Coverage of lines and branches | 90% | passed | release run, R5 layout, ea6100b |
+| Record of figures | runs/signoff.csv | written by the R5 run, matched by the release run | release run, R5 layout, ea6100b |
 
 ## Building and testing
 
