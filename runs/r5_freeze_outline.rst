@@ -116,8 +116,9 @@ The stock flow's final report in the same run also analyzes the grid, and
 reads a worst drop of 10.3% on VDD and 9.7% on VSS. That analysis is not the
 sign-off figure and differs from it in three ways: it takes the slow
 corner's power at the flow's default activity (352 mW, twice the workload's
-177.9 mW at TT), it places its own source points, and it counts no
-per-macro power from the specification. Sign-off's check feeds the grid
+177.9 mW at TT), it places its own source points, and it gets no
+per-macro power from the specification, which only the floorplan's estimate
+sets among the flow's scripts. Sign-off's check feeds the grid
 over the full length of the 24 M9 straps of each rail, the block's supply
 pins, as the top joins them, and reads 1.12% on VDD and 1.25% on VSS; the
 floorplan estimate read 1.29% and 1.32%. How far the stock report's source
