@@ -42,14 +42,14 @@ L3   high      A reset in mid-packet makes the        Start-of-packet bit on eve
                tiles take another primitive's planes  a tile waits for a slot written since
                                                       reset
 L4   moderate  Staging macros clocked behind a        Macro clock pins never behind a         Bench run ``bist``; BIST on the final
-               functional gate get no edges in bist   functional gate; gates open in bist     netlist (open, see the README)
-               mode, and BIST fails a good die        mode
+               functional gate get no edges in bist   functional gate; gates open in bist     netlist in sign-off's gate-level
+               mode, and BIST fails a good die        mode                                    simulation (release run)
 L5   moderate  Empty tiles dropped before the         Every last tile reaches the slot        Bench run ``ordering`` with a plane
                coefficient read never free their      release                                 write to the same slot after an empty
                slot, so writes wait for ever                                                  last tile
 B1   high      Macro power from Liberty and the       Grid and macro straps sized for about   IR estimate at the floorplan; sign-off
-               specification is about 126 mW, not     180 mW                                  ``ir`` at the first full pass (open)
-               35 mW
+               specification is about 126 mW, not     180 mW                                  ``ir``: 1.25% at 177.9 mW (release
+               35 mW                                                                          run)
 B2   high      An outline sized on synthesized area   Utilization counted on the routed       Floorplan check; 53.1% routed on the
                lands at 60 to 65% routed              design; outline fixed at RTL freeze     freeze outline (run R5)
 B3   high      Lanes chosen on synthesized counts     Both settings synthesized and placed    Run record R2 (96,360 against 77,549)

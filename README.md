@@ -53,6 +53,28 @@ Open items are listed under Open below.
 | Coverage of lines and branches | 90% | passed | release run, R5 layout, ea6100b |
 | Record of figures | runs/signoff.csv | written by the R5 run, matched by the release run | release run, R5 layout, ea6100b |
 
+## Open
+
+- Hand-off GDS: the four macro cells have no layout, since the kit ships
+  none; the top merges its own (`make handoff-check`, item `gds_macros`).
+  The other 76 items of that check pass on the R5 layout, for the views of
+  all three modes (*cps_interp Integration Notes*, section 7).
+- `bist_done`: another timer may read its window in func mode narrower than
+  the flow's timer and the views do, by 10.3 ps late and 15.3 ps early at SS
+  (*cps_interp Integration Notes*, section 7).
+- The monitor in the keep-out has no route for its signals: M1 to M7 are
+  closed around it and M8 and M9 carry only power. The requirements give it
+  no signals, which is a gap for the top to settle.
+- The plan's estimate of 53,000 cells is about half the placed count of
+  97,937, which stays under the ceiling of 106,000.
+- The tile credit loop has no margin at 4x4: one more cycle of latency in
+  the loop would cost throughput there.
+- Four mutant survivors cannot be seen at any port; each is explained in
+  `signoff/pending`.
+- The stock flow's final report reads an IR drop of 10.3%, against
+  sign-off's 1.25%, with other power and source points (*R5 Layout on the
+  Freeze Outline*, section 5).
+
 ## Building and testing
 
 The test command, which CI runs through `.ci/run`, is
