@@ -67,10 +67,9 @@ Open items are listed under Open below.
   no signals, which is a gap for the top to settle.
 - The plan's estimate of 53,000 cells is about half the placed count of
   97,937, which stays under the ceiling of 106,000.
-- The tile credit loop (four credits, *cps_interp Block Specification*, 3.2
-  and 6.3) has no
-  margin at 4x4, where a tile of one quad comes every two cycles: a longer
-  loop would lower the rate of such tiles.
+- The tile credit loop (four credits, *cps_interp Block Specification*,
+  sections 3.2 and 6.3) has no margin at 4x4, where a tile of one quad comes
+  every two cycles: a longer loop would lower the rate of such tiles.
 - Four mutant survivors cannot be seen at any port; each is explained in
   `signoff/pending`.
 - The stock flow's final report reads an IR drop of 10.3%, against
