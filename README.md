@@ -53,6 +53,11 @@ Open items are listed under Open below.
 | Coverage of lines and branches | 90% | passed | release run, R5 layout, ea6100b |
 | Record of figures | runs/signoff.csv | written by the R5 run, matched by the release run | release run, R5 layout, ea6100b |
 
+The twenty macros have typical-corner timing views and abstract models only,
+so every figure that rests on them is an estimate: setup and hold on macro
+paths (timed with the views derated by 10% each way), the macro input setup
+slack, power and IR drop.
+
 ## Open
 
 - Hand-off GDS: the four macro cells have no layout, since the kit ships
