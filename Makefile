@@ -314,8 +314,8 @@ handoff-check: handoff $(HANDOFF_FIGURES)
 # tile_data[5] moved to the north edge and M4 blocked over the whole die in
 # the LEF, a GDS of another name and size, quad_valid turned into an input
 # in the netlist and in the slow view, the slow view standing in for the
-# fast one as when both corners share a session, and two flops of scan
-# chain 3 swapped in the chain file.
+# fast one as when both corners share a session, the shift view standing in
+# for the bist one, and two flops of scan chain 3 swapped in the chain file.
 HANDOFF_BAD     = $(HANDOFF_DIR)/check_bad
 
 .PHONY: handoff-check-bad
@@ -338,6 +338,8 @@ handoff-check-bad: handoff $(HANDOFF_FIGURES)
 	cp $(HANDOFF_CHECK)/view_*.tsv $(HANDOFF_CHECK)/routed_*.tsv $(HANDOFF_BAD)/
 	$(call view_figures,$(HANDOFF_BAD)/cps_interp_slow.lib,$(HANDOFF_BAD)/view_slow.tsv,$(HANDOFF_BAD)/view_slow.log)
 	$(call view_figures,$(HANDOFF_BAD)/cps_interp_fast.lib,$(HANDOFF_BAD)/view_fast.tsv,$(HANDOFF_BAD)/view_fast.log)
+	cp $(HANDOFF_DIR)/cps_interp_shift_slow.lib $(HANDOFF_BAD)/cps_interp_bist_slow.lib
+	$(call view_figures,$(HANDOFF_BAD)/cps_interp_bist_slow.lib,$(HANDOFF_BAD)/view_bist_slow.tsv,$(HANDOFF_BAD)/view_bist_slow.log)
 	awk '$$1 == 3 { swap = $$4; $$4 = $$5; $$5 = swap } { print }' $(RESULTS)/scan_chains.txt > $(HANDOFF_BAD)/scan_chains.txt
 	! { $(call handoff_judge,$(HANDOFF_BAD),$(HANDOFF_BAD)/cps_interp.lef,$(HANDOFF_BAD)/cps_interp.gds,$(HANDOFF_BAD)/cps_interp.v); } \
 	    > $(HANDOFF_BAD)/check.log 2>&1
@@ -353,5 +355,6 @@ handoff-check-bad: handoff $(HANDOFF_FIGURES)
 	grep -q '^FAIL view_ports\[slow\] .*quad_valid' $(HANDOFF_BAD)/check.log
 	grep -q '^FAIL view_clock_to_output\[fast\] ' $(HANDOFF_BAD)/check.log
 	grep -q '^FAIL view_corner_order ' $(HANDOFF_BAD)/check.log
+	grep -q '^FAIL view_setup\[bist_slow\] .*tile_valid' $(HANDOFF_BAD)/check.log
 	grep -q '^scan_map: chain 3 in the DEF differs' $(HANDOFF_BAD)/check.log
 	@echo "handoff-check-bad: every spoiled view failed as expected"
