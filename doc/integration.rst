@@ -60,6 +60,12 @@ other port within half the period. In scan shift every port has half of the
 4.0 ns period. Inputs are timed against a ``BUFx4_ASAP7_75t_L`` driver and
 outputs against 5 fF.
 
+Inside the block, the release run met setup with 40.5 ps to spare at SS and
+hold with 4.4 ps at FF, on top of the 30 ps and 8 ps of uncertainty. The
+closest hold paths are scan inputs of registers and BIST write data into the
+tile queue macros. A top that times the block flat, rather than through its
+views, has only that 4.4 ps for any hold loss of its own.
+
 5 Reset and Restart
 ===================
 
