@@ -679,6 +679,10 @@ Tile input to first flop                   about 500 ps
 Output flop to quad_data                   about 480 ps
 =========================================  ==========
 
+The block is one flat level with no hardened partition inside it, so there
+is no timing across a hierarchy to judge. All of its paths are timed in one
+session with extracted parasitics.
+
 10.2 Port budgets
 -----------------
 
