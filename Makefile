@@ -71,14 +71,6 @@ picture: $(ROUTED_DEF)
 	    -rd image=doc/images/cps_interp_routed.png
 
 # ----------------------------------------------------------------------------
-# Lane comparison
-# ----------------------------------------------------------------------------
-.PHONY: lanes
-lanes:
-	$(MAKE) place LANES=2
-	$(MAKE) place LANES=1
-
-# ----------------------------------------------------------------------------
 # CI and everything
 # ----------------------------------------------------------------------------
 .PHONY: ci-flow
@@ -91,7 +83,7 @@ ci-flow:
 	$(MAKE) early
 
 .PHONY: all
-all: test lanes
+all: test gds handoff
 
 # ----------------------------------------------------------------------------
 # Model, bench and mutants

@@ -24,8 +24,8 @@ Interface Specification*, which is part of this specification.
 
 The parameter ``LANES`` sets the number of evaluation lanes. It is 2, which
 gives one quad every two cycles. The RTL also builds with one lane, which
-halves the rate; that setting is kept only for the size comparison of section
-10.3.
+halves the rate. That setting was placed once, for the size decision of
+section 10.3, and the flow builds only the two-lane block.
 
 2 Targets
 =========
@@ -697,7 +697,7 @@ output flop to the pin.
 The first synthesis replaced the plan's estimate of 63,000 cells with
 101,882, most of the difference in the floating-point units and in flops. The
 storage cut brought it to 90,548. Both lane settings were synthesized and
-placed, as the table below gives.
+placed once, at commit 1cc2374 (run R2), as the table below gives.
 
 ==================  ==============  ==============
 Figure              LANES = 2       LANES = 1

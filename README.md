@@ -90,8 +90,8 @@ The test command, which CI runs through `.ci/run`, is
 It runs the reference model's tests and its accuracy check, the sign-off
 command's lock, design, bench, coverage and mutant checks, and the flow
 through placement with the floorplan check, the flow guards, equivalence and
-early sign-off. It takes about 17 minutes on 15 cores. `make` also places the
-one-lane setting for comparison. The later stages are `cts`, `grt`, `route`,
+early sign-off. It takes about 17 minutes on 15 cores. `make` runs the tests
+and builds the layout and the hand-off views. The later stages are `cts`, `grt`, `route`,
 `eco`, `finish` and `gds`; `make signoff` runs the whole sign-off on the
 routed design, `make checks` the project's own checks (scan shift, reset in
 four-state simulation, macro input setup, design figures) and `make handoff`
