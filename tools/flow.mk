@@ -8,10 +8,7 @@ LANES         ?= 2
 # and its sign-off were built at four.
 THREADS       ?= 4
 RTL_LIST      ?= rtl/files.f
-# The chosen two lanes build in build/flow itself, one lane beside it.
-FLOW_DIR_2     = build/flow
-FLOW_DIR_1     = build/flow/lanes1
-FLOW_DIR      ?= $(FLOW_DIR_$(LANES))
+FLOW_DIR      ?= build/flow
 
 SYNTH_DIR      = $(FLOW_DIR)/synth
 RESULTS        = $(FLOW_DIR)/results/asap7/cps_interp/base
@@ -123,7 +120,8 @@ ORFS_LATE      = $(ORFS) DONT_USE_CELLS="$(DONT_USE_LATE)"
 CTS_INPUTS     = $(FLOW_DIR)/place.sha flow/cts_constraints.tcl flow/stage_report.tcl
 GRT_INPUTS     = $(FLOW_DIR)/cts.sha flow/macro_pin_access.tcl flow/global_route_check.tcl
 ROUTE_INPUTS   = $(FLOW_DIR)/grt.sha flow/route_check.tcl
-ECO_INPUTS     = $(FLOW_DIR)/route.sha flow/eco.tcl flow/stage_report.tcl
+ECO_REPAIR_TCL = tools/eco_repair.tcl
+ECO_INPUTS     = $(FLOW_DIR)/route.sha flow/eco.tcl flow/stage_report.tcl $(ECO_REPAIR_TCL)
 FINISH_INPUTS  = $(FLOW_DIR)/eco.sha flow/supply_rc.tcl flow/final_timing.tcl
 
 $(FLOW_DIR)/cts.sha: $(FLOW_DIR)/place.sha FORCE
@@ -162,7 +160,7 @@ $(FLOW_DIR)/eco.sha: $(FLOW_DIR)/route.sha FORCE
 	$(call content_stamp,$(ECO_INPUTS))
 
 $(RESULTS)/5_route.odb: $(FLOW_DIR)/eco.sha $(RESULTS)/5_2_route.odb
-	$(ORFS_LATE) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_3_eco
+	$(ORFS_LATE) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_3_eco ECO_REPAIR_TCL=$(ECO_REPAIR_TCL)
 	$(ORFS_LATE) do-5_route do-5_route.sdc
 
 .PHONY: eco
