@@ -22,16 +22,14 @@ read_sdc $::env(CPS_SDC)
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-# Without -hold_missed_only the repair also pads every end that meets the
-# margin: 1,465 buffers for three ends under 3 ps.
-repair_routed_timing -hold_margin $::env(ECO_HOLD_MARGIN) -extract_args $extract_args \
-    -repair_args {-skip_vt_swap} -hold_args {-hold_missed_only}
+# The routed repair command comes with the tool settings (ECO_REPAIR_TCL).
+source $::env(ECO_REPAIR_TCL)
+eco_repair_timing $extract_args
 
 # The collar's BIST inputs are held constant in func mode, so their hold at
 # the macros is repaired in a pass of its own against the bist constraints.
 read_sdc constraints/cps_interp_bist.sdc
-repair_routed_timing -hold_margin $::env(ECO_HOLD_MARGIN) -extract_args $extract_args \
-    -repair_args {-skip_vt_swap} -hold_args {-hold_missed_only}
+eco_repair_timing $extract_args
 read_sdc $::env(CPS_SDC)
 orfs_write_db $::env(RESULTS_DIR)/5_2_eco.odb
 
