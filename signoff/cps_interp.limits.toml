@@ -61,3 +61,9 @@ load_ff = 5
 [[goal]]
 figure = "bench_beats_per_kcycle"
 min = 950
+
+# Outline fixed at RTL freeze: 53% utilization of the routed cells and macros,
+# 1.5:1, die 261.954 x 175.23 um
+[[goal]]
+figure = "die_area_um2"
+max = 45903
