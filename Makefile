@@ -58,12 +58,20 @@ ROUTED_DEF     = $(RESULTS)/6_final.def
 signoff-layout: $(RESULTS)/6_final.gds
 	signoff run -j $(SIGNOFF_JOBS) signoff/cps_interp.toml --only timing,layout --out build/signoff_layout
 
+# SIGNOFF_ARGS=--release applies the release bars, under which nothing may
+# stay open; `make release` runs it so.
+SIGNOFF_ARGS  ?=
+
 .PHONY: signoff
 signoff: $(RESULTS)/6_final.gds
 	status=0; \
-	    signoff run -j $(SIGNOFF_JOBS) signoff/cps_interp.toml --out build/signoff_full || status=$$?; \
+	    signoff run -j $(SIGNOFF_JOBS) signoff/cps_interp.toml $(SIGNOFF_ARGS) --out build/signoff_full || status=$$?; \
 	    $(MAKE) checks || status=1; \
 	    exit $$status
+
+.PHONY: release
+release:
+	$(MAKE) signoff SIGNOFF_ARGS=--release
 
 .PHONY: picture
 picture: $(ROUTED_DEF)
@@ -182,6 +190,16 @@ design-figures-bad: $(BENCH_BIST_LOG)
 	grep -q '^FAIL slvt_share' $(FIGURES_DIR)/bad_check.log
 	grep -q '^FAIL bist_cycles' $(FIGURES_DIR)/bad_check.log
 	@echo "design-figures-bad: the spoiled DEF and log failed as expected"
+
+# Worst internal hold at FF against the edge rate of the clock at clk, for
+# the margin that the integration notes give the top. A figure, not a check.
+.PHONY: hold-top-clock
+hold-top-clock:
+	@mkdir -p $(CHECK_DIR)
+	DEF_FILE=$(CHECK_DEF) SPEF_FILE=$(basename $(CHECK_DEF)).spef SDC_FILE=constraints/cps_interp_func.sdc \
+	    REPORT_FILE=$(CHECK_DIR)/hold_top_clock.tsv $(CHECK_OPENROAD) checks/hold_top_clock.tcl \
+	    > $(CHECK_DIR)/hold_top_clock.log 2>&1
+	cat $(CHECK_DIR)/hold_top_clock.tsv
 
 # Every check runs, whatever the others find, and each one's time is shown.
 CHECKS          = scan-shift reset-known reset-known-netlist macro-setup macro-setup-estimate design-figures
