@@ -43,6 +43,38 @@ if {$::env(HANDOFF_VIEW) eq "timing"} {
 }
 
 # ----------------------------------------------------------------------------
+# Constraints of one mode
+# ----------------------------------------------------------------------------
+# Both corners and the extracted parasitics are loaded as sign-off loads
+# them, so the port budgets count from the register nearest the mean clock
+# arrival of the final tree at SS and at FF.
+if {$::env(HANDOFF_VIEW) eq "constraints"} {
+    set mode     $::env(MODE)
+    set lib_dir  $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+    define_corners slow fast
+    foreach corner {slow fast} process {SS FF} {
+        foreach vt {LVT RVT SLVT} {
+            read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz
+            read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
+            read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz
+            read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+            read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz
+        }
+        foreach macro {fakeram7_256x32 fakeram_256x64 fakeregfile_64x64 fakeregfile_128x64} {
+            read_liberty -corner $corner $lib_dir/$macro.lib
+        }
+        read_spef -corner $corner $routed.spef
+    }
+
+    set ::clock_tree_built 1
+    read_sdc constraints/cps_interp_$mode.sdc
+    # The func constraints keep the plain name, as the func views do.
+    set name [expr {$mode eq "func" ? "cps_interp.sdc" : "cps_interp_$mode.sdc"}]
+    write_sdc -no_timestamp $out/$name
+    exit
+}
+
+# ----------------------------------------------------------------------------
 # Netlist
 # ----------------------------------------------------------------------------
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $out/cps_interp.v
