@@ -219,7 +219,9 @@ HANDOFF_MODES   = func shift bist
 HANDOFF_KEYS    = $(HANDOFF_CORNERS) $(foreach mode,$(filter-out func,$(HANDOFF_MODES)),$(addprefix $(mode)_,$(HANDOFF_CORNERS)))
 view_mode       = $(if $(findstring _,$(1)),$(firstword $(subst _, ,$(1))),func)
 view_corner     = $(lastword $(subst _, ,$(1)))
-HANDOFF_VIEWS   = $(addprefix $(HANDOFF_DIR)/cps_interp,.gds .lef .v .spef .sdc _pins.txt _scan_map.txt) \
+HANDOFF_MAPS    = $(addprefix $(HANDOFF_DIR)/cps_interp,_scan_map.txt _memory_map.txt)
+HANDOFF_VIEWS   = $(addprefix $(HANDOFF_DIR)/cps_interp,.gds .lef .v .spef _pins.txt) $(HANDOFF_MAPS) \
+                  $(HANDOFF_DIR)/cps_interp.sdc $(foreach mode,$(filter-out func,$(HANDOFF_MODES)),$(HANDOFF_DIR)/cps_interp_$(mode).sdc) \
                   $(foreach key,$(HANDOFF_KEYS),$(HANDOFF_DIR)/cps_interp_$(key).lib)
 
 $(HANDOFF_DIR)/routed.sha: FORCE
@@ -236,15 +238,9 @@ $(HANDOFF_DIR)/cps_interp.gds: $(HANDOFF_DIR)/routed.sha
 $(HANDOFF_DIR)/cps_interp.spef: $(HANDOFF_DIR)/routed.sha
 	cp $(RESULTS)/6_final.spef $@
 
-# The flow's own constraints of the routed block, written with both corners
-# loaded, so their reference pin is the register nearest the mean arrival
-# at SS and at FF.
-$(HANDOFF_DIR)/cps_interp.sdc: $(HANDOFF_DIR)/routed.sha
-	cp $(RESULTS)/6_final.sdc $@
-
-$(HANDOFF_DIR)/cps_interp_scan_map.txt: $(HANDOFF_DIR)/routed.sha flow/scan_map.py
+$(HANDOFF_MAPS) &: $(HANDOFF_DIR)/routed.sha flow/scan_map.py
 	python3 flow/scan_map.py --def $(RESULTS)/6_final.def --chains $(RESULTS)/scan_chains.txt \
-	    --lef $(HANDOFF_LEFS) -o $@
+	    --lef $(HANDOFF_LEFS) -o $(HANDOFF_DIR)/cps_interp_scan_map.txt --memory-map $(HANDOFF_DIR)/cps_interp_memory_map.txt
 
 .PHONY: handoff
 handoff: $(HANDOFF_VIEWS)
@@ -336,7 +332,8 @@ handoff-check-bad: handoff $(HANDOFF_FIGURES)
 	! { $(call handoff_judge,$(HANDOFF_BAD),$(HANDOFF_BAD)/cps_interp.lef,$(HANDOFF_BAD)/cps_interp.gds,$(HANDOFF_BAD)/cps_interp.v); } \
 	    > $(HANDOFF_BAD)/check.log 2>&1
 	! python3 flow/scan_map.py --def $(RESULTS)/6_final.def --chains $(HANDOFF_BAD)/scan_chains.txt \
-	    --lef $(HANDOFF_LEFS) -o $(HANDOFF_BAD)/cps_interp_scan_map.txt >> $(HANDOFF_BAD)/check.log 2>&1
+	    --lef $(HANDOFF_LEFS) -o $(HANDOFF_BAD)/cps_interp_scan_map.txt \
+	    --memory-map $(HANDOFF_BAD)/cps_interp_memory_map.txt >> $(HANDOFF_BAD)/check.log 2>&1
 	grep -E '^(FAIL|scan_map)' $(HANDOFF_BAD)/check.log
 	grep -q '^FAIL lef_edges .*tile_data\[5\]' $(HANDOFF_BAD)/check.log
 	grep -q '^FAIL lef_pin_shapes .*tile_data\[5\]' $(HANDOFF_BAD)/check.log
