@@ -284,18 +284,20 @@ $(HANDOFF_CHECK)/view_%.tsv: $(HANDOFF_DIR)/cps_interp_%.lib $(HANDOFF_CHECK)/wr
 HANDOFF_FIGURES = $(foreach key,$(HANDOFF_KEYS),$(HANDOFF_CHECK)/routed_$(key).tsv $(HANDOFF_CHECK)/view_$(key).tsv)
 
 # $(1) is the folder of the timing figures, $(2) to $(4) the LEF, GDS and
-# netlist.
+# netlist, $(5) the folder of the whole package. The memory map's BIST
+# length is held against the bench's.
 define handoff_judge
 	$(HANDOFF_JUDGE) lef $(2) $(RESULTS)/6_final.def; lef=$$?; \
 	    $(HANDOFF_JUDGE) gds $(3) $(RESULTS)/6_final.def; gds=$$?; \
 	    $(HANDOFF_JUDGE) netlist $(4) $(RESULTS)/6_final.def; netlist=$$?; \
 	    $(HANDOFF_JUDGE) timing $(1) $(RESULTS)/6_final.def $(HANDOFF_KEYS); timing=$$?; \
-	    test $$lef -eq 0 -a $$gds -eq 0 -a $$netlist -eq 0 -a $$timing -eq 0
+	    $(HANDOFF_JUDGE) package $(5) $(RESULTS)/6_final.def $(RESULTS)/6_final.sdc $(BENCH_BIST_LOG); package=$$?; \
+	    test $$lef -eq 0 -a $$gds -eq 0 -a $$netlist -eq 0 -a $$timing -eq 0 -a $$package -eq 0
 endef
 
 .PHONY: handoff-check
-handoff-check: handoff $(HANDOFF_FIGURES)
-	@{ $(call handoff_judge,$(HANDOFF_CHECK),$(HANDOFF_DIR)/cps_interp.lef,$(HANDOFF_DIR)/cps_interp.gds,$(HANDOFF_DIR)/cps_interp.v); } \
+handoff-check: handoff $(HANDOFF_FIGURES) $(BENCH_BIST_LOG)
+	@{ $(call handoff_judge,$(HANDOFF_CHECK),$(HANDOFF_DIR)/cps_interp.lef,$(HANDOFF_DIR)/cps_interp.gds,$(HANDOFF_DIR)/cps_interp.v,$(HANDOFF_DIR)); } \
 	    2>&1 | tee $(HANDOFF_CHECK)/check.log; test $${PIPESTATUS[0]} -eq 0
 
 # Each view is spoiled once, and each spoil must fail its own items:
@@ -304,11 +306,25 @@ handoff-check: handoff $(HANDOFF_FIGURES)
 # in the netlist and in the slow view, the slow view standing in for the
 # fast one as when both corners share a session, the shift view standing in
 # for the bist one, and two flops of scan chain 3 swapped in the chain file.
+# A copy of the package, linked file by file, then loses the shift
+# constraints, the last flop of scan chain 7 and the memory u_tileq4, and
+# takes the func constraints for the bist ones. Each spoiled file is
+# removed before it is written, since writing through a link would spoil
+# the package itself.
 HANDOFF_BAD     = $(HANDOFF_DIR)/check_bad
+BAD_PACKAGE     = $(HANDOFF_BAD)/package
 
 .PHONY: handoff-check-bad
-handoff-check-bad: handoff $(HANDOFF_FIGURES)
-	rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)
+handoff-check-bad: handoff $(HANDOFF_FIGURES) $(BENCH_BIST_LOG)
+	rm -rf $(HANDOFF_BAD) && mkdir -p $(BAD_PACKAGE)
+	ln $(HANDOFF_VIEWS) $(BAD_PACKAGE)/
+	rm $(BAD_PACKAGE)/cps_interp_shift.sdc $(BAD_PACKAGE)/cps_interp_bist.sdc
+	cp $(HANDOFF_DIR)/cps_interp.sdc $(BAD_PACKAGE)/cps_interp_bist.sdc
+	rm $(BAD_PACKAGE)/cps_interp_scan_map.txt
+	last=$$(awk '$$1 == "summary" && $$2 == 7 { print $$8 }' $(HANDOFF_DIR)/cps_interp_scan_map.txt) && test -n "$$last" && \
+	    awk -v last="$$last" '!($$1 == "flop" && $$8 == last)' $(HANDOFF_DIR)/cps_interp_scan_map.txt > $(BAD_PACKAGE)/cps_interp_scan_map.txt
+	rm $(BAD_PACKAGE)/cps_interp_memory_map.txt
+	awk '!($$1 == "memory" && $$10 == "u_tileq4.u_macro")' $(HANDOFF_DIR)/cps_interp_memory_map.txt > $(BAD_PACKAGE)/cps_interp_memory_map.txt
 	set -- $$(awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(HANDOFF_DIR)/cps_interp.lef) && \
 	    awk -v width=$$1 -v height=$$2 \
 	        '/^  PIN tile_data\[5\]$$/ { pin = 1 } pin && /RECT/ { sub(/RECT .*/, "RECT  100 " height - 0.084 " 100.024 " height " ;") } \
@@ -329,7 +345,7 @@ handoff-check-bad: handoff $(HANDOFF_FIGURES)
 	cp $(HANDOFF_DIR)/cps_interp_shift_slow.lib $(HANDOFF_BAD)/cps_interp_bist_slow.lib
 	$(call view_figures,$(HANDOFF_BAD)/cps_interp_bist_slow.lib,$(HANDOFF_BAD)/view_bist_slow.tsv,$(HANDOFF_BAD)/view_bist_slow.log)
 	awk '$$1 == 3 { swap = $$4; $$4 = $$5; $$5 = swap } { print }' $(RESULTS)/scan_chains.txt > $(HANDOFF_BAD)/scan_chains.txt
-	! { $(call handoff_judge,$(HANDOFF_BAD),$(HANDOFF_BAD)/cps_interp.lef,$(HANDOFF_BAD)/cps_interp.gds,$(HANDOFF_BAD)/cps_interp.v); } \
+	! { $(call handoff_judge,$(HANDOFF_BAD),$(HANDOFF_BAD)/cps_interp.lef,$(HANDOFF_BAD)/cps_interp.gds,$(HANDOFF_BAD)/cps_interp.v,$(BAD_PACKAGE)); } \
 	    > $(HANDOFF_BAD)/check.log 2>&1
 	! python3 flow/scan_map.py --def $(RESULTS)/6_final.def --chains $(HANDOFF_BAD)/scan_chains.txt \
 	    --lef $(HANDOFF_LEFS) -o $(HANDOFF_BAD)/cps_interp_scan_map.txt \
@@ -346,4 +362,12 @@ handoff-check-bad: handoff $(HANDOFF_FIGURES)
 	grep -q '^FAIL view_corner_order ' $(HANDOFF_BAD)/check.log
 	grep -q '^FAIL view_setup\[bist_slow\] .*tile_valid' $(HANDOFF_BAD)/check.log
 	grep -q '^scan_map: chain 3 in the DEF differs' $(HANDOFF_BAD)/check.log
+	grep -q '^FAIL package_files .*missing cps_interp_shift.sdc' $(HANDOFF_BAD)/check.log
+	grep -q '^FAIL sdc\[shift\] ' $(HANDOFF_BAD)/check.log
+	grep -q '^FAIL sdc\[bist\] .*test inputs held' $(HANDOFF_BAD)/check.log
+	grep -q '^PASS sdc\[func\] ' $(HANDOFF_BAD)/check.log
+	grep -q '^FAIL scan_map_summary .*chain 7 summary gives' $(HANDOFF_BAD)/check.log
+	grep -q '^FAIL scan_map_flops .* 1 in no chain' $(HANDOFF_BAD)/check.log
+	grep -q '^FAIL memory_map_groups .*missing u_tileq4.u_macro' $(HANDOFF_BAD)/check.log
+	grep -q '^PASS memory_bist_length ' $(HANDOFF_BAD)/check.log
 	@echo "handoff-check-bad: every spoiled view failed as expected"

@@ -5,6 +5,7 @@
 
 import argparse
 import math
+import os
 import re
 import sys
 from collections import defaultdict
@@ -15,6 +16,38 @@ KEEPOUT_UM = 14.0
 
 # About 1% of the period
 TIMING_TOLERANCE_PS = 10.0
+
+# Files of the package, the timing views apart
+PACKAGE_FILES = ["cps_interp.gds", "cps_interp.lef", "cps_interp.v", "cps_interp.spef", "cps_interp_pins.txt",
+                 "cps_interp_scan_map.txt", "cps_interp_memory_map.txt",
+                 "cps_interp.sdc", "cps_interp_shift.sdc", "cps_interp_bist.sdc"]
+MODES = ["func", "shift", "bist"]
+CORNERS = ["slow", "typical", "fast"]
+
+# Period, the values of test_mode, scan_en and bist_en, and the budgets of
+# the tile, setup, quad and other ports (cps_interp Integration Notes,
+# section 4)
+MODE_CONSTRAINTS = {
+    "func":  (943.0,  {"test_mode": 0, "scan_en": 0, "bist_en": 0}, (380.0, 470.0, 425.0, 471.5)),
+    "shift": (4000.0, {"test_mode": 1, "scan_en": 1, "bist_en": 0}, (2000.0, 2000.0, 2000.0, 2000.0)),
+    "bist":  (943.0,  {"test_mode": 0, "scan_en": 0, "bist_en": 1}, (380.0, 470.0, 425.0, 471.5)),
+}
+
+SCAN_CHAINS = 16
+SCAN_BALANCE_PERCENT = 2.0
+SCAN_FLOP = re.compile(r"^SDF[HL]x")
+PASS_CELL = re.compile(r"^(BUFx|HB\dx|INVx|CKINVDCx)")
+
+# Controllers and their memories (cps_interp Integration Notes, section 6)
+MEMORY_GROUPS = {
+    "u_mbist_west":  ("bist_fail[0]", [f"u_ratemap{index}.u_macro" for index in range(4)]
+                                      + [f"u_tileq{index}.u_macro" for index in range(5)]),
+    "u_mbist_north": ("bist_fail[1]", [f"u_coeff{index}.u_macro" for index in range(5)]),
+    "u_mbist_east":  ("bist_fail[2]", [f"u_staging{index}.u_macro" for index in range(6)]),
+}
+MARCH_OPERATIONS = 10
+BACKGROUNDS = 2
+START_AND_DRAIN = 6
 
 # Edge and layer of every port (cps_interp Integration Notes, section 2)
 EDGES = [
@@ -449,6 +482,388 @@ def check_timing(arguments):
     return 1 if misses else 0
 
 
+# ----------------------------------------------------------------------------
+# DEF components and nets
+# ----------------------------------------------------------------------------
+def read_def_netlist(path):
+    """{instance: master}, {net: [(instance, pin)]} and {(instance, pin):
+    net}, with the names unescaped and ports as instance PIN."""
+    masters, nets, net_of = {}, {}, {}
+    section = None
+    pending = []
+    with open(path) as source:
+        for line in source:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] in ("COMPONENTS", "NETS") and section is None:
+                section = words[0]
+                continue
+            if words[0] == "END" and words[1:2] == [section]:
+                section = None
+                continue
+            if section is None:
+                continue
+            pending += words
+            if pending[-1] != ";":
+                continue
+            if section == "COMPONENTS":
+                masters[pending[1].replace("\\", "")] = pending[2]
+            else:
+                name = pending[1].replace("\\", "")
+                connections = []
+                position = 2
+                while position + 3 < len(pending) and pending[position] == "(":
+                    connection = (pending[position + 1].replace("\\", ""), pending[position + 2].replace("\\", ""))
+                    connections.append(connection)
+                    net_of[connection] = name
+                    position += 4
+                nets[name] = connections
+            pending = []
+    return masters, nets, net_of
+
+
+def reaches(masters, nets, net_of, net, target):
+    """Whether net leads to target, an (instance, pin) or (PIN, port),
+    through buffers and inverters only."""
+    waiting, seen = [net], set()
+    while waiting:
+        net = waiting.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        for instance, pin in nets.get(net, []):
+            if (instance, pin) == target:
+                return True
+            if instance != "PIN" and pin == "A" and PASS_CELL.match(masters.get(instance, "")):
+                onward = net_of.get((instance, "Y"))
+                if onward:
+                    waiting.append(onward)
+    return False
+
+
+# ----------------------------------------------------------------------------
+# Package files, SPEF and pin order
+# ----------------------------------------------------------------------------
+def check_files(arguments):
+    names = PACKAGE_FILES + [f"cps_interp_{corner}.lib" for corner in CORNERS] + \
+        [f"cps_interp_{mode}_{corner}.lib" for mode in MODES if mode != "func" for corner in CORNERS]
+    missing = [name for name in names if not os.path.exists(f"{arguments.directory}/{name}")]
+    empty = [name for name in names if name not in missing and os.path.getsize(f"{arguments.directory}/{name}") == 0]
+    return report(not missing and not empty, "package_files",
+                  f"{len(names) - len(missing) - len(empty)} of {len(names)} files present and not empty"
+                  + (f", missing {sample(missing)}" if missing else "") + (f", empty {sample(empty)}" if empty else ""))
+
+
+def check_spef(path, signals):
+    names, ports, nets, design, header = {}, set(), 0, None, ""
+    section = None
+    try:
+        with open(path) as source:
+            for line in source:
+                if not header:
+                    header = line.strip()
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "*DESIGN":
+                    design = words[1].strip('"')
+                elif words[0] in ("*NAME_MAP", "*PORTS", "*D_NET"):
+                    section = words[0]
+                    nets += words[0] == "*D_NET"
+                elif section == "*NAME_MAP" and words[0].startswith("*") and len(words) == 2:
+                    names[words[0]] = words[1].replace("\\", "")
+                elif section == "*PORTS" and len(words) >= 2 and words[1] in ("I", "O", "B"):
+                    ports.add(names.get(words[0], words[0]).replace("\\", ""))
+    except OSError as error:
+        return report(False, "spef", str(error))
+    missing = set(signals) - ports
+    return report(header.lower().startswith("*spef \"ieee 1481") and design == "cps_interp" and not missing and nets > 0, "spef",
+                  f"header {header!r}, design {design}, {nets:,} nets, {len(ports)} ports, "
+                  f"{len(missing)} DEF ports missing" + (f": {sample(missing)}" if missing else ""))
+
+
+def check_pins(path, die, signals):
+    rows = []
+    try:
+        with open(path) as source:
+            rows = [line.split() for line in source if line.strip() and not line.startswith("#")]
+    except OSError as error:
+        return report(False, "pin_order", str(error))
+    problems = []
+    seen = defaultdict(int)
+    order = defaultdict(list)
+    for row in rows:
+        if len(row) != 7:
+            problems.append(f"line {' '.join(row)}")
+            continue
+        edge, position, name, direction, layer, x, y = row
+        seen[name] += 1
+        order[edge].append(int(position))
+        if name not in signals:
+            problems.append(f"{name} is no DEF port")
+            continue
+        port_direction, port_layer, box = signals[name]
+        centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+        if (edge, direction, layer) != (edge_of(box, die), port_direction, port_layer) or \
+                abs(float(x) - centre[0]) > 1e-3 or abs(float(y) - centre[1]) > 1e-3:
+            problems.append(f"{name} differs from the DEF")
+    problems += [f"{name} listed {count} times" for name, count in seen.items() if count > 1]
+    problems += [f"{name} not listed" for name in set(signals) - set(seen)]
+    problems += [f"{edge} edge numbered out of order" for edge, positions in order.items()
+                 if positions != list(range(1, len(positions) + 1))]
+    return report(not problems, "pin_order", f"{len(rows)} pins for {len(signals)} DEF ports, {len(problems)} problems"
+                  + (f": {'; '.join(problems[:3])}" if problems else ""))
+
+
+# ----------------------------------------------------------------------------
+# Constraints of each mode
+# ----------------------------------------------------------------------------
+def sdc_lines(path):
+    with open(path) as source:
+        return [line.strip() for line in source if line.strip() and not line.startswith("#")]
+
+
+def check_constraints(directory, mode, signals, masters):
+    name = "cps_interp.sdc" if mode == "func" else f"cps_interp_{mode}.sdc"
+    period, held, budgets = MODE_CONSTRAINTS[mode]
+    try:
+        lines = sdc_lines(f"{directory}/{name}")
+    except OSError as error:
+        return report(False, f"sdc[{mode}]", str(error))
+    problems = []
+
+    clocks = [float(match.group(1)) for match in
+              (re.match(r"^create_clock -name clk -period ([\d.]+) \[get_ports \{clk\}\]$", line) for line in lines) if match]
+    if clocks != [period]:
+        problems.append(f"clock periods {clocks} for {period:g}")
+    cases = {match.group(2): int(match.group(1)) for match in
+             (re.match(r"^set_case_analysis ([01]) \[get_ports \{(\w+)\}\]$", line) for line in lines) if match}
+    if cases != held:
+        problems.append(f"test inputs held at {cases}")
+    if not any(line.startswith("set_clock_uncertainty -setup") for line in lines):
+        problems.append("no setup uncertainty")
+
+    delays = defaultdict(dict)
+    references = set()
+    for line in lines:
+        match = re.match(r"^set_(input|output)_delay ([\d.-]+) -clock \[get_clocks \{clk\}\] -(min|max) -add_delay"
+                         r"(?: -reference_pin \[get_pins \{(\S+)\}\])? \[get_ports \{(\S+)\}\]$", line)
+        if match:
+            side, value, bound, reference, port = match.groups()
+            delays[(port, side)][bound] = float(value)
+            references.add(reference)
+    for reference in references:
+        instance = (reference or "").rpartition("/")[0]
+        if reference is None or instance not in masters:
+            problems.append(f"reference pin {reference} is no pin of the DEF")
+
+    wrong = []
+    for port, (direction, _, _) in signals.items():
+        if port == "clk":
+            continue
+        link = link_of(port)
+        budget = budgets[[name for name, _ in LINKS].index(link)]
+        side = "input" if direction == "INPUT" else "output"
+        if delays.get((port, side)) != {"min": 0.0, "max": budget}:
+            wrong.append(port)
+    if wrong:
+        problems.append(f"{len(wrong)} ports without the mode's budget, {sample(wrong)}")
+    return report(not problems, f"sdc[{mode}]",
+                  f"{len(lines)} commands, period {period:g} ps, {len(delays)} port delays, reference "
+                  f"{', '.join(sorted(str(reference) for reference in references))}"
+                  + (f"; {'; '.join(problems)}" if problems else ""))
+
+
+def check_constraints_flow(directory, routed_sdc):
+    """The func constraints against the flow's own, which may count from
+    another reference register."""
+    normal = lambda lines: [re.sub(r"-reference_pin \[get_pins \{\S+\}\]", "-reference_pin REFERENCE", line)
+                            for line in lines]
+    try:
+        package, routed = sdc_lines(f"{directory}/cps_interp.sdc"), sdc_lines(routed_sdc)
+    except OSError as error:
+        return report(False, "sdc_flow", str(error))
+    differ = [line for line in set(normal(package)) ^ set(normal(routed))]
+    same_reference = set(re.findall(r"-reference_pin \[get_pins \{(\S+)\}\]", " ".join(package))) == \
+        set(re.findall(r"-reference_pin \[get_pins \{(\S+)\}\]", " ".join(routed)))
+    return report(not differ and len(package) == len(routed), "sdc_flow",
+                  f"{len(package)} func commands against the flow's {len(routed)}, {len(differ)} differ"
+                  f" beyond the reference register, which is {'the same' if same_reference else 'another'}"
+                  + (f": {differ[0][:80]}" if differ else ""))
+
+
+# ----------------------------------------------------------------------------
+# Scan chain map
+# ----------------------------------------------------------------------------
+def check_scan_map(path, signals, masters, nets, net_of):
+    misses = 0
+    summary, chains, current = {}, defaultdict(list), None
+    try:
+        with open(path) as source:
+            for line in source:
+                words = line.split()
+                if not words or words[0].startswith("#"):
+                    continue
+                if words[0] == "summary" and len(words) == 8:
+                    summary[int(words[1])] = (words[2], words[3], int(words[4]), words[6], words[7])
+                elif words[0] == "chain" and len(words) == 8:
+                    current = int(words[1])
+                elif words[0] == "flop" and current is not None and len(words) == 8:
+                    chains[current].append((int(words[1]), words[7]))
+                else:
+                    misses += report(False, "scan_map_lines", f"line not understood: {line.strip()[:80]}")
+                    return misses
+    except (OSError, ValueError) as error:
+        return report(False, "scan_map_lines", str(error))
+
+    problems = []
+    for index in range(SCAN_CHAINS):
+        if index not in summary:
+            problems.append(f"chain {index} has no summary")
+            continue
+        scan_in, scan_out, length, first, last = summary[index]
+        flops = [name for _, name in chains.get(index, [])]
+        if (scan_in, scan_out) != (f"scan_in[{index}]", f"scan_out[{index}]") or \
+                signals.get(scan_in, ("",))[0] != "INPUT" or signals.get(scan_out, ("",))[0] != "OUTPUT":
+            problems.append(f"chain {index} ports {scan_in} and {scan_out}")
+        if [position for position, _ in chains.get(index, [])] != list(range(1, len(flops) + 1)):
+            problems.append(f"chain {index} positions not 1 to {len(flops)}")
+        if length != len(flops) or not flops or (first, last) != (flops[0], flops[-1]):
+            problems.append(f"chain {index} summary gives {length} flops from {first} to {last}, the list "
+                            f"{len(flops)}" + (f" from {flops[0]} to {flops[-1]}" if flops else ""))
+    problems += [f"chain {index} is not expected" for index in set(summary) | set(chains) if index >= SCAN_CHAINS]
+    misses += report(not problems, "scan_map_summary",
+                     f"{len(summary)} chains summarized, {len(problems)} problems"
+                     + (f": {'; '.join(problems[:2])}" if problems else ""))
+
+    listed = defaultdict(int)
+    for flops in chains.values():
+        for _, name in flops:
+            listed[name] += 1
+    scan_flops = {name for name, master in masters.items() if SCAN_FLOP.match(master)}
+    twice = [name for name, count in listed.items() if count > 1]
+    foreign = [name for name in listed if name not in scan_flops]
+    unlisted = scan_flops - set(listed)
+    misses += report(not twice and not foreign and not unlisted, "scan_map_flops",
+                     f"{len(listed):,} flops listed for {len(scan_flops):,} scan flops in the DEF, "
+                     f"{len(twice)} listed twice, {len(foreign)} no scan flop, {len(unlisted)} in no chain"
+                     + (f": {sample(twice + foreign + sorted(unlisted))}" if twice or foreign or unlisted else ""))
+
+    lengths = [len(chains.get(index, [])) for index in range(SCAN_CHAINS)]
+    spread = 100.0 * (max(lengths) - min(lengths)) / max(lengths) if max(lengths) else 100.0
+    misses += report(min(lengths) > 0 and spread <= SCAN_BALANCE_PERCENT, "scan_map_balance",
+                     f"{min(lengths)} to {max(lengths)} flops a chain, {spread:.2f}%, limit {SCAN_BALANCE_PERCENT:g}%")
+
+    broken = []
+    for index, (scan_in, scan_out, _, first, last) in sorted(summary.items()):
+        start = net_of.get(("PIN", scan_in))
+        end = net_of.get((last, "QN"))
+        if start is None or not reaches(masters, nets, net_of, start, (first, "SI")):
+            broken.append(f"{scan_in} does not reach {first}")
+        if end is None or not reaches(masters, nets, net_of, end, ("PIN", scan_out)):
+            broken.append(f"{last} does not reach {scan_out}")
+    misses += report(summary and not broken, "scan_map_ends",
+                     f"{len(summary)} chains, {len(broken)} ends not joined to their ports in the DEF"
+                     + (f": {'; '.join(broken[:2])}" if broken else ""))
+    return misses
+
+
+# ----------------------------------------------------------------------------
+# Memory BIST map
+# ----------------------------------------------------------------------------
+def bench_bist_cycles(path):
+    with open(path, errors="replace") as source:
+        lines = source.read().splitlines()
+    figures = {int(match.group(1)) for match in (re.match(r"^FIGURE bist_cycles (\d+)\s*$", line) for line in lines)
+               if match}
+    if len(figures) != 1 or "BENCH PASS" not in [line.strip() for line in lines]:
+        raise ValueError(f"{path} gives no single bist_cycles figure of a passing run")
+    return figures.pop()
+
+
+def check_memory_map(path, signals, masters, bench_log):
+    misses = 0
+    groups, members, done = {}, defaultdict(list), None
+    current = None
+    try:
+        with open(path) as source:
+            for line in source:
+                words = line.split()
+                if not words or words[0].startswith("#"):
+                    continue
+                if words[0] == "group" and len(words) == 7:
+                    groups[words[1]] = (words[2], int(words[3]), int(words[4]), int(words[5]), int(words[6]))
+                elif words[0] == "done" and len(words) == 5:
+                    done = int(words[3])
+                elif words[0] == "controller" and len(words) == 5:
+                    current = words[1]
+                elif words[0] == "memory" and current and len(words) == 10:
+                    members[current].append((words[8], words[9]))
+                else:
+                    return report(False, "memory_map_lines", f"line not understood: {line.strip()[:80]}")
+    except (OSError, ValueError) as error:
+        return report(False, "memory_map_lines", str(error))
+
+    macros = {name: master for name, master in masters.items() if master.startswith("fake")}
+    problems = []
+    for controller, (port, expected) in MEMORY_GROUPS.items():
+        listed = [name for _, name in members.get(controller, [])]
+        if controller not in groups or groups[controller][0] != port or port not in signals:
+            problems.append(f"{controller} not listed with {port}")
+        elif groups[controller][1] != len(listed):
+            problems.append(f"{controller} counts {groups[controller][1]} memories and lists {len(listed)}")
+        if not any(name.startswith(controller + ".") for name in masters):
+            problems.append(f"{controller} has no cell in the DEF")
+        if sorted(listed) != sorted(expected):
+            missing, extra = set(expected) - set(listed), set(listed) - set(expected)
+            problems.append(f"{controller} lists {len(listed)} of {len(expected)} memories"
+                            + (f", missing {sample(missing)}" if missing else "") + (f", extra {sample(extra)}" if extra else ""))
+        wrong_cell = [name for master, name in members.get(controller, []) if macros.get(name) != master]
+        if wrong_cell:
+            problems.append(f"{controller} gives the wrong macro cell for {sample(wrong_cell)}")
+    problems += [f"{controller} is not expected" for controller in set(groups) | set(members) if controller not in MEMORY_GROUPS]
+    listed = [name for rows in members.values() for _, name in rows]
+    misses += report(not problems and sorted(listed) == sorted(macros), "memory_map_groups",
+                     f"{len(listed)} memories listed for {len(macros)} macros in the DEF, {len(groups)} controllers"
+                     + (f": {'; '.join(problems[:2])}" if problems else ""))
+
+    longest = 0
+    for controller in MEMORY_GROUPS:
+        counter = {int(match.group(1)) for match in
+                   (re.match(re.escape(controller) + r"\.count\[(\d+)\]", name) for name in masters) if match}
+        bits = len(counter) if counter == set(range(len(counter))) else None
+        march = BACKGROUNDS * MARCH_OPERATIONS * 2 ** bits if bits else None
+        listed = groups.get(controller, (None, None, None, None, None))[2:]
+        longest = max(longest, (march or 0) + START_AND_DRAIN)
+        misses += report(bits is not None and listed == (bits, march, march + START_AND_DRAIN), f"memory_march[{controller}]",
+                         f"map gives {listed[0]} address bits, {listed[1]} march cycles and {listed[2]} to done, "
+                         f"the DEF's counter {bits} bits, so {march} and {march + START_AND_DRAIN if march else None}")
+
+    try:
+        bench = bench_bist_cycles(bench_log)
+    except (OSError, ValueError) as error:
+        return misses + report(False, "memory_bist_length", str(error))
+    misses += report(done == longest == bench, "memory_bist_length",
+                     f"map gives bist_done after {done} cycles, the longest group {longest}, the bench {bench} ({bench_log})")
+    return misses
+
+
+def check_package(arguments):
+    misses = check_files(arguments)
+    die, signals, _ = read_def_ports(arguments.def_file)
+    masters, nets, net_of = read_def_netlist(arguments.def_file)
+    misses += check_spef(f"{arguments.directory}/cps_interp.spef", signals)
+    misses += check_pins(f"{arguments.directory}/cps_interp_pins.txt", die, signals)
+    for mode in MODES:
+        misses += check_constraints(arguments.directory, mode, signals, masters)
+    misses += check_constraints_flow(arguments.directory, arguments.routed_sdc)
+    misses += check_scan_map(f"{arguments.directory}/cps_interp_scan_map.txt", signals, masters, nets, net_of)
+    misses += check_memory_map(f"{arguments.directory}/cps_interp_memory_map.txt", signals, masters, arguments.bench_log)
+    print(f"handoff_package: {misses} misses")
+    return 1 if misses else 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="Check the hand-off views against the routed layout")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -478,6 +893,13 @@ def main():
     timing.add_argument("def_file")
     timing.add_argument("corners", nargs="+", metavar="key", help="a corner in func mode, MODE_CORNER in a test mode")
     timing.set_defaults(run=check_timing)
+
+    package = commands.add_parser("package")
+    package.add_argument("directory", help="folder of the hand-off views")
+    package.add_argument("def_file")
+    package.add_argument("routed_sdc", help="the flow's constraints of the routed block")
+    package.add_argument("bench_log", help="bench log with FIGURE bist_cycles")
+    package.set_defaults(run=check_package)
 
     arguments = parser.parse_args()
     return arguments.run(arguments)
