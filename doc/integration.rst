@@ -130,13 +130,21 @@ File                               Content
 ``cps_interp_shift_CORNER.lib``,   Timing views of scan shift and of BIST,
 ``cps_interp_bist_CORNER.lib``     with CORNER slow, typical or fast.
 ``cps_interp.v``                   Netlist without taps, fill and decaps.
-``cps_interp.spef``,               Parasitics and constraints of the routed
-``cps_interp.sdc``                 block.
+``cps_interp.spef``                Parasitics of the routed block.
+``cps_interp.sdc``                 Constraints of func mode.
+``cps_interp_shift.sdc``,          Constraints of scan shift and of BIST.
+``cps_interp_bist.sdc``
 ``cps_interp_pins.txt``            Pin order by edge, with layer and
                                    position.
-``cps_interp_scan_map.txt``        Scan chains with every flop's position
-                                   and polarity, and the memory groups of
-                                   the three BIST controllers.
+``cps_interp_scan_map.txt``        Scan chains. A summary gives each chain's
+                                   ports, length, output polarity and first
+                                   and last flop, and a list gives every
+                                   flop's position and polarity.
+``cps_interp_memory_map.txt``      Memory groups. A summary gives each BIST
+                                   controller's instance, fail bit, address
+                                   width and march length, and a list gives
+                                   the macros it tests, with instance, cell,
+                                   size and position.
 =================================  ==========================================
 
 Each timing view is written in a session of its own, for one mode and one
@@ -147,10 +155,53 @@ left out, so the top's drivers come in through the slew tables. The views
 of one mode differ from those of another only where the held inputs change
 the logic, at 18 ports between func and shift on the R5 layout.
 
+The constraints of each mode are written in a session of their own, with SS,
+FF and the extracted parasitics loaded as sign-off loads them. The budgets
+of section 4 therefore count from the register nearest the mean clock
+arrival of the final tree, which on the R5 layout is the clock pin of
+``u_lane[0].u_eval.plane[0].u_sum.result[7]$_DFF_P_`` in every mode. The func
+file holds the same commands as the flow's own constraints of the routed
+block, whose budgets count from a register chosen on an earlier estimate of
+the tree's parasitics.
+
+A controller's march takes 2 x 10 x 2^n cycles for an address counter of n
+bits, and its done bit is set 6 cycles later, after the start and the read
+pipeline. ``bist_done`` therefore follows the west and north groups, after
+5,126 cycles, which is the figure of the bench's ``test=bist``.
+
 The check's timing items compare each view with the flow's own timer on the
 routed DEF at the same mode and corner, port by port, with a tolerance of
-10 ps. On the R5 layout (``make handoff-check`` at commit 206bba3) 76 of its
-77 items pass, the largest gap being 0.7 ps; ``gds_macros`` stays open,
+10 ps. Its package items are listed below.
+
+========================  ===================================================
+Item                      Passes when
+========================  ===================================================
+``package_files``         Every file of the package is present and not empty.
+``spef``                  The SPEF names the block and lists every DEF port.
+``pin_order``             Every DEF port is listed once, numbered in order
+                          along its edge, with its layer and position.
+``sdc[MODE]``             The mode's period, held test inputs and port
+                          budgets are set, against a register of the layout.
+``sdc_flow``              The func constraints hold the flow's commands, the
+                          reference register aside.
+``scan_map_summary``      Each of the 16 summary rows agrees with its chain's
+                          list of flops.
+``scan_map_flops``        Every scan flop of the DEF is listed in exactly one
+                          chain.
+``scan_map_balance``      The chains are balanced as section 6 requires.
+``scan_map_ends``         In the DEF, ``scan_in[k]`` reaches the chain's
+                          first flop and its last flop reaches
+                          ``scan_out[k]``, through buffers and inverters only.
+``memory_map_groups``     The groups of section 6 are listed, with every
+                          macro of the DEF and its cell.
+``memory_march[NAME]``    The address width and lengths agree with the
+                          controller's address counter in the DEF.
+``memory_bist_length``    The longest group's length equals the map's
+                          ``bist_done`` and the bench's BIST figure.
+========================  ===================================================
+
+On the R5 layout (``make handoff-check`` at commit a0582a6) 92 of the 93
+items pass, the largest timing gap being 0.7 ps. ``gds_macros`` stays open,
 since the four macro cells have no layout in the GDS.
 
 Two limits of the views:

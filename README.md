@@ -62,8 +62,9 @@ slack, power and IR drop.
 
 - Hand-off GDS: the four macro cells have no layout, since the kit ships
   none; the top merges its own (`make handoff-check`, item `gds_macros`).
-  The other 76 items of that check pass on the R5 layout, for the views of
-  all three modes (*cps_interp Integration Notes*, section 7).
+  The other 92 items of that check pass on the R5 layout, for the views and
+  constraints of all three modes and the scan and memory maps
+  (*cps_interp Integration Notes*, section 7).
 - `bist_done`: another timer may read its window in func mode narrower than
   the flow's timer and the views do, by 10.3 ps late and 15.3 ps early at SS
   (*cps_interp Integration Notes*, section 7).
@@ -95,8 +96,9 @@ and builds the layout and the hand-off views. The later stages are `cts`, `grt`,
 `eco`, `finish` and `gds`; `make signoff` runs the whole sign-off on the
 routed design, `make checks` the project's own checks (scan shift, reset in
 four-state simulation, macro input setup, design figures) and `make handoff`
-writes the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC,
-pin order and scan map) to `build/handoff`. Results go to `build/`.
+writes the hand-off views (GDS, LEF, Liberty per mode and corner, netlist,
+SPEF, SDC per mode, pin order, scan chain map and memory BIST map) to
+`build/handoff`. Results go to `build/`.
 
 Needed tools, all installed on the development machines: the `signoff`
 command (the project's sign-off), the synthesis, place-and-route, simulation
