@@ -92,9 +92,11 @@ export POST_DETAIL_ROUTE_TCL          = flow/route_check.tcl
 # ----------------------------------------------------------------------------
 # ECO on the routed block
 # ----------------------------------------------------------------------------
-# After an ECO at 3 ps, sign-off read the worst hold at FF as +0.6 ps
-# where the flow read +3.4 ps, so the margin leaves 5 ps.
-export ECO_HOLD_MARGIN                = 5
+# A top that times the block flat reads hold inside it a few ps worse than
+# the block alone, so sign-off must read 10 ps at FF (Integration Notes,
+# section 4). At 13 ps sign-off read 10.5 ps or more inside the block; 15 ps
+# gave 2 ps more for 3,900 more buffers.
+export ECO_HOLD_MARGIN                = 13
 
 # ----------------------------------------------------------------------------
 # Final report and GDS

@@ -30,6 +30,15 @@ eco_repair_timing $extract_args
 # the macros is repaired in a pass of its own against the bist constraints.
 read_sdc constraints/cps_interp_bist.sdc
 eco_repair_timing $extract_args
+
+# Sign-off takes the register that the port budgets count from on its own
+# timing, one corner at a time, and this session takes one for both. At FF
+# sign-off read an input's hold 3.3 ps below this session's figure, so the
+# inputs get one more pass against a minimum delay 2 ps below the budget's.
+read_sdc $::env(CPS_SDC)
+set outside [at_mean_arrival clk]
+set_input_delay {*}$outside -min -2 [all_inputs -no_clocks]
+eco_repair_timing $extract_args
 read_sdc $::env(CPS_SDC)
 orfs_write_db $::env(RESULTS_DIR)/5_2_eco.odb
 
