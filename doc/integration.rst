@@ -60,11 +60,36 @@ other port within half the period. In scan shift every port has half of the
 4.0 ns period. Inputs are timed against a ``BUFx4_ASAP7_75t_L`` driver and
 outputs against 5 fF.
 
-Inside the block, the release run met setup with 40.5 ps to spare at SS and
-hold with 4.4 ps at FF, on top of the 30 ps and 8 ps of uncertainty. The
-closest hold paths are scan inputs of registers and BIST write data into the
-tile queue macros. A top that times the block flat, rather than through its
-views, has only that 4.4 ps for any hold loss of its own.
+Inside the block, the release run of release 1.0 met setup with 40.5 ps to
+spare at SS and hold with 11.2 ps at FF in every mode, on top of the 30 ps
+and 8 ps of uncertainty. The closest hold paths are setup-stream inputs into
+the decoder's input buffer, then BIST write data into the tile queue macros.
+
+The block keeps at least 10 ps of hold at FF for the top, derived as follows.
+A top that times the block flat sees the block's clock root with its own
+edge and its own derates. The part of the clock path above the block is
+common to the launch and the capture register of every path inside it, so
+the timer removes its derate as clock reconvergence pessimism, and the edge
+rate does not reach the result: driving ``clk`` from a BUFx2 cell rather
+than the BUFx4 of the constraints, with input edges of 0 to 80 ps, moved the
+edge at the first tree buffer from 24 to 35 ps and the worst internal hold
+at FF by less than 0.01 ps (``make hold-top-clock``, R5 layout). What a flat
+top can still change is what is not common: a hold uncertainty above the
+block's 8 ps, and parasitics or derates read otherwise in the flat netlist,
+which the block cannot measure alone. The 10 ps cover a top hold uncertainty
+of up to 18 ps, or that much of such differences.
+
+The ECO stage repairs hold to 13 ps on the flow's own timing, because
+sign-off read up to 2.5 ps less inside the block. The ports' hold is
+repaired 2 ps further, because sign-off takes the register that the budgets
+count from one corner at a time and read one input 3.3 ps lower than the
+flow. That took 3,400 hold buffers, 1,807 more than the 5 ps margin of R5
+(*R7 Release 1.0*). The most in one 26 x 17.5 um window is 125 of its 697
+cells, below the setup-stream pins on the north edge, and the routed block
+has no overflow and no router violation there. Setup lost nothing: the
+worst setup slack is 40.5 ps as before, and the macro input setup slack is
+unchanged. A margin of 15 ps for every end gave 2 ps more for 3,900 more
+buffers, and was not kept.
 
 5 Reset and Restart
 ===================
