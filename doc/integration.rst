@@ -63,7 +63,8 @@ outputs against 5 fF.
 Inside the block, the release run of release 1.0 met setup with 40.5 ps to
 spare at SS and hold with 11.2 ps at FF in every mode, on top of the 30 ps
 and 8 ps of uncertainty. The closest hold paths are setup-stream inputs into
-the decoder's input buffer, then BIST write data into the tile queue macros.
+the decoder's input buffer (11.2 ps), then registers of the lanes' plane
+adders and the rate-map write data (11.4 ps).
 
 The block keeps at least 10 ps of hold at FF for the top, derived as follows.
 A top that times the block flat sees the block's clock root with its own
