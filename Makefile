@@ -71,6 +71,34 @@ picture: $(ROUTED_DEF)
 	    -rd image=doc/images/cps_interp_routed.png
 
 # ----------------------------------------------------------------------------
+# IR trace of the routed block
+# ----------------------------------------------------------------------------
+# The stock final report's IR analysis, rerun with the workload's power
+# from sign-off and with sources on the full length of every M9 strap. It
+# judges nothing and only fails when an analysis or a figure is missing.
+IR_TRACE_DIR    ?= build/ir_trace
+IR_POWER_FILE   ?= build/signoff_full/power/instances.tsv
+IR_MACRO_POWER   = $(shell python3 -c "import tomllib; limits = tomllib.load(open('signoff/cps_interp.limits.toml', 'rb')); \
+                       print(' '.join(f'{macro} {mw}' for macro, mw in limits['power']['macro_mw'].items()))")
+IR_TRACE_RUN     = FLOW_HOME=$(FLOW_HOME) OUT_DIR=$(IR_TRACE_DIR) DEF_FILE=$(ROUTED_DEF) \
+                   SPEF_FILE=$(RESULTS)/6_final.spef SDC_FILE=$(RESULTS)/6_final.sdc \
+                   POWER_FILE=$(IR_POWER_FILE) MACRO_POWER="$(IR_MACRO_POWER)" \
+                   timeout 3600 openroad -no_splash -threads $(THREADS) -exit flow/ir_trace.tcl
+
+.PHONY: ir-trace
+ir-trace:
+	rm -rf $(IR_TRACE_DIR) && mkdir -p $(IR_TRACE_DIR)
+	test -n "$(IR_MACRO_POWER)"
+	test -s $(IR_POWER_FILE) || { echo "ir-trace: $(IR_POWER_FILE) is missing"; exit 1; }
+	status=0; \
+	    for session in stock workload; do \
+	        SESSION=$$session $(IR_TRACE_RUN) > $(IR_TRACE_DIR)/$$session.log 2>&1 || \
+	            { status=1; echo "ir-trace: session $$session failed"; tail -5 $(IR_TRACE_DIR)/$$session.log; }; \
+	    done; \
+	    python3 flow/ir_trace.py $(IR_TRACE_DIR)/figures.tsv $(IR_TRACE_DIR)/stock.log $(IR_TRACE_DIR)/workload.log || status=1; \
+	    exit $$status
+
+# ----------------------------------------------------------------------------
 # CI and everything
 # ----------------------------------------------------------------------------
 .PHONY: ci-flow
