@@ -45,10 +45,25 @@ straps on M8 and M9 cross it.
 3 Supplies
 ==========
 
-The block's supply pins ``VDD`` and ``VSS`` are straps on M9. The top level
-must feed them from its own M9 or bump grid. The block's share of the static
-drop limit is given in *cps_interp Block Specification*, section 10.4; the
-top-level grid's drop adds to it.
+The block's supply pins ``VDD`` and ``VSS`` are straps on M9, 24 for each
+rail, 2 um wide at a pitch of 10.8 um, running the height of the core. The
+top level must feed them from its own grid above M9.
+
+The block's static drop of 1.12% on VDD and 1.25% on VSS (7.9 and 8.8 mV at
+177.9 mW, R5 layout) assumes that every strap of each rail is held at the
+supply over its whole length, with no resistance between the top and the
+strap. The top must therefore lay its grid over the whole block and join it
+to every strap along its length. A top that joins the straps only at the
+block's north and south edges leaves the block alone at 6.3% on VDD and
+6.7% on VSS (*R6 IR Drop of the R5 Layout Traced*, section 7), over three
+times the limit.
+
+The drops of the two levels add. Of the 2% limit (14 mV at 0.7 V), the
+top's grid from its bumps to the block's M9 straps may therefore take at
+most 6.1 mV (0.88%) on VDD and 5.2 mV (0.75%) on VSS. The flow's own final
+report reads about 10% on the same layout, because it takes the slow
+corner's power at the flow's default activity, twice the workload's. Its
+figure is not the block's drop (*R6 IR Drop of the R5 Layout Traced*).
 
 4 Timing
 ========
