@@ -38,7 +38,21 @@ R5    ea6100b    release run  +40.5     0        +4.4 FF   0         0      15,8
                  clone,
                  SIGNOFF
                  PASS
+R6    cbe7ced    IR trace of  see R6    --       --        --        --     --           --
+                 R5, no new
+                 layout
+R7    379d014    release 1.0  +40.5     0        +11.2 FF  0         0      15,971       99,744
+                 from a
+                 clean
+                 clone,
+                 SIGNOFF
+                 PASS
 ====  =========  ===========  ========  =======  ========  ========  =====  ===========  =======
+
+R6 builds no layout. It traces the stock final report's IR drop on the R5
+layout against sign-off's, and finds that the flow's default power carries
+the whole gap (*R6 IR Drop of the R5 Layout Traced*). R7 raised the ECO
+stage's hold margin and is release 1.0 (*R7 Release 1.0*).
 
 Figures of R4 and R5 are the sign-off command's, on extracted parasitics.
 The second R5 line is the release run, which rebuilt the same layout from a
@@ -50,8 +64,9 @@ also break.
 =========
 
 The records are ``r1_first_placement.rst``, ``r2_storage_cut.rst``,
-``r3_clock_tree_trial.rst``, ``r4_first_full_pass.rst`` and
-``r5_freeze_outline.rst`` in this folder.
+``r3_clock_tree_trial.rst``, ``r4_first_full_pass.rst``,
+``r5_freeze_outline.rst``, ``r6_ir_trace.rst`` and ``r7_release_1_0.rst`` in
+this folder.
 
 3 RTL Freeze
 ============
