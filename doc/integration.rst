@@ -241,8 +241,8 @@ Item                      Passes when
                           ``bist_done`` and the bench's BIST figure.
 ========================  ===================================================
 
-On the R5 layout (``make handoff-check`` at commit a0582a6) 92 of the 93
-items pass, the largest timing gap being 0.7 ps. ``gds_macros`` stays open,
+On the R5 layout (``make handoff-check`` at commit a0582a6) and on the
+layout of release 1.0 (commit 379d014) 92 of the 93 items pass. ``gds_macros`` stays open,
 since the four macro cells have no layout in the GDS.
 
 Two limits of the views:
