@@ -153,17 +153,32 @@ the primitive rate and the draw state that is current at that moment.
 
 A draw-state packet replaces the draw state for every plane packet that
 follows it. The draw state after reset is all zeros (rate 1x1, both combiners
-passthrough, half 0).
+passthrough, half 0, override clear). Its fields are listed below.
 
-=======  ===================================================
+=======  ========================================================
 Bits     Field
-=======  ===================================================
+=======  ========================================================
 126:124  Kind, 1
 3:0      Draw rate (rate code)
 6:4      Combiner 1 operation (section 6.1)
 9:7      Combiner 2 operation
 10       Rate-map half for the primitives that follow
-=======  ===================================================
+11       Sample-rate override (release 1.1), 1 for a draw whose
+         pixel shader runs once per sample
+=======  ========================================================
+
+A plane packet takes the draw state set by the last draw-state packet ahead
+of it on the setup stream. The state is copied into the plane word when beat
+2 of the plane packet leaves the decoder's input buffer, and is written to the
+slot with the planes, so a draw-state packet that follows the plane packet
+never changes that primitive, even when it is decoded while the plane word
+waits for its slot or in the cycle of the plane write itself. Section 7.2
+lists these cases.
+
+While a primitive's recorded override is 1, every tile of that primitive has
+the combined rate 1x1 (section 6.1). Release 1.0 ignores bit 11, like every
+bit the table does not name, and records no override. Bits 123:12 remain
+reserved and ignored in both releases.
 
 4.4 Rate-map write
 ------------------
@@ -316,6 +331,13 @@ rate)), where C1 and C2 are the draw's combiners 1 and 2, the draw rate and
 operations are those recorded with the primitive's planes, and the screen
 rate is the tile's code from the rate map.
 
+In release 1.1 the combined rate of every tile of a primitive recorded with
+the sample-rate override set (section 4.3) is 1x1, code 0x0, whatever the
+rates and operations give. The rate-map read for such a tile is still made,
+and its quads, end-only beats and ``rate`` field follow from the rate 1x1 as
+for any other tile. Release 1.0 has no override and always uses the formula
+above.
+
 6.2 Rate-map ownership and index
 --------------------------------
 
@@ -378,7 +400,29 @@ Empty last tile                    Frees the slot (7.1) and sends an end-only
                                    beat pair (5.4).
 Tile whose slot has not been       Waits until the plane write.
 written since reset
+Draw-state packet and a plane      The plane write stores the draw state that
+write, one cycle                   was copied at its beat 2 (4.3), override
+                                   included. The packet applies from the next
+                                   plane packet on.
+Draw-state packet just after the   Decoded one cycle after beat 2 at the
+last beat of a plane packet        earliest, so it does not reach that
+                                   primitive, however long the plane word then
+                                   waits for its slot.
+Draw-state packet between a plane  The tiles keep the override recorded with
+packet and its primitive's tiles   the planes. Tiles of earlier primitives are
+                                   never changed by a draw-state packet.
+Rate-map write and a tile with     The lookup is still made, and the slot
+the override set                   holds its half live as any slot does, so
+                                   the rows above apply unchanged. The tile's
+                                   combined rate is 1x1 whatever code is read.
+Reset                              Clears the current override to 0 with the
+                                   rest of the draw state. Every slot is free,
+                                   so a tile after reset uses a plane write
+                                   made after reset (7.1).
 =================================  ============================================
+
+In release 1.0 the rows on draw-state packets hold for bits 10:0, and bit 11
+has no effect.
 
 7.3 Throughput
 --------------
@@ -422,7 +466,8 @@ fourth edge after the rise.
 
 In that window every ready and ``quad_valid`` is 0, so no port accepts a
 transfer. Reset clears every valid bit, pointer, counter, slot and
-the draw state, and stops the BIST controllers. The contents of the memories,
+the draw state (the sample-rate override among it), and stops the BIST
+controllers. The contents of the memories,
 the rate map among them, are kept. A beat pair in flight on the quad link is
 lost.
 
@@ -436,3 +481,17 @@ source at a start of packet, the rasterizer at the first tile of a primitive
 whose planes follow, and the wave launcher with no beat pair pending. The
 decoder discards setup beats up to the next start of packet, and a tile whose
 slot has not been written since reset waits for its planes.
+
+10 Releases
+===========
+
+The releases of the block are listed below. Each later release keeps every
+port, packet and rule of the one before it, except as the table states.
+
+=======  =================================================================
+Release  Change
+=======  =================================================================
+1.0      First release. Draw-state bits 123:11 are reserved and ignored.
+1.1      Draw-state bit 11 is the sample-rate override (sections 4.3, 6.1
+         and 7.2). Bits 123:12 stay reserved.
+=======  =================================================================

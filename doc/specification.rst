@@ -114,8 +114,8 @@ Cycle  Unit                Work
                            slot check, rate-map and coefficient addresses
 2      Rate combiner       Macro read, bank and code select, registered;
                            coefficients registered
-3      Rate combiner       Both combiners and clamp, combined rate registered;
-                           rebase products start
+3      Rate combiner       Both combiners and clamp, override, combined
+                           rate registered; rebase products start
 4-5    Coverage merge      Fold, quad occupancy, first quad, centre clamp
 3-6    Tile setup          Three-term sums, rounded once
 9      Lanes               First quad in lane stage 1
@@ -339,7 +339,8 @@ Bits       Field
 298:296    Combiner 1 operation
 301:299    Combiner 2 operation
 302        Rate-map half
-319:303    0
+303        Sample-rate override (release 1.1; 0 in 1.0)
+319:304    0
 =========  ============================================
 
 A tile-queue entry is 320 bits over five macros: the tile word in bits 287:0
@@ -427,6 +428,17 @@ Port                        Dir    Function
 ``out_tile[287:0]``         out    The tile word
 ``out_rate[3:0]``           out    Combined, clamped rate
 ==========================  =====  ============================================
+
+In release 1.1 the decoder holds the sample-rate override (draw-state bit 11,
+*cps_interp Interface Specification*, section 4.3) with the other draw-state
+registers, clears it on reset, copies it into the plane word at beat 2 and
+writes it to coefficient word bit 303, which the 1.0 word leaves at 0. The
+rate combiner registers coef_state bit 15 in cycle 2 beside the other
+recorded fields, and in cycle 3 forces the registered rate to 0x0 when it is
+1. The rate-map read, the code select and the screen-rate register of cycle 2
+are unchanged. The override is kept off that cycle because the path from the
+rate-map macro's output through the code select is the block's tightest
+control path, while cycle 3 starts from registers and has slack.
 
 Tile setup takes ``in_valid``, ``in_tile_x[8:0]`` and ``in_tile_y[8:0]`` in
 cycle 1 and ``coef_planes[287:0]`` (coefficient word bits 287:0) in cycle 2,
@@ -718,3 +730,18 @@ per 256x64 macro and 1.5 mW per other macro, 35 mW in all) comes on top of
 the Liberty figure, which charges about 2.85 mW per macro clock pin at
 1.06 GHz. The IR check therefore sees about 126 mW of macro power and an
 estimated 40 to 60 mW of logic, about 180 mW in all.
+
+11 Releases
+===========
+
+The releases of the block are listed below.
+
+=======  =====================================================================
+Release  Change
+=======  =====================================================================
+1.0      First release, signed off on the layout of run R5.
+1.1      Sample-rate override (section 6.3 and *cps_interp Interface
+         Specification*, sections 4.3, 6.1 and 7.2), made as a functional
+         change on the routed 1.0 layout. Every other part of the block is
+         that of 1.0.
+=======  =====================================================================
