@@ -7,6 +7,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := all
 
 include $(sort $(wildcard tools/*.mk))
+include eco/eco.mk
 
 MAX_ROUTING_LAYER := $(shell sed -n 's/^export MAX_ROUTING_LAYER *= *//p' flow/config.mk)
 CHECK_FLOORPLAN    = FLOW_HOME=$(FLOW_HOME) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
