@@ -176,7 +176,10 @@ waits for its slot or in the cycle of the plane write itself. Section 7.2
 lists these cases.
 
 While a primitive's recorded override is 1, every tile of that primitive has
-the combined rate 1x1 (section 6.1). Release 1.0 ignores bit 11, like every
+the combined rate 1x1 (section 6.1). Note that the reset value of the
+override cannot be seen at the ports: the rest of the reset draw state gives
+1x1 as well, and the first draw-state packet after reset replaces the
+override with the other fields. Release 1.0 ignores bit 11, like every
 bit the table does not name, and records no override. Bits 123:12 remain
 reserved and ignored in both releases.
 
