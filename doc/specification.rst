@@ -434,11 +434,15 @@ In release 1.1 the decoder holds the sample-rate override (draw-state bit 11,
 registers, clears it on reset, copies it into the plane word at beat 2 and
 writes it to coefficient word bit 303, which the 1.0 word leaves at 0. The
 rate combiner registers coef_state bit 15 in cycle 2 beside the other
-recorded fields, and in cycle 3 forces the registered rate to 0x0 when it is
-1. The rate-map read, the code select and the screen-rate register of cycle 2
-are unchanged. The override is kept off that cycle because the path from the
-rate-map macro's output through the code select is the block's tightest
-control path, while cycle 3 starts from registers and has slack.
+recorded fields, and in cycle 3 forces the registered rate to 0x0 when the
+bit is set. The rate code's path through the rate-map read, from the
+tile-queue head through the macro's address in cycle 1 to the screen-rate
+register in cycle 2, is the block's tightest control path (macro input setup
+slack 102.9 ps at ``u_ratemap0`` on the release run's timing of 1.0), so the
+override adds no logic to it. Cycle 3 starts from registers, and in the
+same run its worst path into the rate register had 237.7 ps of setup slack
+in func mode at SS, which leaves room for the one gate per bit that the
+override adds.
 
 Tile setup takes ``in_valid``, ``in_tile_x[8:0]`` and ``in_tile_y[8:0]`` in
 cycle 1 and ``coef_planes[287:0]`` (coefficient word bits 287:0) in cycle 2,
