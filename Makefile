@@ -59,11 +59,19 @@ ROUTED_DEF     = $(RESULTS)/6_final.def
 signoff-layout: $(RESULTS)/6_final.gds
 	signoff run -j $(SIGNOFF_JOBS) signoff/cps_interp.toml --only timing,layout --out build/signoff_layout
 
+# Release 1.0 is signed off first, then release 1.1, the ECO on its routed
+# layout, with that release's own equivalence check. Every step runs, whatever
+# an earlier one found.
+ECO_SIGNOFF    = signoff/cps_interp_eco.toml
+
 .PHONY: signoff
-signoff: $(RESULTS)/6_final.gds
+signoff: $(RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds
 	status=0; \
 	    signoff run -j $(SIGNOFF_JOBS) signoff/cps_interp.toml --out build/signoff_full || status=$$?; \
 	    $(MAKE) checks || status=1; \
+	    $(MAKE) eco-src || status=1; \
+	    signoff run -j $(SIGNOFF_JOBS) $(ECO_SIGNOFF) --out build/signoff_eco_full || status=1; \
+	    $(MAKE) eco-equivalence || status=1; \
 	    exit $$status
 
 .PHONY: picture
