@@ -96,6 +96,37 @@ foreach entry $fill {
     odb::dbInst_destroy [$block findInst [lindex $entry 0]]
 }
 
+# The update leaves new cells beside their drivers. Each starts again at the
+# middle of its loads, in a few passes, since some loads are new cells too.
+for {set pass 0} {$pass < 4} {incr pass} {
+    foreach inst $added {
+        set sum_x 0.0
+        set sum_y 0.0
+        set loads 0
+        foreach pin [$inst getITerms] {
+            if {![$pin isOutputSignal] || [$pin getNet] eq "NULL"} {
+                continue
+            }
+            foreach load [[$pin getNet] getITerms] {
+                if {[$load isOutputSignal]} {
+                    continue
+                }
+                lassign [$load getAvgXY] found x y
+                if {$found} {
+                    set sum_x [expr {$sum_x + $x}]
+                    set sum_y [expr {$sum_y + $y}]
+                    incr loads
+                }
+            }
+        }
+        if {$loads} {
+            set master [$inst getMaster]
+            $inst setLocation [expr {round($sum_x / $loads - [$master getWidth] / 2)}] \
+                [expr {round($sum_y / $loads - [$master getHeight] / 2)}]
+        }
+    }
+}
+
 set locked {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added $inst] < 0} {

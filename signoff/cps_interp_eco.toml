@@ -11,10 +11,40 @@ design  = "build/eco/src/design.json"
 # ============================================================================
 # Layout of the ECO
 # ============================================================================
-# [files] and [frozen] belong to the ECO on the routed 1.0 layout and are
-# set with its script: files.synth the resynthesized netlist of the patched
-# RTL, files.def and files.gds the ECO's results, and frozen.start the 1.0
-# routed database with the items it must keep.
+[files]
+synth = "build/eco/synth/cps_interp.v"
+def   = "build/eco/results/asap7/cps_interp/base/6_final.def"
+gds   = "build/eco/results/asap7/cps_interp/base/6_final.gds"
+
+# The ECO starts from the routed 1.0 layout.
+[frozen]
+start  = "build/flow/results/asap7/cps_interp/base/6_final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+layers = ["V7", "M8", "V8", "M9"]
+except = ["u_packet_decoder.draw_override*", "u_packet_decoder.plane_override*", "u_rate_combiner.sample_override*"]
+reason = "the three override registers are new clock sinks, each on the nearest leaf of its own clock"
+
+# The change itself is 10 cells, and the routed repair adds hold buffers on
+# the new scan links. No 1.0 cell may move, go or change size.
+[[goal]]
+figure = "cells_added"
+max    = 20
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 60
 
 # ----------------------------------------------------------------------------
 # Modes
