@@ -24,11 +24,11 @@ Registers keep their names between the two syntheses, but gates and nets do
 not, and the patched synthesis has 90,904 cells against 90,548. The routed
 database is therefore updated to the whole patched netlist, which keeps every
 cell that still serves. Given the bare netlist, the update also rewired the
-scan pins of all 21,316 flops and dropped 1,519 buffers on the scan paths,
-since that netlist has no scan. The ECO therefore first swaps the patched
-netlist's flops for scan flops and stitches them in the 1.0 chain order. The
-update then changed 27 nets and added the cells in the table below, and
-removed none.
+scan pins of all 21,316 flops and removed about 1,520 buffers and inverters
+on the scan paths, since that netlist has no scan. The ECO therefore first
+swaps the patched netlist's flops for scan flops and stitches them in the
+1.0 chain order. The update then changed 27 nets and added the cells in the
+table below, and removed none.
 
 =========================================  ===================  ==================================
 Cell                                       Type                 Role
@@ -108,8 +108,8 @@ block, +40.5 ps at SS and +4.4 ps at FF, are on 1.0 paths and did not move.
 =================
 
 The sign-off command judged the first placement of the ECO (cells next to
-their drivers, run build/signoff_eco_a) and the present one (build/signoff_eco_b)
-with ``--only``. The frozen check keeps ports, pins, pin order, outline,
+their drivers, run build/signoff_eco_a) and the present one (runs
+build/signoff_eco_b, _c and _d) with ``--only``. The frozen check keeps ports, pins, pin order, outline,
 placement and the clock tree of the 1.0 layout, and the supply layers V7 to
 M9. It reports the three new flops as clock sinks, which the configuration
 lists, and does not count fill.
@@ -126,13 +126,20 @@ Cells removed, resized, moved          0, 0, 0              0, 0, 0
 Nets rerouted                          35                   36
 Setup slack, every mode, SS            +40.5 ps             +40.5 ps
 Hold slack, every mode, FF             +4.4 ps              +4.4 ps
-Clock skew                             27.3 ps              *to be read*
-Electrical, routing, placement         pass                 not run
+Clock skew                             27.3 ps              27.3 ps
+Clock pin slew at TT                   32.8 ps              32.8 ps
+Electrical, routing, placement         pass                 pass
+Parasitics                             not run              pass
 =====================================  ===================  ===================
 
 The ECO netlist was proved equal to the patched RTL with scan_en held at 0
 (``make eco-equivalence``). The same job on the 1.0 netlist ended
 not equivalent, as expected (``make eco-equivalence-bad``).
+
+The ECO was also run, unchanged, on a later build of the 1.0 layout. It
+added the same 10 cells at the same places, with three hold buffers, and
+the frozen check and the ECO's goals passed there too (11 of 11 items; out_rate
++230.8 ps before and +168.0 ps after on the flow's timer).
 
 6 Open
 ======
