@@ -7,6 +7,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := all
 
 include $(sort $(wildcard tools/*.mk))
+include eco/eco.mk
 
 MAX_ROUTING_LAYER := $(shell sed -n 's/^export MAX_ROUTING_LAYER *= *//p' flow/config.mk)
 CHECK_FLOORPLAN    = FLOW_HOME=$(FLOW_HOME) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
@@ -62,11 +63,20 @@ signoff-layout: $(RESULTS)/6_final.gds
 # stay open; `make release` runs it so.
 SIGNOFF_ARGS  ?=
 
+# Release 1.0 is signed off first, then release 1.1, the ECO on its routed
+# layout, with that release's own equivalence check and the project's checks
+# on its netlist. Every step runs, whatever an earlier one found.
+ECO_SIGNOFF    = signoff/cps_interp_eco.toml
+
 .PHONY: signoff
-signoff: $(RESULTS)/6_final.gds
+signoff: $(RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds
 	status=0; \
 	    signoff run -j $(SIGNOFF_JOBS) signoff/cps_interp.toml $(SIGNOFF_ARGS) --out build/signoff_full || status=$$?; \
 	    $(MAKE) checks || status=1; \
+	    $(MAKE) eco-src || status=1; \
+	    signoff run -j $(SIGNOFF_JOBS) $(ECO_SIGNOFF) $(SIGNOFF_ARGS) --out build/signoff_eco_full || status=1; \
+	    $(MAKE) eco-equivalence || status=1; \
+	    $(MAKE) eco-checks || status=1; \
 	    exit $$status
 
 .PHONY: release
@@ -245,6 +255,17 @@ endef
 .PHONY: checks
 checks:
 	$(call run_all,$(CHECKS),checks that failed on $(CHECK_NETLIST) and $(CHECK_DEF))
+
+# The same checks on the release 1.1 layout, its patched RTL and its own
+# sign-off timing.
+ECO_CHECK_RTL   = $(addprefix $(ECO_SRC)/,$(shell sed -e 's|//.*||' -e 's|\#.*||' $(ECO_SRC)/rtl/files.f 2>/dev/null))
+
+.PHONY: eco-checks
+eco-checks:
+	test -n "$(ECO_CHECK_RTL)"
+	$(MAKE) checks CHECK_DIR=build/checks_eco CHECK_RTL="$(ECO_CHECK_RTL)" \
+	    CHECK_NETLIST=$(ECO_RESULTS)/6_final.v CHECK_DEF=$(ECO_RESULTS)/6_final.def \
+	    SIGNOFF_TIMING=build/signoff_eco_full/timing/func/SS/sta.tsv
 
 .PHONY: checks-bad
 checks-bad:
