@@ -68,3 +68,32 @@ S2   high      Readies rise while BIST owns the       Readies and quad_valid hel
                during BIST are lost or read march     reload required after BIST (Interface
                data as planes                         Specification 8)
 ===  ========  =====================================  ======================================  ==========================================
+
+2 Release 1.1
+=============
+
+The release 1.1 change (the sample-rate override, made as an ECO on the
+routed 1.0 layout) was reviewed in the same way, against the documents of
+the change, its patches and the ECO database. Concrete cases were worked
+through packets meeting in one or adjacent cycles, a plane packet waiting
+for a live slot, reset in mid-packet, BIST coverage of the new coefficient
+bit, the collar's input timing, the rate-code path, scan, end-only beats and
+throughput. The two faults found are listed below, and no functional fault
+was found.
+
+===  ========  =====================================  ======================================  ==========================================
+Id   Severity  Failing case                           Fix                                     Covering test or run
+===  ========  =====================================  ======================================  ==========================================
+R1   low       Interface Specification 7.1 said a     7.1 now says the write records the      Bench run ``override_slots`` (a draw-state
+               plane write records the current draw   draw state copied at beat 2 (4.3)       packet while the plane word waits for its
+               state. With the slot live and a                                                slot); the text itself has no test
+               draw-state packet setting the override
+               while the plane word waits, that
+               reading gives 1 where the RTL and the
+               model give 0
+R2   low       The draft ECO record named 14 added    Record R8 rebuilt from the database     Sign-off ``frozen`` figures of the
+               cells with hold buffers on scan links  that was signed off, naming the buffer  release run (cells added, at most 20)
+               only; the database holds one more      on that net
+               buffer on the collar's functional
+               input of coefficient bit 303
+===  ========  =====================================  ======================================  ==========================================

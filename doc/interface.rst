@@ -363,8 +363,9 @@ its own.
 
 Each of the 256 slots is free or live. Every slot is free after reset.
 
-* A plane write makes its slot live and records the primitive rate, the
-  current draw state and the current rate-map half with it. A plane packet
+* A plane write makes its slot live and records the primitive rate, and the
+  draw state with its rate-map half as copied at the packet's beat 2 (4.3),
+  with it. A plane packet
   whose slot is live waits, with ``setup_ready`` low, until the slot is free.
 * A tile is admitted (its coefficients and rate code are read) only while its
   slot is live. A tile whose slot is free waits at the head of the tile queue,
