@@ -381,6 +381,12 @@ handoff-check: handoff $(HANDOFF_FIGURES) $(BENCH_BIST_LOG)
 HANDOFF_BAD     = $(HANDOFF_DIR)/check_bad
 BAD_PACKAGE     = $(HANDOFF_BAD)/package
 
+# The same views and check for the release 1.1 layout, in a folder of their
+# own.
+.PHONY: eco-handoff
+eco-handoff: $(ECO_RESULTS)/6_final.gds
+	$(MAKE) handoff handoff-check RESULTS=$(ECO_RESULTS) HANDOFF_DIR=build/handoff_eco CHECK_DIR=build/checks_eco_handoff
+
 .PHONY: handoff-check-bad
 handoff-check-bad: handoff $(HANDOFF_FIGURES) $(BENCH_BIST_LOG)
 	rm -rf $(HANDOFF_BAD) && mkdir -p $(BAD_PACKAGE)
