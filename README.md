@@ -27,10 +27,25 @@ bars and gave SIGNOFF PASS, all 29 checks passed, the lock check, gate-level
 simulation, equivalence, the RTL match, crossings, timing in all three
 modes, power, IR, DRC, LVS, the goals and the record among them. The
 project's own checks that `make release` runs after the command all passed.
-The commits after 379d014 add documents and the IR trace (run R6) and
-change no input of the layout or of the sign-off run. RTL freeze is declared
+The later commits add documents, the IR trace (run R6) and release 1.1,
+and change no input of the 1.0 layout: the release 1.1 run rebuilt it byte
+for byte and signed it off again. RTL freeze is declared
 on the RTL of run R4 (`runs/runs.rst`). Open items are listed under Open
 below.
+
+**Release 1.1 is not signed off.** It adds the sample-rate override
+(draw-state bit 11, *cps_interp Interface Specification*, sections 4.3 and
+10) as an ECO on the routed 1.0 layout: the RTL, model and bench change is
+the patch in `eco/`, and `make eco-layout` brings the 1.0 database to the
+patched netlist with 15 cells added and no 1.0 cell moved (run R8,
+`runs/r8_eco_rel11.rst`). Its release run, `make release` on a clean clone
+of commit 8f35825, signed off 1.0 again and then gave SIGNOFF FAIL for the
+ECO's configuration with one failed check, the record, because
+`runs/signoff.csv` had no row for it. Every other check passed, frozen,
+equivalence, timing (setup +40.5 ps, hold +10.8 ps), gate-level simulation,
+DRC and LVS among them, as did the ECO's equivalence with the patched RTL
+and the project's checks on the ECO layout. The ECO's rows were then
+recorded and committed; a whole run that confirms them is still to be made.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -62,6 +77,10 @@ slack, power and IR drop.
 
 ## Open
 
+- Release 1.1 needs one whole run that confirms its recorded figures
+  (`make release`); its release run failed only on the missing record
+  (run R8). Each of chains 4, 7 and 9 gained a flop in the ECO, which
+  changed its output polarity; the ECO's scan map gives it.
 - Hand-off GDS: the four macro cells have no layout, since the kit ships
   none; the top merges its own (`make handoff-check`, item `gds_macros`).
   The other 92 items of that check pass, for the views and constraints of
@@ -104,7 +123,10 @@ the project's own checks (scan shift, reset in
 four-state simulation, macro input setup, design figures) and `make handoff`
 writes the hand-off views (GDS, LEF, Liberty per mode and corner, netlist,
 SPEF, SDC per mode, pin order, scan chain map and memory BIST map) to
-`build/handoff`. Results go to `build/`.
+`build/handoff`. Release 1.1 has `eco-src` (the patched sources in
+`build/eco/src`), `eco-layout`, `eco-equivalence`, `eco-checks` and
+`eco-handoff`, and `make signoff` and `make release` sign off 1.0 and then
+1.1. Results go to `build/`.
 
 Needed tools, all installed on the development machines: the `signoff`
 command (the project's sign-off), the synthesis, place-and-route, simulation
