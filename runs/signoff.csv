@@ -16,3 +16,19 @@ cps_interp,setup_slack_ns,0.040537
 cps_interp,synth_cells,90528
 cps_interp,timed_endpoints,132933
 cps_interp,wire_length_um,569276
+cps_interp-rel11,bench_beats_per_kcycle,1000
+cps_interp-rel11,bench_bist_cycles,5126
+cps_interp-rel11,bench_cycles,5047
+cps_interp-rel11,bench_idle_tile_to_beat_cycles,35
+cps_interp-rel11,bench_small_beats_per_kcycle,667
+cps_interp-rel11,cell_area_um2,15973.1
+cps_interp-rel11,core_area_um2,44962.5
+cps_interp-rel11,die_area_um2,45902.2
+cps_interp-rel11,excepted_endpoints,0
+cps_interp-rel11,exceptions,9
+cps_interp-rel11,hold_slack_ns,0.010786
+cps_interp-rel11,period_ns,0.943
+cps_interp-rel11,power_mw,177.924
+cps_interp-rel11,setup_slack_ns,0.040525
+cps_interp-rel11,synth_cells,90884
+cps_interp-rel11,wire_length_um,570557
