@@ -135,7 +135,9 @@ Every check but the record passed. The record check failed because
 runs/signoff.csv held figures for release 1.0 only. The figures of the ECO
 were then recorded by a run of the sign-off command with ``--record`` on the
 same build (bench, size, placement, routing, power, slack and exceptions),
-and the rows for ``cps_interp-rel11`` were committed. No whole run has yet
+and its 16 rows for ``cps_interp-rel11`` were committed. They agree with the
+release run's figures; ``timed_endpoints``, which the record of 1.0 also
+holds, comes from a check that this run left out and has no row. No whole run has yet
 confirmed the record, so release 1.1 is not signed off.
 
 The frozen check kept ports, pins, pin order, outline, placement and the
