@@ -31,4 +31,5 @@ cps_interp-rel11,period_ns,0.943
 cps_interp-rel11,power_mw,177.924
 cps_interp-rel11,setup_slack_ns,0.040525
 cps_interp-rel11,synth_cells,90884
+cps_interp-rel11,timed_endpoints,132953
 cps_interp-rel11,wire_length_um,570557
