@@ -743,9 +743,9 @@ The releases of the block are listed below.
 =======  =====================================================================
 Release  Change
 =======  =====================================================================
-1.0      First release, signed off on the layout of run R5.
+1.0      First release, signed off on the layout of run R7.
 1.1      Sample-rate override (section 6.3 and *cps_interp Interface
          Specification*, sections 4.3, 6.1 and 7.2), made as a functional
          change on the routed 1.0 layout. Every other part of the block is
-         that of 1.0.
+         that of 1.0. Signed off by run R9.
 =======  =====================================================================

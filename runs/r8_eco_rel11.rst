@@ -137,8 +137,9 @@ were then recorded by a run of the sign-off command with ``--record`` on the
 same build (bench, size, placement, routing, power, slack and exceptions),
 and its 16 rows for ``cps_interp-rel11`` were committed. They agree with the
 release run's figures; ``timed_endpoints``, which the record of 1.0 also
-holds, comes from a check that this run left out and has no row. No whole run has yet
-confirmed the record, so release 1.1 is not signed off.
+holds, comes from a check that this run left out and had no row. It was
+recorded later, and the release run of R9 (*R9 Release 1.1*) signed off
+release 1.1.
 
 The frozen check kept ports, pins, pin order, outline, placement and the
 clock tree of the 1.0 layout and its supply layers V7 to M9, with the three

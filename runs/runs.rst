@@ -53,6 +53,15 @@ R8    8f35825    release 1.1  +40.5     0        +10.8 FF  0         0      15,9
                  FAIL on
                  record
                  only
+R9    02a6ec6    release 1.1  +40.5     0        +10.8 FF  0         0      15,973       99,759
+                 release
+                 run from a
+                 clean
+                 clone,
+                 SIGNOFF
+                 PASS for
+                 1.0 and
+                 1.1
 ====  =========  ===========  ========  =======  ========  ========  =====  ===========  =======
 
 R6 builds no layout. It traces the stock final report's IR drop on the R5
@@ -60,7 +69,9 @@ layout against sign-off's, and finds that the flow's default power carries
 the whole gap (*R6 IR Drop of the R5 Layout Traced*). R7 raised the ECO
 stage's hold margin and is release 1.0 (*R7 Release 1.0*). R8 is release
 1.1, the sample-rate override as an ECO on the R7 layout (*R8 Sample-Rate
-Override as a Layout ECO*).
+Override as a Layout ECO*). R9 is the release run of release 1.1, which
+signed off both releases after the record's last missing row was written
+(*R9 Release 1.1*).
 
 Figures of R4 and R5 are the sign-off command's, on extracted parasitics.
 The second R5 line is the release run, which rebuilt the same layout from a
@@ -73,8 +84,8 @@ also break.
 
 The records are ``r1_first_placement.rst``, ``r2_storage_cut.rst``,
 ``r3_clock_tree_trial.rst``, ``r4_first_full_pass.rst``,
-``r5_freeze_outline.rst``, ``r6_ir_trace.rst``, ``r7_release_1_0.rst`` and
-``r8_eco_rel11.rst`` in this folder.
+``r5_freeze_outline.rst``, ``r6_ir_trace.rst``, ``r7_release_1_0.rst``,
+``r8_eco_rel11.rst`` and ``r9_release_1_1.rst`` in this folder.
 
 3 RTL Freeze
 ============

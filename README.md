@@ -33,19 +33,24 @@ for byte and signed it off again. RTL freeze is declared
 on the RTL of run R4 (`runs/runs.rst`). Open items are listed under Open
 below.
 
-**Release 1.1 is not signed off.** It adds the sample-rate override
-(draw-state bit 11, *cps_interp Interface Specification*, sections 4.3 and
-10) as an ECO on the routed 1.0 layout: the RTL, model and bench change is
-the patch in `eco/`, and `make eco-layout` brings the 1.0 database to the
-patched netlist with 15 cells added and no 1.0 cell moved (run R8,
-`runs/r8_eco_rel11.rst`). Its release run, `make release` on a clean clone
-of commit 8f35825, signed off 1.0 again and then gave SIGNOFF FAIL for the
-ECO's configuration with one failed check, the record, because
-`runs/signoff.csv` had no row for it. Every other check passed, frozen,
-equivalence, timing (setup +40.5 ps, hold +10.8 ps), gate-level simulation,
-DRC and LVS among them, as did the ECO's equivalence with the patched RTL
-and the project's checks on the ECO layout. The ECO's rows were then
-recorded and committed; a whole run that confirms them is still to be made.
+**Release 1.1 is commit 02a6ec6, and it is signed off.** It adds the
+sample-rate override (draw-state bit 11, *cps_interp Interface
+Specification*, sections 4.3 and 10) as an ECO on the routed 1.0 layout:
+the RTL, model and bench change is the patch in `eco/`, and `make
+eco-layout` brings the 1.0 database to the patched netlist with 15 cells
+added and no 1.0 cell moved, removed or resized (run R8,
+`runs/r8_eco_rel11.rst`). Its release run (run R9,
+`runs/r9_release_1_1.rst`) was `make release` on a clean clone of that
+commit beside the locked limits, with an empty build folder: it rebuilt 1.0
+byte for byte and gave SIGNOFF PASS for it, applied the ECO and gave SIGNOFF
+PASS for the ECO's own configuration under the release bars, 30 checks
+passed, the frozen check (ports, pins, pin order, outline, placement and
+clock tree of 1.0), the goals (15 cells added, 0 moved, 37 nets rerouted)
+and the record among them. Setup +40.5 ps at SS and hold +10.8 ps at FF in
+every mode; the ECO netlist was proved equal to the patched RTL and the
+project's checks on the ECO layout passed. Two earlier release runs of 1.1
+(commits 8f35825 and 542a1c0) failed only on rows missing from the record.
+The figures in the table below are those of release 1.0; R9 gives 1.1's.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -77,10 +82,10 @@ slack, power and IR drop.
 
 ## Open
 
-- Release 1.1 needs one whole run that confirms its recorded figures
-  (`make release`); its release run failed only on the missing record
-  (run R8). Each of chains 4, 7 and 9 gained a flop in the ECO, which
-  changed its output polarity; the ECO's scan map gives it.
+- Release 1.1: each of chains 4, 7 and 9 gained a flop in the ECO, which
+  changed its output polarity against 1.0; the ECO's scan map gives it.
+  The hand-off package of the 1.1 layout was last built in the main
+  checkout of R8 (92 of 93 items, `gds_macros` open), not in R9.
 - Hand-off GDS: the four macro cells have no layout, since the kit ships
   none; the top merges its own (`make handoff-check`, item `gds_macros`).
   The other 92 items of that check pass, for the views and constraints of
