@@ -20,7 +20,7 @@ band and the monitor keep-out at 60% of the width and 40% of the height.
 ## Status
 
 **Release 1.0 is commit 379d014, and it is signed off.** The release run
-(run R7, `runs/r7_release_1_0.rst`) was `make release` on a clean clone of
+(run R7, *R7 Release 1.0*) was `make release` on a clean clone of
 that commit beside the project's locked limits, with an empty build folder:
 it rebuilt the layout from the RTL, ran the whole sign-off under its release
 bars and gave SIGNOFF PASS, all 29 checks passed, the lock check, gate-level
@@ -30,7 +30,7 @@ project's own checks that `make release` runs after the command all passed.
 The later commits add documents, the IR trace (run R6) and release 1.1,
 and change no input of the 1.0 layout: the release 1.1 run rebuilt it byte
 for byte and signed it off again. RTL freeze is declared
-on the RTL of run R4 (`runs/runs.rst`). Open items are listed under Open
+on the RTL of run R4 (*cps_interp Runs*, section 3). Open items are listed under Open
 below.
 
 **Release 1.1 is commit 02a6ec6, and it is signed off.** It adds the
@@ -39,8 +39,8 @@ Specification*, sections 4.3 and 10) as an ECO on the routed 1.0 layout:
 the RTL, model and bench change is the patch in `eco/`, and `make
 eco-layout` brings the 1.0 database to the patched netlist with 15 cells
 added and no 1.0 cell moved, removed or resized (run R8,
-`runs/r8_eco_rel11.rst`). Its release run (run R9,
-`runs/r9_release_1_1.rst`) was `make release` on a clean clone of that
+*R8 Sample-Rate Override as a Layout ECO*). Its release run (run R9,
+*R9 Release 1.1*) was `make release` on a clean clone of that
 commit beside the locked limits, with an empty build folder: it rebuilt 1.0
 byte for byte and gave SIGNOFF PASS for it, applied the ECO and gave SIGNOFF
 PASS for the ECO's own configuration under the release bars, 30 checks
