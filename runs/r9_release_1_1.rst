@@ -111,5 +111,7 @@ the override logic.
 - The open items of R8, section 6, stand: plane_override is 40.6 um from
   the nearest leaf of its gated clock, and chains 4, 7 and 9 changed their
   output polarity against 1.0.
-- The hand-off package of the ECO layout was not rebuilt in this run; R8
-  gives its result (92 of 93 items, ``gds_macros`` open as for 1.0).
+- The hand-off package of the ECO layout, written and checked by ``make
+  eco-handoff`` on this run's build after the release run, passed 92 of its
+  93 items; ``gds_macros`` stays open as for 1.0, since the four macro cells
+  have no layout in the kit.

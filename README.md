@@ -84,8 +84,8 @@ slack, power and IR drop.
 
 - Release 1.1: each of chains 4, 7 and 9 gained a flop in the ECO, which
   changed its output polarity against 1.0; the ECO's scan map gives it.
-  The hand-off package of the 1.1 layout was last built in the main
-  checkout of R8 (92 of 93 items, `gds_macros` open), not in R9.
+  The hand-off package of the 1.1 layout (`make eco-handoff` on the R9
+  build) passes 92 of its 93 items, `gds_macros` open as for 1.0.
 - Hand-off GDS: the four macro cells have no layout, since the kit ships
   none; the top merges its own (`make handoff-check`, item `gds_macros`).
   The other 92 items of that check pass, for the views and constraints of
