@@ -1,0 +1,73 @@
+# cps_interp, 1.2 GHz speed grade: the specification's limits for the flat block
+# Same function, outline and pins as the 1.06 GHz grade. The core clock is
+# 833 ps. The links keep their budgets in ps, since the neighbours and the
+# setup stream's route across the engine do not shrink with the clock.
+# Macro access power scales with the clock: 943/833 of the 1.06 GHz figures,
+# rounded up to 0.01 mW.
+kind = "block"
+kit = "asap7"
+cells = 106000                     # ceiling: twice the planned 53,000
+
+[limits]
+ir_drop_pct = 2                    # static drop per rail, all macros active
+
+[routing]
+top_layer = "M7"                   # M8 and M9 carry power only
+
+[power]
+# Macro power as the specification takes it, added to each instance
+macro_mw = { fakeram_256x64 = 2.84, fakeram7_256x32 = 1.70, fakeregfile_64x64 = 1.70, fakeregfile_128x64 = 1.70 }
+
+# Core clock in the functional and BIST modes
+[[timing.clock]]
+name = "clk"
+modes = ["func", "bist"]
+period_ns = 0.833
+uncertainty_ns = [0.008, 0.030]
+
+# Scan shift stays at 250 MHz
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 4.0
+uncertainty_ns = [0.008, 0.030]
+
+# Tile link from the rasterizer, west edge
+[[timing.port]]
+name = ["tile_*"]
+modes = ["func", "bist"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+
+# Setup stream, north edge
+[[timing.port]]
+name = ["setup_*"]
+modes = ["func", "bist"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+# Quad link to the wave launcher, east edge
+[[timing.port]]
+name = ["quad_*"]
+modes = ["func", "bist"]
+input_ns = [0.0, 0.425]
+output_ns = [0.0, 0.425]
+
+# Every other port, and every port in scan shift: half the period
+[[timing.port]]
+name = ["*"]
+modes = ["func", "shift", "bist"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+# Sustained workload: one quad every two cycles is 1,000 beats per 1,000 cycles
+[[goal]]
+figure = "bench_beats_per_kcycle"
+min = 950
+
+# Same outline as the 1.06 GHz grade: die 261.954 x 175.23 um
+[[goal]]
+figure = "die_area_um2"
+max = 45903
