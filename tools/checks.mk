@@ -104,9 +104,10 @@ reset-known-bad:
 # ----------------------------------------------------------------------------
 # The log is kept only when the run passes, so a failed run is redone.
 BENCH_BIST_LOG  = $(CHECK_DIR)/bench_bist.log
+BENCH_PERIOD_NS = 0.943
 
 $(BENCH_BIST_LOG): $(CHECK_RTL) $(MACRO_MODELS) tb/cps_interp_tb.sv
 	@mkdir -p $(CHECK_DIR)
 	$(POPPY_SIM) --top cps_interp_tb $(CHECK_RTL) $(MACRO_MODELS) $(KIT_SEQ_MODEL) tb/cps_interp_tb.sv \
-	    +test=bist +period_ns=0.943 > $@.run 2>&1; \
+	    +test=bist +period_ns=$(BENCH_PERIOD_NS) > $@.run 2>&1; \
 	    status=$$?; tail -3 $@.run; test $$status -eq 0 && mv $@.run $@

@@ -8,6 +8,8 @@ LANES         ?= 2
 # and its sign-off were built at four.
 THREADS       ?= 4
 RTL_LIST      ?= rtl/files.f
+FLOW_CONFIG   ?= flow/config.mk
+FUNC_SDC      ?= constraints/cps_interp_func.sdc
 FLOW_DIR      ?= build/flow
 
 SYNTH_DIR      = $(FLOW_DIR)/synth
@@ -42,7 +44,9 @@ FORCE:
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
-SYNTH_INPUTS   = $(RTL_LIST) $(RTL_FILES) tools/synth.tcl constraints/*.sdc
+# The hand-off's view constraints are read by no stage.
+FLOW_SDC       = $(sort $(filter-out %_views.sdc,$(wildcard constraints/*.sdc $(dir $(FUNC_SDC))*.sdc)))
+SYNTH_INPUTS   = $(RTL_LIST) $(RTL_FILES) tools/synth.tcl constraints/cps_interp_common.sdc $(FUNC_SDC)
 
 $(SYNTH_DIR)/synth.sha: FORCE
 	$(call content_stamp,$(SYNTH_INPUTS),LANES=$(LANES) $(RTL_FILES))
@@ -50,7 +54,7 @@ $(SYNTH_DIR)/synth.sha: FORCE
 $(NETLIST): $(SYNTH_DIR)/synth.sha
 	@mkdir -p $(SYNTH_DIR)
 	rm -rf $(SYNTH_DIR)/stages
-	FLOW_HOME=$(FLOW_HOME) gatesyn tools/synth.tcl $(SYNTH_DIR) $(RTL_LIST) $(LANES) $(THREADS) 2>&1 | tee $(SYNTH_DIR)/synth.log; test $${PIPESTATUS[0]} -eq 0
+	FLOW_HOME=$(FLOW_HOME) gatesyn tools/synth.tcl $(SYNTH_DIR) $(RTL_LIST) $(LANES) $(THREADS) $(FUNC_SDC) 2>&1 | tee $(SYNTH_DIR)/synth.log; test $${PIPESTATUS[0]} -eq 0
 	@cat $(SYNTH_DIR)/cell_counts.txt
 
 .PHONY: synth
@@ -64,12 +68,12 @@ synth: $(NETLIST)
 DONT_USE       = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQNx1* DHLx* DLLx*
 
 ORFS           = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-                 DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_DIR) \
+                 DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_DIR) \
                  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
                  SYNTH_NETLIST_FILES=$(NETLIST) DONT_USE_CELLS="$(DONT_USE)"
 
-FLOORPLAN_INPUTS = $(NETLIST) flow/config.mk flow/setup_check.tcl flow/floorplan.tcl flow/pins.tcl \
-                   flow/scan_swap.tcl flow/pdn.tcl flow/pdn_check.tcl flow/supply_rc.tcl constraints/*.sdc
+FLOORPLAN_INPUTS = $(NETLIST) $(sort flow/config.mk $(FLOW_CONFIG)) flow/setup_check.tcl flow/floorplan.tcl flow/pins.tcl \
+                   flow/scan_swap.tcl flow/pdn.tcl flow/pdn_check.tcl flow/supply_rc.tcl $(FLOW_SDC)
 PLACE_INPUTS     = $(FLOW_DIR)/floorplan.sha flow/scan_stitch.tcl flow/scan_enable_tree.tcl \
                    flow/place_repair.tcl flow/place_check.tcl flow/export.tcl
 
@@ -87,7 +91,7 @@ run_floorplan  = rm -rf $(addprefix $(1)/,results logs reports objects) && \
                  $(ORFS) WORK_HOME=$(1) SDC_FILE=$(2) $(3) do-floorplan
 
 $(RESULTS)/2_floorplan.odb: $(FLOW_DIR)/floorplan.sha
-	$(call run_floorplan,$(FLOW_DIR),constraints/cps_interp_func.sdc)
+	$(call run_floorplan,$(FLOW_DIR),$(FUNC_SDC))
 
 .PHONY: floorplan
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -222,7 +226,6 @@ equivalence: $(FLOW_DIR)/eqcheck.pass
 # exist, a macro moved onto its neighbour, and macros cut off from the
 # supply mesh.
 GUARD_DIR      = $(FLOW_DIR)/guards
-FUNC_SDC       = constraints/cps_interp_func.sdc
 INLINE_COMMON  = sed -e '/^source constraints/r constraints/cps_interp_common.sdc' \
                      -e '/^source constraints/d' $(FUNC_SDC)
 

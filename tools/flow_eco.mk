@@ -23,9 +23,9 @@ $(ECO_SYNTH_DIR)/files.f: eco/rel11.patch $(wildcard eco/rel11_bench.patch) eco/
 	@mkdir -p $(dir $@)
 	sed -e 's|^rtl/|$(ECO_SRC)/rtl/|' $(ECO_SRC)/rtl/files.f > $@
 
-$(ECO_NETLIST): $(ECO_SYNTH_DIR)/files.f tools/synth.tcl constraints/*.sdc
+$(ECO_NETLIST): $(ECO_SYNTH_DIR)/files.f tools/synth.tcl constraints/cps_interp_func.sdc constraints/cps_interp_common.sdc
 	rm -rf $(ECO_SYNTH_DIR)/stages
-	FLOW_HOME=$(FLOW_HOME) gatesyn tools/synth.tcl $(ECO_SYNTH_DIR) $< $(LANES) $(THREADS) 2>&1 | tee $(ECO_SYNTH_DIR)/synth.log; \
+	FLOW_HOME=$(FLOW_HOME) gatesyn tools/synth.tcl $(ECO_SYNTH_DIR) $< $(LANES) $(THREADS) constraints/cps_interp_func.sdc 2>&1 | tee $(ECO_SYNTH_DIR)/synth.log; \
 	    test $${PIPESTATUS[0]} -eq 0
 	@cat $(ECO_SYNTH_DIR)/cell_counts.txt
 

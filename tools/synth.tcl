@@ -1,9 +1,9 @@
 # ============================================================================
 # synth.tcl : gate synthesis of cps_interp at the slow corner
 # ============================================================================
-# gatesyn tools/synth.tcl OUT_DIR FILE_LIST LANES THREADS
+# gatesyn tools/synth.tcl OUT_DIR FILE_LIST LANES THREADS SDC_FILE
 
-lassign $argv out_dir file_list lanes threads
+lassign $argv out_dir file_list lanes threads sdc_file
 
 set_thread_count $threads
 
@@ -58,7 +58,7 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_sdc -read_dir constraints -read_dir /opt/signoff constraints/cps_interp_func.sdc
+read_sdc -read_dir constraints -read_dir /opt/signoff $sdc_file
 
 # ----------------------------------------------------------------------------
 # Build
