@@ -66,6 +66,7 @@ export SKIP_VT_SWAP                   = 1
 export SKIP_CTS_REPAIR_TIMING         = 1
 export POST_CTS_TCL                   = flow/cts_constraints.tcl
 export CPS_SDC                        = $(SDC_FILE)
+export CPS_BIST_SDC                   = constraints/cps_interp_bist.sdc
 
 # The tree builder picks RVT buffers, which gave 345 to 372 ps of insertion
 # delay at SS. SLVT buffers give 220 to 250 ps, and the smaller derated

@@ -28,7 +28,7 @@ eco_repair_timing $extract_args
 
 # The collar's BIST inputs are held constant in func mode, so their hold at
 # the macros is repaired in a pass of its own against the bist constraints.
-read_sdc constraints/cps_interp_bist.sdc
+read_sdc $::env(CPS_BIST_SDC)
 eco_repair_timing $extract_args
 
 # Sign-off takes the register that the port budgets count from on its own
