@@ -11,3 +11,8 @@ include flow/config.mk
 # ----------------------------------------------------------------------------
 export SDC_FILE                       = constraints/fast/cps_interp_func.sdc
 export CPS_BIST_SDC                   = constraints/fast/cps_interp_bist.sdc
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export POST_RESIZE_TCL                = flow/fast/place_repair.tcl
