@@ -8,6 +8,8 @@ SHELL := /bin/bash
 
 include $(sort $(wildcard tools/*.mk))
 include eco/eco.mk
+include flow/fast/fast.mk
+include flow/fast/handoff.mk
 
 MAX_ROUTING_LAYER := $(shell sed -n 's/^export MAX_ROUTING_LAYER *= *//p' flow/config.mk)
 CHECK_FLOORPLAN    = FLOW_HOME=$(FLOW_HOME) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
@@ -65,11 +67,13 @@ SIGNOFF_ARGS  ?=
 
 # Release 1.0 is signed off first, then release 1.1, the ECO on its routed
 # layout, with that release's own equivalence check and the project's checks
-# on its netlist. Every step runs, whatever an earlier one found.
+# on its netlist, and last the 1.2 GHz grade with its own checks. Every step
+# runs, whatever an earlier one found.
 ECO_SIGNOFF    = signoff/cps_interp_eco.toml
+FAST_SIGNOFF   = signoff/cps_interp_fast.toml
 
 .PHONY: signoff
-signoff: $(RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds
+signoff: $(RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds fast-gds
 	status=0; \
 	    signoff run -j $(SIGNOFF_JOBS) signoff/cps_interp.toml $(SIGNOFF_ARGS) --out build/signoff_full || status=$$?; \
 	    $(MAKE) checks || status=1; \
@@ -77,6 +81,10 @@ signoff: $(RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds
 	    signoff run -j $(SIGNOFF_JOBS) $(ECO_SIGNOFF) $(SIGNOFF_ARGS) --out build/signoff_eco_full || status=1; \
 	    $(MAKE) eco-equivalence || status=1; \
 	    $(MAKE) eco-checks || status=1; \
+	    $(MAKE) fast-design || status=1; \
+	    signoff run -j $(SIGNOFF_JOBS) $(FAST_SIGNOFF) $(SIGNOFF_ARGS) --out build/signoff_fast_full || status=1; \
+	    $(MAKE) fast-equivalence || status=1; \
+	    $(MAKE) fast-checks || status=1; \
 	    exit $$status
 
 .PHONY: release
@@ -129,7 +137,7 @@ ci-flow:
 	$(MAKE) early
 
 .PHONY: all
-all: test gds handoff
+all: test gds handoff fast-gds fast-handoff
 
 # ----------------------------------------------------------------------------
 # Model, bench and mutants
@@ -187,7 +195,7 @@ endef
 .PHONY: macro-setup-estimate
 macro-setup-estimate:
 	@mkdir -p $(MACRO_DIR)
-	$(call macro_estimate,$(CHECK_DEF),constraints/cps_interp_func.sdc,estimate)
+	$(call macro_estimate,$(CHECK_DEF),$(FUNC_SDC),estimate)
 
 # A second nanosecond of setup uncertainty takes every macro input below
 # the margin.
@@ -234,7 +242,7 @@ design-figures-bad: $(BENCH_BIST_LOG)
 .PHONY: hold-top-clock
 hold-top-clock:
 	@mkdir -p $(CHECK_DIR)
-	DEF_FILE=$(CHECK_DEF) SPEF_FILE=$(basename $(CHECK_DEF)).spef SDC_FILE=constraints/cps_interp_func.sdc \
+	DEF_FILE=$(CHECK_DEF) SPEF_FILE=$(basename $(CHECK_DEF)).spef SDC_FILE=$(FUNC_SDC) \
 	    REPORT_FILE=$(CHECK_DIR)/hold_top_clock.tsv $(CHECK_OPENROAD) checks/hold_top_clock.tcl \
 	    > $(CHECK_DIR)/hold_top_clock.log 2>&1
 	cat $(CHECK_DIR)/hold_top_clock.tsv
@@ -322,7 +330,7 @@ handoff: $(HANDOFF_VIEWS)
 # views are compared port by port with the flow's own timer on the DEF at
 # the same corner, both with the ports at zero delay into 5 fF.
 HANDOFF_CHECK   = $(HANDOFF_DIR)/check
-HANDOFF_SESSION     = FLOW_HOME=$(FLOW_HOME) timeout $(CHECK_TIMEOUT)
+HANDOFF_SESSION     = FLOW_HOME=$(FLOW_HOME) CORE_PERIOD=$(HANDOFF_PERIOD) timeout $(CHECK_TIMEOUT)
 HANDOFF_JUDGE   = python3 checks/handoff_views.py
 
 $(HANDOFF_CHECK)/wrapper.v: $(HANDOFF_DIR)/routed.sha checks/handoff_views.py
@@ -358,7 +366,8 @@ define handoff_judge
 	    $(HANDOFF_JUDGE) gds $(3) $(RESULTS)/6_final.def; gds=$$?; \
 	    $(HANDOFF_JUDGE) netlist $(4) $(RESULTS)/6_final.def; netlist=$$?; \
 	    $(HANDOFF_JUDGE) timing $(1) $(RESULTS)/6_final.def $(HANDOFF_KEYS); timing=$$?; \
-	    $(HANDOFF_JUDGE) package $(5) $(RESULTS)/6_final.def $(RESULTS)/6_final.sdc $(BENCH_BIST_LOG); package=$$?; \
+	    $(HANDOFF_JUDGE) package $(5) $(RESULTS)/6_final.def $(RESULTS)/6_final.sdc $(BENCH_BIST_LOG) \
+	        --period $(HANDOFF_PERIOD) $(if $(HANDOFF_PIN_REFERENCE),--pin-reference $(HANDOFF_PIN_REFERENCE)); package=$$?; \
 	    test $$lef -eq 0 -a $$gds -eq 0 -a $$netlist -eq 0 -a $$timing -eq 0 -a $$package -eq 0
 endef
 

@@ -6,12 +6,13 @@ set corner  $::env(CORNER)
 set mode    $::env(MODE)
 set session $::env(SESSION)
 # The mode's period and the values its constraints hold the test inputs at:
-# test_mode, scan_en and bist_en.
-set modes {
-    func  {943  {0 0 0}}
-    shift {4000 {1 1 0}}
-    bist  {943  {0 0 1}}
-}
+# test_mode, scan_en and bist_en. CORE_PERIOD sets the func and bist period
+# of a speed grade; shift runs at 4000 ps in every grade.
+set core_period [expr {[info exists ::env(CORE_PERIOD)] ? $::env(CORE_PERIOD) : 943}]
+set modes [dict create \
+    func  [list $core_period {0 0 0}] \
+    shift [list 4000         {1 1 0}] \
+    bist  [list $core_period {0 0 1}]]
 if {![dict exists $modes $mode]} {
     error "handoff_timing: no mode $mode"
 }

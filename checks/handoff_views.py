@@ -26,12 +26,20 @@ CORNERS = ["slow", "typical", "fast"]
 
 # Period, the values of test_mode, scan_en and bist_en, and the budgets of
 # the tile, setup, quad and other ports (cps_interp Integration Notes,
-# section 4)
-MODE_CONSTRAINTS = {
-    "func":  (943.0,  {"test_mode": 0, "scan_en": 0, "bist_en": 0}, (380.0, 470.0, 425.0, 471.5)),
-    "shift": (4000.0, {"test_mode": 1, "scan_en": 1, "bist_en": 0}, (2000.0, 2000.0, 2000.0, 2000.0)),
-    "bist":  (943.0,  {"test_mode": 0, "scan_en": 0, "bist_en": 1}, (380.0, 470.0, 425.0, 471.5)),
-}
+# section 4). The func and bist period is the speed grade's, and the other
+# ports take half of it.
+CORE_PERIOD_PS = 943.0
+SHIFT_PERIOD_PS = 4000.0
+LINK_BUDGETS_PS = (380.0, 470.0, 425.0)
+
+
+def mode_constraints(period):
+    return {
+        "func":  (period, {"test_mode": 0, "scan_en": 0, "bist_en": 0}, LINK_BUDGETS_PS + (period / 2,)),
+        "shift": (SHIFT_PERIOD_PS, {"test_mode": 1, "scan_en": 1, "bist_en": 0}, (SHIFT_PERIOD_PS / 2,) * 4),
+        "bist":  (period, {"test_mode": 0, "scan_en": 0, "bist_en": 1}, LINK_BUDGETS_PS + (period / 2,)),
+    }
+
 
 SCAN_CHAINS = 16
 SCAN_BALANCE_PERCENT = 2.0
@@ -616,6 +624,48 @@ def check_pins(path, die, signals):
                   + (f": {'; '.join(problems[:3])}" if problems else ""))
 
 
+def def_pin_order(path):
+    """{port: (edge, position, direction, layer, x, y)} of a DEF, numbered
+    along each edge as the hand-off's pin order is."""
+    die, signals, _ = read_def_ports(path)
+    edges = defaultdict(list)
+    for name, (direction, layer, box) in signals.items():
+        edge = edge_of(box, die)
+        centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+        edges[edge].append((centre[1] if edge in ("west", "east") else centre[0], name, direction, layer, centre))
+    order = {}
+    for edge, ports in edges.items():
+        for position, (_, name, direction, layer, centre) in enumerate(sorted(ports), 1):
+            order[name] = (edge, position, direction, layer) + centre
+    return order
+
+
+def check_pin_reference(path, reference_def):
+    """The package's pin order against the one of another layout, whose
+    pins it must keep."""
+    try:
+        with open(path) as source:
+            rows = [line.split() for line in source if line.strip() and not line.startswith("#")]
+        reference = def_pin_order(reference_def)
+    except (OSError, ValueError) as error:
+        return report(False, "pin_order_reference", str(error))
+    listed = {}
+    unread = []
+    for row in rows:
+        try:
+            edge, position, name, direction, layer, x, y = row
+            listed[name] = (edge, int(position), direction, layer, float(x), float(y))
+        except ValueError:
+            unread.append(" ".join(row))
+    differ = sorted(name for name in set(listed) | set(reference)
+                    if name not in listed or name not in reference or listed[name][:4] != reference[name][:4]
+                    or any(abs(a - b) > 1e-3 for a, b in zip(listed[name][4:], reference[name][4:])))
+    return report(not differ and not unread, "pin_order_reference",
+                  f"{len(listed)} pins against the {len(reference)} ports of {reference_def}, {len(differ)} differ"
+                  + (f" in edge, position, layer or centre: {sample(differ)}" if differ else "")
+                  + (f", line not understood: {unread[0][:60]}" if unread else ""))
+
+
 # ----------------------------------------------------------------------------
 # Constraints of each mode
 # ----------------------------------------------------------------------------
@@ -624,9 +674,9 @@ def sdc_lines(path):
         return [line.strip() for line in source if line.strip() and not line.startswith("#")]
 
 
-def check_constraints(directory, mode, signals, masters):
+def check_constraints(directory, mode, signals, masters, core_period):
     name = "cps_interp.sdc" if mode == "func" else f"cps_interp_{mode}.sdc"
-    period, held, budgets = MODE_CONSTRAINTS[mode]
+    period, held, budgets = mode_constraints(core_period)[mode]
     try:
         lines = sdc_lines(f"{directory}/{name}")
     except OSError as error:
@@ -855,8 +905,10 @@ def check_package(arguments):
     masters, nets, net_of = read_def_netlist(arguments.def_file)
     misses += check_spef(f"{arguments.directory}/cps_interp.spef", signals)
     misses += check_pins(f"{arguments.directory}/cps_interp_pins.txt", die, signals)
+    if arguments.pin_reference:
+        misses += check_pin_reference(f"{arguments.directory}/cps_interp_pins.txt", arguments.pin_reference)
     for mode in MODES:
-        misses += check_constraints(arguments.directory, mode, signals, masters)
+        misses += check_constraints(arguments.directory, mode, signals, masters, arguments.period)
     misses += check_constraints_flow(arguments.directory, arguments.routed_sdc)
     misses += check_scan_map(f"{arguments.directory}/cps_interp_scan_map.txt", signals, masters, nets, net_of)
     misses += check_memory_map(f"{arguments.directory}/cps_interp_memory_map.txt", signals, masters, arguments.bench_log)
@@ -899,6 +951,8 @@ def main():
     package.add_argument("def_file")
     package.add_argument("routed_sdc", help="the flow's constraints of the routed block")
     package.add_argument("bench_log", help="bench log with FIGURE bist_cycles")
+    package.add_argument("--period", type=float, default=CORE_PERIOD_PS, help="func and bist period in ps")
+    package.add_argument("--pin-reference", metavar="DEF", help="routed DEF of a layout whose pin order the package keeps")
     package.set_defaults(run=check_package)
 
     arguments = parser.parse_args()

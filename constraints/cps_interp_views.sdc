@@ -2,8 +2,10 @@
 # cps_interp_views.sdc : constraints of one mode for the timing views
 # ============================================================================
 
-# The mode is func, shift or bist, from ::views_mode (func when unset).
+# The mode is func, shift or bist, from ::views_mode (func when unset), and
+# its constraints are read from ::views_dir (constraints when unset).
 set views_mode [expr {[info exists ::views_mode] ? $::views_mode : "func"}]
+set views_dir  [expr {[info exists ::views_dir] ? $::views_dir : "constraints"}]
 if {$views_mode ni {func shift bist}} {
     error "cps_interp_views.sdc: no mode $views_mode"
 }
@@ -15,7 +17,7 @@ if {$views_mode ni {func shift bist}} {
 rename set_driving_cell views_set_driving_cell
 proc set_driving_cell {args} {}
 
-source constraints/cps_interp_$views_mode.sdc
+source $views_dir/cps_interp_$views_mode.sdc
 
 rename set_driving_cell {}
 rename views_set_driving_cell set_driving_cell

@@ -4,6 +4,8 @@
 
 set routed   $::env(ROUTED)
 set out      $::env(HANDOFF_DIR)
+# Each speed grade keeps its mode constraints in a folder of its own.
+set sdc_dir  [expr {[info exists ::env(CONSTRAINTS_DIR)] ? $::env(CONSTRAINTS_DIR) : "constraints"}]
 
 read_db $routed.odb
 
@@ -34,6 +36,7 @@ if {$::env(HANDOFF_VIEW) eq "timing"} {
     read_spef $routed.spef
     set ::clock_tree_built 1
     set ::views_mode $mode
+    set ::views_dir  $sdc_dir
     read_sdc constraints/cps_interp_views.sdc
     report_checks -path_delay max -format end -group_path_count 1
     # The func views keep the plain names; the test modes' carry the mode.
@@ -67,7 +70,7 @@ if {$::env(HANDOFF_VIEW) eq "constraints"} {
     }
 
     set ::clock_tree_built 1
-    read_sdc constraints/cps_interp_$mode.sdc
+    read_sdc $sdc_dir/cps_interp_$mode.sdc
     # The func constraints keep the plain name, as the func views do.
     set name [expr {$mode eq "func" ? "cps_interp.sdc" : "cps_interp_$mode.sdc"}]
     write_sdc -no_timestamp $out/$name
