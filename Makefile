@@ -91,10 +91,12 @@ signoff: $(RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds fast-gds
 release:
 	$(MAKE) signoff SIGNOFF_ARGS=--release
 
+PICTURE       ?= doc/images/cps_interp_routed.png
+
 .PHONY: picture
 picture: $(ROUTED_DEF)
 	FLOW_HOME=$(FLOW_HOME) klayout -zz -r flow/picture.py -rd layout=$(ROUTED_DEF) \
-	    -rd image=doc/images/cps_interp_routed.png
+	    -rd image=$(PICTURE)
 
 # ----------------------------------------------------------------------------
 # IR trace of the routed block

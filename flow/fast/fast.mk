@@ -42,3 +42,10 @@ fast-checks: eco-src
 	    CHECK_NETLIST=$(FAST_RESULTS)/6_final.v CHECK_DEF=$(FAST_RESULTS)/6_final.def \
 	    SIGNOFF_TIMING=build/signoff_fast_full/timing/func/SS/sta.tsv \
 	    FUNC_SDC=constraints/fast/cps_interp_func.sdc BENCH_PERIOD_NS=0.833
+
+# ----------------------------------------------------------------------------
+# Picture of the routed grade
+# ----------------------------------------------------------------------------
+.PHONY: fast-picture
+fast-picture:
+	$(MAKE) --no-print-directory picture $(FAST_SETTINGS) PICTURE=doc/images/cps_interp_fast_routed.png
