@@ -7,6 +7,7 @@ set tile_budget   380
 set setup_budget  470
 set quad_budget   425
 
+# The BIST controllers own the memories at the core clock, with scan off.
 set_case_analysis 1 [get_ports bist_en]
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]

@@ -9,6 +9,8 @@ set tile_budget   380
 set setup_budget  470
 set quad_budget   425
 
+# Functional operation holds every test control low, which removes the scan
+# shift paths and the BIST multiplexers from timing.
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports bist_en]
