@@ -16,6 +16,23 @@ cps_interp,setup_slack_ns,0.040537
 cps_interp,synth_cells,90528
 cps_interp,timed_endpoints,132933
 cps_interp,wire_length_um,569276
+cps_interp-fast,bench_beats_per_kcycle,1000
+cps_interp-fast,bench_bist_cycles,5126
+cps_interp-fast,bench_cycles,5047
+cps_interp-fast,bench_idle_tile_to_beat_cycles,35
+cps_interp-fast,bench_small_beats_per_kcycle,667
+cps_interp-fast,cell_area_um2,16423.7
+cps_interp-fast,core_area_um2,44962.5
+cps_interp-fast,die_area_um2,45902.2
+cps_interp-fast,excepted_endpoints,0
+cps_interp-fast,exceptions,9
+cps_interp-fast,hold_slack_ns,0.010434
+cps_interp-fast,period_ns,0.833
+cps_interp-fast,power_mw,203.501
+cps_interp-fast,setup_slack_ns,0.027967
+cps_interp-fast,synth_cells,93028
+cps_interp-fast,timed_endpoints,132953
+cps_interp-fast,wire_length_um,586308
 cps_interp-rel11,bench_beats_per_kcycle,1000
 cps_interp-rel11,bench_bist_cycles,5126
 cps_interp-rel11,bench_cycles,5047
