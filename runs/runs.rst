@@ -62,6 +62,20 @@ R9    02a6ec6    release 1.1  +40.5     0        +10.8 FF  0         0      15,9
                  PASS for
                  1.0 and
                  1.1
+R10   6947225    1.2 GHz      +27.6     0        +10.1 FF  0         0      see R10      103,696
+                 grade at
+                 833 ps,
+                 GDS,
+                 sign-off
+                 timing
+R10   e486563    1.2 GHz      +28.0     0        +10.4 FF  0         0      16,424       104,119
+                 grade, port
+                 buffers
+                 kept, whole
+                 sign-off,
+                 FAIL on
+                 exceptions
+                 only
 ====  =========  ===========  ========  =======  ========  ========  =====  ===========  =======
 
 R6 builds no layout. It traces the stock final report's IR drop on the R5
@@ -71,7 +85,12 @@ stage's hold margin and is release 1.0 (*R7 Release 1.0*). R8 is release
 1.1, the sample-rate override as an ECO on the R7 layout (*R8 Sample-Rate
 Override as a Layout ECO*). R9 is the release run of release 1.1, which
 signed off both releases after the record's last missing row was written
-(*R9 Release 1.1*).
+(*R9 Release 1.1*). R10 is the 1.2 GHz grade, release 1.1's function laid
+out anew at 833 ps: its first layout closed timing at sign-off and missed
+only a port buffer, and its second, with the port buffers kept, passed every
+check of a whole sign-off but the reasons of six case-analysis lines, which
+were then written (*R10 The 1.2 GHz Grade, First Layouts*). Its figures are
+those of the sign-off command at 833 ps.
 
 Figures of R4 and R5 are the sign-off command's, on extracted parasitics.
 The second R5 line is the release run, which rebuilt the same layout from a
