@@ -97,3 +97,37 @@ R2   low       The draft ECO record named 14 added    Record R8 rebuilt from the
                buffer on the collar's functional
                input of coefficient bit 303
 ===  ========  =====================================  ======================================  ==========================================
+
+3 The 1.2 GHz Grade
+===================
+
+The plan of the 1.2 GHz grade (release 1.1's function at 833 ps on the 1.0
+outline and pins) was reviewed in the same way, against the requirements and
+the grade's limits. Its four findings are listed below.
+
+===  ========  =====================================  ======================================  ==========================================
+Id   Severity  Failing case                           Fix                                     Covering test or run
+===  ========  =====================================  ======================================  ==========================================
+G1   high      Link budgets scaled with the period    Budgets kept at 380, 470 and 425 ps     Sign-off timing of the grade with its
+               (336, 416 and 376 ps) let the block    in the grade's limits (Block            port budgets (``sdc`` and ``slack``,
+               take 387 ps of a setup-stream path     Specification 10.5)                     runs R10 and R11)
+               whose 470 ps route across the engine
+               does not shrink: 470 + 387 + 30 =
+               887 ps against 833 ps
+G2   medium    At about 197 mW the block's drop      Macro power scaled by 943/833 in the    Sign-off ``ir`` check of the grade;
+               grows, and the top's share under the   limits; the integration notes give      Integration Notes, section 8
+               1.0 split would total 2.2%             the grade's drop and the top's
+                                                      smaller share
+G3   medium    An RTL change that lengthens a reset   The grade is a drop-in with no change   Locked bench on the grade's RTL and on
+               or a handshake cannot be tested by     seen at the ports; internal changes     its synthesized and final netlists
+               the locked bench                       get unit tests                          (``bench`` and ``gatesim``); the grade
+                                                                                              changed no RTL, so no unit test was
+                                                                                              added
+G4   medium    The worst functional macro input       Macro input budget derived at 833 ps    ``make macro-setup`` on the grade (72.0
+               (102.8 ps at 943 ps) is about -7 ps    (Block Specification 10.5). Synthesis   ps at worst, run R10); cells against the
+               at 833 ps against 40 ps, and Vt        and repair at 833 ps shortened the      ceiling (104,119 of 106,000, run R10)
+               swaps cannot reach the collar or the   rate-map path by 73 ps, so no
+               hold padding                           register was moved; hold padding kept
+                                                      at 13 ps for a skew within 2 ps of
+                                                      1.0's
+===  ========  =====================================  ======================================  ==========================================

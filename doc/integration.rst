@@ -239,19 +239,90 @@ Item                      Passes when
                           controller's address counter in the DEF.
 ``memory_bist_length``    The longest group's length equals the map's
                           ``bist_done`` and the bench's BIST figure.
+``pin_order_reference``   Every pin has the edge, position, layer and centre
+                          that it has in the routed DEF of release 1.0.
+                          Only the 1.2 GHz grade's check has this item.
 ========================  ===================================================
 
 On the R5 layout (``make handoff-check`` at commit a0582a6) and on the
 layout of release 1.0 (commit 379d014) 92 of the 93 items pass. ``gds_macros`` stays open,
 since the four macro cells have no layout in the GDS.
 
+The 1.2 GHz grade, release 1.1's function laid out anew at a period of
+833 ps, has a package of its own. ``make fast-handoff`` writes the same files
+to ``build/handoff_fast`` from the grade's routed results and constraints,
+and ``make fast-handoff-check`` checks them against the grade's DEF, with the
+timing items at the grade's period in func and bist. The grade keeps the
+pins of release 1.0, so its check adds ``pin_order_reference``, for 94 items
+in all. On the grade's layout of run R10, 93 of the 94 items pass and
+``gds_macros`` stays open. Read with the grade's constraints, the layouts of
+release 1.0 and release 1.1 pass 92 of the 94 items. ``gds_macros`` stays
+open there too, and ``sdc_flow`` fails because the flow's own constraints
+of those layouts are at 943 ps.
+
 Two limits of the views:
 
-* Another timer may read ``bist_done`` differently. In func mode at SS,
-  OpenROAD's timer reads its window 10.3 ps narrower at the late end and
-  15.3 ps at the early end than the flow's timer (459.2 against 469.5 ps,
-  373.5 against 358.2 ps), on the OR3 gate that joins the three
-  controllers' done bits. The views carry the wider window.
+* Another timer may read ``bist_done`` differently. In func mode at SS on
+  the layout of release 1.0, OpenROAD's timer reads its window 10.3 ps
+  narrower at the late end and 15.3 ps at the early end than the flow's
+  timer (459.2 against 469.5 ps, 373.5 against 358.2 ps, ``make
+  bist-done-window`` in run R10, equal to the R5 figures), on the OR3 gate
+  that joins the three controllers' done bits. Section 8 gives the 1.2 GHz
+  grade's figures. The views carry the wider
+  window. ``make bist-done-window`` gives both timers' figures for the
+  routed layout in ``RESULTS``, and ``make fast-bist-done-window`` for the
+  1.2 GHz grade at its period.
 * OpenROAD's timer leaves the registers behind a clock gate whose enable or
   test enable is held at 1 without a clock, so it cannot serve as the
   reference in shift and bist modes; the check does not use it.
+
+8 The 1.2 GHz Grade
+===================
+
+The 1.2 GHz grade runs release 1.1's function at a period of 833 ps. Its
+outline, pins, pin order, keep-out, supply straps and link budgets are those
+of release 1.0, so a top built for 1.0 takes it without a change to its
+floorplan, and sections 2, 5 and 6 hold for it unchanged. The differences
+for the top are listed below, with the grade's figures from its whole
+sign-off run in run R10 (*R10 The 1.2 GHz Grade, First Layouts*).
+
+=================================  ===================  ===================
+Item                               Release 1.0          1.2 GHz grade
+=================================  ===================  ===================
+Period, func and bist              943 ps               833 ps
+Setup slack inside, SS             +40.5 ps             +28.0 ps
+Hold slack inside, FF              +11.2 ps             +10.4 ps
+Power, workload                    177.9 mW             203.5 mW
+Static drop, VDD                   1.12% (7.9 mV)       1.32% (9.2 mV)
+Static drop, VSS                   1.25% (8.8 mV)       1.36% (9.5 mV)
+Top's share of the 2%, VDD         6.1 mV (0.88%)       4.7 mV (0.68%)
+Top's share of the 2%, VSS         5.2 mV (0.75%)       4.4 mV (0.64%)
+Cells as placed                    99,744               104,119
+=================================  ===================  ===================
+
+The port budgets stay at 380 ps on the tile link, 470 ps on the setup
+stream and 425 ps on the quad link, so the block keeps 423, 333 and 378 ps
+inside, 110 ps less on each than at 943 ps. The top must still meet them
+at the shorter period. Other ports, and every port in scan shift, keep half
+their mode's period.
+
+The grade's drop is larger because its current is. The macro access power
+of the specification scales with the clock (2.84 mW per 256x64 macro and
+1.70 mW per other macro), and the logic switches 13% faster. The grid is
+that of 1.0 and was not widened, so the top's share of the 2% shrinks to
+what is left, 4.7 mV on VDD and 4.4 mV on VSS. The feed of section 3 holds:
+every M9 strap must be held at the supply along its whole length.
+
+Hold inside the grade is 10.4 ps at FF in func and shift mode, at the
+staging macros' write data from the derivative unit, and 11.2 ps in bist
+mode, at the west controller's write data into ``u_tileq4``. The routed
+repair keeps the margin of 13 ps of 1.0, so the derivation of section 4
+holds with a top hold uncertainty of up to 18 ps.
+
+The grade's hand-off package is written by ``make fast-handoff`` to
+``build/handoff_fast`` and checked by ``make fast-handoff-check`` (section
+7). ``bist_done`` reads at SS in func mode 436.2 ps late and 325.8 ps early
+in the flow's timer, and OpenROAD's timer reads a window 4.9 ps narrower at
+the late end and 20.9 ps at the early end (431.2 and 346.7 ps, ``make
+fast-bist-done-window`` on the grade's layout, run R10). The views carry the
+flow's figures.

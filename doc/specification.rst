@@ -735,6 +735,58 @@ the Liberty figure, which charges about 2.85 mW per macro clock pin at
 1.06 GHz. The IR check therefore sees about 126 mW of macro power and an
 estimated 40 to 60 mW of logic, about 180 mW in all.
 
+10.5 The 1.2 GHz grade
+----------------------
+
+The 1.2 GHz grade carries the function of release 1.1 at a period of
+833 ps. It is laid out anew from synthesis on the outline, pins, floorplan
+and power grid of 1.0, so the top can take either grade without a change to
+its floorplan. The corners, uncertainty, derates and the other targets of
+section 2 are those of 1.0. The grade's cycle budget is set below.
+
+=========================================  ==========
+Item                                       Figure
+=========================================  ==========
+Period                                     833 ps
+Setup uncertainty                          30 ps
+Macro clock to output (218 ps, plus 10%)   240 ps
+Logic after a macro read                   about 500 ps
+Launch to a functional macro input         713 ps or less
+Tile input to first flop                   423 ps
+Setup stream input to first flop           333 ps
+Output flop to quad_data                   378 ps
+Hold at FF, every mode                     10 ps or more
+=========================================  ==========
+
+The link budgets stay at 380, 470 and 425 ps, because the neighbours and the
+setup stream's route across the engine do not shrink with the clock. The
+block therefore keeps 833 - 380 - 30 = 423 ps on the tile link, 333 ps on
+the setup stream and 378 ps on the quad link, against 533, 443 and 488 ps at
+943 ps. Other ports keep half the period.
+
+A functional macro input must keep 40 ps of setup slack with the collar in.
+With the macro's setup time of 50 ps, a path from its launching flop to the
+macro pin may take 833 - 30 - 40 - 50 = 713 ps, less the lead of the macro's
+clock over that flop's. The tightest of these paths is the rate-map enable
+and address, which the tile-queue head forms through the bank and word
+select in the cycle of the read (section 3.2). That logic has no register
+of its own to move beside the macro. The tile-queue head sits in the west
+band and the rate-map pairs in the north-west corner, so the path crosses
+about a third of the core's height.
+
+Hold is padded in the routed repair with a margin of 13 ps, as in 1.0,
+which leaves at least 10 ps at FF in every mode for a top that times the
+block flat. The grade's clock tree is built with the 1.0 settings, and its
+skew at FF is within 2 ps of 1.0's (36.6 against 38.0 ps in the flow's
+final timing), so the margin is kept. Sign-off read 10.4 ps at FF on the
+grade (run R10).
+
+The macro access power of the specification scales with the clock, to
+2.84 mW per 256x64 macro and 1.70 mW per other macro (943/833 of the
+1.06 GHz figures, rounded up), 39.7 mW in all. The drop of each rail
+grows with the current, and the share of the 2% left to the top is smaller
+than for 1.0 (*cps_interp Integration Notes*, section 3).
+
 11 Releases
 ===========
 
