@@ -35,12 +35,14 @@ fast-design: $(FAST_DIR)/design.json
 # ----------------------------------------------------------------------------
 # The checks of 1.0 on the grade's netlist, its patched RTL, its own
 # sign-off timing and constraints, and the bench's BIST run at 833 ps.
+FAST_SIGNOFF_TIMING ?= build/signoff_fast_full/timing/func/SS/sta.tsv
+
 .PHONY: fast-checks
 fast-checks: eco-src
 	test -n "$(ECO_CHECK_RTL)"
 	$(MAKE) checks CHECK_DIR=build/checks_fast CHECK_RTL="$(ECO_CHECK_RTL)" \
 	    CHECK_NETLIST=$(FAST_RESULTS)/6_final.v CHECK_DEF=$(FAST_RESULTS)/6_final.def \
-	    SIGNOFF_TIMING=build/signoff_fast_full/timing/func/SS/sta.tsv \
+	    SIGNOFF_TIMING=$(FAST_SIGNOFF_TIMING) \
 	    FUNC_SDC=constraints/fast/cps_interp_func.sdc BENCH_PERIOD_NS=0.833
 
 # ----------------------------------------------------------------------------
