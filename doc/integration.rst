@@ -321,7 +321,10 @@ holds with a top hold uncertainty of up to 18 ps.
 
 The grade's hand-off package is written by ``make fast-handoff`` to
 ``build/handoff_fast`` and checked by ``make fast-handoff-check`` (section
-7). ``bist_done`` reads at SS in func mode 436.2 ps late and 325.8 ps early
+7). Its scan chains are stitched anew by location, 1,332 to 1,333 flops
+each, so their contents differ from 1.0's, and so does the polarity of
+the outputs of chains 2, 3, 4, 6, 7, 9 and 13. The top must take the chains from the grade's
+own scan map. The memory groups and march lengths are those of 1.0. ``bist_done`` reads at SS in func mode 436.2 ps late and 325.8 ps early
 in the flow's timer, and OpenROAD's timer reads a window 4.9 ps narrower at
 the late end and 20.9 ps at the early end (431.2 and 346.7 ps, ``make
 fast-bist-done-window`` on the grade's layout, run R10). The views carry the
