@@ -800,4 +800,7 @@ Release  Change
          Specification*, sections 4.3, 6.1 and 7.2), made as a functional
          change on the routed 1.0 layout. Every other part of the block is
          that of 1.0. Signed off by run R9.
+1.2      Adds the 1.2 GHz grade (section 10.5), release 1.1's function laid
+         out anew at 833 ps on the 1.0 outline and pins. Releases 1.0 and
+         1.1 are unchanged. All three signed off by run R11.
 =======  =====================================================================

@@ -76,6 +76,15 @@ R10   e486563    1.2 GHz      +28.0     0        +10.4 FF  0         0      16,4
                  FAIL on
                  exceptions
                  only
+R11   715d9ee    release 1.2  +28.0     0        +10.4 FF  0         0      16,424       104,119
+                 from a
+                 clean
+                 clone,
+                 SIGNOFF
+                 PASS for
+                 1.0, 1.1
+                 and the
+                 grade
 ====  =========  ===========  ========  =======  ========  ========  =====  ===========  =======
 
 R6 builds no layout. It traces the stock final report's IR drop on the R5
@@ -90,7 +99,9 @@ out anew at 833 ps: its first layout closed timing at sign-off and missed
 only a port buffer, and its second, with the port buffers kept, passed every
 check of a whole sign-off but the reasons of six case-analysis lines, which
 were then written (*R10 The 1.2 GHz Grade, First Layouts*). Its figures are
-those of the sign-off command at 833 ps.
+those of the sign-off command at 833 ps. R11 is the release run of release
+1.2, which rebuilt all three layouts byte for byte and signed each one off
+(*R11 Release 1.2*); its row gives the grade's figures.
 
 Figures of R4 and R5 are the sign-off command's, on extracted parasitics.
 The second R5 line is the release run, which rebuilt the same layout from a

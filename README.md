@@ -8,7 +8,8 @@ rates, folds the tile's coverage into coarse pixels and quads, and sends
 perspective-correct barycentrics and their derivatives to the wave launcher,
 one coarse quad every two cycles. It is one flat ASAP7 block at 943 ps
 (1.06 GHz) with twenty SRAM macros, three memory BIST controllers and sixteen
-scan chains. The GPU places eight copies.
+scan chains, and has a 1.2 GHz grade at 833 ps on the same outline and
+pins. The GPU places eight copies.
 
 ![Routed layout of cps_interp](doc/images/cps_interp_routed.png)
 
@@ -80,6 +81,53 @@ so every figure that rests on them is an estimate: setup and hold on macro
 paths (timed with the views derated by 10% each way), the macro input setup
 slack, power and IR drop.
 
+### 1.2 GHz grade
+
+The 1.2 GHz grade carries release 1.1's function at 833 ps. It is laid out
+anew from synthesis in its own work folder, on the outline, pins, floorplan
+and flow of 1.0 (*cps_interp Block Specification*, section 10.5), so the
+top can take either grade without a change to its floorplan. Its first
+layout closed timing at sign-off and missed one port buffer, and its second,
+with the port buffers kept, passed every check of a whole sign-off but the
+written reasons of six case-analysis lines, which were then added without a
+change to the layout (run R10, *R10 The 1.2 GHz Grade, First Layouts*).
+
+**Release 1.2 is commit 715d9ee, and it is signed off.** It adds the
+1.2 GHz grade to releases 1.0 and 1.1. Its release run (run R11, *R11
+Release 1.2*) was `make release` on a clean clone of that commit beside the
+locked limits, with an empty build folder: it rebuilt all three layouts
+byte for byte and gave SIGNOFF PASS for 1.0 (29 checks), for 1.1 (30) and
+for the grade `cps_interp-fast` (30, the frozen check of ports, pins, pin
+order and outline against 1.0 and the record among them). Both netlists
+were proved equal to the patched RTL. The project's checks passed on all
+three, except the flow's own macro input estimate on the grade, listed
+under Open below, so `make release` ended with a non-zero status after the
+three verdicts. The grade's hand-off package (`make fast-handoff-check`)
+passes 93 of its 94 items, `gds_macros` open.
+
+The grade's targets and figures are set beside those of 1.0 below. The
+figures are those of run R10 (commit e486563), and the release run R11
+rebuilt that layout byte for byte and gave the same.
+
+| Target | 1.0 specification | 1.0 measured (R7) | Grade specification | Grade measured (R10) |
+|---|---|---|---|---|
+| Core clock, func and bist, SS | 943 ps | +40.5 ps setup slack | 833 ps | +28.0 ps setup slack |
+| Scan shift clock, SS | 4.0 ns | +1,522.9 ps | 4.0 ns | +1,645.2 ps |
+| Hold, every mode, FF | 10 ps kept for the top | +11.2 ps | 10 ps kept for the top | +10.4 ps |
+| Link budgets, tile, setup, quad | 380, 470, 425 ps | met | 380, 470, 425 ps | met |
+| Port register skew | 5% of the period | 16.4 ps | 5% of the period (41.7 ps) | 18.8 ps |
+| Macro input setup slack, collars in | 40 ps | 102.8 ps | 40 ps | 72.0 ps (flow estimate 36.7 ps, listed) |
+| Throughput | 950 beats per 1,000 cycles | 1,000 | 950 | 1,000 |
+| BIST length, also on the final netlist | 12,000 cycles | 5,126 | 12,000 cycles | 5,126 |
+| Cells as placed | at most 106,000 | 99,744 | at most 106,000 | 104,119 |
+| Outline | at most 45,903 um2 | 45,902 um2 | at most 45,903 um2, as 1.0 | 45,902 um2, pins and pin order as 1.0 |
+| SLVT share | at most 28% | 8.4% | at most 28% | 10.9% |
+| Scan | 16 chains within 2% | 1,332 to 1,333 | 16 chains within 2% | 1,332 to 1,333 |
+| Power, workload at TT | -- | 177.9 mW | -- | 203.5 mW |
+| Static IR drop per rail | 2% | 1.25% | 2% | 1.36% (VSS), 1.32% (VDD) |
+| Router violations, DRC, LVS | none beyond a stock block's | 0, pass, pass | as 1.0 | 0, pass, pass |
+| Mutants caught | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | as 1.0 | 27 of 30, 19 of 20 |
+
 ## Open
 
 - Release 1.1: each of chains 4, 7 and 9 gained a flop in the ECO, which
@@ -93,7 +141,17 @@ slack, power and IR drop.
   Notes*, section 7).
 - `bist_done`: another timer may read its window in func mode narrower than
   the flow's timer and the views do, by 10.3 ps late and 15.3 ps early at SS
-  on the R5 layout (*cps_interp Integration Notes*, section 7).
+  on the release 1.0 layout, and by 4.9 ps late and 20.9 ps early on the
+  1.2 GHz grade (run R10, `make bist-done-window` and `make
+  fast-bist-done-window`; *cps_interp Integration Notes*, sections 7 and 8).
+- 1.2 GHz grade: the flow's own estimate of the macro input slack, with
+  placement parasitics, reads 36.7 ps at worst against the 40 ps required,
+  while sign-off's extracted timing gives 72.0 ps, the judged figure. The
+  estimate prices the clock wires higher than extraction does; the miss is
+  listed in `signoff/pending`.
+- 1.2 GHz grade: its static drop is 1.36% on VSS, which leaves the top
+  4.4 mV (0.64%) of the 2%, against 5.2 mV for 1.0 (*cps_interp
+  Integration Notes*, section 8).
 - The block's IR figure assumes that the top feeds every M9 strap of each
   rail along its whole length. A top that joins the straps only at the
   block's edges leaves the block at 6.3% and 6.7%, over the limit
@@ -131,7 +189,11 @@ SPEF, SDC per mode, pin order, scan chain map and memory BIST map) to
 `build/handoff`. Release 1.1 has `eco-src` (the patched sources in
 `build/eco/src`), `eco-layout`, `eco-equivalence`, `eco-checks` and
 `eco-handoff`, and `make signoff` and `make release` sign off 1.0 and then
-1.1. Results go to `build/`.
+1.1. The 1.2 GHz grade has `fast-gds` (and each stage as `fast-synth` to
+`fast-finish`), `fast-equivalence`, `fast-checks`, `fast-handoff`,
+`fast-handoff-check`, `fast-bist-done-window` and `fast-picture`, with its
+results in `build/fast`, and `make signoff` and `make release` sign off the
+grade after 1.1. Results go to `build/`.
 
 Needed tools, all installed on the development machines: the `signoff`
 command (the project's sign-off), the synthesis, place-and-route, simulation
