@@ -10,6 +10,8 @@ include $(sort $(wildcard tools/*.mk))
 include eco/eco.mk
 include flow/fast/fast.mk
 include flow/fast/handoff.mk
+include flow/lowpower/lowpower.mk
+include flow/lowpower/handoff.mk
 
 MAX_ROUTING_LAYER := $(shell sed -n 's/^export MAX_ROUTING_LAYER *= *//p' flow/config.mk)
 CHECK_FLOORPLAN    = FLOW_HOME=$(FLOW_HOME) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
@@ -67,13 +69,14 @@ SIGNOFF_ARGS  ?=
 
 # Release 1.0 is signed off first, then release 1.1, the ECO on its routed
 # layout, with that release's own equivalence check and the project's checks
-# on its netlist, and last the 1.2 GHz grade with its own checks. Every step
-# runs, whatever an earlier one found.
-ECO_SIGNOFF    = signoff/cps_interp_eco.toml
-FAST_SIGNOFF   = signoff/cps_interp_fast.toml
+# on its netlist, then the 1.2 GHz grade and last the low-power build, each
+# with its own checks. Every step runs, whatever an earlier one found.
+ECO_SIGNOFF      = signoff/cps_interp_eco.toml
+FAST_SIGNOFF     = signoff/cps_interp_fast.toml
+LOWPOWER_SIGNOFF = signoff/cps_interp_lowpower.toml
 
 .PHONY: signoff
-signoff: $(RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds fast-gds
+signoff: $(RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds fast-gds lowpower-gds
 	status=0; \
 	    signoff run -j $(SIGNOFF_JOBS) signoff/cps_interp.toml $(SIGNOFF_ARGS) --out build/signoff_full || status=$$?; \
 	    $(MAKE) checks || status=1; \
@@ -85,6 +88,10 @@ signoff: $(RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds fast-gds
 	    signoff run -j $(SIGNOFF_JOBS) $(FAST_SIGNOFF) $(SIGNOFF_ARGS) --out build/signoff_fast_full || status=1; \
 	    $(MAKE) fast-equivalence || status=1; \
 	    $(MAKE) fast-checks || status=1; \
+	    $(MAKE) lowpower-src || status=1; \
+	    signoff run -j $(SIGNOFF_JOBS) $(LOWPOWER_SIGNOFF) $(SIGNOFF_ARGS) --out build/signoff_lowpower_full || status=1; \
+	    $(MAKE) lowpower-equivalence || status=1; \
+	    $(MAKE) lowpower-checks || status=1; \
 	    exit $$status
 
 .PHONY: release
@@ -139,7 +146,7 @@ ci-flow:
 	$(MAKE) early
 
 .PHONY: all
-all: test gds handoff fast-gds fast-handoff
+all: test gds handoff fast-gds fast-handoff lowpower-gds lowpower-handoff
 
 # ----------------------------------------------------------------------------
 # Model, bench and mutants
@@ -179,7 +186,8 @@ $(CELL_MODELS): checks/cell_models.tcl
 # Setup slack into the macros, from the sign-off's timing of the func mode
 # at SS, or as the flow's own estimate from the DEF.
 SIGNOFF_TIMING ?= $(wildcard build/signoff*/timing/func/SS/sta.tsv build/signoff/*/timing/func/SS/sta.tsv)
-MACRO_SETUP     = python3 checks/macro_setup.py --liberty $(LIBERTY_DIR)
+MACRO_GATES    ?= 0
+MACRO_SETUP     = python3 checks/macro_setup.py --liberty $(LIBERTY_DIR) --gates $(MACRO_GATES)
 
 .PHONY: macro-setup
 macro-setup:

@@ -9,6 +9,7 @@ import re
 import sys
 
 LIMIT_PS = 40.0
+GATE_ENABLE = re.compile(r"^u_\w+\.u_(read_|write_)?clock_gate\.u_icg/ENA$")
 MACROS = ("fakeram7_256x32", "fakeram_256x64", "fakeregfile_64x64", "fakeregfile_128x64")
 
 
@@ -47,7 +48,18 @@ def liberty_inputs(path):
 
 def judged_pin(pin, inputs):
     """Whether an instance pin such as u_x.u_macro/addr_in[3] is a macro input."""
-    return pin.rsplit("/", 1)[-1].split("[")[0] in inputs
+    return pin.rsplit("/", 1)[-1].split("[")[0] in inputs and "/" in pin and pin.rsplit("/", 1)[0].endswith("u_macro")
+
+
+def gate_pin(pin):
+    """Whether a pin is the enable of a macro clock gate."""
+    return GATE_ENABLE.match(pin) is not None
+
+
+def gate_item(found, expected, label):
+    """The count of macro clock gate enables against the build's."""
+    return report(len(found) == expected, "macro_gates",
+                  f"{label}: {len(found)} macro clock gate enables with a setup path, {expected} expected")
 
 
 # ----------------------------------------------------------------------------
@@ -94,9 +106,10 @@ def signoff(arguments, inputs):
     print(f"macro_setup: sign-off timing from {path}")
 
     expected = {row[1] for row in rows if row[0] == "macro_pin" and len(row) > 1 and judged_pin(row[1], inputs)}
+    gates = {row[5] for row in rows if row[0] == "slack" and len(row) >= 6 and row[1] == "max" and gate_pin(row[5])}
     slacks = {}
     for row in rows:
-        if row[0] == "slack" and len(row) >= 6 and row[1] == "max" and row[5] in expected:
+        if row[0] == "slack" and len(row) >= 6 and row[1] == "max" and (row[5] in expected or row[5] in gates):
             try:
                 slack = 1000.0 * float(row[4])
             except ValueError:
@@ -105,8 +118,10 @@ def signoff(arguments, inputs):
     without = expected - set(slacks)
 
     misses, macros = macro_items(slacks, set(), without, "sign-off")
+    macros -= len(gates)
+    misses += gate_item(gates, arguments.gates, "sign-off")
     misses += report(bool(expected) and bool(slacks), "macro_pins",
-                     f"{len(expected)} input pins on {macros} macros, {len(slacks)} with a setup path, {len(without)} "
+                     f"{len(expected)} input pins on {macros} macros, {len(slacks) - len(gates)} with a setup path, {len(without)} "
                      f"without (constant in func mode, or unconstrained, which the sign-off's own check judges)")
     return misses
 
@@ -132,7 +147,7 @@ def estimate(arguments, inputs):
         if line.startswith("#"):
             continue
         fields = line.split("\t")
-        if len(fields) != 2 or not judged_pin(fields[0], inputs):
+        if len(fields) != 2 or not (judged_pin(fields[0], inputs) or gate_pin(fields[0])):
             misses += report(False, "macro_setup", f"unread line in {arguments.report}: {line}")
             continue
         pin, value = fields
@@ -151,7 +166,11 @@ def estimate(arguments, inputs):
 
     found, macros = macro_items(slacks, constant, unconstrained, "estimate")
     misses += found
-    detail = (f"{len(slacks) + len(constant) + len(unconstrained)} input pins on {macros} macros, {len(slacks)} timed, "
+    gates = {pin for pin in slacks if gate_pin(pin)}
+    macros -= len(gates)
+    misses += gate_item(gates, arguments.gates, "estimate")
+    detail = (f"{len(slacks) - len(gates) + len(constant) + len(unconstrained)} input pins on {macros} macros, "
+              f"{len(slacks) - len(gates)} timed, "
               f"{len(constant)} constant in func mode, {len(unconstrained)} unconstrained")
     if unconstrained:
         detail += f" ({', '.join(sorted(unconstrained)[:3])})"
@@ -162,6 +181,7 @@ def estimate(arguments, inputs):
 def main():
     parser = argparse.ArgumentParser(description="Setup slack into the macros' input pins")
     parser.add_argument("--liberty", required=True, help="folder of the macros' Liberty files")
+    parser.add_argument("--gates", type=int, default=0, help="macro clock gates that the build holds")
     modes = parser.add_subparsers(dest="mode", required=True)
     mode = modes.add_parser("signoff", help="timing facts of sign-off runs; the newest with slack is read")
     mode.add_argument("reports", nargs="*")

@@ -86,6 +86,20 @@ foreach inst [$block getInsts] {
         incr pins
     }
 }
+# Enables of the macro clock gates, which the same margin holds
+foreach inst [$block getInsts] {
+    if {![regexp {^u_\w+\.u_(read_|write_)?clock_gate\.u_icg$} [$inst getName]]} {
+        continue
+    }
+    set pin [get_pins -quiet "[$inst getName]/ENA"]
+    if {$pin eq ""} {
+        puts $output "[$inst getName]/ENA\tmissing"
+        continue
+    }
+    puts $output "[get_full_name $pin]\t[get_property $pin slack_max]"
+    incr pins
+}
+
 puts $output "# end, $pins pins"
 close $output
 puts "macro_setup: $pins macro input pins written to $::env(REPORT_FILE)"

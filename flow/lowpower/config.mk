@@ -1,0 +1,12 @@
+# ============================================================================
+# config.mk : flow settings of the low-power build
+# ============================================================================
+
+# The low-power build keeps the outline, pins, floorplan, constraints and
+# flow of release 1.0 and changes what is set below.
+include flow/config.mk
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+export POST_FLOORPLAN_TCL             = flow/lowpower/floorplan.tcl
