@@ -14,9 +14,9 @@ CHECK_DEF      ?= $(if $(wildcard $(ROUTED_BASE).def),$(ROUTED_BASE).def,build/f
 
 CHECK_RTL       = $(shell sed -e 's|//.*||' -e 's|\#.*||' rtl/files.f)
 MACRO_MODELS    = $(sort $(wildcard rtl/macros/*.v))
-KIT_SEQ_MODEL   = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+KIT_SEQ_MODEL   = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v checks/icg_macro_models.v
 CELL_MODELS     = $(CHECK_DIR)/cell_models.v
-NETLIST_MODELS  = $(CELL_MODELS) checks/icg_models.v $(MACRO_MODELS)
+NETLIST_MODELS  = $(CELL_MODELS) checks/icg_models.v checks/icg_macro_models.v $(MACRO_MODELS)
 
 # Four-state throughout, every register and memory from X.
 POPPY_SIM       = timeout $(CHECK_TIMEOUT) poppy sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) \
@@ -111,3 +111,42 @@ $(BENCH_BIST_LOG): $(CHECK_RTL) $(MACRO_MODELS) tb/cps_interp_tb.sv
 	$(POPPY_SIM) --top cps_interp_tb $(CHECK_RTL) $(MACRO_MODELS) $(KIT_SEQ_MODEL) tb/cps_interp_tb.sv \
 	    +test=bist +period_ns=$(BENCH_PERIOD_NS) > $@.run 2>&1; \
 	    status=$$?; tail -3 $@.run; test $$status -eq 0 && mv $@.run $@
+
+# ----------------------------------------------------------------------------
+# Unit benches of the low-power build's macro clock gates
+# ----------------------------------------------------------------------------
+# The benches live in the patched copy and name their files from its root.
+# Each prints BENCH PASS as its last line.
+LOWPOWER_UNIT   = cps_macro_clock_gate:cps_macro_clock_gate_tb cps_interp_macro_clocks:cps_interp_macro_clocks_tb \
+                  cps_sram:cps_sram_tb cps_mbist:cps_mbist_tb cps_interp:cps_interp_bist_tb
+LOWPOWER_BAD    = $(LOWPOWER_DIR)/unit_bad
+
+# $(1) is the copy's root, $(2) the folder of the logs.
+define lowpower_unit
+	mkdir -p $(2); failed=""; for bench in $(LOWPOWER_UNIT); do \
+	    folder=$${bench%%:*}; top=$${bench##*:}; \
+	    ( cd $(1) && FLOW_HOME=$(FLOW_HOME) timeout 600 poppy sim -f tests/unit/$$folder/files.f --top $$top --seed 1 \
+	        --threads $(CHECK_THREADS) ) > $(2)/$$folder.log 2>&1; status=$$?; \
+	    if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(2)/$$folder.log)" = "BENCH PASS" ]; then \
+	        echo "PASS $$folder"; else echo "FAIL $$folder"; failed="$$failed $$folder"; fi; \
+	done; test -z "$$failed"
+endef
+
+.PHONY: lowpower-unit
+lowpower-unit: lowpower-src
+	@$(call lowpower_unit,$(LOWPOWER_SRC),$(LOWPOWER_DIR)/unit)
+
+# The coefficient macros' gate enable tied high must fail both benches of
+# the gates and leave the others passing.
+.PHONY: lowpower-unit-bad
+lowpower-unit-bad: lowpower-src
+	rm -rf $(LOWPOWER_BAD) && mkdir -p $(LOWPOWER_BAD)
+	cp -a $(LOWPOWER_SRC)/rtl $(LOWPOWER_SRC)/tests $(LOWPOWER_BAD)/
+	sed -i 's/wire clock_enable = macro_ce & ~reset;/wire clock_enable = 1'"'"'b1;/' $(LOWPOWER_BAD)/rtl/cps_sram_coeff.v
+	! cmp -s $(LOWPOWER_SRC)/rtl/cps_sram_coeff.v $(LOWPOWER_BAD)/rtl/cps_sram_coeff.v
+	! { $(call lowpower_unit,$(LOWPOWER_BAD),$(LOWPOWER_BAD)/logs); } > $(LOWPOWER_BAD)/check.log 2>&1
+	cat $(LOWPOWER_BAD)/check.log
+	test "$$(grep -c '^FAIL' $(LOWPOWER_BAD)/check.log)" -eq 2
+	grep -q '^FAIL cps_macro_clock_gate$$' $(LOWPOWER_BAD)/check.log
+	grep -q '^FAIL cps_interp_macro_clocks$$' $(LOWPOWER_BAD)/check.log
+	@echo "lowpower-unit-bad: the gate enable tied high failed both gate benches, as expected"
