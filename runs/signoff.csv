@@ -33,6 +33,23 @@ cps_interp-fast,setup_slack_ns,0.027967
 cps_interp-fast,synth_cells,93028
 cps_interp-fast,timed_endpoints,132953
 cps_interp-fast,wire_length_um,586308
+cps_interp-lowpower,bench_beats_per_kcycle,1000
+cps_interp-lowpower,bench_bist_cycles,5126
+cps_interp-lowpower,bench_cycles,5047
+cps_interp-lowpower,bench_idle_tile_to_beat_cycles,35
+cps_interp-lowpower,bench_small_beats_per_kcycle,667
+cps_interp-lowpower,cell_area_um2,16264.8
+cps_interp-lowpower,core_area_um2,44962.5
+cps_interp-lowpower,die_area_um2,45902.2
+cps_interp-lowpower,excepted_endpoints,0
+cps_interp-lowpower,exceptions,9
+cps_interp-lowpower,hold_slack_ns,0.011759
+cps_interp-lowpower,period_ns,0.943
+cps_interp-lowpower,power_mw,127.618
+cps_interp-lowpower,setup_slack_ns,0.033611
+cps_interp-lowpower,synth_cells,90877
+cps_interp-lowpower,timed_endpoints,133046
+cps_interp-lowpower,wire_length_um,577033
 cps_interp-rel11,bench_beats_per_kcycle,1000
 cps_interp-rel11,bench_bist_cycles,5126
 cps_interp-rel11,bench_cycles,5047
