@@ -87,10 +87,10 @@ Id   Severity  Failing case                           Fix                       
 R1   low       Interface Specification 7.1 said a     7.1 now says the write records the      Bench run ``override_slots`` (a draw-state
                plane write records the current draw   draw state copied at beat 2 (4.3)       packet while the plane word waits for its
                state. With the slot live and a                                                slot); the text itself has no test
-               draw-state packet setting the override
-               while the plane word waits, that
-               reading gives 1 where the RTL and the
-               model give 0
+               draw-state packet setting the
+               override while the plane word waits,
+               that reading gives 1 where the RTL
+               and the model give 0
 R2   low       The draft ECO record named 14 added    Record R8 rebuilt from the database     Sign-off ``frozen`` figures of the
                cells with hold buffers on scan links  that was signed off, naming the buffer  release run (cells added, at most 20)
                only; the database holds one more      on that net
@@ -114,7 +114,7 @@ G1   high      Link budgets scaled with the period    Budgets kept at 380, 470 a
                whose 470 ps route across the engine
                does not shrink: 470 + 387 + 30 =
                887 ps against 833 ps
-G2   medium    At about 197 mW the block's drop      Macro power scaled by 943/833 in the    Sign-off ``ir`` check of the grade;
+G2   medium    At about 197 mW the block's drop       Macro power scaled by 943/833 in the    Sign-off ``ir`` check of the grade;
                grows, and the top's share under the   limits; the integration notes give      Integration Notes, section 8
                1.0 split would total 2.2%             the grade's drop and the top's
                                                       smaller share
@@ -130,4 +130,45 @@ G4   medium    The worst functional macro input       Macro input budget derived
                hold padding                           register was moved; hold padding kept
                                                       at 13 ps for a skew within 2 ps of
                                                       1.0's
+===  ========  =====================================  ======================================  ==========================================
+
+4 The Low-Power Build
+=====================
+
+The plan of the low-power build (release 1.1's function at 943 ps with a
+clock gate on every macro clock pin, Block Specification 10.6) was reviewed
+in the same way, against the requirements, the plan and the build's limits,
+with the power estimate recomputed from the macros' Liberty and the
+workload. Its four findings are listed below.
+
+===  ========  =====================================  ======================================  ==========================================
+Id   Severity  Failing case                           Fix                                     Covering test or run
+===  ========  =====================================  ======================================  ==========================================
+P1   high      The wrapper's fixed ``ICGx1``, which   A drive-sized kit gate for each macro   Sign-off ``clocks``, ``electrical`` and
+               repair does not size and the tree      clock pin, kept out of repair; the      ``slack`` on the low-power build;
+               does not buffer, gives about 380 ps    tree is balanced through it, so its     ``make lowpower-checks`` (macro inputs
+               of slew and 193 ps of delay at SS      clock pin comes early by its own        and the 31 gate enables at 40 ps); cells
+               into a 25 fF macro clock pin;          delay; enable budgets derived from      against the ceiling (runs R13, R14)
+               balanced as a register it leaves       Liberty and held to 40 ps. The DC
+               about -71 ps of hold at every macro    gates of the plan's range take 30 to
+               input and 5,400 more hold buffers,     45 ps more enable setup than
+               and pulled early the rate-map enable   ``ICGx5_ASAP7_75t_SL``, which is
+               is about -103 ps                       used (Block Specification 10.6)
+P2   medium    An enable registered from a valid      Each enable is the macro pin that       Unit benches ``cps_macro_clock_gate``
+               tile at the queue head opens the       names the access, after the collar,     and ``cps_interp_macro_clocks`` (an
+               coefficient gates in about 95% of      in the same cycle                       edge only in access cycles); sign-off
+               the workload's cycles, about 13 mW                                             power with its breakdown (run R14)
+               lost, about 152 mW with the rate-map
+               gates alike
+P3   medium    A larger share of the 2% for the top,  The top's share stays at release        Sign-off ``ir``; ``make lowpower-ir``,
+               taken from the workload's lower        1.1's 6.1 and 5.2 mV                    the drop with every macro gate open;
+               drop, fails on a stream of one-quad                                            Integration Notes, section 9
+               tiles, which opens the gated pins
+               half the time: 2.14% on VDD and
+               2.16% on VSS
+P4   low       A mutant that holds a new enable high  Enables small and in one place, one     Sign-off ``mutants`` on the low-power
+               adds only idle edges, which no port    AND in each wrapper; mutants run on     RTL before the layout (run R14); the
+               shows; if the proof does not finish    the patched RTL before the layout; a    surviving reset term is caught by both
+               for two of them, the general draw      survivor gets a unit test and a row     unit benches and listed in the open
+               falls to 25 of 30 against 26           in the open items                       items
 ===  ========  =====================================  ======================================  ==========================================

@@ -329,3 +329,61 @@ in the flow's timer, and OpenROAD's timer reads a window 4.9 ps narrower at
 the late end and 20.9 ps at the early end (431.2 and 346.7 ps, ``make
 fast-bist-done-window`` on the grade's layout, run R10). The views carry the
 flow's figures.
+
+9 The Low-Power Build
+=====================
+
+The low-power build runs release 1.1's function at 943 ps with a clock gate
+on every macro clock pin (*cps_interp Block Specification*, section 10.6).
+Its outline, pins, pin order, keep-out, supply straps, link budgets and
+modes are those of release 1.0, so a top built for 1.0 or 1.1 takes it
+without a change to its floorplan, and sections 2 to 6 hold for it
+unchanged. The differences for the top are listed below, with the build's
+figures from its whole sign-off in run R14 (*R14 Low-Power Build,
+Attempt 2*).
+
+=================================  ===================  ===================
+Item                               Release 1.1          Low-power build
+=================================  ===================  ===================
+Power, workload                    177.9 mW             127.6 mW
+Setup slack inside, SS             +40.5 ps             +33.6 ps
+Hold slack inside, FF              +10.8 ps             +11.8 ps
+Static drop, VDD, workload         1.12% (7.9 mV)       0.83% (5.8 mV)
+Static drop, VSS, workload         1.25% (8.8 mV)       0.88% (6.1 mV)
+Static drop, every gate open       as above             0.83%, 0.88%
+Top's share of the 2%, VDD         6.1 mV (0.88%)       6.1 mV (0.88%)
+Top's share of the 2%, VSS         5.2 mV (0.75%)       5.2 mV (0.75%)
+Cells as placed                    99,759               102,562
+=================================  ===================  ===================
+
+The saving comes from the macros' clock pins, which the kit's Liberty
+models charge 1.345 pJ for every edge, whether or not the macro is enabled.
+A gated pin draws only in the cycles that access it. A memory whose own
+model charges little for a deselected edge would show a smaller saving on
+the same gates, so the figure rests on the kit's abstract models and is an
+estimate, like every figure that rests on the macros.
+
+The block's current follows its traffic more closely than 1.1's. On the
+workload a tile is admitted about every 11 cycles. A sustained stream of
+one-quad tiles admits one every second cycle and opens the gated pins half
+the time, about 22 mW more, and BIST opens every gate. The drop with every
+macro gate open is therefore the one that the top must allow for. With
+every macro's clock running, at 179.0 mW, the project's IR trace of the
+build reads the same worst drop as on the workload, 5.8 mV on VDD and
+6.1 mV on VSS, because the worst points lie in the logic near the north
+edge and not at the macros (run R14). The top's share of the 2% stays at
+release 1.1's, 6.1 mV on VDD and 5.2 mV on VSS, which leaves the block more
+than it uses. The feed of section 3 holds: fed only at the straps' ends,
+the block alone reads 6.2% on VDD and 6.8% on VSS with every gate open.
+
+In scan shift and capture (``scan_en`` or ``test_mode`` at 1) every gate is
+open, and in bist mode each gate follows its controller's accesses, so the
+chains shift and the march runs as in 1.1, in 5,126 cycles. While the block
+is in reset its macros get no clock edge. The scan chains are stitched
+anew by location, 1,332 to 1,333 flops each, and the outputs of chains 2, 3,
+4, 6, 7, 9 and 13 change polarity against 1.0, as in the 1.2 GHz grade. The
+top must take the chains from the build's own scan map. The memory map lists each macro clock gate
+with its enable. The hand-off package is written by ``make
+lowpower-handoff`` to ``build/handoff_lowpower`` and checked by ``make
+lowpower-handoff-check`` against the pins and pin order of release 1.0's
+routed layout.

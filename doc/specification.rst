@@ -787,6 +787,116 @@ The macro access power of the specification scales with the clock, to
 grows with the current, and the share of the 2% left to the top is smaller
 than for 1.0 (*cps_interp Integration Notes*, section 3).
 
+10.6 The low-power build
+------------------------
+
+The low-power build carries the function of release 1.1 at 943 ps with at
+most 150 mW on the sustained workload at the typical corner, the
+specification's macro access power included. It is laid out anew from
+synthesis on the outline, pins, floorplan and power grid of 1.0, so the top
+can place it in place of 1.1 without a change. Every other target of
+section 2 is that of 1.0.
+
+Release 1.1 draws 177.9 mW on the workload (run R12). Its parts are set
+below against the estimate.
+
+=======================================  ========  ========
+Part                                     Estimate  1.1
+=======================================  ========  ========
+Macro clock pins in the Liberty models   88 mW     88.6 mW
+Macro access power                       35 mW     35.0 mW
+Clock tree, flops, logic, leakage        55 mW     54.3 mW
+=======================================  ========  ========
+
+The Liberty models charge 1.345 pJ for every edge at a macro clock pin,
+whether or not the macro is enabled. On the workload a tile is admitted
+about every 11 cycles, so the 19 clock pins of the rate-map, coefficient
+and tile-queue macros are used in about 9% of cycles, while the 12 staging
+pins are used in nearly every cycle.
+
+Each of the 31 macro clock pins therefore has a clock gate of its own in
+the macro's wrapper (``cps_macro_clock_gate``), which passes an edge only in
+a cycle in which that port reads or writes. Its enable is the macro pin that
+names the access, after the BIST collar, ANDed with the inverse of the
+owning unit's reset. The gates are listed below.
+
+===============  =====  ===========  =====================================  =========================
+Wrapper          Gates  Clock pin    Enable                                 Reset of
+===============  =====  ===========  =====================================  =========================
+Rate map         4      ``clk``      ``ce_in`` (read or rate-map write)     Rate combiner
+Coefficients     5      ``clk``      ``ce_in`` (tile read or plane write)   Packet decoder
+Tile queue       5 + 5  ``rclk``,    ``ren_in``, ``wen_in``                 Tile queue
+                        ``wclk``
+Output staging   6 + 6  ``rclk``,    ``ren_in``, ``wen_in``                 Output stage
+                        ``wclk``
+===============  =====  ===========  =====================================  =========================
+
+In bist mode the collar passes the controller's own enables, so the gates
+open for the march's accesses alone, and the BIST length stays 5,126 cycles.
+``scan_en`` or ``test_mode`` opens every gate through its test enable, so
+scan shift and capture clock the macros as before. While a unit's reset is
+asserted its macros get no clock edge, which matches the rule that no port
+accepts a transfer then.
+
+Every gate is ``ICGx5_ASAP7_75t_SL``. The net from a gate to its macro pin
+has one sink, so the gate must be able to drive the pin's 25 fF and its wire
+alone. It was chosen from Liberty for 31 fF, as set below.
+
+============================  ==========  ==========  ==========  ==========
+Cell                          Delay, SS   Slew, SS    Slew, TT    Enable
+                                                                        setup, SS
+============================  ==========  ==========  ==========  ==========
+``ICGx1_ASAP7_75t_L``         174 ps      360 ps      232 ps      55 ps
+``ICGx6p67DC_ASAP7_75t_L``    43 ps       58 ps       38 ps       90 ps
+``ICGx8DC_ASAP7_75t_SL``      32 ps       43 ps       29 ps       77 ps
+``ICGx5_ASAP7_75t_SL``        51 ps       69 ps       47 ps       45 ps
+============================  ==========  ==========  ==========  ==========
+
+The delay and slews are for a 40 ps input slew, the setup for 20 to 40 ps
+slews. ``ICGx1`` exceeds both the macros' 227 ps slew limit and the 60 ps
+clock slew limit at TT. The gates named DC drive well but take 30 to 45 ps
+more enable setup, which the enable paths cannot spare. ``ICGx5`` in SLVT
+keeps 13 ps under the TT slew limit and gives the shortest sum of delay and
+setup, 96 ps. The 31 gates are 0.03% of the cells, against the SLVT share
+of 28%.
+
+The gates are kept out of repair, which must neither size nor move them.
+The clock tree is balanced through them, so each gate's clock pin is built
+early by the delay behind it and the macro clock pin keeps the insertion
+delay that it had without the gate. The hold padding at the macro inputs
+therefore stands as derived for 1.0. The tree builder also puts one buffer
+(``BUFx12f_ASAP7_75t_SL``) on each gate's output net, so in the layout the
+gate drives that buffer and the buffer drives the macro pin, and the gate's
+clock pin comes early by the delay of both.
+
+A gate's enable is timed to the gate's clock pin, one gate delay ahead of
+the macro's, against the gate's own setup. With the macro's clock at time L
+and 30 ps of uncertainty, a macro input must arrive by L - 50 - 30 =
+L - 80 ps, and a gate enable by L - 51 - 45 - 30 = L - 126 ps. A gate
+enable therefore has 46 ps less than the macro input it follows, less the
+AND of the reset term and, in the layout, the delay of the buffer after
+the gate. Every gate enable is held to the same
+40 ps of setup slack as a functional macro input. The tightest are the
+rate-map enables, which lie on the one-cycle rate read (section 3.2).
+
+The gates save on the workload what the table below gives (run R14).
+Logic clock gating, operand isolation of the coefficient bus and of idle
+lanes, and Vt recovery were not needed for the goal and were not made.
+
+=====================================  ===========  ===========
+Part                                   1.1          Low-power
+=====================================  ===========  ===========
+Rate-map macros, 4                     11.9 mW      0.8 mW
+Coefficient macros, 5                  14.9 mW      2.2 mW
+Tile-queue macros, 5                   29.2 mW      3.2 mW
+Staging macros, 6                      35.1 mW      33.4 mW
+Macro access power                     35.0 mW      35.0 mW
+Flops                                  24.8 mW      24.5 mW
+Clock tree and macro clock gates       11.1 mW      12.1 mW
+Other logic and buffers                15.9 mW      16.5 mW
+Total                                  177.9 mW     127.6 mW
+=====================================  ===========  ===========
+
 11 Releases
 ===========
 
@@ -803,4 +913,8 @@ Release  Change
 1.2      Adds the 1.2 GHz grade (section 10.5), release 1.1's function laid
          out anew at 833 ps on the 1.0 outline and pins. Releases 1.0 and
          1.1 are unchanged. All three signed off by run R11.
+1.3      Adds the low-power build (section 10.6), release 1.1's function
+         with a clock gate on every macro clock pin, laid out anew at
+         943 ps on the 1.0 outline and pins. Releases 1.0, 1.1 and 1.2 are
+         unchanged.
 =======  =====================================================================

@@ -21,18 +21,18 @@ table's total is 35.0 mW below ``power_mw``.
 
 The figures of the power check are given below.
 
-========================  ==========
-Figure                    mW
-========================  ==========
-``power_mw``              177.9
-``internal_power_mw``     122.5
-``switching_power_mw``    17.7
-``leakage_power_mw``      2.76
-``clock_power_mw``        11.2
-``sequential_power_mw``   24.8
-``combinational_power_mw`` 15.8
-``macro_power_mw``        126.2
-========================  ==========
+============================  ==========
+Figure                        mW
+============================  ==========
+``power_mw``                  177.9
+``internal_power_mw``         122.5
+``switching_power_mw``        17.7
+``leakage_power_mw``          2.76
+``clock_power_mw``            11.2
+``sequential_power_mw``       24.8
+``combinational_power_mw``    15.8
+``macro_power_mw``            126.2
+============================  ==========
 
 2 By Kind
 =========

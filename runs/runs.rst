@@ -85,6 +85,21 @@ R11   715d9ee    release 1.2  +28.0     0        +10.4 FF  0         0      16,4
                  1.0, 1.1
                  and the
                  grade
+R12   715d9ee    power split  --        --       --        --        --     --           --
+                 of R11's
+                 1.1, no new
+                 layout
+R13   d230529    low-power    +27.3     0        +8.8 FF   16 edges  0      see R13      99,833
+      (first     build,                                    at grt,
+      cell)      attempt 1,                                free
+                 GDS, part                                 tracks
+                 of a
+                 sign-off
+R14   d230529    low-power    +33.6     0        +11.8 FF  2 edges   0      16,265       102,562
+                 build,                                    at grt,
+                 attempt 2,                                free
+                 GDS, whole                                tracks
+                 sign-off
 ====  =========  ===========  ========  =======  ========  ========  =====  ===========  =======
 
 R6 builds no layout. It traces the stock final report's IR drop on the R5
@@ -101,7 +116,13 @@ check of a whole sign-off but the reasons of six case-analysis lines, which
 were then written (*R10 The 1.2 GHz Grade, First Layouts*). Its figures are
 those of the sign-off command at 833 ps. R11 is the release run of release
 1.2, which rebuilt all three layouts byte for byte and signed each one off
-(*R11 Release 1.2*); its row gives the grade's figures.
+(*R11 Release 1.2*); its row gives the grade's figures. R12 builds no
+layout: it sums release 1.1's sign-off power by cell kind and by unit
+(*R12 Where Release 1.1's Power Goes*). R13 and R14 are the two attempts of
+the low-power build: a clock gate on every macro clock pin met the power
+goal at once, and R14 changed the gate cell for a shorter enable setup
+(*R13 Low-Power Build, Attempt 1*, *R14 Low-Power Build, Attempt 2*). R13's
+layout came from the first version of the patch, which d230529 replaced.
 
 Figures of R4 and R5 are the sign-off command's, on extracted parasitics.
 The second R5 line is the release run, which rebuilt the same layout from a
@@ -115,7 +136,10 @@ also break.
 The records are ``r1_first_placement.rst``, ``r2_storage_cut.rst``,
 ``r3_clock_tree_trial.rst``, ``r4_first_full_pass.rst``,
 ``r5_freeze_outline.rst``, ``r6_ir_trace.rst``, ``r7_release_1_0.rst``,
-``r8_eco_rel11.rst`` and ``r9_release_1_1.rst`` in this folder.
+``r8_eco_rel11.rst``, ``r9_release_1_1.rst``, ``r10_grade_1_2ghz.rst``,
+``r11_release_1_2.rst``, ``r12_power_breakdown.rst``,
+``r13_lowpower_attempt1.rst`` and ``r14_lowpower_attempt2.rst`` in this
+folder.
 
 3 RTL Freeze
 ============

@@ -8,8 +8,8 @@ rates, folds the tile's coverage into coarse pixels and quads, and sends
 perspective-correct barycentrics and their derivatives to the wave launcher,
 one coarse quad every two cycles. It is one flat ASAP7 block at 943 ps
 (1.06 GHz) with twenty SRAM macros, three memory BIST controllers and sixteen
-scan chains, and has a 1.2 GHz grade at 833 ps on the same outline and
-pins. The GPU places eight copies.
+scan chains, and has a 1.2 GHz grade at 833 ps and a low-power build at
+943 ps on the same outline and pins. The GPU places eight copies.
 
 ![Routed layout of cps_interp](doc/images/cps_interp_routed.png)
 
@@ -128,6 +128,53 @@ rebuilt that layout byte for byte and gave the same.
 | Router violations, DRC, LVS | none beyond a stock block's | 0, pass, pass | as 1.0 | 0, pass, pass |
 | Mutants caught | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | as 1.0 | 27 of 30, 19 of 20 |
 
+### Low-power build
+
+The low-power build carries release 1.1's function at 943 ps with a clock
+gate on each of the 31 macro clock pins, so that a macro is clocked only in
+the cycles that access it (*cps_interp Block Specification*, section
+10.6). It is laid out anew from synthesis in its own work folder
+(`build/lowpower`) on the outline, pins, floorplan and flow of 1.0, from
+release 1.1's sources with the patch `eco/lowpower.patch`. Release 1.1's
+power split (run R12) showed the macros' clock pins to be half of its
+177.9 mW, and the first attempt (run R13) met the goal of 150 mW with one
+change, the macro clock gates. The second attempt (run R14) changed the
+gate cell for a shorter enable setup.
+
+**The low-power build is signed off on its own, and release 1.3 is not yet
+named.** The whole sign-off of the build's layout (run R14, layout of
+commit d230529, its figures recorded at 39374a9) gave SIGNOFF PASS for
+`cps_interp-lowpower`, 29 checks passed, among them power (127.6 mW
+against the goal of 150 mW), IR, the frozen check of ports, pins, pin order
+and outline against 1.0, equivalence, gate-level simulation, DRC, LVS and
+the mutant check on the patched RTL. The project's checks passed on it but
+the flow's own estimate of the gate enables, listed under Open, and its
+hand-off package (`make lowpower-handoff-check`) passes 93 of its 94 items,
+`gds_macros` open. Release 1.3 needs a release run that signs off all four
+builds from a clean clone, which has not been completed.
+
+The build's targets and figures are set beside those of release 1.1 below.
+The figures are those of run R14 (commit d230529).
+
+| Target | Specification | 1.1 measured (R9, R12) | Low-power measured (R14) |
+|---|---|---|---|
+| Power, workload at TT | at most 150 mW | 177.9 mW | 127.6 mW |
+| Core clock, func and bist, SS | 943 ps | +40.5 ps setup slack | +33.6 ps setup slack |
+| Hold, every mode, FF | 10 ps kept for the top | +10.8 ps | +11.8 ps |
+| Link budgets, tile, setup, quad | 380, 470, 425 ps | met | met |
+| Macro input setup slack, collars in | 40 ps | 102.8 ps | 80.1 ps |
+| Macro clock gate enables | 40 ps | -- | 74.0 ps (31 gates) |
+| Throughput | 950 beats per 1,000 cycles | 1,000 | 1,000 |
+| BIST length, also on the final netlist | 12,000 cycles | 5,126 | 5,126 |
+| Cells as placed | at most 106,000 | 99,759 | 102,562 |
+| Outline | at most 45,903 um2, pins and pin order as 1.0 | 45,902 um2 | 45,902 um2, frozen check passed |
+| SLVT share | at most 28% | 8.4% | 6.1% |
+| Scan | 16 chains within 2% | 1,332 to 1,333 | 1,332 to 1,333 |
+| Static IR drop per rail, workload | 2% | 1.12% (VDD), 1.25% (VSS) | 0.83% (VDD), 0.88% (VSS) |
+| Static IR drop, every macro gate open | 2% | -- | 0.83% (VDD), 0.88% (VSS), IR trace |
+| Router violations, DRC, LVS | none beyond a stock block's | 0, pass, pass | 0, pass, pass |
+| Mutants caught | 85% of 30, 70% of 20 | 27 of 30, 19 of 20 | 26 of 30, 19 of 20 |
+
 ## Open
 
 - Release 1.1: each of chains 4, 7 and 9 gained a flop in the ECO, which
@@ -167,6 +214,23 @@ rebuilt that layout byte for byte and gave the same.
   every two cycles: a longer loop would lower the rate of such tiles.
 - Four mutant survivors cannot be seen at any port; each is explained in
   `signoff/pending`.
+- Low-power build: the mutant check catches 26 of 30 in the general draw,
+  the least it allows. Its new survivor, the reset term of a coefficient
+  gate's enable, shows at no port and is caught by the unit benches of the
+  gates; a draw in which one more gate mutant stays undecided would fail, as
+  attempt 1's did (run R13).
+- Low-power build: the flow's own estimate of the gate enables reads 29.6 ps
+  at worst against 40 ps, while sign-off's timing gives 74.0 ps; the miss
+  is listed in `signoff/pending` with the grade's.
+- Low-power build: the tree builder puts a buffer after each macro clock
+  gate, which the plan did not expect. Timing, slews and power are signed
+  off with it (run R14).
+- Low-power build: the attempts were judged by the sign-off power check
+  alone. The flow's own power estimate at placement and global route, on
+  the workload's activity, was not made.
+- Low-power build: the saving rests on the kit's macro models, which charge
+  every clock edge, and is an estimate (*cps_interp Integration Notes*,
+  section 9).
 
 ## Building and testing
 
@@ -193,7 +257,15 @@ SPEF, SDC per mode, pin order, scan chain map and memory BIST map) to
 `fast-finish`), `fast-equivalence`, `fast-checks`, `fast-handoff`,
 `fast-handoff-check`, `fast-bist-done-window` and `fast-picture`, with its
 results in `build/fast`, and `make signoff` and `make release` sign off the
-grade after 1.1. Results go to `build/`.
+grade after 1.1. The low-power build has `lowpower-src` (its patched sources
+in `build/lowpower/src`), `lowpower-gds` (and each stage as
+`lowpower-synth` to `lowpower-finish`), `lowpower-equivalence`,
+`lowpower-unit` and `lowpower-unit-bad` (the unit benches of the macro
+clock gates), `lowpower-checks` and `lowpower-gates-bad`, `lowpower-ir` (the
+drop on the workload and with every macro gate open), `lowpower-handoff`,
+`lowpower-handoff-check` and `lowpower-picture`, with its results in
+`build/lowpower`, and `make signoff` and `make release` sign it off last.
+Results go to `build/`.
 
 Needed tools, all installed on the development machines: the `signoff`
 command (the project's sign-off), the synthesis, place-and-route, simulation
