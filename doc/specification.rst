@@ -855,12 +855,12 @@ Cell                          Delay, SS   Slew, SS    Slew, TT    Enable
 The delay and slews are for a 40 ps input slew, the setup for 20 to 40 ps
 slews. ``ICGx1`` exceeds both the macros' 227 ps slew limit and the 60 ps
 clock slew limit at TT. The gates named DC drive well but take 30 to 45 ps
-more enable setup, which the enable paths cannot spare. ``ICGx5`` in SLVT
-keeps 13 ps under the TT slew limit and gives the shortest sum of delay and
-setup, 96 ps. The 31 gates are 0.03% of the cells, against the SLVT share
-of 28%.
+more enable setup, which comes out of every enable path's slack.
+``ICGx5`` in SLVT keeps 13 ps under the TT slew limit and gives the
+shortest sum of delay and setup, 96 ps. The 31 gates are 0.03% of the
+cells, against the SLVT share of 28%.
 
-The gates are kept out of repair, which must neither size nor move them.
+The gates are kept out of repair, which must neither size nor remove them.
 The clock tree is balanced through them, so each gate's clock pin is built
 early by the delay behind it and the macro clock pin keeps the insertion
 delay that it had without the gate. The hold padding at the macro inputs
