@@ -150,3 +150,77 @@ lowpower-unit-bad: lowpower-src
 	grep -q '^FAIL cps_macro_clock_gate$$' $(LOWPOWER_BAD)/check.log
 	grep -q '^FAIL cps_interp_macro_clocks$$' $(LOWPOWER_BAD)/check.log
 	@echo "lowpower-unit-bad: the gate enable tied high failed both gate benches, as expected"
+
+# ----------------------------------------------------------------------------
+# Power estimate on the workload's activity
+# ----------------------------------------------------------------------------
+# The netlist runs the bench's workload from the project's root, where the
+# bench finds its cases, and Poppy writes the DUT's activity as SAIF.
+# OpenROAD then prices it at TT with placement parasitics, or with the SPEF
+# when one is given, and the specification's macro access power is added.
+POWER_NETLIST  ?= $(CHECK_NETLIST)
+POWER_DEF      ?= $(CHECK_DEF)
+POWER_SPEF     ?=
+POWER_SOURCES  ?= .
+POWER_LIMITS   ?= signoff/cps_interp.limits.toml
+POWER_DIR      ?= build/power_estimate/design
+POWER_BENCH     = $(POWER_SOURCES)/tb/cps_interp_tb.sv
+POWER_MODELS    = $(CELL_MODELS) checks/icg_models.v checks/icg_macro_models.v $(sort $(wildcard $(POWER_SOURCES)/rtl/macros/*.v))
+
+# Poppy writes the dots and dollar signs of the flat netlist's names
+# escaped, and OpenROAD's SAIF reader takes them only bare, as in the DEF.
+# Left escaped, no flop, clock gate or macro pin is annotated.
+$(POWER_DIR)/activity.saif: $(POWER_NETLIST) $(POWER_BENCH) checks/power_activity_tb.sv $(CELL_MODELS)
+	@mkdir -p $(POWER_DIR)
+	start=$$(date +%s); \
+	    $(POPPY_SIM) --top power_activity_tb $(POWER_MODELS) $(POWER_NETLIST) $(POWER_BENCH) checks/power_activity_tb.sv \
+	        --activity $@.run --activity-scope power_activity_tb.bench.dut +test=workload > $(POWER_DIR)/simulation.log 2>&1; \
+	    status=$$?; last=$$(tail -n 1 $(POWER_DIR)/simulation.log); \
+	    echo "power_estimate: simulation of $(POWER_NETLIST), exit $$status, '$$last', $$(( $$(date +%s) - start )) s"; \
+	    test $$status -eq 0 -a "$$last" = "BENCH PASS"
+	sed -e 's/\\\([.$$]\)/\1/g' $@.run > $@.plain && rm $@.run && mv $@.plain $@
+
+# $(1) is the activity, $(2) its scope, $(3) the folder of the figures.
+define power_estimate
+	mkdir -p $(3); rm -f $(3)/power.tsv $(3)/estimate.tsv; start=$$(date +%s); \
+	    DEF_FILE=$(POWER_DEF) SPEF_FILE=$(POWER_SPEF) SDC_FILE=$(FUNC_SDC) ACTIVITY_FILE=$(1) ACTIVITY_SCOPE=$(2) \
+	        REPORT_FILE=$(3)/power.tsv $(CHECK_OPENROAD) checks/power_estimate.tcl > $(3)/openroad.log 2>&1; \
+	    status=$$?; grep -E '^(Annotated|power_estimate)' $(3)/openroad.log; \
+	    echo "power_estimate: OpenROAD exit $$status, $$(( $$(date +%s) - start )) s"; \
+	    test $$status -eq 0 && python3 checks/power_estimate.py $(3)/power.tsv $(3)/power_macros.tsv $(POWER_LIMITS) \
+	        -o $(3)/estimate.tsv
+endef
+
+.PHONY: power-estimate
+power-estimate: $(POWER_DIR)/activity.saif
+	@$(call power_estimate,$<,power_activity_tb/bench/dut,$(POWER_DIR))
+
+# A copy of the activity with the DUT's instance renamed, as a dump of
+# another scope would be, leaves every net without activity.
+POWER_BAD_DIR   = $(POWER_DIR)/bad
+
+.PHONY: power-estimate-bad
+power-estimate-bad: $(POWER_DIR)/activity.saif
+	rm -rf $(POWER_BAD_DIR) && mkdir -p $(POWER_BAD_DIR)
+	sed -e '0,/^(INSTANCE dut$$/s//(INSTANCE spare/' $< > $(POWER_BAD_DIR)/activity.saif
+	! cmp -s $< $(POWER_BAD_DIR)/activity.saif
+	! { $(call power_estimate,$(POWER_BAD_DIR)/activity.saif,power_activity_tb/bench/dut,$(POWER_BAD_DIR)); } \
+	    > $(POWER_BAD_DIR)/check.log 2>&1
+	cat $(POWER_BAD_DIR)/check.log
+	grep -q '^power_estimate: FAIL activity on 0.0% of the nets, below 90%' $(POWER_BAD_DIR)/check.log
+	test ! -e $(POWER_BAD_DIR)/estimate.tsv
+	@echo "power-estimate-bad: the activity of another scope failed as expected"
+
+# The low-power build as placed and as routed. Its bench is release 1.1's,
+# which reads the cases of release 1.1's copy.
+.PHONY: lowpower-power-estimate
+lowpower-power-estimate: eco-src lowpower-src
+	status=0; \
+	    $(MAKE) --no-print-directory power-estimate POWER_DIR=build/power_estimate/lowpower_placed \
+	        POWER_NETLIST=$(LOWPOWER_DIR)/cps_interp_placed.v POWER_DEF=$(LOWPOWER_DIR)/cps_interp_placed.def \
+	        POWER_SOURCES=$(LOWPOWER_SRC) POWER_LIMITS=signoff/cps_interp_lowpower.limits.toml || status=1; \
+	    $(MAKE) --no-print-directory power-estimate POWER_DIR=build/power_estimate/lowpower_routed \
+	        POWER_NETLIST=$(LOWPOWER_RESULTS)/6_final.v POWER_DEF=$(LOWPOWER_RESULTS)/6_final.def \
+	        POWER_SPEF=$(LOWPOWER_RESULTS)/6_final.spef \
+	        POWER_SOURCES=$(LOWPOWER_SRC) POWER_LIMITS=signoff/cps_interp_lowpower.limits.toml || status=1; \
+	    exit $$status
