@@ -146,7 +146,30 @@ so the macros' current barely moves them. The top's share of the 2% stays
 at release 1.1's 6.1 mV on VDD and 5.2 mV on VSS, which leaves the block
 more than it uses in either case.
 
-4 Not Run or Failed
+4 Flow Power Estimate
+=====================
+
+``make lowpower-power-estimate`` runs the bench's workload on a netlist of
+the build with cell models, writes the activity of the whole block, and
+prices it in OpenROAD at TT, with placement parasitics or with the routed
+parasitics, adding the specification's macro access power. Every driven net
+was annotated in each run. The figures follow.
+
+=================================  ==========  ==========  ==========
+Design                             Estimate    Sign-off    Clock part
+=================================  ==========  ==========  ==========
+Attempt 1, placed                  113.9 mW    --          2.0 mW
+Attempt 2, placed                  114.0 mW    --          2.0 mW
+Attempt 2, routed                  127.6 mW    127.6 mW    12.3 mW
+Release 1.1, routed                177.9 mW    177.9 mW    11.4 mW
+=================================  ==========  ==========  ==========
+
+On the routed layouts the estimate equals sign-off's figure to 0.05 mW. At
+placement it reads 13.6 mW low, almost all of it the clock tree, which does
+not exist yet, so a placed layout is judged with about 14 mW of tree added.
+Both attempts read the same at placement.
+
+5 Not Run or Failed
 ===================
 
 - ``make lowpower-checks`` passed every check but the flow's own estimate
@@ -160,8 +183,10 @@ more than it uses in either case.
 - ``make lowpower-equivalence`` proved the placed netlist equal to the
   patched RTL, and ``make lowpower-handoff-check`` passed 93 of 94 items,
   with ``gds_macros`` open as for every package.
-- The attempts were judged by the sign-off power check alone. The flow's
-  own power estimate at placement and global route, on the workload's
-  activity, was not made, so no estimate was compared with sign-off.
+- The attempts were judged by the sign-off power check alone, because the
+  flow's own power estimate on the workload's activity (``make
+  lowpower-power-estimate``) was written only after them. Run afterwards on
+  the same layouts, it gives the figures below, and it was not run at
+  global route, whose database OpenROAD cannot read.
 - Logic clock gating, operand isolation and Vt recovery were not made,
   since the goal was met without them.

@@ -226,8 +226,10 @@ The figures are those of run R14 (commit d230529).
   gate, which the plan did not expect. Timing, slews and power are signed
   off with it (run R14).
 - Low-power build: the attempts were judged by the sign-off power check
-  alone. The flow's own power estimate at placement and global route, on
-  the workload's activity, was not made.
+  alone. The flow's own power estimate on the workload's activity (`make
+  lowpower-power-estimate`) came after them; on the routed layouts it equals
+  sign-off's figure, and at placement it reads 13.6 mW low for want of the
+  clock tree (run R14). It was not run at global route.
 - Low-power build: the saving rests on the kit's macro models, which charge
   every clock edge, and is an estimate (*cps_interp Integration Notes*,
   section 9).
