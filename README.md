@@ -264,7 +264,9 @@ in `build/lowpower/src`), `lowpower-gds` (and each stage as
 `lowpower-synth` to `lowpower-finish`), `lowpower-equivalence`,
 `lowpower-unit` and `lowpower-unit-bad` (the unit benches of the macro
 clock gates), `lowpower-checks` and `lowpower-gates-bad`, `lowpower-ir` (the
-drop on the workload and with every macro gate open), `lowpower-handoff`,
+drop on the workload and with every macro gate open),
+`lowpower-power-estimate` (the flow's power estimate on the workload's
+activity, placed and routed), `lowpower-handoff`,
 `lowpower-handoff-check` and `lowpower-picture`, with its results in
 `build/lowpower`, and `make signoff` and `make release` sign it off last.
 Results go to `build/`.
