@@ -916,5 +916,5 @@ Release  Change
 1.3      Adds the low-power build (section 10.6), release 1.1's function
          with a clock gate on every macro clock pin, laid out anew at
          943 ps on the 1.0 outline and pins. Releases 1.0, 1.1 and 1.2 are
-         unchanged.
+         unchanged. All four signed off by run R15.
 =======  =====================================================================

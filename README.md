@@ -141,20 +141,25 @@ power split (run R12) showed the macros' clock pins to be half of its
 change, the macro clock gates. The second attempt (run R14) changed the
 gate cell for a shorter enable setup.
 
-**The low-power build is signed off on its own, and release 1.3 is not yet
-named.** The whole sign-off of the build's layout (run R14, layout of
-commit d230529, its figures recorded at 39374a9) gave SIGNOFF PASS for
-`cps_interp-lowpower`, 29 checks passed, among them power (127.6 mW
-against the goal of 150 mW), IR, the frozen check of ports, pins, pin order
-and outline against 1.0, equivalence, gate-level simulation, DRC, LVS and
-the mutant check on the patched RTL. The project's checks passed on it but
-the flow's own estimate of the gate enables, listed under Open, and its
-hand-off package (`make lowpower-handoff-check`) passes 93 of its 94 items,
-`gds_macros` open. Release 1.3 needs a release run that signs off all four
-builds from a clean clone, which has not been completed.
+**Release 1.3 is commit 39374a9, and it is signed off.** It adds the
+low-power build to releases 1.0, 1.1 and 1.2. Its release run (run R15,
+*R15 Release 1.3*) was `make release` on a clean clone of that commit
+beside the locked limits, with an empty build folder: it rebuilt all four
+layouts byte for byte and gave SIGNOFF PASS for 1.0 (29 checks), 1.1 (30),
+the grade (30) and `cps_interp-lowpower` (30, among them power at
+127.6 mW against the goal of 150 mW, IR, the frozen check of ports, pins,
+pin order and outline against 1.0, gate-level simulation, DRC, LVS, the
+mutant check on the patched RTL and the record). All three patched netlists
+were proved equal to their RTL. The project's checks passed on all four
+except the flow's own macro input estimate on the grade and on the
+low-power build, listed under Open below, so `make release` ended with a
+non-zero status after the four verdicts. The low-power build's hand-off
+package (`make lowpower-handoff-check`) passes 93 of its 94 items,
+`gds_macros` open.
 
 The build's targets and figures are set beside those of release 1.1 below.
-The figures are those of run R14 (commit d230529).
+The figures are those of run R14 (commit d230529), and the release run R15
+rebuilt that layout byte for byte and gave the same.
 
 | Target | Specification | 1.1 measured (R9, R12) | Low-power measured (R14) |
 |---|---|---|---|
