@@ -153,7 +153,7 @@ the primitive rate and the draw state that is current at that moment.
 
 A draw-state packet replaces the draw state for every plane packet that
 follows it. The draw state after reset is all zeros (rate 1x1, both combiners
-passthrough, half 0, override clear). Its fields are listed below.
+passthrough, half 0, override and cap clear). Its fields are listed below.
 
 =======  ========================================================
 Bits     Field
@@ -165,6 +165,8 @@ Bits     Field
 10       Rate-map half for the primitives that follow
 11       Sample-rate override (release 1.1), 1 for a draw whose
          pixel shader runs once per sample
+12       Rate cap (release 1.4), 1 for a draw whose tiles are
+         shaded at most 2 pixels apart on each axis
 =======  ========================================================
 
 A plane packet takes the draw state set by the last draw-state packet ahead
@@ -176,12 +178,15 @@ waits for its slot or in the cycle of the plane write itself. Section 7.2
 lists these cases.
 
 While a primitive's recorded override is 1, every tile of that primitive has
-the combined rate 1x1 (section 6.1). Note that the reset value of the
-override cannot be seen at the ports: the rest of the reset draw state gives
-1x1 as well, and the first draw-state packet after reset replaces the
-override with the other fields. Release 1.0 ignores bit 11, like every
-bit the table does not name, and records no override. Bits 123:12 remain
-reserved and ignored in both releases.
+the combined rate 1x1 (section 6.1). While its recorded cap is 1, each axis of
+its tiles' combined rate is limited to 2 pixels (section 6.1). The cap is
+copied and written with the planes exactly as the override is. Note that the
+reset values of the override and the cap cannot be seen at the ports: the
+rest of the reset draw state gives 1x1, which neither changes, and the first
+draw-state packet after reset replaces both with the other fields. Release
+1.0 ignores bit 11 and releases 1.0 to 1.3 ignore bit 12, like every bit the
+table does not name, and record no override or cap. Bits 123:13 remain
+reserved and ignored in every release.
 
 4.4 Rate-map write
 ------------------
@@ -341,6 +346,22 @@ and its quads, end-only beats and ``rate`` field follow from the rate 1x1 as
 for any other tile. Release 1.0 has no override and always uses the formula
 above.
 
+In release 1.4 each axis of the combined rate of a tile whose primitive was
+recorded with the rate cap set (section 4.3) is limited to 2 pixels after the
+clamp, as the table below gives. The override still takes precedence, so a
+primitive recorded with both gives 1x1. The rate-map read is still made, and
+the tile's quads, end-only beats and ``rate`` field follow from the capped
+rate. Releases 1.0 to 1.3 have no cap.
+
+===================  ====================
+After the clamp      With the cap
+===================  ====================
+1x1, 1x2, 2x1, 2x2   Unchanged
+2x4 (0x6)            2x2 (0x5)
+4x2 (0x9)            2x2 (0x5)
+4x4 (0xA)            2x2 (0x5)
+===================  ====================
+
 6.2 Rate-map ownership and index
 --------------------------------
 
@@ -406,27 +427,30 @@ Tile whose slot has not been       Waits until the plane write.
 written since reset
 Draw-state packet and a plane      The plane write stores the draw state that
 write, one cycle                   was copied at its beat 2 (4.3), override
-                                   included. The packet applies from the next
-                                   plane packet on.
+                                   and cap included. The packet applies from
+                                   the next plane packet on.
 Draw-state packet just after the   Decoded one cycle after beat 2 at the
 last beat of a plane packet        earliest, so it does not reach that
                                    primitive, however long the plane word then
                                    waits for its slot.
-Draw-state packet between a plane  The tiles keep the override recorded with
-packet and its primitive's tiles   the planes. Tiles of earlier primitives are
-                                   never changed by a draw-state packet.
+Draw-state packet between a plane  The tiles keep the override and cap
+packet and its primitive's tiles   recorded with the planes. Tiles of earlier
+                                   primitives are never changed by a
+                                   draw-state packet.
 Rate-map write and a tile with     The lookup is still made, and the slot
-the override set                   holds its half live as any slot does, so
+the override or the cap set        holds its half live as any slot does, so
                                    the rows above apply unchanged. The tile's
-                                   combined rate is 1x1 whatever code is read.
-Reset                              Clears the current override to 0 with the
-                                   rest of the draw state. Every slot is free,
-                                   so a tile after reset uses a plane write
-                                   made after reset (7.1).
+                                   combined rate is 1x1 with the override, and
+                                   capped (6.1) with the cap alone, whatever
+                                   code is read.
+Reset                              Clears the current override and cap to 0
+                                   with the rest of the draw state. Every slot
+                                   is free, so a tile after reset uses a plane
+                                   write made after reset (7.1).
 =================================  ============================================
 
 In release 1.0 the rows on draw-state packets hold for bits 10:0, and bit 11
-has no effect.
+has no effect. In releases 1.0 to 1.3 bit 12 has no effect.
 
 7.3 Throughput
 --------------
@@ -470,7 +494,7 @@ fourth edge after the rise.
 
 In that window every ready and ``quad_valid`` is 0, so no port accepts a
 transfer. Reset clears every valid bit, pointer, counter, slot and
-the draw state (the sample-rate override among it), and stops the BIST
+the draw state (the sample-rate override and the rate cap among it), and stops the BIST
 controllers. The contents of the memories,
 the rate map among them, are kept. A beat pair in flight on the quad link is
 lost.
@@ -498,4 +522,9 @@ Release  Change
 1.0      First release. Draw-state bits 123:11 are reserved and ignored.
 1.1      Draw-state bit 11 is the sample-rate override (sections 4.3, 6.1
          and 7.2). Bits 123:12 stay reserved.
+1.2      No change to the interface (a faster grade of release 1.1).
+1.3      No change to the interface (release 1.1 with the macro clocks
+         gated).
+1.4      Draw-state bit 12 is the rate cap (sections 4.3, 6.1, 7.2 and 9).
+         Bits 123:13 stay reserved.
 =======  =================================================================
