@@ -12,6 +12,7 @@ include flow/fast/fast.mk
 include flow/fast/handoff.mk
 include flow/lowpower/lowpower.mk
 include flow/lowpower/handoff.mk
+include flow/rel14/rel14.mk
 
 MAX_ROUTING_LAYER := $(shell sed -n 's/^export MAX_ROUTING_LAYER *= *//p' flow/config.mk)
 CHECK_FLOORPLAN    = FLOW_HOME=$(FLOW_HOME) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
