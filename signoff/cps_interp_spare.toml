@@ -1,0 +1,100 @@
+# ============================================================================
+# cps_interp_spare.toml : sign-off configuration of the spare build
+# ============================================================================
+include = "signoff/cps_interp_lowpower.limits.toml"
+name    = "cps_interp-spare"
+design  = "build/lowpower/src/design.json"
+
+# The spare cells carry no function, so the design is the low-power build's
+# copy from make lowpower-src, which must run before every sign-off of this
+# file.
+
+# ============================================================================
+# Layout of the spare build
+# ============================================================================
+[files]
+synth = "build/lowpower/results/asap7/cps_interp/base/1_2_yosys.v"
+def   = "build/spare/results/asap7/cps_interp/base/6_final.def"
+gds   = "build/spare/results/asap7/cps_interp/base/6_final.gds"
+
+# Spare cells go into the routed low-power layout's fill. Every low-power
+# cell keeps its place, size and clock.
+[frozen]
+start  = "build/lowpower/results/asap7/cps_interp/base/6_final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["spare_*"]
+reason = "the spare flops are new clock sinks, each on the nearest leaf of the ungated clock tree"
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/cps_interp_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/cps_interp_shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc  = ["constraints/cps_interp_bist.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros, with the project's own models
+# ----------------------------------------------------------------------------
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["build/lowpower/src/rtl/macros/fakeram7_256x32.v"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["build/lowpower/src/rtl/macros/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["build/lowpower/src/rtl/macros/fakeregfile_64x64.v"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["build/lowpower/src/rtl/macros/fakeregfile_128x64.v"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Asynchronous inputs
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func", "bist"]
+reason = "rst_n is asynchronous and passes the two-flop reset synchronizer"
+
+# ----------------------------------------------------------------------------
+# Listed structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["setup_data[96]", "setup_data[97]", "setup_data[98]", "setup_data[99]", "setup_data[100]", "setup_data[101]",
+          "setup_data[102]", "setup_data[103]", "setup_data[104]", "setup_data[105]", "setup_data[106]", "setup_data[107]",
+          "setup_data[120]", "setup_data[121]", "setup_data[122]", "setup_data[123]"]
+reason = "no setup packet names these bits, so the decoder ignores them (Interface Specification, section 4.1)"
