@@ -121,9 +121,9 @@ LOWPOWER_UNIT   = cps_macro_clock_gate:cps_macro_clock_gate_tb cps_interp_macro_
                   cps_sram:cps_sram_tb cps_mbist:cps_mbist_tb cps_interp:cps_interp_bist_tb
 LOWPOWER_BAD    = $(LOWPOWER_DIR)/unit_bad
 
-# $(1) is the copy's root, $(2) the folder of the logs.
-define lowpower_unit
-	mkdir -p $(2); failed=""; for bench in $(LOWPOWER_UNIT); do \
+# $(1) is the copy's root, $(2) the folder of the logs, $(3) the benches.
+define unit_benches
+	mkdir -p $(2); failed=""; for bench in $(3); do \
 	    folder=$${bench%%:*}; top=$${bench##*:}; \
 	    ( cd $(1) && FLOW_HOME=$(FLOW_HOME) timeout 600 poppy sim -f tests/unit/$$folder/files.f --top $$top --seed 1 \
 	        --threads $(CHECK_THREADS) ) > $(2)/$$folder.log 2>&1; status=$$?; \
@@ -134,7 +134,7 @@ endef
 
 .PHONY: lowpower-unit
 lowpower-unit: lowpower-src
-	@$(call lowpower_unit,$(LOWPOWER_SRC),$(LOWPOWER_DIR)/unit)
+	@$(call unit_benches,$(LOWPOWER_SRC),$(LOWPOWER_DIR)/unit,$(LOWPOWER_UNIT))
 
 # The coefficient macros' gate enable tied high must fail both benches of
 # the gates and leave the others passing.
@@ -144,12 +144,42 @@ lowpower-unit-bad: lowpower-src
 	cp -a $(LOWPOWER_SRC)/rtl $(LOWPOWER_SRC)/tests $(LOWPOWER_BAD)/
 	sed -i 's/wire clock_enable = macro_ce & ~reset;/wire clock_enable = 1'"'"'b1;/' $(LOWPOWER_BAD)/rtl/cps_sram_coeff.v
 	! cmp -s $(LOWPOWER_SRC)/rtl/cps_sram_coeff.v $(LOWPOWER_BAD)/rtl/cps_sram_coeff.v
-	! { $(call lowpower_unit,$(LOWPOWER_BAD),$(LOWPOWER_BAD)/logs); } > $(LOWPOWER_BAD)/check.log 2>&1
+	! { $(call unit_benches,$(LOWPOWER_BAD),$(LOWPOWER_BAD)/logs,$(LOWPOWER_UNIT)); } > $(LOWPOWER_BAD)/check.log 2>&1
 	cat $(LOWPOWER_BAD)/check.log
 	test "$$(grep -c '^FAIL' $(LOWPOWER_BAD)/check.log)" -eq 2
 	grep -q '^FAIL cps_macro_clock_gate$$' $(LOWPOWER_BAD)/check.log
 	grep -q '^FAIL cps_interp_macro_clocks$$' $(LOWPOWER_BAD)/check.log
 	@echo "lowpower-unit-bad: the gate enable tied high failed both gate benches, as expected"
+
+# ----------------------------------------------------------------------------
+# Unit benches of release 1.4's rate cap
+# ----------------------------------------------------------------------------
+# The decoder and combiner benches check the cap, and the low-power build's
+# benches run again on the release 1.4 copy.
+REL14_UNIT      = cps_packet_decoder:cps_packet_decoder_tb cps_rate_combiner:cps_rate_combiner_tb $(LOWPOWER_UNIT)
+REL14_BAD       = $(REL14_DIR)/unit_bad
+
+.PHONY: rel14-unit
+rel14-unit: rel14-src
+	@$(call unit_benches,$(REL14_SRC),$(REL14_DIR)/unit,$(REL14_UNIT))
+
+# The combiner ignores coefficient bit 304 and the decoder's current cap
+# loses its reset, which must fail the decoder and combiner benches and leave
+# the others passing.
+.PHONY: rel14-unit-bad
+rel14-unit-bad: rel14-src
+	rm -rf $(REL14_BAD) && mkdir -p $(REL14_BAD)
+	cp -a $(REL14_SRC)/rtl $(REL14_SRC)/tests $(REL14_BAD)/
+	sed -i 's/sample_cap *<= coef_state\[16\];/sample_cap <= 1'"'"'b0;/' $(REL14_BAD)/rtl/cps_rate_combiner.v
+	sed -i '/^ *draw_cap *<= 1'"'"'b0;/d' $(REL14_BAD)/rtl/cps_packet_decoder.v
+	! cmp -s $(REL14_SRC)/rtl/cps_rate_combiner.v $(REL14_BAD)/rtl/cps_rate_combiner.v
+	! cmp -s $(REL14_SRC)/rtl/cps_packet_decoder.v $(REL14_BAD)/rtl/cps_packet_decoder.v
+	! { $(call unit_benches,$(REL14_BAD),$(REL14_BAD)/logs,$(REL14_UNIT)); } > $(REL14_BAD)/check.log 2>&1
+	cat $(REL14_BAD)/check.log
+	test "$$(grep -c '^FAIL' $(REL14_BAD)/check.log)" -eq 2
+	grep -q '^FAIL cps_packet_decoder$$' $(REL14_BAD)/check.log
+	grep -q '^FAIL cps_rate_combiner$$' $(REL14_BAD)/check.log
+	@echo "rel14-unit-bad: the spoiled cap failed the decoder and combiner benches, as expected"
 
 # ----------------------------------------------------------------------------
 # Power estimate on the workload's activity
