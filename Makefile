@@ -194,10 +194,14 @@ MACRO_SETUP     = python3 checks/macro_setup.py --liberty $(LIBERTY_DIR) --gates
 macro-setup:
 	$(MACRO_SETUP) signoff $(SIGNOFF_TIMING)
 
-# $(1) is the DEF, $(2) the constraints, $(3) the name of the run.
+# $(1) is the DEF, $(2) the constraints, $(3) the name of the run. A routed
+# DEF is timed on the parasitics extracted beside it, and the run fails if
+# they are missing.
+macro_spef      = $(if $(filter %/6_final.def,$(1)),$(basename $(1)).spef)
+
 define macro_estimate
 	rm -f $(MACRO_DIR)/$(3).tsv; \
-	    DEF_FILE=$(1) SDC_FILE=$(2) REPORT_FILE=$(MACRO_DIR)/$(3).tsv \
+	    DEF_FILE=$(1) SPEF_FILE=$(call macro_spef,$(1)) SDC_FILE=$(2) REPORT_FILE=$(MACRO_DIR)/$(3).tsv \
 	        $(CHECK_OPENROAD) checks/macro_setup.tcl > $(MACRO_DIR)/$(3).log 2>&1; \
 	    timing=$$?; $(MACRO_SETUP) estimate $(MACRO_DIR)/$(3).tsv; \
 	    judged=$$?; test $$timing -eq 0 -a $$judged -eq 0

@@ -5,6 +5,17 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set macros   {fakeram7_256x32 fakeram_256x64 fakeregfile_64x64 fakeregfile_128x64}
 
+set spef_file ""
+if {[info exists ::env(SPEF_FILE)] && $::env(SPEF_FILE) ne ""} {
+    set spef_file $::env(SPEF_FILE)
+}
+foreach file [list $::env(DEF_FILE) $::env(SDC_FILE) {*}$spef_file] {
+    if {![file readable $file]} {
+        puts "macro_setup: cannot read $file"
+        exit 1
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Views at the slow corner
 # ----------------------------------------------------------------------------
@@ -36,7 +47,7 @@ read_def $::env(DEF_FILE)
 # ----------------------------------------------------------------------------
 # Clocks are propagated once a tree stands between the clock port and the
 # registers. On a placed design the port drives them directly, and clocks
-# stay ideal. Wires are estimated from placement with the platform's values.
+# stay ideal. A routed design is timed on its extracted parasitics.
 set block [ord::get_db_block]
 set direct 0
 foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
@@ -48,15 +59,26 @@ set ::clock_tree_built [expr {$direct == 0}]
 set clocks [expr {$::clock_tree_built ? "propagated clocks" : "ideal clocks"}]
 
 read_sdc $::env(SDC_FILE)
-source $platform/setRC.tcl
-estimate_parasitics -placement
+if {$spef_file ne ""} {
+    read_spef $spef_file
+    set wires "extracted parasitics"
+} else {
+    source $platform/setRC.tcl
+
+    # The platform prices clock wires at 51 ohm/um, which put a routed tree's
+    # arrivals 60 ps late on average. The router lays the trunks on M6 and M7,
+    # so clock nets are priced on M7. Ideal clocks ignore this setting.
+    set_wire_rc -clock -layer M7
+    estimate_parasitics -placement
+    set wires "placement parasitics"
+}
 
 # ----------------------------------------------------------------------------
 # Slack to each input pin
 # ----------------------------------------------------------------------------
 set output [open $::env(REPORT_FILE) w]
-puts $output "# Flow estimate of setup slack at the macro inputs, func mode, SS, placement parasitics, $clocks"
-puts $output "# design $::env(DEF_FILE), constraints $::env(SDC_FILE)"
+puts $output "# Flow estimate of setup slack at the macro inputs, func mode, SS, $wires, $clocks"
+puts $output "# design $::env(DEF_FILE), constraints $::env(SDC_FILE)[expr {$spef_file ne "" ? ", parasitics $spef_file" : ""}]"
 puts $output "# pin\tslack_ps"
 
 set pins 0
