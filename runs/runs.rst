@@ -107,6 +107,12 @@ R15   39374a9    release 1.3  +33.6     0        +11.8 FF  2 edges   0      16,2
                  SIGNOFF
                  PASS for
                  all four
+R16   c2b59b4    macro input  --        --       --        --        --     --           --
+                 estimate
+                 on
+                 extracted
+                 parasitics,
+                 no layout
 ====  =========  ===========  ========  =======  ========  ========  =====  ===========  =======
 
 R6 builds no layout. It traces the stock final report's IR drop on the R5
@@ -132,7 +138,10 @@ goal at once, and R14 changed the gate cell for a shorter enable setup
 layout came from the first version of the patch, which d230529 replaced.
 R15 is the release run of release 1.3, which rebuilt all four layouts byte
 for byte and signed each one off (*R15 Release 1.3*); its row gives the
-low-power build's figures.
+low-power build's figures. R16 builds no layout. The flow's macro input estimate now
+reads the parasitics extracted beside a routed DEF and prices clock wires on
+M7 where it still estimates, which takes all four routed layouts over 40 ps
+(*R16 Macro Input Setup Estimate on Extracted Parasitics*).
 
 Figures of R4 and R5 are the sign-off command's, on extracted parasitics.
 The second R5 line is the release run, which rebuilt the same layout from a
@@ -148,8 +157,8 @@ The records are ``r1_first_placement.rst``, ``r2_storage_cut.rst``,
 ``r5_freeze_outline.rst``, ``r6_ir_trace.rst``, ``r7_release_1_0.rst``,
 ``r8_eco_rel11.rst``, ``r9_release_1_1.rst``, ``r10_grade_1_2ghz.rst``,
 ``r11_release_1_2.rst``, ``r12_power_breakdown.rst``,
-``r13_lowpower_attempt1.rst``, ``r14_lowpower_attempt2.rst`` and
-``r15_release_1_3.rst`` in this folder.
+``r13_lowpower_attempt1.rst``, ``r14_lowpower_attempt2.rst``,
+``r15_release_1_3.rst`` and ``r16_macro_estimate.rst`` in this folder.
 
 3 RTL Freeze
 ============
