@@ -420,6 +420,12 @@ detailed_route {*}$route_args
 # The new links are padded in shift mode, and func and bist are repaired
 # again for the clock leaves' new loads. Every cell of the low-power build
 # and every spare is kept as it is, so the repair can only add buffers.
+# Afterwards the low-power cells get back their own marks, and the spares
+# stay dont_touch, out of any later repair.
+set kept_marks [dict create]
+foreach inst [$block getInsts] {
+    dict set kept_marks [$inst getName] [$inst isDoNotTouch]
+}
 set_dont_touch [get_cells *]
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -433,6 +439,11 @@ foreach sdc [list constraints/cps_interp_shift.sdc $::env(CPS_SDC) $::env(CPS_BI
     eco_repair_timing $extract_args
 }
 read_sdc $::env(CPS_SDC)
+dict for {name mark} $kept_marks {
+    if {![string match spare_* $name]} {
+        [$block findInst $name] setDoNotTouch $mark
+    }
+}
 set padding 0
 foreach inst [$block getInsts] {
     if {![dict exists $before [$inst getName]] && ![[$inst getMaster] isFiller]} {
