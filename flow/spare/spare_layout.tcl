@@ -439,9 +439,11 @@ foreach sdc [list constraints/cps_interp_shift.sdc $::env(CPS_SDC) $::env(CPS_BI
     eco_repair_timing $extract_args
 }
 read_sdc $::env(CPS_SDC)
+# Fill that the repair's buffers displaced is gone from the list.
 dict for {name mark} $kept_marks {
-    if {![string match spare_* $name]} {
-        [$block findInst $name] setDoNotTouch $mark
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && ![string match spare_* $name]} {
+        $inst setDoNotTouch $mark
     }
 }
 set padding 0
