@@ -114,7 +114,7 @@ Cycle  Unit                Work
                            slot check, rate-map and coefficient addresses
 2      Rate combiner       Macro read, bank and code select, registered;
                            coefficients registered
-3      Rate combiner       Both combiners and clamp, override, combined
+3      Rate combiner       Both combiners and clamp, cap, override, combined
                            rate registered; rebase products start
 4-5    Coverage merge      Fold, quad occupancy, first quad, centre clamp
 3-6    Tile setup          Three-term sums, rounded once
@@ -340,7 +340,8 @@ Bits       Field
 301:299    Combiner 2 operation
 302        Rate-map half
 303        Sample-rate override (release 1.1; 0 in 1.0)
-319:304    0
+304        Rate cap (release 1.4; 0 before)
+319:305    0
 =========  ============================================
 
 A tile-queue entry is 320 bits over five macros: the tile word in bits 287:0
@@ -443,6 +444,19 @@ override adds no logic to it. Cycle 3 starts from registers, and in the
 same run its worst path into the rate register had 237.7 ps of setup slack
 in func mode at SS, which leaves room for the one gate per bit that the
 override adds.
+
+In release 1.4 the decoder holds the rate cap (draw-state bit 12) beside the
+override, clears it on reset, and writes it to coefficient word bit 304.
+Unlike the plane word's other fields the cap's copy is not clocked by the
+beat 2 clock gate. It runs on ``clk`` and keeps its value unless that gate's
+enable is set, which gives the same cycle behaviour, because the release is
+made from spare flops of the ungated tree (section 10.8). The rate combiner
+registers coef_state bit 16 in cycle 2 and, in cycle 3, turns each axis of
+the clamped rate that is 4 pixels into 2 when the bit is set, ahead of the
+override. The cap adds two gates to each bit of cycle 3, whose worst path
+into the rate register has 76.1 ps of setup slack at SS at sign-off on the
+spare build (run R17), and nothing to the rate code's path through the
+rate-map read.
 
 Tile setup takes ``in_valid``, ``in_tile_x[8:0]`` and ``in_tile_y[8:0]`` in
 cycle 1 and ``coef_planes[287:0]`` (coefficient word bits 287:0) in cycle 2,
@@ -867,7 +881,12 @@ delay that it had without the gate. The hold padding at the macro inputs
 therefore stands as derived for 1.0. The tree builder also puts one buffer
 (``BUFx12f_ASAP7_75t_SL``) on each gate's output net, so in the layout the
 gate drives that buffer and the buffer drives the macro pin, and the gate's
-clock pin comes early by the delay of both.
+clock pin comes early by the delay of both. The buffer is there because the
+builder makes a tree of its own for every gated clock net, as for ``clk``
+itself, and starts each tree with a root buffer whatever its fanout: the
+low-power layout has 99 root buffers, one for ``clk`` and one for each of
+its 98 clock gates, the 31 macro gates among them. The signed-off timing and
+power include it.
 
 A gate's enable is timed to the gate's clock pin, one gate delay ahead of
 the macro's, against the gate's own setup. With the macro's clock at time L
@@ -897,6 +916,117 @@ Other logic and buffers                15.9 mW      16.5 mW
 Total                                  177.9 mW     127.6 mW
 =====================================  ===========  ===========
 
+10.7 Spare cells
+----------------
+
+Once its base layers are fixed, the block can only change in metal and vias.
+The spare build is the routed low-power layout with groups of spare cells
+added into its fill, so that such a change finds gates and flops near the
+logic it touches. No low-power cell moves, goes or changes size, and the
+outline, pins and clock tree stay. Each group holds the cells listed below.
+
+=====================  =====  ==============================
+Kind                   Count  Cell
+=====================  =====  ==============================
+Scan flop              2      ``SDFHx1_ASAP7_75t_L``
+Inverter               4      ``INVx1_ASAP7_75t_R``
+NAND2                  2      ``NAND2x1_ASAP7_75t_R``
+NOR2                   2      ``NOR2x1_ASAP7_75t_R``
+AOI22                  2      ``AOI22x1_ASAP7_75t_R``
+OAI22                  2      ``OAI22x1_ASAP7_75t_R``
+XOR2                   1      ``XOR2x1_ASAP7_75t_R``
+Buffer                 1      ``BUFx2_ASAP7_75t_R``
+Hold cell              2      ``HB2xp67_ASAP7_75t_R``, ``HB4xp67_ASAP7_75t_R``
+Tie cell               1      ``TIELOx1_ASAP7_75t_R``
+=====================  =====  ==============================
+
+The mix follows from the two changes of this kind that the block has seen.
+Release 1.1's override and release 1.4's rate cap each take three flops (the
+current value, its copy into the plane word, and the combiner's sample of
+the coefficient bit) and 16 to 20 gates in three places: the decoder's
+draw state, a coefficient collar and the combiner's cycle 3. Every select of
+a held value is an AOI22 or OAI22 with an inverter, and each bit of the rate
+takes a NAND2 or AOI22 and an inverter. The cap's mapping uses 3 flops, 8
+inverters, 3 NAND2, 3 OAI22, 2 AOI22 and 2 hold cells (section 10.8). A path
+into a macro input or a flop that starts at a new flop may need hold
+padding, which a metal change cannot add, so each group carries two hold
+cells. The XOR2, NOR2 and buffer cover a compare, a clear and a long wire.
+
+There are 70 groups. 55 lie on a 25 um grid over the core, at the points
+that are at least 2 um from a macro and from the monitor keep-out, and 15
+more lie beside the logic that a late change to the draw state or the rate
+path touches: the decoder's override registers, its input buffer's bit 12
+and its beat 2 clock gate, the combiner's override, rate and screen-rate
+registers, the north BIST controller's data bit 48, and the drivers of bit
+48 at each coefficient collar and of bit 47 at ``u_coeff4``. The cells of a
+group are legalized into the fill around its point with every low-power
+cell locked, and the fill is laid again around them. The integration notes
+list the groups and their places.
+
+Every input of a spare but a flop's clock, scan input and scan enable is
+tied low by its group's tie cell, and every output is open, the flops'
+outputs aside, which carry the scan chain. Each spare flop takes the nearest
+leaf of the ungated tree that drives no clock gate, so that a change that
+wires it adds no clock sink. The leaves that drive clock gates are built
+early by the gates' delay, and a flop on one would launch up to 70 ps ahead
+of its neighbours. The 140 spare flops are dealt to the 16 chains by count,
+so that the chains hold 1,341 or 1,342 flops. Each goes ahead of the nearest
+flop of a chain that still has room, takes its scan-enable leaf, and its two
+new links are padded in shift mode to the routed repair's 13 ps margin with
+144 buffers. The spares are kept dont_touch, out of any later repair.
+
+The spare build holds 104,036 cells: the low-power build's 102,562, 1,330
+spares and 144 padding buffers, against the ceiling of 106,000 (section
+10.3). It keeps every budget of the low-power build (section 10.6).
+
+10.8 Release 1.4
+----------------
+
+Release 1.4 adds the rate cap (*cps_interp Interface Specification*,
+sections 4.3, 6.1 and 7.2) to the spare build as a metal-only change. The
+cap is wired from named spares by changing connections alone. No cell is
+added, removed, moved or resized, the fill stays, and only the changed nets
+are routed again, with repair and fill placement off. Release 1.1's ECO
+script is not used, because it updates a layout to a newly synthesized
+netlist, which would remove every spare.
+
+The table below gives the mapping. A held value's select is an OAI22 whose
+inputs are the flops' inverted outputs, so no inverter follows the flop.
+
+==============================  ====================================  ===========================
+Function                        Spare cells                           Group
+==============================  ====================================  ===========================
+Current cap (``draw_cap``),     Flop, NAND2 of the override's two     Decoder draw state
+loaded by a draw-state packet,  load terms, inverter of beat bit 12,
+cleared by reset                OAI22
+Cap of the plane word           Flop on ``clk``, inverter of the      Decoder draw state
+(``plane_cap``), held unless    gate's enable, OAI22
+the beat 2 gate opens
+Coefficient bit 304 at          Inverter of the BIST select, OAI22,   Collar of bit 48
+``u_coeff4``, BIST data in      one hold cell on each data input
+bist mode
+Combiner's sample               Flop beside the rate register         Combiner rate register
+(``sample_cap``)
+Rate bits 3 and 1 (axis bit 1   NAND2 of the bit and the sample's     Combiner rate register
+clears)                         inverted output, and an inverter,
+                                each
+Rate bits 2 and 0 (axis bit 0   AOI22 of the bit, and of axis bit 1   Combiner rate register
+sets)                           with the sample, and an inverter,
+                                each; one inverter gives the sample
+==============================  ====================================  ===========================
+
+The combiner's sample sits beside the rate register rather than beside the
+override's. The wire from the macro then falls in the cycle of the read,
+which has 600 ps to spare, and not in cycle 3. The collar's BIST data no
+longer passes the AND2 that fed bit 48 in the low-power build, so it gets a
+hold cell. The old AND2 and the rate bits' old last gates stay in place with
+their outputs unloaded.
+
+The change keeps positive setup at SS, at least 10 ps of hold at FF in every
+mode, and 40 ps at every functional macro input and gate enable, and every
+other budget of the low-power build. Its figures and the layers it changed
+are given in the integration notes and in run R18.
+
 11 Releases
 ===========
 
@@ -917,4 +1047,9 @@ Release  Change
          with a clock gate on every macro clock pin, laid out anew at
          943 ps on the 1.0 outline and pins. Releases 1.0, 1.1 and 1.2 are
          unchanged. All four signed off by run R15.
+1.4      Adds the spare build (section 10.7), the low-power layout with 70
+         groups of spare cells, and the rate cap (section 6.3 and
+         *cps_interp Interface Specification*, sections 4.3, 6.1 and 7.2),
+         made on the spare build by a change of metal and vias alone
+         (section 10.8). Releases 1.0 to 1.3 are unchanged.
 =======  =====================================================================
