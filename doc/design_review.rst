@@ -172,3 +172,51 @@ P4   low       A mutant that holds a new enable high  Enables small and in one p
                for two of them, the general draw      survivor gets a unit test and a row     unit benches and listed in the open
                falls to 25 of 30 against 26           in the open items                       items
 ===  ========  =====================================  ======================================  ==========================================
+
+5 Spare Cells and Release 1.4
+=============================
+
+The plan of the spare cells and of the rate cap as a metal-only change
+(*cps_interp Block Specification*, sections 10.7 and 10.8) was read against
+the requirements and the released project, and fixed before the spare
+build was laid out. Its four findings are listed below.
+
+===  ========  =====================================  ======================================  ==========================================
+Id   Severity  Failing case                           Fix                                     Covering test or run
+===  ========  =====================================  ======================================  ==========================================
+M1   high      About 140 spare scan flops with scan   Every spare flop stitched in the        ``make scan-shift`` on both layouts
+               input and scan enable tied make the    spare build, dealt to the chains by     (``spare-checks``, ``rel14-checks``);
+               project's scan check read 16 chains    count, its scan enable on the tree's    sign-off hold at FF in shift mode on
+               holding N of N+140 scan flops, on the  leaf, its links padded there; the       both layouts (runs R17, R18)
+               spare build and again on the change;   change alters only data and
+               stitching a new register by metal      functional loads
+               alone fails as in R8, where four of
+               six new scan links needed hold
+               buffers
+M2   high      Bit 304's collar input at              Hold cells in the groups beside the     Sign-off hold at FF on release 1.4; the
+               ``u_coeff4`` is constant in 1.3; fed   coefficient collars, the decoder and    trial's timing of the new ends (run R18)
+               from a spare flop it needs hold        the combiner; a trial mapping timed
+               padding at the 13 ps margin, as bit    at FF before the spare build is final
+               303 did in R8, which a metal change
+               cannot add; R14 leaves 1.8 ps over
+               the 10 ps kept at FF
+M3   medium    The project's ECO step hands a newly   A separate stage that edits the         Sign-off ``frozen`` (base layers) and
+               synthesized netlist to the router's    connections of named spares only,       ``goals`` on release 1.4; ``make
+               netlist update, which removes cells    repair and fill off, proved equal to    rel14-equivalence`` (run R18)
+               the target lacks (1,519 scan-path      the patched RTL; 1.1's script
+               buffers in R8) and adds logic of its   unchanged
+               own choosing; on the spare build it
+               would remove every spare and add
+               about ten cells
+M4   medium    The cap needs about 16 gates and two   Groups with two AOI22, two OAI22 and    The trial mapping's proof; the change's
+               flops, four of them mux-like (AOI22    four inverters, denser by the           equivalence (``make rel14-equivalence``,
+               or OAI22), against one of each per     decoder, combiner and ``u_coeff4``;     run R18)
+               group and "three flops and seven       the mapping stated and proved before
+               gates"                                 the spare build is final
+===  ========  =====================================  ======================================  ==========================================
+
+The mapping that was then made needed three flops, not two: the combiner
+must sample coefficient bit 304 in cycle 2 beside the override, because the
+coefficient word changes in every cycle that admits a tile. Each group holds
+two, and the decoder's and the combiner's groups lie apart, so the count
+sufficed (Block Specification 10.7).
