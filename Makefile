@@ -13,6 +13,7 @@ include flow/fast/handoff.mk
 include flow/lowpower/lowpower.mk
 include flow/lowpower/handoff.mk
 include flow/rel14/rel14.mk
+include flow/rel14/handoff.mk
 
 MAX_ROUTING_LAYER := $(shell sed -n 's/^export MAX_ROUTING_LAYER *= *//p' flow/config.mk)
 CHECK_FLOORPLAN    = FLOW_HOME=$(FLOW_HOME) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
@@ -55,8 +56,9 @@ early: $(PLACED_DEF)
 # ----------------------------------------------------------------------------
 # Sign-off and picture of the routed block
 # ----------------------------------------------------------------------------
-# One whole sign-off at a time: the full run takes most of the machine's
-# memory at this size, so it keeps to four jobs.
+# A whole run takes most of the machine's memory at six jobs, so a single
+# run keeps to four, and make signoff gives each of its two side-by-side
+# runs half of SIGNOFF_JOBS.
 SIGNOFF_JOBS  ?= 4
 ROUTED_DEF     = $(RESULTS)/6_final.def
 
@@ -68,31 +70,45 @@ signoff-layout: $(RESULTS)/6_final.gds
 # stay open; `make release` runs it so.
 SIGNOFF_ARGS  ?=
 
-# Release 1.0 is signed off first, then release 1.1, the ECO on its routed
-# layout, with that release's own equivalence check and the project's checks
-# on its netlist, then the 1.2 GHz grade and last the low-power build, each
-# with its own checks. Every step runs, whatever an earlier one found.
+# The six layouts are signed off two at a time, side by side at half the
+# jobs each: 1.0 with release 1.1, the ECO on its routed layout, the
+# 1.2 GHz grade with the low-power build, and the spare build with release
+# 1.4, the metal-only change on it. Each pair's own equivalence checks and
+# project checks follow it. Every step runs, whatever an earlier one found.
 ECO_SIGNOFF      = signoff/cps_interp_eco.toml
 FAST_SIGNOFF     = signoff/cps_interp_fast.toml
 LOWPOWER_SIGNOFF = signoff/cps_interp_lowpower.toml
+SPARE_SIGNOFF    = signoff/cps_interp_spare.toml
+REL14_SIGNOFF    = signoff/cps_interp_rel14.toml
+PAIR_JOBS        = $(shell echo $$(( $(SIGNOFF_JOBS) / 2 > 0 ? $(SIGNOFF_JOBS) / 2 : 1 )))
+
+# $(1) and $(2) are the configurations, $(3) and $(4) their folders. Each
+# run's report goes to a log beside its folder and its verdict is shown.
+define signoff_pair
+	{ signoff run -j $(PAIR_JOBS) $(1) $(SIGNOFF_ARGS) --out $(3) > $(3).log 2>&1 & first=$$!; \
+	  signoff run -j $(PAIR_JOBS) $(2) $(SIGNOFF_ARGS) --out $(4) > $(4).log 2>&1; second=$$?; \
+	  wait $$first; first=$$?; tail -n 1 $(3).log $(4).log; test $$first -eq 0 -a $$second -eq 0; }
+endef
 
 .PHONY: signoff
-signoff: $(RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds fast-gds lowpower-gds
+signoff: $(RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds fast-gds lowpower-gds spare-layout rel14-layout
 	status=0; \
-	    signoff run -j $(SIGNOFF_JOBS) signoff/cps_interp.toml $(SIGNOFF_ARGS) --out build/signoff_full || status=$$?; \
-	    $(MAKE) checks || status=1; \
 	    $(MAKE) eco-src || status=1; \
-	    signoff run -j $(SIGNOFF_JOBS) $(ECO_SIGNOFF) $(SIGNOFF_ARGS) --out build/signoff_eco_full || status=1; \
+	    $(call signoff_pair,signoff/cps_interp.toml,$(ECO_SIGNOFF),build/signoff_full,build/signoff_eco_full) || status=1; \
+	    $(MAKE) checks || status=1; \
 	    $(MAKE) eco-equivalence || status=1; \
 	    $(MAKE) eco-checks || status=1; \
-	    $(MAKE) fast-design || status=1; \
-	    signoff run -j $(SIGNOFF_JOBS) $(FAST_SIGNOFF) $(SIGNOFF_ARGS) --out build/signoff_fast_full || status=1; \
+	    $(MAKE) fast-design lowpower-src || status=1; \
+	    $(call signoff_pair,$(FAST_SIGNOFF),$(LOWPOWER_SIGNOFF),build/signoff_fast_full,build/signoff_lowpower_full) || status=1; \
 	    $(MAKE) fast-equivalence || status=1; \
 	    $(MAKE) fast-checks || status=1; \
-	    $(MAKE) lowpower-src || status=1; \
-	    signoff run -j $(SIGNOFF_JOBS) $(LOWPOWER_SIGNOFF) $(SIGNOFF_ARGS) --out build/signoff_lowpower_full || status=1; \
 	    $(MAKE) lowpower-equivalence || status=1; \
 	    $(MAKE) lowpower-checks || status=1; \
+	    $(MAKE) lowpower-src rel14-src || status=1; \
+	    $(call signoff_pair,$(SPARE_SIGNOFF),$(REL14_SIGNOFF),build/signoff_spare_full,build/signoff_rel14_full) || status=1; \
+	    $(MAKE) rel14-equivalence || status=1; \
+	    $(MAKE) spare-checks || status=1; \
+	    $(MAKE) rel14-checks || status=1; \
 	    exit $$status
 
 .PHONY: release
@@ -147,7 +163,7 @@ ci-flow:
 	$(MAKE) early
 
 .PHONY: all
-all: test gds handoff fast-gds fast-handoff lowpower-gds lowpower-handoff
+all: test gds handoff fast-gds fast-handoff lowpower-gds lowpower-handoff spare-layout rel14-layout rel14-handoff
 
 # ----------------------------------------------------------------------------
 # Model, bench and mutants
