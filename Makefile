@@ -183,7 +183,7 @@ bench-check:
 # The test command of the README, which CI runs
 # ----------------------------------------------------------------------------
 .PHONY: test
-test: model-check bench-check ci-flow
+test: model-check rel14-model-check bench-check ci-flow
 
 # ----------------------------------------------------------------------------
 # Project checks on the placed or routed design
