@@ -86,7 +86,7 @@ for name, master, x, y in re.findall(r"- (\S+) (\S+) .*?\+ (?:PLACED|FIXED) \( (
     group = re.match(r"(spare_g\d+)_", name).group(1)
     groups[group] = groups.get(group, pya.Box()) + box
     if name in used:
-        top.shapes(used_layer).insert(box.enlarged(300, 300))
+        top.shapes(used_layer).insert(box.enlarged(1200, 1200))
 for box in groups.values():
     top.shapes(groups_layer).insert(box.enlarged(400, 400))
 
