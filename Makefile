@@ -104,7 +104,7 @@ signoff: $(RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds fast-gds lowpower-gds
 	    $(MAKE) fast-checks || status=1; \
 	    $(MAKE) lowpower-equivalence || status=1; \
 	    $(MAKE) lowpower-checks || status=1; \
-	    $(MAKE) lowpower-src rel14-src || status=1; \
+	    $(MAKE) lowpower-src rel14-src rel14-synth || status=1; \
 	    $(call signoff_pair,$(SPARE_SIGNOFF),$(REL14_SIGNOFF),build/signoff_spare_full,build/signoff_rel14_full) || status=1; \
 	    $(MAKE) rel14-equivalence || status=1; \
 	    $(MAKE) spare-checks || status=1; \
