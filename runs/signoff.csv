@@ -67,3 +67,37 @@ cps_interp-rel11,setup_slack_ns,0.040525
 cps_interp-rel11,synth_cells,90884
 cps_interp-rel11,timed_endpoints,132953
 cps_interp-rel11,wire_length_um,570557
+cps_interp-rel14,bench_beats_per_kcycle,1000
+cps_interp-rel14,bench_bist_cycles,5126
+cps_interp-rel14,bench_cycles,5047
+cps_interp-rel14,bench_idle_tile_to_beat_cycles,35
+cps_interp-rel14,bench_small_beats_per_kcycle,667
+cps_interp-rel14,cell_area_um2,16435.5
+cps_interp-rel14,core_area_um2,44962.5
+cps_interp-rel14,die_area_um2,45902.2
+cps_interp-rel14,excepted_endpoints,0
+cps_interp-rel14,exceptions,9
+cps_interp-rel14,hold_slack_ns,0.011825
+cps_interp-rel14,period_ns,0.943
+cps_interp-rel14,power_mw,127.899
+cps_interp-rel14,setup_slack_ns,0.020162
+cps_interp-rel14,synth_cells,90869
+cps_interp-rel14,timed_endpoints,133477
+cps_interp-rel14,wire_length_um,583011
+cps_interp-spare,bench_beats_per_kcycle,1000
+cps_interp-spare,bench_bist_cycles,5126
+cps_interp-spare,bench_cycles,5047
+cps_interp-spare,bench_idle_tile_to_beat_cycles,35
+cps_interp-spare,bench_small_beats_per_kcycle,667
+cps_interp-spare,cell_area_um2,16435.5
+cps_interp-spare,core_area_um2,44962.5
+cps_interp-spare,die_area_um2,45902.2
+cps_interp-spare,excepted_endpoints,0
+cps_interp-spare,exceptions,9
+cps_interp-spare,hold_slack_ns,0.011802
+cps_interp-spare,period_ns,0.943
+cps_interp-spare,power_mw,127.896
+cps_interp-spare,setup_slack_ns,0.033611
+cps_interp-spare,synth_cells,90877
+cps_interp-spare,timed_endpoints,133466
+cps_interp-spare,wire_length_um,582776
