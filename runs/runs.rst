@@ -113,6 +113,17 @@ R16   c2b59b4    macro input  --        --       --        --        --     --  
                  extracted
                  parasitics,
                  no layout
+R17   8ef0f62    spare        +33.6     0        +11.8 FF  --        0      16,436       104,036
+                 build,
+                 GDS, whole
+                 sign-off
+R18   fe07f72    release 1.4  +20.2     0        +11.8 FF  --        0      16,436       104,036
+                 rate cap,
+                 metal only,
+                 GDS, whole
+                 sign-off,
+                 SIGNOFF
+                 PASS
 ====  =========  ===========  ========  =======  ========  ========  =====  ===========  =======
 
 R6 builds no layout. It traces the stock final report's IR drop on the R5
@@ -141,7 +152,13 @@ for byte and signed each one off (*R15 Release 1.3*); its row gives the
 low-power build's figures. R16 builds no layout. The flow's macro input estimate now
 reads the parasitics extracted beside a routed DEF and prices clock wires on
 M7 where it still estimates, which takes all four routed layouts over 40 ps
-(*R16 Macro Input Setup Estimate on Extracted Parasitics*).
+(*R16 Macro Input Setup Estimate on Extracted Parasitics*). R17 is the spare build, the low-power layout with 70 groups of spare cells
+in its fill, and its figures are those of its whole sign-off, which failed
+only the record until its rows were written (*R17 Spare Build*). R18 is
+release 1.4, the rate cap wired from those spares by a change of metal and
+vias alone, which gave SIGNOFF PASS in a whole run (*R18 Rate Cap as a
+Metal-Only Change*). Their overflow is not given, because both route only
+the nets they change.
 
 Figures of R4 and R5 are the sign-off command's, on extracted parasitics.
 The second R5 line is the release run, which rebuilt the same layout from a
@@ -158,7 +175,8 @@ The records are ``r1_first_placement.rst``, ``r2_storage_cut.rst``,
 ``r8_eco_rel11.rst``, ``r9_release_1_1.rst``, ``r10_grade_1_2ghz.rst``,
 ``r11_release_1_2.rst``, ``r12_power_breakdown.rst``,
 ``r13_lowpower_attempt1.rst``, ``r14_lowpower_attempt2.rst``,
-``r15_release_1_3.rst`` and ``r16_macro_estimate.rst`` in this folder.
+``r15_release_1_3.rst``, ``r16_macro_estimate.rst``,
+``r17_spare_build.rst`` and ``r18_rate_cap_eco.rst`` in this folder.
 
 3 RTL Freeze
 ============
