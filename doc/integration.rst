@@ -387,3 +387,141 @@ with its enable. The hand-off package is written by ``make
 lowpower-handoff`` to ``build/handoff_lowpower`` and checked by ``make
 lowpower-handoff-check`` against the pins and pin order of release 1.0's
 routed layout.
+
+10 The Spare Build and Release 1.4
+==================================
+
+The spare build is the routed low-power layout with 70 groups of spare
+cells in its fill, and release 1.4 adds the rate cap to it by a change of
+metal and vias alone (*cps_interp Block Specification*, sections 10.7 and
+10.8). Both keep the outline, pins, pin order, keep-out, supply straps, link
+budgets and modes of release 1.0, so a top built for 1.0 to 1.3 takes either
+without a change to its floorplan, and sections 2 to 6 and 9 hold for them
+unchanged. The differences for the top are listed below, with the figures
+of each layout's whole sign-off (runs R17 and R18).
+
+=================================  ==============  ==============  ==============
+Item                               Low-power 1.3   Spare build     Release 1.4
+=================================  ==============  ==============  ==============
+Power, workload                    127.6 mW        127.9 mW        127.9 mW
+Setup slack inside, SS             +33.6 ps        +33.6 ps        +20.2 ps
+Hold slack inside, FF              +11.8 ps        +11.8 ps        +11.8 ps
+Static drop, VDD, workload         0.83% (5.8 mV)  0.83% (5.8 mV)  0.83% (5.8 mV)
+Static drop, VSS, workload         0.88% (6.1 mV)  0.88% (6.2 mV)  0.88% (6.2 mV)
+Static drop, every gate open       0.83%, 0.88%    0.83%, 0.88%    0.83%, 0.88%
+Top's share of the 2%, VDD         6.1 mV (0.88%)  6.1 mV (0.88%)  6.1 mV (0.88%)
+Top's share of the 2%, VSS         5.2 mV (0.75%)  5.2 mV (0.75%)  5.2 mV (0.75%)
+Cells as placed                    102,562         104,036         104,036
+Scan chains                        1,332 to 1,333  1,341 to 1,342  1,341 to 1,342
+=================================  ==============  ==============  ==============
+
+Release 1.4 changes no cell, fill cell or placement of the spare build. Its
+40 changed nets are routed on M1 to M7 and the vias between them, and M8 and
+M9 are untouched, so the top's view of the supply straps and of the
+keep-out is that of 1.3. The top must take release 1.4's netlist, SPEF and
+timing views, and needs no other change.
+
+With every macro's clock running, at 180 mW, the project's IR trace reads
+the same worst drop as on the workload for both layouts, 5.8 mV on VDD and
+6.2 mV on VSS (``make spare-ir`` and ``make rel14-ir``). The spares add
+0.3 mW on the workload and leave the drop as it was, so the
+top's share of the 2% stays at release 1.1's 6.1 mV on VDD and 5.2 mV on
+VSS, as for 1.3. The setup slack of release 1.4 is the cap's path into the
+combiner's rate register and lies inside the block; no port budget moves.
+
+The groups and their places are listed below, as the lower-left corner of
+each group's cells in the spare build (from the spare stage's summary). The
+first 55 lie on a 25 um grid over the core; the others lie beside the
+register or collar driver named.
+
+=========  ========  ========  ==============================================
+Group      x, um     y, um     Place
+=========  ========  ========  ==============================================
+g00            16.6      24.0  Grid
+g01            17.8      48.9  Grid
+g02            16.8      73.7  Grid
+g03            17.0      99.1  Grid
+g04            17.5     124.5  Grid
+g05            17.3     149.6  Grid
+g06            42.1      24.3  Grid
+g07            40.9      49.1  Grid
+g08            42.1      74.2  Grid
+g09            42.5      99.6  Grid
+g10            41.0     123.4  Grid
+g11            67.6      24.6  Grid
+g12            67.2      48.6  Grid
+g13            67.4      74.0  Grid
+g14            66.5      99.1  Grid
+g15            66.8     123.9  Grid
+g16            92.0      24.0  Grid
+g17            92.3      49.4  Grid
+g18            91.3      73.7  Grid
+g19            91.8      99.1  Grid
+g20            92.6     124.5  Grid
+g21            92.0     148.8  Grid
+g22           116.3      24.6  Grid
+g23           115.9      48.9  Grid
+g24           114.5      74.2  Grid
+g25           116.7      98.8  Grid
+g26           116.1     124.5  Grid
+g27           142.0      23.8  Grid
+g28           142.3      49.4  Grid
+g29           140.8      74.0  Grid
+g30           141.7      98.8  Grid
+g31           142.2     124.5  Grid
+g32           167.3      24.6  Grid
+g33           167.3      49.4  Grid
+g34           166.9      74.5  Grid
+g35           166.8      98.8  Grid
+g36           166.9     123.7  Grid
+g37           192.3      23.8  Grid
+g38           191.9      48.6  Grid
+g39           192.2      74.2  Grid
+g40           192.0      99.4  Grid
+g41           192.5     123.9  Grid
+g42           191.3     149.3  Grid
+g43           217.3      24.0  Grid
+g44           216.8      49.4  Grid
+g45           216.5      74.2  Grid
+g46           217.3      99.6  Grid
+g47           217.6     124.5  Grid
+g48           217.1     148.8  Grid
+g49           242.5      24.6  Grid
+g50           242.4      49.1  Grid
+g51           241.4      74.2  Grid
+g52           242.3      99.1  Grid
+g53           241.9     124.5  Grid
+g54           242.5     149.6  Grid
+g55           134.4     162.3  Beside ``u_packet_decoder.draw_override``
+g56           135.4     164.4  Beside ``u_packet_decoder.plane_override``
+g57            45.3     170.1  Beside ``u_packet_decoder.input_entry[0].stored[12]``
+g58           132.0     160.9  Beside ``u_packet_decoder.plane_gate[2].u_gate.u_icg``
+g59           115.5     126.6  Beside ``u_rate_combiner.sample_override``
+g60            63.1     123.7  Beside ``u_rate_combiner.out_rate[0]``
+g61            63.1     126.1  Beside ``u_rate_combiner.out_rate[3]``
+g62            26.1     128.0  Beside ``u_rate_combiner.screen_rate[0]``
+g63           131.5     147.7  Beside ``u_mbist_north.mem_wdata[48]``
+g64            90.9     164.4  Beside ``u_coeff0.u_macro/wd_in[48]``
+g65            90.6     169.8  Beside ``u_coeff1.u_macro/wd_in[48]``
+g66           133.1     162.5  Beside ``u_coeff2.u_macro/wd_in[48]``
+g67           138.5     163.1  Beside ``u_coeff3.u_macro/wd_in[48]``
+g68           132.4     150.7  Beside ``u_coeff4.u_macro/wd_in[48]``
+g69           179.1     163.6  Beside ``u_coeff4.u_macro/wd_in[47]``
+=========  ========  ========  ==============================================
+
+The 140 spare flops are stitched into the chains, which now hold 1,341
+flops each, and 1,342 for chains 2, 4 and 6. Each spare flop inverts the
+scan data, so the outputs of the twelve chains that gained nine (0 to 8,
+10, 12 and 14) change polarity against 1.3, and those that gained eight
+keep it. The top must take the chains from the spare build's scan map,
+which release 1.4 shares, since its change leaves the scan links as they
+are. The memory map is that of 1.3. The spares' inputs
+are tied low and their outputs open, and the spare flops are clocked from
+the ungated tree, so the spares draw only their leakage and their flops'
+clock power, and the workload's power rises by 0.3 mW.
+
+The hand-off packages are written by ``make spare-handoff`` and ``make
+rel14-handoff`` to ``build/handoff_spare`` and ``build/handoff_rel14`` and
+checked by ``make spare-handoff-check`` and ``make rel14-handoff-check``
+against the pins and pin order of release 1.0's routed layout. Each passes
+93 of its 94 items, with ``gds_macros`` open as for every package.

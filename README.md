@@ -9,7 +9,9 @@ perspective-correct barycentrics and their derivatives to the wave launcher,
 one coarse quad every two cycles. It is one flat ASAP7 block at 943 ps
 (1.06 GHz) with twenty SRAM macros, three memory BIST controllers and sixteen
 scan chains, and has a 1.2 GHz grade at 833 ps and a low-power build at
-943 ps on the same outline and pins. The GPU places eight copies.
+943 ps on the same outline and pins. The low-power layout also comes with
+70 groups of spare cells (the spare build), on which release 1.4 adds a
+rate cap by a change of metal and vias alone. The GPU places eight copies.
 
 ![Routed layout of cps_interp](doc/images/cps_interp_routed.png)
 
@@ -180,6 +182,59 @@ rebuilt that layout byte for byte and gave the same.
 | Router violations, DRC, LVS | none beyond a stock block's | 0, pass, pass | 0, pass, pass |
 | Mutants caught | 85% of 30, 70% of 20 | 27 of 30, 19 of 20 | 26 of 30, 19 of 20 |
 
+### Spare build and release 1.4
+
+The spare build is the routed low-power layout of release 1.3 with 70
+groups of spare cells laid into its fill by a scripted stage (`make
+spare-layout`, run R17, *R17 Spare Build*), with no low-power cell moved,
+removed or resized (*cps_interp Block Specification*, section 10.7).
+Release 1.4 adds the rate cap (draw-state bit 12, *cps_interp Interface
+Specification*, sections 4.3, 6.1 and 7.2) to it by changing connections of
+21 named spares and rerouting 40 nets, with no cell added, removed, moved or
+resized and the fill in place (`make rel14-layout`, run R18, *R18 Rate Cap
+as a Metal-Only Change*). Its RTL, model and bench are the patches
+`eco/rel14.patch` and `eco/rel14_bench.patch`, applied after the low-power
+patch by `make rel14-src`, and `make rel14-equivalence` proves the routed
+netlist equal to the patched RTL in two steps.
+
+**Release 1.4 is not yet named.** Both layouts passed their whole sign-off
+in the development checkout: `cps_interp-spare` passed 29 checks and failed
+only the record, for which runs/signoff.csv had no rows until a `--record`
+run on the same layout wrote them (R17), and `cps_interp-rel14` gave SIGNOFF
+PASS with 29 checks, the frozen check on base layers among them (R18). Their
+record rows are committed. The release run, `make release` on a clean clone
+beside the locked limits that signs off all six layouts, two at a time, has
+not finished, so 1.4 is not signed off.
+
+The targets of both layouts are set beside those of release 1.3 below,
+each figure from the whole sign-off of the run named.
+
+| Target | Specification | 1.3 low-power (R14) | Spare build (R17) | Release 1.4 (R18) |
+|---|---|---|---|---|
+| Power, workload at TT | at most 150 mW | 127.6 mW | 127.9 mW | 127.9 mW |
+| Core clock, func and bist, SS | 943 ps | +33.6 ps | +33.6 ps | +20.2 ps |
+| Hold, every mode, FF | 10 ps kept for the top | +11.8 ps | +11.8 ps | +11.8 ps |
+| Macro input setup slack, collars in | 40 ps | 80.1 ps | 80.0 ps | 80.0 ps |
+| Macro clock gate enables | 40 ps | 74.0 ps | 73.9 ps | 73.9 ps |
+| Cells as placed | at most 106,000 | 102,562 | 104,036 | 104,036 |
+| Cells added, removed, moved, resized | none moved, removed or resized; none added in 1.4 | -- | 1,474, 0, 0, 0 | 0, 0, 0, 0 |
+| Outline, pins, pin order | as 1.0 | frozen check passed | frozen check passed | frozen check passed, base layers too |
+| SLVT share | at most 28% | 6.1% | 6.0% | 6.0% |
+| Scan | 16 chains within 2%, every scan flop | 1,332 to 1,333 | 1,341 to 1,342, 21,459 flops | 1,341 to 1,342, 21,459 flops |
+| BIST length | 12,000 cycles | 5,126 | 5,126 | 5,126 |
+| Throughput, one-quad tiles | 950 and 667 beats per 1,000 cycles | 1,000, 667 | 1,000, 667 | 1,000, 667 |
+| Static IR drop per rail, workload | 2% | 0.83%, 0.88% | 0.83%, 0.88% | 0.83%, 0.88% |
+| Static IR drop, every macro gate open | 2% | 0.83%, 0.88% (IR trace) | 0.83%, 0.88% (IR trace) | 0.83%, 0.88% (IR trace) |
+| Router violations, DRC, LVS | none beyond a stock block's | 0, pass, pass | 0, pass, pass | 0, pass, pass |
+| Mutants caught | 85% of 30, 70% of 20 | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 |
+| Hand-off package | every item | 93 of 94 | 93 of 94 | 93 of 94 |
+
+![Release 1.4: spare groups and the cap's rerouted nets](doc/images/cps_interp_rel14_routed.png)
+
+The picture (`make rel14-picture`, from release 1.4's routed DEF at commit
+fe07f72) shows the macros in grey, the 70 spare groups in blue, the 21
+spares that the cap wires in green and its 40 rerouted nets in red.
+
 ## Open
 
 - Release 1.1: each of chains 4, 7 and 9 gained a flop in the ECO, which
@@ -196,11 +251,6 @@ rebuilt that layout byte for byte and gave the same.
   on the release 1.0 layout, and by 4.9 ps late and 20.9 ps early on the
   1.2 GHz grade (run R10, `make bist-done-window` and `make
   fast-bist-done-window`; *cps_interp Integration Notes*, sections 7 and 8).
-- 1.2 GHz grade: the flow's own estimate of the macro input slack, with
-  placement parasitics, reads 36.7 ps at worst against the 40 ps required,
-  while sign-off's extracted timing gives 72.0 ps, the judged figure. The
-  estimate prices the clock wires higher than extraction does; the miss is
-  listed in `signoff/pending`.
 - 1.2 GHz grade: its static drop is 1.36% on VSS, which leaves the top
   4.4 mV (0.64%) of the 2%, against 5.2 mV for 1.0 (*cps_interp
   Integration Notes*, section 8).
@@ -224,12 +274,37 @@ rebuilt that layout byte for byte and gave the same.
   gate's enable, shows at no port and is caught by the unit benches of the
   gates; a draw in which one more gate mutant stays undecided would fail, as
   attempt 1's did (run R13).
-- Low-power build: the flow's own estimate of the gate enables reads 29.6 ps
-  at worst against 40 ps, while sign-off's timing gives 74.0 ps; the miss
-  is listed in `signoff/pending` with the grade's.
 - Low-power build: the tree builder puts a buffer after each macro clock
-  gate, which the plan did not expect. Timing, slews and power are signed
-  off with it (run R14).
+  gate, which the plan did not expect, because it starts every clock net's
+  tree with a root buffer (*cps_interp Block Specification*, section 10.6).
+  Timing, slews and power are signed off with it (run R14).
+- The flow's own macro input estimate now reads the extracted parasitics of
+  a routed layout and passes on all of them (run R16). It still reads 9 to
+  10 ps under sign-off on routed layouts, and 42 ps over it on a placed one,
+  which has no clock tree.
+- Release 1.4 is not signed off until its release run passes (see Status).
+- Release 1.4: the cap's two gates at the end of the combiner's cycle 3 make
+  it the block's worst setup path, +20.2 ps at SS against +33.6 ps before
+  (run R18).
+- Release 1.4: the project's equivalence proof takes two steps, the patched
+  RTL against its own synthesis and that synthesis against the routed
+  netlist from an 8-cycle reset; the direct proof from the RTL found no
+  relation between the registers, and in mode reset did not finish in
+  20 minutes (run R18, `tools/README.rst`).
+- Release 1.4's bench: sign-off takes at most 12 bench runs, so the two
+  stalls runs became one run with both seeds (`+reseed=2`) to make room for
+  the `rate_cap` run. The locked bench and cases are unchanged.
+- Release 1.4's mutants: the judged draw caught 26 of 30 and 19 of 20. A
+  second draw (seed 2), run once as a probe, caught 26 of 30 but only 13 of
+  20 in control, with survivors in clock gate enables, test pins, BIST and
+  the tile-queue bypass, none in the cap; it is not the judged draw, and
+  those survivors have no new tests yet. The slot-release survivor of that
+  draw got the `every_slot` case.
+- Spare build: each spare flop inverts the scan data, so twelve chains
+  change output polarity against 1.3; the top must take the spare build's
+  scan map (*cps_interp Integration Notes*, section 10). The worst slew of
+  the block is now a spare flop's scan enable, 304.7 ps at SS against
+  320 ps (run R17).
 - Low-power build: the attempts were judged by the sign-off power check
   alone. The flow's own power estimate on the workload's activity (`make
   lowpower-power-estimate`) came after them; on the routed layouts it equals
@@ -248,7 +323,8 @@ The test command, which CI runs through `.ci/run`, is
 It runs the reference model's tests and its accuracy check, the sign-off
 command's lock, design, bench, coverage and mutant checks, and the flow
 through placement with the floorplan check, the flow guards, equivalence and
-early sign-off. It takes about 17 minutes on 15 cores. `make` runs the tests
+early sign-off. It takes about 17 minutes on 15 cores (17.3 minutes in a
+fresh clone with an empty HOME at commit 8a06ebb). `make` runs the tests
 and builds the layout and the hand-off views. The later stages are `cts`,
 `grt`, `route`, `eco`, `finish` and `gds`; `make signoff` runs the whole
 sign-off on the routed design and then the project's own checks, `make
@@ -259,12 +335,10 @@ writes the hand-off views (GDS, LEF, Liberty per mode and corner, netlist,
 SPEF, SDC per mode, pin order, scan chain map and memory BIST map) to
 `build/handoff`. Release 1.1 has `eco-src` (the patched sources in
 `build/eco/src`), `eco-layout`, `eco-equivalence`, `eco-checks` and
-`eco-handoff`, and `make signoff` and `make release` sign off 1.0 and then
-1.1. The 1.2 GHz grade has `fast-gds` (and each stage as `fast-synth` to
+`eco-handoff`. The 1.2 GHz grade has `fast-gds` (and each stage as `fast-synth` to
 `fast-finish`), `fast-equivalence`, `fast-checks`, `fast-handoff`,
 `fast-handoff-check`, `fast-bist-done-window` and `fast-picture`, with its
-results in `build/fast`, and `make signoff` and `make release` sign off the
-grade after 1.1. The low-power build has `lowpower-src` (its patched sources
+results in `build/fast`. The low-power build has `lowpower-src` (its patched sources
 in `build/lowpower/src`), `lowpower-gds` (and each stage as
 `lowpower-synth` to `lowpower-finish`), `lowpower-equivalence`,
 `lowpower-unit` and `lowpower-unit-bad` (the unit benches of the macro
@@ -273,8 +347,17 @@ drop on the workload and with every macro gate open),
 `lowpower-power-estimate` (the flow's power estimate on the workload's
 activity, placed and routed), `lowpower-handoff`,
 `lowpower-handoff-check` and `lowpower-picture`, with its results in
-`build/lowpower`, and `make signoff` and `make release` sign it off last.
-Results go to `build/`.
+`build/lowpower`. The spare build has `spare-layout`, `spare-checks`,
+`spare-handoff`, `spare-handoff-check` and `spare-ir`, with its results in
+`build/spare`. Release 1.4 has `rel14-src` (its patched sources in
+`build/rel14/src`), `rel14-model-check`, `rel14-unit` and `rel14-unit-bad`,
+`rel14-synth`, `rel14-layout`, `rel14-equivalence` and
+`rel14-equivalence-bad`, `rel14-checks`, `rel14-handoff`,
+`rel14-handoff-check`, `rel14-ir` and `rel14-picture`, with its results in
+`build/rel14`. `make signoff` and `make release` sign off the six layouts two
+at a time, side by side with half of `SIGNOFF_JOBS` each: 1.0 with 1.1, the
+grade with the low-power build, and the spare build with release 1.4. `make
+test` also runs release 1.4's model tests. Results go to `build/`.
 
 Needed tools, all installed on the development machines: the `signoff`
 command (the project's sign-off), the synthesis, place-and-route, simulation
