@@ -1051,5 +1051,6 @@ Release  Change
          groups of spare cells, and the rate cap (section 6.3 and
          *cps_interp Interface Specification*, sections 4.3, 6.1 and 7.2),
          made on the spare build by a change of metal and vias alone
-         (section 10.8). Releases 1.0 to 1.3 are unchanged.
+         (section 10.8). Releases 1.0 to 1.3 are unchanged. All six
+         layouts signed off by run R19.
 =======  =====================================================================

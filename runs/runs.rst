@@ -124,6 +124,13 @@ R18   fe07f72    release 1.4  +20.2     0        +11.8 FF  --        0      16,4
                  sign-off,
                  SIGNOFF
                  PASS
+R19   74bb812    release 1.4  +20.2     0        +11.8 FF  --        0      16,436       104,036
+                 from a
+                 clean
+                 clone,
+                 SIGNOFF
+                 PASS for
+                 all six
 ====  =========  ===========  ========  =======  ========  ========  =====  ===========  =======
 
 R6 builds no layout. It traces the stock final report's IR drop on the R5
@@ -158,7 +165,9 @@ only the record until its rows were written (*R17 Spare Build*). R18 is
 release 1.4, the rate cap wired from those spares by a change of metal and
 vias alone, which gave SIGNOFF PASS in a whole run (*R18 Rate Cap as a
 Metal-Only Change*). Their overflow is not given, because both route only
-the nets they change.
+the nets they change. R19 is the release run of release 1.4, which rebuilt all six
+layouts byte for byte and signed them off two at a time (*R19 Release
+1.4*); its row gives release 1.4's figures.
 
 Figures of R4 and R5 are the sign-off command's, on extracted parasitics.
 The second R5 line is the release run, which rebuilt the same layout from a
@@ -176,7 +185,8 @@ The records are ``r1_first_placement.rst``, ``r2_storage_cut.rst``,
 ``r11_release_1_2.rst``, ``r12_power_breakdown.rst``,
 ``r13_lowpower_attempt1.rst``, ``r14_lowpower_attempt2.rst``,
 ``r15_release_1_3.rst``, ``r16_macro_estimate.rst``,
-``r17_spare_build.rst`` and ``r18_rate_cap_eco.rst`` in this folder.
+``r17_spare_build.rst``, ``r18_rate_cap_eco.rst`` and
+``r19_release_1_4.rst`` in this folder.
 
 3 RTL Freeze
 ============

@@ -30,7 +30,7 @@ bars and gave SIGNOFF PASS, all 29 checks passed, the lock check, gate-level
 simulation, equivalence, the RTL match, crossings, timing in all three
 modes, power, IR, DRC, LVS, the goals and the record among them. The
 project's own checks that `make release` runs after the command all passed.
-The later commits add documents, the IR trace (run R6) and release 1.1,
+The later commits add documents, the IR trace (run R6) and releases 1.1 to 1.4,
 and change no input of the 1.0 layout: the release 1.1 run rebuilt it byte
 for byte and signed it off again. RTL freeze is declared
 on the RTL of run R4 (*cps_interp Runs*, section 3). Open items are listed under Open
@@ -197,14 +197,19 @@ as a Metal-Only Change*). Its RTL, model and bench are the patches
 patch by `make rel14-src`, and `make rel14-equivalence` proves the routed
 netlist equal to the patched RTL in two steps.
 
-**Release 1.4 is not yet named.** Both layouts passed their whole sign-off
-in the development checkout: `cps_interp-spare` passed 29 checks and failed
-only the record, for which runs/signoff.csv had no rows until a `--record`
-run on the same layout wrote them (R17), and `cps_interp-rel14` gave SIGNOFF
-PASS with 29 checks, the frozen check on base layers among them (R18). Their
-record rows are committed. The release run, `make release` on a clean clone
-beside the locked limits that signs off all six layouts, two at a time, has
-not finished, so 1.4 is not signed off.
+**Release 1.4 is commit 74bb812, and it is signed off.** It adds the spare
+build and the rate cap to releases 1.0 to 1.3. Its release run (run R19,
+*R19 Release 1.4*) was `make release SIGNOFF_JOBS=8` on a clean clone of that
+commit beside the locked limits, with an empty build folder: it rebuilt all
+six layouts byte for byte and gave SIGNOFF PASS for 1.0 (29 checks), 1.1
+(30), the grade (30), the low-power build (30), `cps_interp-spare` (30) and
+`cps_interp-rel14` (30, among them the frozen check of base layers and the
+goals of no cell added, removed, moved or resized), signing them off two at
+a time, side by side at four jobs each, in 184 minutes. Every equivalence
+check and every project check passed, so `make release` ended with status
+zero. Both layouts passed their whole sign-off first in the development
+checkout (R17, R18), where the spare build failed only the record until its
+rows were written.
 
 The targets of both layouts are set beside those of release 1.3 below,
 each figure from the whole sign-off of the run named.
@@ -282,7 +287,6 @@ spares that the cap wires in green and its 40 rerouted nets in red.
   a routed layout and passes on all of them (run R16). It still reads 9 to
   10 ps under sign-off on routed layouts, and 42 ps over it on a placed one,
   which has no clock tree.
-- Release 1.4 is not signed off until its release run passes (see Status).
 - Release 1.4: the cap's two gates at the end of the combiner's cycle 3 make
   it the block's worst setup path, +20.2 ps at SS against +33.6 ps before
   (run R18).
