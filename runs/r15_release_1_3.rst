@@ -92,6 +92,7 @@ Mutants caught, general and control    27/30, 19/20     26/30, 19/20
 4 Open
 ======
 
-The open items are those of the README. The low-power build's mutant check
-has no margin in its general draw, and the flow's own estimate of its gate
-enables misses the 40 ps that sign-off's timing meets.
+The open items are listed in *cps_interp Release Notes*, section 7. The
+low-power build's mutant check has no margin in its general draw, and the
+flow's own estimate of its gate enables misses the 40 ps that sign-off's
+timing meets.

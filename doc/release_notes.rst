@@ -1,0 +1,716 @@
+.. ============================================================================
+.. release_notes.rst : releases of cps_interp, their figures and open items
+.. ============================================================================
+
+========================
+cps_interp Release Notes
+========================
+
+1 Releases
+==========
+
+``cps_interp`` is released as a set of layouts on one outline, one set of
+pins and one floorplan. Release 1.0 is the block as specified, at 943 ps.
+Each later release adds a layout, or two in release 1.4, and leaves the
+earlier ones unchanged. A release run is ``make release`` on a clean clone
+of the release's commit beside the project's locked limits, with an empty
+build folder. It builds every layout of the release, the earlier ones byte
+for byte as before, and signs each one off. The releases are listed below.
+
+=======  =======  =========================  ================  ==========================================
+Release  Commit   Adds                       Release run       Verdict
+=======  =======  =========================  ================  ==========================================
+1.0      379d014  The block at 943 ps        R7, 50 minutes    SIGNOFF PASS, 29 checks. The project's
+                                                               checks passed.
+1.1      02a6ec6  The sample-rate override,  R9, 121 minutes   SIGNOFF PASS for 1.0 and 1.1. Equivalence
+                  as an ECO on the routed                      and the project's checks passed.
+                  1.0 layout
+1.2      715d9ee  The 1.2 GHz grade at       R11, 156 minutes  SIGNOFF PASS for all three layouts. ``make
+                  833 ps                                       release`` ended non-zero on the flow's own
+                                                               macro input estimate of the grade (36.7 ps
+                                                               against 40 ps), which was listed then and
+                                                               was fixed in run R16.
+1.3      39374a9  The low-power build at     R15, 192 minutes  SIGNOFF PASS for all four layouts. ``make
+                  943 ps                                       release`` ended non-zero on the same
+                                                               estimate of the grade and of the low-power
+                                                               build (36.7 and 29.6 ps), listed then and
+                                                               fixed in run R16.
+1.4      74bb812  The spare build, and the   R19, 184 minutes  SIGNOFF PASS for all six layouts. Every
+                  rate cap made on it in                       equivalence and project check passed, and
+                  metal and vias alone                         ``make release`` ended with status zero.
+=======  =======  =========================  ================  ==========================================
+
+The twenty macros have typical-corner timing views and abstract models only,
+so every figure that rests on them is an estimate. This holds for setup and
+hold on macro paths (timed with the views derated by 10% each way), the
+macro input setup slack, power and IR drop, in every release.
+
+2 Release 1.0
+=============
+
+2.1 Release Run
+---------------
+
+Release 1.0 is commit 379d014, and it is signed off. Its release run (run
+R7, *R7 Release 1.0*) rebuilt the layout from the RTL, ran the whole
+sign-off under its release bars and gave SIGNOFF PASS. All 29 checks passed,
+the lock check, gate-level simulation, equivalence, the RTL match,
+crossings, timing in all three modes, power, IR, DRC, LVS, the goals and the
+record among them. The project's own checks that ``make release`` runs
+after the sign-off all passed. RTL freeze is declared on the RTL of run R4
+(*cps_interp Runs*, section 3).
+
+The later commits add documents, the IR trace (run R6) and releases 1.1 to
+1.4, and change no input of the 1.0 layout. The release 1.1 run rebuilt it
+byte for byte and signed it off again, and so did every later release run.
+
+2.2 Targets
+-----------
+
+The targets of the specification and the figures of release 1.0 are listed
+below, each with the run and commit that gave it.
+
+===================================  ======================  ==========================  ========================
+Target                               Specification           Measured                    Run, commit
+===================================  ======================  ==========================  ========================
+Core clock, func and bist, SS        943 ps                  +40.5 ps setup slack        R7 release run, 379d014
+Scan shift clock, SS                 4.0 ns                  +1,522.9 ps setup slack     R7 release run, 379d014
+Hold, every mode, FF                 0 ps or more, and       +11.2 ps                    R7 release run, 379d014
+                                     10 ps kept for the top
+Port register skew                   5% of the period        16.4 ps                     R7 release run, 379d014
+Macro input setup slack, collars in  40 ps                   102.8 ps worst              ``make macro-setup`` in
+                                                                                         the R7 release run,
+                                                                                         379d014
+Throughput                           950 beats per           1,000                       bench ``test=workload``,
+                                     1,000 cycles                                        R7 release run
+One-quad primitives                  667 beats per           667                         bench ``test=small``, R7
+                                     1,000 cycles                                        release run
+Tile to first quad in lane 0, idle   9 cycles                within 9 (RTL assertion at  bench ``test=ordering``,
+                                                             four idle points)           R7 release run
+BIST length                          12,000 cycles           5,126, also on the final    bench ``test=bist`` and
+                                                             netlist                     gate-level simulation,
+                                                                                         R7 release run
+Cells as placed                      at most 106,000         99,744                      R7 release run, 379d014
+Utilization, routed                  53%                     53.3%                       R7 release run, 379d014
+Outline                              about 1.5:1, at most    261.954 x 175.23 um die     R7 release run (goals),
+                                     45,903 um2              (45,902 um2), 1.501:1 core  379d014
+SLVT share                           at most 28%             8.4%                        ``make design-figures``
+                                                                                         in the R7 release run
+Scan                                 16 chains within 2%     1,332 to 1,333 flops,       ``make scan-shift`` in
+                                                             every chain shifted on the  the R7 release run
+                                                             final netlist
+Control outputs after reset          known in four-state     known in every cycle        ``make reset-known`` in
+                                     simulation                                          the R7 release run
+Static IR drop per rail              2%                      1.25% (8.8 mV) at           R7 release run, 379d014
+                                                             177.9 mW, every M9 strap
+                                                             fed along its length
+Router violations, DRC, LVS          none beyond a stock     0, DRC only stock rules,    R7 release run, 379d014
+                                     block's                 LVS passes
+Mutants caught                       85% of 30, 70% of 20    93% (28 of 30), 95% (19 of  R7 release run, 379d014
+                                                             20)
+Coverage of lines and branches       90%                     passed                      R7 release run, 379d014
+Record of figures                    runs/signoff.csv        every figure within 2% of   R7 release run, 379d014
+                                                             the R5 record
+===================================  ======================  ==========================  ========================
+
+2.3 Runs Before the Release
+---------------------------
+
+The runs that led to release 1.0 are listed below, each with the title of
+its record.
+
+===  ================  =========================================  ========================================
+Run  Commit            Record                                     Result
+===  ================  =========================================  ========================================
+R1   0568ab4           *R1 First Synthesis and Placement at Full  The complete RTL placed at full size,
+                       Size*                                      109,470 cells.
+R2   1cc2374           *R2 Storage Cut and Lane Comparison*       Storage cut to 96,360 cells, and one
+                                                                  lane placed once (77,549 cells) for the
+                                                                  size decision.
+R3   1cc2374           *R3 Clock Tree and Global Route (Trial)*   First clock tree and global route, as a
+                                                                  trial.
+R4   6f57a70           *R4 First Full Pass to GDS*                First GDS and whole sign-off. RTL freeze
+                                                                  is declared on its RTL.
+R5   f6e0fa2, ea6100b  *R5 Layout on the Freeze Outline*          Layout on the outline fixed at RTL
+                                                                  freeze. Its release run from a clean
+                                                                  clone gave SIGNOFF PASS, and its figures
+                                                                  are the record.
+R6   cbe7ced           *R6 IR Drop of the R5 Layout Traced*       The stock IR figure traced against
+                                                                  sign-off's, with no new layout.
+R7   379d014           *R7 Release 1.0*                           Hold margin of the ECO stage raised, and
+                                                                  the release run.
+===  ================  =========================================  ========================================
+
+2.4 Open Items
+--------------
+
+The open items of release 1.0 hold for every later layout as well and are
+given in section 7.1.
+
+3 Release 1.1
+=============
+
+3.1 The Change
+--------------
+
+Release 1.1 adds the sample-rate override (draw-state bit 11, *cps_interp
+Interface Specification*, sections 4.3 and 10) as an ECO on the routed 1.0
+layout. The RTL, model and bench change is the patch in ``eco/``, and
+``make eco-layout`` brings the 1.0 database to the patched netlist with 15
+cells added and no 1.0 cell moved, removed or resized (run R8, *R8
+Sample-Rate Override as a Layout ECO*).
+
+3.2 Release Run
+---------------
+
+Release 1.1 is commit 02a6ec6, and it is signed off. Its release run (run
+R9, *R9 Release 1.1*) rebuilt 1.0 byte for byte and gave SIGNOFF PASS for
+it, then applied the ECO and gave SIGNOFF PASS for the ECO's own
+configuration under the release bars. The 30 checks that passed include the
+frozen check (ports, pins, pin order, outline, placement and clock tree of
+1.0), the goals (15 cells added, 0 moved, 37 nets rerouted) and the record.
+The ECO netlist was proved equal to the patched RTL, and the project's
+checks on the ECO layout passed.
+
+The figures of the ECO layout in the release run are listed below. Its
+other figures are set beside the low-power build's in section 5.4.
+
+===========================  ================
+Figure                       Release 1.1 (R9)
+===========================  ================
+Setup slack, SS, every mode  +40.5 ps
+Hold slack, FF, every mode   +10.8 ps
+===========================  ================
+
+3.3 Earlier Release Runs
+------------------------
+
+Two earlier release runs of 1.1 (commits 8f35825 and 542a1c0) failed only on
+rows missing from the record. The first had no row of the ECO's
+configuration, and the second lacked one figure, ``timed_endpoints``, whose
+row is commit 02a6ec6 (*R9 Release 1.1*, section 1).
+
+3.4 Open Items
+--------------
+
+The open items of release 1.1 are given in section 7.2.
+
+4 The 1.2 GHz Grade
+===================
+
+4.1 The Grade
+-------------
+
+The 1.2 GHz grade carries release 1.1's function at 833 ps. It is laid out
+anew from synthesis in its own work folder (``build/fast``), on the outline,
+pins, floorplan and flow of 1.0 (*cps_interp Block Specification*, section
+10.5), so the top can take either grade without a change to its floorplan.
+
+4.2 Attempts
+------------
+
+The grade took two layouts in run R10 (*R10 The 1.2 GHz Grade, First
+Layouts*). Attempt 0 (commit 6947225) closed timing at sign-off and missed
+one port buffer, on ``quad_ready``. Attempt 1 (commit e486563) kept the port
+buffers and passed every check of a whole sign-off but the written reasons
+of six case-analysis lines. The reasons were then added (commit 510d4ed)
+without a change to the layout.
+
+4.3 Release Run
+---------------
+
+Release 1.2 is commit 715d9ee, and it is signed off. It adds the 1.2 GHz
+grade to releases 1.0 and 1.1. Its release run (run R11, *R11 Release 1.2*)
+rebuilt all three layouts byte for byte and gave SIGNOFF PASS for 1.0 (29
+checks), for 1.1 (30) and for the grade ``cps_interp-fast`` (30, the frozen
+check of ports, pins, pin order and outline against 1.0 and the record among
+them). Both netlists were proved equal to the patched RTL. The project's
+checks passed on all three, except the flow's own macro input estimate on
+the grade, so ``make release`` ended with a non-zero status after the three
+verdicts. That estimate was listed then and was fixed in run R16 (section
+7.1). The grade's hand-off package (``make fast-handoff-check``) passes 93
+of its 94 items, with ``gds_macros`` open.
+
+4.4 Targets
+-----------
+
+The grade's targets and figures are set beside those of 1.0 below. The
+figures are those of run R10 (commit e486563), and the release run R11
+rebuilt that layout byte for byte and gave the same.
+
+======================================  ================  ==============  ================  ======================
+Target                                  1.0               1.0 measured    Grade             Grade measured (R10)
+                                        specification     (R7)            specification
+======================================  ================  ==============  ================  ======================
+Core clock, func and bist, SS           943 ps            +40.5 ps setup  833 ps            +28.0 ps setup slack
+                                                          slack
+Scan shift clock, SS                    4.0 ns            +1,522.9 ps     4.0 ns            +1,645.2 ps
+Hold, every mode, FF                    10 ps kept for    +11.2 ps        10 ps kept for    +10.4 ps
+                                        the top                           the top
+Link budgets, tile, setup, quad         380, 470, 425 ps  met             380, 470, 425 ps  met
+Port register skew                      5% of the period  16.4 ps         5% of the period  18.8 ps
+                                                                          (41.7 ps)
+Macro input setup slack, collars in     40 ps             102.8 ps        40 ps             72.0 ps (flow estimate
+                                                                                            36.7 ps in R11,
+                                                                                            62.8 ps since R16)
+Throughput                              950 beats per     1,000           950               1,000
+                                        1,000 cycles
+BIST length, also on the final netlist  12,000 cycles     5,126           12,000 cycles     5,126
+Cells as placed                         at most 106,000   99,744          at most 106,000   104,119
+Outline                                 at most           45,902 um2      at most           45,902 um2, pins and
+                                        45,903 um2                        45,903 um2, as    pin order as 1.0
+                                                                          1.0
+SLVT share                              at most 28%       8.4%            at most 28%       10.9%
+Scan                                    16 chains within  1,332 to 1,333  16 chains within  1,332 to 1,333
+                                        2%                                2%
+Power, workload at TT                   --                177.9 mW        --                203.5 mW
+Static IR drop per rail                 2%                1.25%           2%                1.36% (VSS), 1.32%
+                                                                                            (VDD)
+Router violations, DRC, LVS             none beyond a     0, pass, pass   as 1.0            0, pass, pass
+                                        stock block's
+Mutants caught                          85% of 30, 70%    28 of 30, 19    as 1.0            27 of 30, 19 of 20
+                                        of 20             of 20
+======================================  ================  ==============  ================  ======================
+
+4.5 Open Items
+--------------
+
+The open items of the grade are given in section 7.3, and those of section
+7.1 hold for it as well.
+
+5 The Low-Power Build
+=====================
+
+5.1 The Build
+-------------
+
+The low-power build carries release 1.1's function at 943 ps with a clock
+gate on each of the 31 macro clock pins, so that a macro is clocked only in
+the cycles that access it (*cps_interp Block Specification*, section 10.6).
+It is laid out anew from synthesis in its own work folder
+(``build/lowpower``) on the outline, pins, floorplan and flow of 1.0, from
+release 1.1's sources with the patch ``eco/lowpower.patch``.
+
+5.2 Attempts
+------------
+
+Release 1.1's power split (run R12, *R12 Where Release 1.1's Power Goes*)
+showed the macros' clock pins to be half of its 177.9 mW. The first attempt
+(run R13, *R13 Low-Power Build, Attempt 1*) met the goal of 150 mW with one
+change, the macro clock gates. The second attempt (run R14, *R14 Low-Power
+Build, Attempt 2*, commit d230529) changed the gate cell for a shorter
+enable setup and is the layout released.
+
+5.3 Release Run
+---------------
+
+Release 1.3 is commit 39374a9, and it is signed off. It adds the low-power
+build to releases 1.0, 1.1 and 1.2. Its release run (run R15, *R15 Release
+1.3*) rebuilt all four layouts byte for byte and gave SIGNOFF PASS for 1.0
+(29 checks), 1.1 (30), the grade (30) and ``cps_interp-lowpower`` (30). The
+checks of the low-power build include power at 127.6 mW against the goal of
+150 mW, IR, the frozen check of ports, pins, pin order and outline against
+1.0, gate-level simulation, DRC, LVS, the mutant check on the patched RTL and
+the record. All three patched netlists were proved equal to their RTL. The
+project's checks passed on all four except the flow's own macro input
+estimate on the grade and on the low-power build, so ``make release`` ended
+with a non-zero status after the four verdicts. That estimate was listed
+then and was fixed in run R16 (section 7.1). The low-power build's hand-off
+package (``make lowpower-handoff-check``) passes 93 of its 94 items, with
+``gds_macros`` open.
+
+5.4 Targets
+-----------
+
+The build's targets and figures are set beside those of release 1.1 below.
+The figures are those of run R14 (commit d230529), and the release run R15
+rebuilt that layout byte for byte and gave the same.
+
+======================================  ========================  ==================  ====================
+Target                                  Specification             1.1 measured (R9,   Low-power measured
+                                                                  R12)                (R14)
+======================================  ========================  ==================  ====================
+Power, workload at TT                   at most 150 mW            177.9 mW            127.6 mW
+Core clock, func and bist, SS           943 ps                    +40.5 ps setup      +33.6 ps setup slack
+                                                                  slack
+Hold, every mode, FF                    10 ps kept for the top    +10.8 ps            +11.8 ps
+Link budgets, tile, setup, quad         380, 470, 425 ps          met                 met
+Macro input setup slack, collars in     40 ps                     102.8 ps            80.1 ps
+Macro clock gate enables                40 ps                     --                  74.0 ps (31 gates)
+Throughput                              950 beats per             1,000               1,000
+                                        1,000 cycles
+BIST length, also on the final netlist  12,000 cycles             5,126               5,126
+Cells as placed                         at most 106,000           99,759              102,562
+Outline                                 at most 45,903 um2, pins  45,902 um2          45,902 um2, frozen
+                                        and pin order as 1.0                          check passed
+SLVT share                              at most 28%               8.4%                6.1%
+Scan                                    16 chains within 2%       1,332 to 1,333      1,332 to 1,333
+Static IR drop per rail, workload       2%                        1.12% (VDD), 1.25%  0.83% (VDD), 0.88%
+                                                                  (VSS)               (VSS)
+Static IR drop, every macro gate open   2%                        --                  0.83% (VDD), 0.88%
+                                                                                      (VSS), IR trace
+Router violations, DRC, LVS             none beyond a stock       0, pass, pass       0, pass, pass
+                                        block's
+Mutants caught                          85% of 30, 70% of 20      27 of 30, 19 of 20  26 of 30, 19 of 20
+======================================  ========================  ==================  ====================
+
+5.5 Open Items
+--------------
+
+The open items of the low-power build are given in section 7.4, and those of
+section 7.1 hold for it as well.
+
+6 The Spare Build and Release 1.4
+=================================
+
+6.1 The Spare Build
+-------------------
+
+The spare build is the routed low-power layout of release 1.3 with 70
+groups of spare cells laid into its fill by a scripted stage (``make
+spare-layout``, run R17, *R17 Spare Build*), with no low-power cell moved,
+removed or resized (*cps_interp Block Specification*, section 10.7). Its
+first layout took for each spare flop the nearest leaf of the ungated clock
+tree, some of which also drive clock gates, and the shift-mode repair then
+needed 330 buffers. The stage now leaves out every leaf that drives a clock
+gate, so the scan links took 144 buffers, and this second layout (commit
+8ef0f62) is the one signed off. Its whole sign-off in the development
+checkout failed only the record until its rows were written (commit
+74bb812).
+
+6.2 The Rate Cap
+----------------
+
+Release 1.4 adds the rate cap (draw-state bit 12, *cps_interp Interface
+Specification*, sections 4.3, 6.1 and 7.2) to the spare build by changing
+connections of 21 named spares and rerouting 40 nets, with no cell added,
+removed, moved or resized and the fill in place (``make rel14-layout``, run
+R18, *R18 Rate Cap as a Metal-Only Change*). Its RTL, model and bench are
+the patches ``eco/rel14.patch`` and ``eco/rel14_bench.patch``, applied after
+the low-power patch by ``make rel14-src``, and ``make rel14-equivalence``
+proves the routed netlist equal to the patched RTL in two steps.
+
+The mapping took two trials, each timed in every mode at SS and FF on the
+flow's own extraction. The first left 12.5 ps of setup at the rate register
+and 11.9 ps of hold at the coefficient collar in bist mode. The second took
+the sample of coefficient bit 304 from the group beside the rate register
+and put a hold cell on each data input of the collar's select, and it is the
+layout signed off (commit fe07f72). Its whole sign-off gave SIGNOFF PASS
+with 29 checks.
+
+6.3 Release Run
+---------------
+
+Release 1.4 is commit 74bb812, and it is signed off. It adds the spare
+build and the rate cap to releases 1.0 to 1.3. Its release run (run R19,
+*R19 Release 1.4*) was ``make release SIGNOFF_JOBS=8``. It rebuilt all six
+layouts byte for byte and gave SIGNOFF PASS for 1.0 (29 checks), 1.1 (30),
+the grade (30), the low-power build (30), ``cps_interp-spare`` (30) and
+``cps_interp-rel14`` (30, among them the frozen check of base layers and the
+goals of no cell added, removed, moved or resized). It signed the layouts
+off two at a time, side by side at four jobs each, in 184 minutes. Every
+equivalence check and every project check passed, so ``make release`` ended
+with status zero. Both new layouts had passed their whole sign-off first in
+the development checkout (R17, R18).
+
+6.4 Targets
+-----------
+
+The targets of both layouts are set beside those of release 1.3 below, each
+figure from the whole sign-off of the run named (R14 at commit d230529, R17
+at commit 8ef0f62 and R18 at commit fe07f72). The release run R19 rebuilt
+both new layouts byte for byte.
+
+=====================================  ======================  ===============  ===============  ===============
+Target                                 Specification           1.3 low-power    Spare build      Release 1.4
+                                                               (R14)            (R17)            (R18)
+=====================================  ======================  ===============  ===============  ===============
+Power, workload at TT                  at most 150 mW          127.6 mW         127.9 mW         127.9 mW
+Core clock, func and bist, SS          943 ps                  +33.6 ps         +33.6 ps         +20.2 ps
+Scan shift clock, SS                   4.0 ns                  +1,566.0 ps      +1,565.7 ps      +1,565.9 ps
+Hold, every mode, FF                   10 ps kept for the top  +11.8 ps         +11.8 ps         +11.8 ps
+Macro input setup slack, collars in    40 ps                   80.1 ps          80.0 ps          80.0 ps
+Macro clock gate enables               40 ps                   74.0 ps          73.9 ps          73.9 ps
+Cells as placed                        at most 106,000         102,562          104,036          104,036
+Cells added, removed, moved, resized   none moved, removed or  --               1,474, 0, 0, 0   0, 0, 0, 0
+                                       resized, none added in
+                                       1.4
+Utilization, routed                    53%                     54.0%            54.3%            54.3% (R19)
+Outline, pins, pin order               as 1.0                  frozen check     frozen check     frozen check
+                                                               passed           passed           passed, base
+                                                                                                 layers too
+SLVT share                             at most 28%             6.1%             6.0%             6.0%
+Scan                                   16 chains within 2%,    1,332 to 1,333   1,341 to 1,342,  1,341 to 1,342,
+                                       every scan flop                          21,459 flops     21,459 flops
+BIST length                            12,000 cycles           5,126            5,126            5,126
+Throughput, one-quad tiles             950 and 667 beats per   1,000, 667       1,000, 667       1,000, 667
+                                       1,000 cycles
+Static IR drop per rail, workload      2%                      0.83%, 0.88%     0.83%, 0.88%     0.83%, 0.88%
+Static IR drop, every macro gate open  2%                      0.83%, 0.88%     0.83%, 0.88%     0.83%, 0.88%
+                                                               (IR trace)       (IR trace)       (IR trace)
+Router violations, DRC, LVS            none beyond a stock     0, pass, pass    0, pass, pass    0, pass, pass
+                                       block's
+Mutants caught                         85% of 30, 70% of 20    26 of 30, 19 of  26 of 30, 19 of  26 of 30, 19 of
+                                                               20               20               20
+Coverage of lines                      90%                     --               99.4%            99.4%
+Hand-off package                       every item              93 of 94         93 of 94         93 of 94
+=====================================  ======================  ===============  ===============  ===============
+
+The records of runs R17 and R18 leave out five figures of release 1.4,
+which are read from the report of its whole sign-off in the release run R19
+and listed below. The spare build's coverage ran on the low-power RTL, which
+the spares do not change, and no coverage figure of release 1.3 is given.
+
+===============================  ====================  ==============================
+Target                           Specification         Release 1.4 (R19)
+===============================  ====================  ==============================
+Link budgets, tile, setup, quad  380, 470, 425 ps      met in every mode and corner
+Port register skew               5% of the period      16.1 ps
+Tile to first quad in lane 0     9 cycles              within 9 (bench assertion in
+                                                       ``test=ordering``)
+Utilization, routed              53%                   54.3%
+Coverage of lines and branches   90%                   99.4% and 99.4%
+===============================  ====================  ==============================
+
+.. image:: images/cps_interp_rel14_routed.png
+   :alt: Release 1.4, spare groups and the cap's rerouted nets
+
+The picture (``make rel14-picture``, from release 1.4's routed DEF at commit
+fe07f72) shows the macros in grey, the 70 spare groups in blue, the 21
+spares that the cap wires in green and its 40 rerouted nets in red.
+
+6.5 Open Items
+--------------
+
+The open items of the spare build and release 1.4 are given in section 7.5,
+and those of sections 7.1 and 7.4 hold for them as well.
+
+7 Open Items
+============
+
+7.1 Every Layout
+----------------
+
+The items below hold for release 1.0 and for every later layout.
+
+Hand-off GDS
+    The four macro cells have no layout, since the kit ships none, and the
+    top merges its own (``make handoff-check``, item ``gds_macros``). The
+    other 92 items of that check pass for release 1.0, for the views and
+    constraints of all three modes and the scan and memory maps
+    (*cps_interp Integration Notes*, section 7). Every later package leaves
+    the same item open.
+
+``bist_done`` window
+    Another timer may read its window in func mode narrower than the flow's
+    timer and the views do, by 10.3 ps late and 15.3 ps early at SS on the
+    release 1.0 layout, and by 4.9 ps late and 20.9 ps early on the 1.2 GHz
+    grade (run R10, ``make bist-done-window`` and ``make
+    fast-bist-done-window``, *cps_interp Integration Notes*, sections 7 and
+    8).
+
+Supply feed
+    The block's IR figure assumes that the top feeds every M9 strap of each
+    rail along its whole length. A top that joins the straps only at the
+    block's edges leaves the block at 6.3% and 6.7%, over the limit
+    (*cps_interp Integration Notes*, section 3). The flow's own final report
+    reads about 10%, from the flow's default power (run R6).
+
+Monitor signals
+    The monitor in the keep-out has no route for its signals, because M1 to
+    M7 are closed around it and M8 and M9 carry only power. The requirements
+    give it no signals, which is a gap for the top to settle.
+
+Cell count estimate
+    The plan's estimate of 53,000 cells is about half the placed count of
+    99,744, which stays under the ceiling of 106,000.
+
+Tile credit loop
+    The loop of four credits (*cps_interp Block Specification*, sections
+    3.2 and 6.3) has no margin at 4x4, where a tile of one quad comes every
+    two cycles. A longer loop would lower the rate of such tiles.
+
+Mutant survivors
+    Four mutant survivors cannot be seen at any port. Each is explained in
+    ``signoff/pending``.
+
+Macro input estimate
+    The flow's own macro input estimate now reads the extracted parasitics
+    of a routed layout and passes on all of them (run R16, *R16 Macro Input
+    Setup Estimate on Extracted Parasitics*). It still reads 9 to 10 ps
+    under sign-off on routed layouts, and 42 ps over it on a placed one,
+    which has no clock tree. Before R16 it missed the 40 ps on the grade and
+    on the low-power build, which made the release runs R11 and R15 end with
+    a non-zero status.
+
+7.2 Release 1.1
+---------------
+
+Scan chain polarity
+    Each of chains 4, 7 and 9 gained a flop in the ECO, which changed its
+    output polarity against 1.0. The ECO's scan map gives it.
+
+Hand-off package
+    The hand-off package of the 1.1 layout (``make eco-handoff`` on the R9
+    build) passes 92 of its 93 items, with ``gds_macros`` open as for 1.0.
+
+7.3 The 1.2 GHz Grade
+---------------------
+
+Static drop
+    The grade's static drop is 1.36% on VSS, which leaves the top 4.4 mV
+    (0.64%) of the 2%, against 5.2 mV for 1.0 (*cps_interp Integration
+    Notes*, section 8).
+
+7.4 The Low-Power Build
+-----------------------
+
+Mutant margin
+    The mutant check catches 26 of 30 in the general draw, the least it
+    allows. Its new survivor, the reset term of a coefficient gate's enable,
+    shows at no port and is caught by the unit benches of the gates
+    (``signoff/pending``). A draw in which one more gate mutant stays
+    undecided would fail, as attempt 1's did (run R13).
+
+Buffer after each macro clock gate
+    The tree builder puts a buffer after each macro clock gate, which the
+    plan did not expect, because it starts every clock net's tree with a
+    root buffer (*cps_interp Block Specification*, section 10.6). Timing,
+    slews and power are signed off with it (run R14).
+
+Power judged at sign-off
+    The attempts were judged by the sign-off power check alone. The flow's
+    own power estimate on the workload's activity (``make
+    lowpower-power-estimate``) came after them. On the routed layouts it
+    equals sign-off's figure, and at placement it reads 13.6 mW low for want
+    of the clock tree (run R14). It was not run at global route.
+
+Saving on the kit's models
+    The saving rests on the kit's macro models, which charge every clock
+    edge, and is an estimate (*cps_interp Integration Notes*, section 9).
+
+7.5 The Spare Build and Release 1.4
+-----------------------------------
+
+Spare build scan chains and slew
+    Each spare flop inverts the scan data, so twelve chains change output
+    polarity against 1.3, and the top must take the spare build's scan map
+    (*cps_interp Integration Notes*, section 10). The worst slew of the
+    block is now a spare flop's scan enable, 304.7 ps at SS against 320 ps
+    (run R17).
+
+Cap on the worst setup path
+    The cap's two gates at the end of the combiner's cycle 3 make it the
+    block's worst setup path, +20.2 ps at SS against +33.6 ps before (run
+    R18).
+
+Two-step equivalence
+    The project's equivalence proof takes two steps, the patched RTL against
+    its own synthesis and that synthesis against the routed netlist from an
+    8-cycle reset. The direct proof from the RTL found no relation between
+    the registers, and in mode reset did not finish in 20 minutes (run R18,
+    and *cps_interp Flow Tools*, section 3).
+
+Bench runs
+    Sign-off takes at most 12 bench runs, so the two stalls runs became one
+    run with both seeds (``+reseed=2``) to make room for the ``rate_cap``
+    run. The locked bench and cases are unchanged.
+
+Release 1.4's mutants
+    The judged draw caught 26 of 30 and 19 of 20. A second draw (seed 2),
+    run once as a probe, caught 26 of 30 but only 13 of 20 in control, with
+    survivors in clock gate enables, test pins, BIST and the tile-queue
+    bypass, none in the cap; it is not the judged draw, and those survivors
+    have no new tests yet. The slot-release survivor of that draw got the
+    ``every_slot`` case.
+
+8 Make Targets
+==============
+
+The make targets of releases 1.1 to 1.4 are listed below. The targets of
+release 1.0 and those that serve every layout (``make``, ``make test``,
+``make signoff``, ``make release``, ``make checks`` and ``make handoff``)
+are described in the README. Every target writes below ``build/`` except
+the pictures, which go to ``doc/images/``, and the model tests, which
+report to the console.
+
+===========================  ==============================================  =====================================
+Target                       Action                                          Results
+===========================  ==============================================  =====================================
+``eco-src``                  Release 1.1's sources, patched from the 1.0     ``build/eco/src``
+                             tree
+``eco-model-check``          Model tests and accuracy check on release       Console
+                             1.1's sources
+``eco-synth``                Synthesis of release 1.1's RTL                  ``build/eco/synth``
+``eco-layout``               The ECO on a copy of the routed 1.0 database,   ``build/eco``
+                             then route, finish and GDS
+``eco-equivalence``          ECO netlist against the patched RTL             ``build/eco``
+``eco-equivalence-bad``      Must find the 1.0 netlist unequal to the        ``build/eco``
+                             patched RTL
+``eco-checks``               The project's checks on the ECO layout          ``build/checks_eco``
+``eco-handoff``              Hand-off package of the ECO layout, written     ``build/handoff_eco``,
+                             and checked                                     ``build/checks_eco_handoff``
+``fast-gds``                 The grade's layout, with each stage as          ``build/fast``
+                             ``fast-synth`` to ``fast-finish``
+``fast-equivalence``         The grade's placed netlist against release      ``build/fast``
+                             1.1's RTL
+``fast-checks``              The project's checks on the grade at 833 ps     ``build/checks_fast``
+``fast-handoff``             The grade's hand-off package                    ``build/handoff_fast``
+``fast-handoff-check``       Checks the package, with pins and pin order     ``build/checks_fast_handoff``
+                             against 1.0
+``fast-handoff-check-bad``   Must fail the pin order item on one moved pin   ``build/handoff_fast/check_bad_pins``
+``fast-bist-done-window``    Both timers' window of ``bist_done`` at 833 ps  ``build/bist_done_window_fast``
+``fast-picture``             Picture of the routed grade                     ``doc/images/``
+``lowpower-src``             The low-power build's patched sources           ``build/lowpower/src``
+``lowpower-gds``             The low-power layout, with each stage as        ``build/lowpower``
+                             ``lowpower-synth`` to ``lowpower-finish``
+``lowpower-equivalence``     The build's placed netlist against its patched  ``build/lowpower``
+                             RTL
+``lowpower-unit``            Unit benches of the macro clock gates           ``build/lowpower/unit``
+``lowpower-unit-bad``        Must see both gate benches fail on a gate       ``build/lowpower/unit_bad``
+                             enable tied high
+``lowpower-checks``          The project's checks, with the 31 gate enables  ``build/checks_lowpower``
+                             held to 40 ps
+``lowpower-gates-bad``       Must fail a wrong gate count and every gate     ``build/checks_lowpower/macro``
+                             under tightened constraints
+``lowpower-ir``              The drop on the workload and with every macro   ``build/ir_trace_lowpower``,
+                             gate open                                       ``build/ir_trace_lowpower_open``
+``lowpower-power-estimate``  The flow's power estimate on the workload's     ``build/power_estimate``
+                             activity, placed and routed
+                             (``lowpower_placed``, ``lowpower_routed``)
+``lowpower-handoff``         The build's hand-off package                    ``build/handoff_lowpower``
+``lowpower-handoff-check``   Checks the package, with pins and pin order     ``build/checks_lowpower_handoff``
+                             against 1.0
+``lowpower-picture``         Picture of the routed build                     ``doc/images/``
+``spare-layout``             The spare stage on a copy of the routed         ``build/spare``
+                             low-power database, then route, finish and GDS
+``spare-checks``             The project's checks on the spare build         ``build/checks_spare``
+``spare-handoff``            The spare build's hand-off package              ``build/handoff_spare``
+``spare-handoff-check``      Checks the package, with pins and pin order     ``build/checks_spare_handoff``
+                             against 1.0
+``spare-ir``                 The drop on the workload and with every macro   ``build/ir_trace_spare``,
+                             gate open                                       ``build/ir_trace_spare_open``
+``rel14-src``                Release 1.4's patched sources                   ``build/rel14/src``
+``rel14-model-check``        Model tests on release 1.4's sources, also run  Console
+                             by ``make test``
+``rel14-unit``               Decoder, combiner and low-power unit benches    ``build/rel14/unit``
+                             on the release 1.4 copy
+``rel14-unit-bad``           Must see the decoder and combiner benches fail  ``build/rel14/unit_bad``
+                             on a spoiled cap
+``rel14-synth``              Synthesis of the patched RTL                    ``build/rel14/synth``
+``rel14-layout``             The rate cap stage on a copy of the spare       ``build/rel14``
+                             build, then route, finish and GDS
+``rel14-equivalence``        Patched RTL against its synthesis, then that    ``build/rel14``
+                             synthesis against the routed netlist from a
+                             reset
+``rel14-equivalence-bad``    Must find the spare build unequal to the        ``build/rel14``
+                             patched synthesis
+``rel14-checks``             The project's checks on release 1.4             ``build/checks_rel14``
+``rel14-handoff``            Release 1.4's hand-off package                  ``build/handoff_rel14``
+``rel14-handoff-check``      Checks the package, with pins and pin order     ``build/checks_rel14_handoff``
+                             against 1.0
+``rel14-ir``                 The drop on the workload and with every macro   ``build/ir_trace_rel14``,
+                             gate open                                       ``build/ir_trace_rel14_open``
+``rel14-picture``            Picture of the change, with the spare groups    ``doc/images/``
+                             and rerouted nets
+===========================  ==============================================  =====================================
