@@ -74,3 +74,24 @@ release`` ended with status zero, where R11 and R15 had ended non-zero on the
 macro input estimate alone.
 Only the four macros' missing layouts stay open, in the hand-off package
 (``gds_macros``), as in every release.
+
+5 Figures from the report
+=========================
+
+The records of R17 and R18 leave out some figures of the specification's
+targets. Those of release 1.4 were read afterwards from the report of its
+whole sign-off in this run (``report.json`` of ``cps_interp-rel14``) and
+are listed below.
+
+==================================  ==============================================
+Figure                              Release 1.4 in R19
+==================================  ==============================================
+Port register skew                  16.1 ps (``port_skew_ns`` 0.016128)
+Link budgets                        every input and output timed with its budget,
+                                    setup and hold passed in all three modes
+Tile to first quad, from idle       within 9 cycles (the bench's assertion in
+                                    ``test=ordering`` passed)
+Utilization, routed                 54.3% (``utilisation_pct`` 54.34)
+Coverage of lines and branches      99.4% and 99.4% (``lines_percent`` 99.39,
+                                    ``branches_percent`` 99.44)
+==================================  ==============================================
