@@ -74,6 +74,18 @@ name  = "fakeregfile_128x64"
 model = ["build/rel14/src/rtl/macros/fakeregfile_128x64.v"]
 
 # ----------------------------------------------------------------------------
+# Extra bench
+# ----------------------------------------------------------------------------
+# Cases for three survivors of the seed-2 mutant draw that the ports show: the
+# tile queue's bypass flop and two leading-zero counts of the three-term sum.
+# The command counts an extra bench while working but not at a release.
+[[extra_bench]]
+top      = "cps_interp_extra_tb"
+files    = ["tests/extra/cps_interp_extra_tb.sv"]
+plusargs = ["+test=queue_bypass", "+test=queue_random +seed=1", "+test=queue_random +seed=2",
+            "+test=cancel_rebase", "+test=cancel_lane"]
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 [[inserted]]
