@@ -113,6 +113,21 @@ $(BENCH_BIST_LOG): $(CHECK_RTL) $(MACRO_MODELS) tb/cps_interp_tb.sv
 	    status=$$?; tail -3 $@.run; test $$status -eq 0 && mv $@.run $@
 
 # ----------------------------------------------------------------------------
+# Unit benches of the 1.0 tree
+# ----------------------------------------------------------------------------
+UNIT_BENCHES    = cps_clock_gate:cps_clock_gate_tb cps_reset_sync:cps_reset_sync_tb cps_fp_mul:cps_fp_mul_tb \
+                  cps_fp_sum3:cps_fp_sum3_tb cps_fp_recip:cps_fp_recip_tb cps_sram:cps_sram_tb \
+                  cps_mbist:cps_mbist_tb cps_packet_decoder:cps_packet_decoder_tb \
+                  cps_tile_queue:cps_tile_queue_tb cps_rate_combiner:cps_rate_combiner_tb \
+                  cps_tile_setup:cps_tile_setup_tb cps_coverage_merge:cps_coverage_merge_tb \
+                  cps_eval_lane:cps_eval_lane_tb cps_derivative:cps_derivative_tb \
+                  cps_output_stage:cps_output_stage_tb cps_interp:cps_interp_bist_tb
+
+.PHONY: unit
+unit:
+	@$(call unit_benches,.,build/unit,$(UNIT_BENCHES))
+
+# ----------------------------------------------------------------------------
 # Unit benches of the low-power build's macro clock gates
 # ----------------------------------------------------------------------------
 # The benches live in the patched copy and name their files from its root.
