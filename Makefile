@@ -179,11 +179,18 @@ model-check:
 bench-check:
 	signoff run -j $(THREADS) signoff/cps_interp.toml --only lock,design,bench,coverage,mutants --out build/signoff_bench
 
+# Tests of the survivors of release 1.4's seed-2 mutant draw, on the 1.0
+# tree and on release 1.4's copy, and each on a copy spoiled by its mutant,
+# which must fail. The runs are in tools/extra_bench.mk and
+# tools/survivor_units.mk.
+.PHONY: survivor-tests
+survivor-tests: extra-bench extra-bench-bad survivor-units survivor-units-bad
+
 # ----------------------------------------------------------------------------
 # The test command of the README, which CI runs
 # ----------------------------------------------------------------------------
 .PHONY: test
-test: model-check rel14-model-check bench-check ci-flow
+test: model-check rel14-model-check unit survivor-tests bench-check ci-flow
 
 # ----------------------------------------------------------------------------
 # Project checks on the placed or routed design
