@@ -531,8 +531,9 @@ Tile credit loop
     two cycles. A longer loop would lower the rate of such tiles.
 
 Mutant survivors
-    Four mutant survivors cannot be seen at any port. Each is explained in
-    ``signoff/pending``.
+    Four survivors of the judged draws cannot be seen at any port. Each is
+    explained in ``signoff/pending``, as are the survivors of release 1.4's
+    second draw that no port shows (section 7.5).
 
 Macro input estimate
     The flow's own macro input estimate now reads the extracted parasitics
@@ -618,16 +619,24 @@ Bench runs
 
 Release 1.4's mutants
     The judged draw caught 26 of 30 and 19 of 20. A second draw (seed 2),
-    run once as a probe, caught 26 of 30 but only 13 of 20 in control, with
-    survivors in clock gate enables, test pins, BIST and the tile-queue
-    bypass, none in the cap; it is not the judged draw, and those survivors
-    have no new tests yet. The slot-release survivor of that draw got the
-    ``every_slot`` case.
+    run once as a probe before the release, caught 26 of 30 but only 13 of
+    20 in control, with survivors in clock gate enables, test pins, BIST
+    and the tile-queue bypass, none in the cap. Its slot-release survivor
+    got the ``every_slot`` case then. Run R20 (*R20 Second Mutant Draw on
+    Release 1.4 and Its Tests*) gave each of its eleven survivors a test
+    that fails on it. Three show at the ports (the tile queue's bypass flop
+    and two leading-zero counts of the three-term sum) and are caught by an
+    extra top-level bench, with which the draw catches 27 of 30 and 15 of
+    20. The command counts an extra bench while working but not at a
+    release, where the locked bench alone counts and the draw stays at 13
+    of 20 in control. The eight others show at no port and are caught by
+    unit benches (``signoff/pending``). The judged draw is unchanged.
 
 8 Make Targets
 ==============
 
-The make targets of releases 1.1 to 1.4 are listed below. The targets of
+The make targets of releases 1.1 to 1.4 and of the tests added after
+release 1.4 are listed below. The targets of
 release 1.0 and those that serve every layout (``make``, ``make test``,
 ``make signoff``, ``make release``, ``make checks`` and ``make handoff``)
 are described in the README. Every target writes below ``build/`` except
@@ -713,4 +722,16 @@ Target                       Action                                          Res
                              gate open                                       ``build/ir_trace_rel14_open``
 ``rel14-picture``            Picture of the change, with the spare groups    ``doc/images/``
                              and rerouted nets
+``unit``                     Every unit bench of the 1.0 tree, also run by   ``build/unit``
+                             ``make test``
+``extra-bench``              The extra bench's runs on the 1.0 tree and on   ``build/extra_bench``
+                             release 1.4's copy
+``extra-bench-bad``          Must see each of three seed-2 survivors, on a   ``build/extra_bench``
+                             copy of release 1.4, fail its run
+``survivor-units``           Unit benches of the seed-2 survivors on both    ``build/rel14/survivor_units``
+                             trees
+``survivor-units-bad``       Must see each of eight seed-2 survivors, on a   ``build/rel14/survivor_bad``
+                             copy of release 1.4, fail its benches
+``survivor-tests``           The four targets above, also run by ``make      Console
+                             test``
 ===========================  ==============================================  =====================================

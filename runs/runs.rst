@@ -131,6 +131,14 @@ R19   74bb812    release 1.4  +20.2     0        +11.8 FF  --        0      16,4
                  SIGNOFF
                  PASS for
                  all six
+R20   9cb0074    mutant draw  --        --       --        --        --     --           --
+                 of seed 2
+                 on 1.4's
+                 RTL and
+                 tests of
+                 its
+                 survivors,
+                 no layout
 ====  =========  ===========  ========  =======  ========  ========  =====  ===========  =======
 
 R6 builds no layout. It traces the stock final report's IR drop on the R5
@@ -167,7 +175,10 @@ vias alone, which gave SIGNOFF PASS in a whole run (*R18 Rate Cap as a
 Metal-Only Change*). Their overflow is not given, because both route only
 the nets they change. R19 is the release run of release 1.4, which rebuilt all six
 layouts byte for byte and signed them off two at a time (*R19 Release
-1.4*); its row gives release 1.4's figures.
+1.4*); its row gives release 1.4's figures. R20 builds no layout. It runs
+the second mutant draw on release 1.4's RTL again and gives each of its
+eleven survivors a test that fails on it (*R20 Second Mutant Draw on Release
+1.4 and Its Tests*).
 
 Figures of R4 and R5 are the sign-off command's, on extracted parasitics.
 The second R5 line is the release run, which rebuilt the same layout from a
@@ -185,8 +196,8 @@ The records are ``r1_first_placement.rst``, ``r2_storage_cut.rst``,
 ``r11_release_1_2.rst``, ``r12_power_breakdown.rst``,
 ``r13_lowpower_attempt1.rst``, ``r14_lowpower_attempt2.rst``,
 ``r15_release_1_3.rst``, ``r16_macro_estimate.rst``,
-``r17_spare_build.rst``, ``r18_rate_cap_eco.rst`` and
-``r19_release_1_4.rst`` in this folder.
+``r17_spare_build.rst``, ``r18_rate_cap_eco.rst``,
+``r19_release_1_4.rst`` and ``r20_seed2_survivors.rst`` in this folder.
 
 3 RTL Freeze
 ============
