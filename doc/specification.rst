@@ -1030,7 +1030,8 @@ are given in the integration notes and in run R18.
 11 Releases
 ===========
 
-The releases of the block are listed below.
+The releases of the block are listed below. Their figures, release runs and
+open items are given in *cps_interp Release Notes*.
 
 =======  =====================================================================
 Release  Change
