@@ -121,7 +121,8 @@ UNIT_BENCHES    = cps_clock_gate:cps_clock_gate_tb cps_reset_sync:cps_reset_sync
                   cps_tile_queue:cps_tile_queue_tb cps_rate_combiner:cps_rate_combiner_tb \
                   cps_tile_setup:cps_tile_setup_tb cps_coverage_merge:cps_coverage_merge_tb \
                   cps_eval_lane:cps_eval_lane_tb cps_derivative:cps_derivative_tb \
-                  cps_output_stage:cps_output_stage_tb cps_interp:cps_interp_bist_tb
+                  cps_output_stage:cps_output_stage_tb cps_interp:cps_interp_bist_tb \
+                  cps_mbist_faulty:cps_mbist_tb
 
 .PHONY: unit
 unit:
@@ -170,8 +171,10 @@ lowpower-unit-bad: lowpower-src
 # Unit benches of release 1.4's rate cap
 # ----------------------------------------------------------------------------
 # The decoder and combiner benches check the cap, and the low-power build's
-# benches run again on the release 1.4 copy.
-REL14_UNIT      = cps_packet_decoder:cps_packet_decoder_tb cps_rate_combiner:cps_rate_combiner_tb $(LOWPOWER_UNIT)
+# benches run again on the release 1.4 copy, with the output stage's bench on
+# the gated staging macros.
+REL14_UNIT      = cps_packet_decoder:cps_packet_decoder_tb cps_rate_combiner:cps_rate_combiner_tb $(LOWPOWER_UNIT) \
+                  cps_output_stage_gated:cps_output_stage_tb
 REL14_BAD       = $(REL14_DIR)/unit_bad
 
 .PHONY: rel14-unit
