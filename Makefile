@@ -190,7 +190,7 @@ survivor-tests: extra-bench extra-bench-bad survivor-units survivor-units-bad
 # The test command of the README, which CI runs
 # ----------------------------------------------------------------------------
 .PHONY: test
-test: model-check rel14-model-check unit survivor-tests bench-check ci-flow
+test: model-check rel14-model-check unit rel14-unit survivor-tests bench-check ci-flow
 
 # ----------------------------------------------------------------------------
 # Project checks on the placed or routed design

@@ -702,8 +702,8 @@ Target                       Action                                          Res
 ``rel14-src``                Release 1.4's patched sources                   ``build/rel14/src``
 ``rel14-model-check``        Model tests on release 1.4's sources, also run  Console
                              by ``make test``
-``rel14-unit``               Decoder, combiner and low-power unit benches    ``build/rel14/unit``
-                             on the release 1.4 copy
+``rel14-unit``               Decoder, combiner, low-power and output stage   ``build/rel14/unit``
+                             unit benches on the release 1.4 copy
 ``rel14-unit-bad``           Must see the decoder and combiner benches fail  ``build/rel14/unit_bad``
                              on a spoiled cap
 ``rel14-synth``              Synthesis of the patched RTL                    ``build/rel14/synth``
@@ -723,7 +723,7 @@ Target                       Action                                          Res
 ``rel14-picture``            Picture of the change, with the spare groups    ``doc/images/``
                              and rerouted nets
 ``unit``                     Every unit bench of the 1.0 tree, also run by   ``build/unit``
-                             ``make test``
+                             ``make test``, as is ``rel14-unit``
 ``extra-bench``              The extra bench's runs on the 1.0 tree and on   ``build/extra_bench``
                              release 1.4's copy
 ``extra-bench-bad``          Must see each of three seed-2 survivors, on a   ``build/extra_bench``

@@ -167,9 +167,13 @@ benches cannot take the flattened netlist. For them the block was run in
 lock step with an unmutated copy (stalls, resets in traffic, BIST whole and
 cut short), with no difference at the ports.
 
-``make test`` runs all of it through ``make survivor-tests``, about 12 s,
-and also every unit bench of the 1.0 tree (``make unit``), which no target
-ran before.
+``make test`` runs all of it through ``make survivor-tests``, about 12 s.
+It now also runs every unit bench of the 1.0 tree (``make unit``), which no
+target ran before, the BIST bench with its faulty macros among them, and
+release 1.4's unit benches (``make rel14-unit``). The output stage's bench
+did not build on release 1.4's sources, whose staging macros have clock
+gates, and runs there from a file list of its own
+(``tests/unit/cps_output_stage_gated``).
 
 4 The Draw Again
 ================
@@ -201,13 +205,7 @@ four of ``signoff/pending`` and the reset term of ``u_coeff4``'s gate.
 ======
 
 * At a release the seed-2 draw still falls short in control (13 of 20),
-  because the release counts only the locked bench, which cannot take new
-  runs: it is locked, and its run list is full at the command's twelve.
-  The judged draw passes.
+  because a release counts only the locked bench, which is locked and
+  whose run list is full at the command's twelve. The judged draw passes.
 * The eight unit-bench survivors stay survivors in any draw, since the
   command runs only top-level benches.
-* ``tests/unit/cps_output_stage`` does not build on release 1.4's sources,
-  whose output stage needs the macro clock gate, and no target runs it
-  there. The 1.0 tree's copy passes.
-* The faulty-macro file list of ``tests/unit/cps_mbist`` is run by no
-  target. ``cps_interp_bist_faults`` finds a stuck bit in each group.

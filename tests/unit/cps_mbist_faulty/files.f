@@ -1,0 +1,1 @@
+-f tests/unit/cps_mbist/files_faulty.f

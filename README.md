@@ -96,7 +96,7 @@ Each item is detailed in the release notes section named or in `signoff/pending`
 - The cap is the block's worst setup path in release 1.4 (7.5).
 - Release 1.4's equivalence proof takes two steps (7.5).
 - Release 1.4's bench runs both stalls seeds in one run to make room for the cap (7.5).
-- Release 1.4's second mutant draw (seed 2) catches 15 of 20 in control with the extra bench, but 13 of 20 at a release, where the locked bench alone counts; each of its eleven survivors has a test that fails on it (run R20, 7.5, `signoff/pending`).
+- Release 1.4's second mutant draw (seed 2) catches 13 of 20 in control at a release, where the locked bench alone counts, and 15 of 20 with the extra bench. Each of its eleven survivors has a test that fails on it (run R20, 7.5, `signoff/pending`).
 
 ## Building and testing
 
@@ -112,12 +112,13 @@ The test command, which CI runs through `.ci/run`, is
     make test
 
 It runs the reference model's tests and its accuracy check, release 1.4's model
-tests on its patched copy, every unit bench, the tests of the survivors of
-release 1.4's second mutant draw (each also on a copy spoiled by its mutant,
-which must fail), the sign-off command's lock, design, bench, coverage and
-mutant checks, and the flow through placement with the floorplan check, the
-flow guards, equivalence and early sign-off. It takes about 17 minutes on 15
-cores (17.3 minutes in a fresh clone with an empty HOME at commit 8a06ebb).
+tests on its patched copy, every unit bench on the 1.0 tree and on release
+1.4's copy, the tests of the survivors of release 1.4's second mutant draw
+(each also on a copy spoiled by its mutant, which must fail), the sign-off
+command's lock, design, bench, coverage and mutant checks, and the flow
+through placement with the floorplan check, the flow guards, equivalence and
+early sign-off. It takes about 17 minutes on 15 cores (17.3 minutes in a
+fresh clone with an empty HOME at commit 8a06ebb).
 
 The main targets are listed below, and their results go to `build/`. The
 stages of the 1.0 layout have targets of their own (`synth`, `floorplan`,
