@@ -117,8 +117,8 @@ tests on its patched copy, every unit bench on the 1.0 tree and on release
 (each also on a copy spoiled by its mutant, which must fail), the sign-off
 command's lock, design, bench, coverage and mutant checks, and the flow
 through placement with the floorplan check, the flow guards, equivalence and
-early sign-off. It takes about 17 minutes on 15 cores (17.3 minutes in a
-fresh clone with an empty HOME at commit 8a06ebb).
+early sign-off. It takes about 14 minutes on 15 cores (13.4 minutes in a
+fresh clone with an empty HOME at commit 301b2da).
 
 The main targets are listed below, and their results go to `build/`. The
 stages of the 1.0 layout have targets of their own (`synth`, `floorplan`,
