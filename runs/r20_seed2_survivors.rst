@@ -133,7 +133,10 @@ tile, and in reset and bist mode).
 Each survivor was applied by ``sed`` to a copy of release 1.4's sources, at
 the tool's place and limited to the tool's instance, and its test run on
 the copy. ``make extra-bench-bad`` and ``make survivor-units-bad`` do this
-and pass only when every copy fails its test. The results are below.
+and pass only when every copy fails its test. Each target was seen to fail
+once with a mutant paired with a test that does not catch it (the bypass
+flop with ``cancel_lane``, the entry clock with ``cps_interp_gate_rules``).
+The results are below.
 
 ======  ===============================  ==========================================
 Mutant  Test                             On the spoiled copy
