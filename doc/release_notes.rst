@@ -411,7 +411,9 @@ goals of no cell added, removed, moved or resized). It signed the layouts
 off two at a time, side by side at four jobs each, in 184 minutes. Every
 equivalence check and every project check passed, so ``make release`` ended
 with status zero. Both new layouts had passed their whole sign-off first in
-the development checkout (R17, R18).
+the development checkout (R17, R18). After run R20 added an extra bench to
+release 1.4's configuration, its whole sign-off under the release bars was
+run again on the same layout and gave SIGNOFF PASS with 30 checks.
 
 6.4 Targets
 -----------

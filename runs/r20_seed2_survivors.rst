@@ -204,7 +204,21 @@ The seed-2 draw now leaves only the eight survivors that no port shows::
 The judged draw is unchanged, with the same five survivors as before, the
 four of ``signoff/pending`` and the reset term of ``u_coeff4``'s gate.
 
-5 Open
+5 Release Sign-off with the Extra Bench
+=======================================
+
+Since release 1.4's configuration now holds the extra bench, its whole
+sign-off was run again under the release bars on the layout of R18, whose
+DEF and parasitics (3c8098a4, 047d8011) are those of the release run R19::
+
+    signoff run signoff/cps_interp_rel14.toml --release -j 12
+
+It gave SIGNOFF PASS with 30 checks in 23 minutes, the lock, frozen, goals
+and record checks among them. Its mutant check, which at a release counts
+the locked bench alone, caught 26 of 30 and 19 of 20, as in R18 and R19,
+and its coverage stayed at 99.4% of lines and branches.
+
+6 Open
 ======
 
 * At a release the seed-2 draw still falls short in control (13 of 20),
