@@ -17,7 +17,14 @@ include flow/rel14/handoff.mk
 
 MAX_ROUTING_LAYER := $(shell sed -n 's/^export MAX_ROUTING_LAYER *= *//p' flow/config.mk)
 CHECK_FLOORPLAN    = FLOW_HOME=$(FLOW_HOME) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
+                     FLOORPLAN_ARRANGEMENT=$(FLOORPLAN_ARRANGEMENT) \
                      openroad -no_splash -exit flow/check_floorplan.tcl
+
+# The build's own settings give the arrangement, read at each use because
+# FLOW_CONFIG changes per build. A config that is missing passes none, so
+# the check stops rather than judging a landscape die.
+FLOORPLAN_ARRANGEMENT = $(if $(wildcard $(FLOW_CONFIG)),$(or $(shell sed -n -E \
+                            's/^export +FLOORPLAN_ARRANGEMENT *[:?]?= *([^ ]*).*/\1/p' $(FLOW_CONFIG)),landscape))
 
 # ----------------------------------------------------------------------------
 # Placed design against the floorplan and scan targets
@@ -45,6 +52,25 @@ check-floorplan-bad: $(PLACED_DEF)
 	    grep -q '^FAIL macro_facing' $(FLOW_DIR)/check_floorplan_bad.log && \
 	    grep -q '^FAIL pin_edges' $(FLOW_DIR)/check_floorplan_bad.log
 	@echo "check-floorplan-bad: the spoiled copy failed as expected"
+
+# A copy of the placed DEF with tile_data[3] and tile_data[4] swapped on the
+# west edge. The check must fail on pin_order alone.
+PINS_BAD_DEF = $(FLOW_DIR)/cps_interp_pins_bad.def
+
+.PHONY: check-floorplan-pins-bad
+check-floorplan-pins-bad: $(PLACED_DEF)
+	location='s/.*(PLACED|FIXED) (\( [0-9-]+ [0-9-]+ \)).*/\2/p'; \
+	    third=$$(sed -n -E "/^PINS /,/^END PINS/{/^ *- tile_data\[3\] /,/;/$$location}" $(PLACED_DEF)); \
+	    fourth=$$(sed -n -E "/^PINS /,/^END PINS/{/^ *- tile_data\[4\] /,/;/$$location}" $(PLACED_DEF)); \
+	    test -n "$$third" -a -n "$$fourth" -a "$$third" != "$$fourth" && \
+	    sed -E -e "/^PINS /,/^END PINS/{/^ *- tile_data\[3\] /,/;/s/(PLACED|FIXED) \( [0-9-]+ [0-9-]+ \)/\1 $$fourth/}" \
+	           -e "/^PINS /,/^END PINS/{/^ *- tile_data\[4\] /,/;/s/(PLACED|FIXED) \( [0-9-]+ [0-9-]+ \)/\1 $$third/}" \
+	           $(PLACED_DEF) > $(PINS_BAD_DEF)
+	DEF_FILE=$(PINS_BAD_DEF) $(CHECK_FLOORPLAN) > $(FLOW_DIR)/check_floorplan_pins_bad.log 2>&1; \
+	    status=$$?; grep -E '^(PASS|FAIL|check_floorplan)' $(FLOW_DIR)/check_floorplan_pins_bad.log; \
+	    test $$status -ne 0 && test "$$(grep -c '^FAIL' $(FLOW_DIR)/check_floorplan_pins_bad.log)" -eq 1 && \
+	    grep -q '^FAIL pin_order' $(FLOW_DIR)/check_floorplan_pins_bad.log
+	@echo "check-floorplan-pins-bad: the copy with two tile pins swapped failed as expected"
 
 # ----------------------------------------------------------------------------
 # Early sign-off of constraints and taps on the placed design
@@ -158,6 +184,7 @@ ci-flow:
 	$(MAKE) place
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-bad
+	$(MAKE) check-floorplan-pins-bad
 	$(MAKE) check-flow-guards
 	$(MAKE) equivalence
 	$(MAKE) early
@@ -255,7 +282,8 @@ BIST_FIGURE    ?= $(BENCH_BIST_LOG)
 design-figures: $(BIST_FIGURE)
 	@mkdir -p $(FIGURES_DIR)
 	python3 checks/design_figures.py $(CHECK_DEF) $(BIST_FIGURE); figures=$$?; \
-	    DEF_FILE=$(CHECK_DEF) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) $(CHECK_OPENROAD) flow/check_floorplan.tcl \
+	    DEF_FILE=$(CHECK_DEF) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) FLOORPLAN_ARRANGEMENT=$(FLOORPLAN_ARRANGEMENT) \
+	        $(CHECK_OPENROAD) flow/check_floorplan.tcl \
 	        > $(FIGURES_DIR)/check_floorplan.log 2>&1; floorplan=$$?; \
 	    grep -E '^(PASS|FAIL|check_floorplan)' $(FIGURES_DIR)/check_floorplan.log; \
 	    test $$figures -eq 0 -a $$floorplan -eq 0

@@ -1,8 +1,16 @@
 # ============================================================================
 # check_floorplan.tcl : placed design against floorplan and scan targets
 # ============================================================================
-# openroad -exit flow/check_floorplan.tcl, with DEF_FILE and MAX_ROUTING_LAYER
-# in the environment.
+# openroad -exit flow/check_floorplan.tcl, with DEF_FILE, MAX_ROUTING_LAYER
+# and FLOORPLAN_ARRANGEMENT in the environment.
+
+# The arrangement names the long side of the die, so a check without it
+# cannot judge the outline and stops here.
+set arrangement [expr {[info exists ::env(FLOORPLAN_ARRANGEMENT)] ? $::env(FLOORPLAN_ARRANGEMENT) : ""}]
+if {$arrangement ni {landscape portrait}} {
+    puts "check_floorplan: FLOORPLAN_ARRANGEMENT is '$arrangement', must be landscape or portrait"
+    exit 2
+}
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -87,9 +95,13 @@ set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 report utilization [expr {$utilization >= 46 && $utilization <= 56}] \
     [format "%.1f%% of the core, band 46%% to 56%%" $utilization]
 
-set aspect [expr {double([$die dx]) / [$die dy]}]
-report aspect_ratio [expr {$aspect >= 1.4 && $aspect <= 1.6}] \
-    [format "%.3f (%.2f x %.2f um), band 1.4 to 1.6" $aspect [um [$die dx]] [um [$die dy]]]
+# Long side over short side, with the long side where the arrangement puts it
+set sides [expr {[$die dx] >= [$die dy] ? {width height} : {height width}}]
+set wanted [dict get {landscape {width height} portrait {height width}} $arrangement]
+set aspect [expr {double(max([$die dx], [$die dy])) / min([$die dx], [$die dy])}]
+report aspect_ratio [expr {$sides eq $wanted && $aspect >= 1.4 && $aspect <= 1.6}] \
+    [format "%.3f %s over %s (%.2f x %.2f um), %s wants %s over %s, band 1.4 to 1.6" \
+        $aspect {*}$sides [um [$die dx]] [um [$die dy]] $arrangement {*}$wanted]
 
 # ----------------------------------------------------------------------------
 # Monitor keep-out
@@ -171,18 +183,24 @@ report keepout_wires [expr {$wires == 0 && ([llength $blocked] == 7 || $routed)}
 set edges {tile_* west setup_* north quad_* east}
 set wrong {}
 set high {}
+set signals {}
+set along {west {} north {} east {} south {}}
+set unplaced {}
 set max_layer [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
 foreach port [$block getBTerms] {
     set name [$port getName]
     if {[$port getSigType] in {POWER GROUND}} {
         continue
     }
+    lappend signals $name
     set edge south
     foreach {pattern side} $edges {
         if {[string match $pattern $name]} {
             set edge $side
         }
     }
+    set on_edge 1
+    set centres {}
     foreach pin [$port getBPins] {
         foreach box [$pin getBoxes] {
             set on [dict create \
@@ -192,15 +210,65 @@ foreach port [$block getBTerms] {
                 north [expr {[$box yMax] >= [$die yMax]}]]
             if {![dict get $on $edge]} {
                 lappend wrong $name
+                set on_edge 0
             }
             if {[[$box getTechLayer] getRoutingLevel] > $max_layer} {
                 lappend high $name
             }
+            lappend centres [expr {$edge in {west east} ? [$box yMin] + [$box yMax] : [$box xMin] + [$box xMax]}]
         }
+    }
+    if {![llength $centres]} {
+        lappend unplaced $name
+    } elseif {$on_edge} {
+        dict lappend along $edge [list $name [tcl::mathfunc::min {*}$centres]]
     }
 }
 report pin_edges [expr {![llength $wrong]}] \
     "[llength $wrong] pins off their edge (tile west, setup north, quad east, others south) [lrange $wrong 0 4]"
+
+# Order along each edge, south to north or west to east, from the pin
+# script's patterns and its dictionary sort. Pins off their edge are left
+# to pin_edges.
+set orders {
+    west  {tile_valid tile_ready tile_data*}
+    north {setup_valid setup_ready setup_data*}
+    east  {quad_valid quad_ready quad_data*}
+    south {rst_n test_mode scan_en bist_en scan_in* clk scan_out* bist_done bist_fail*}
+}
+set counts {}
+set unordered [lmap name $unplaced { string cat $name " has no pin shape" }]
+foreach {edge patterns} $orders {
+    set rank {}
+    foreach pattern $patterns {
+        set found [lsort -dictionary [lmap name $signals {
+            if {![string match $pattern $name]} continue
+            set name
+        }]]
+        if {![llength $found]} {
+            lappend unordered "no port matches $pattern"
+        }
+        foreach name $found {
+            dict set rank $name [dict size $rank]
+        }
+    }
+    set previous {}
+    foreach entry [lsort -integer -index 1 [dict get $along $edge]] {
+        lassign $entry name position
+        if {![dict exists $rank $name]} {
+            lappend unordered "$name not in the $edge order"
+            continue
+        }
+        if {[llength $previous] && ([dict get $rank $name] < [dict get $rank [lindex $previous 0]] ||
+                                    $position == [lindex $previous 1])} {
+            lappend unordered "$name after [lindex $previous 0]"
+        }
+        set previous $entry
+    }
+    lappend counts "[llength [dict get $along $edge]] $edge"
+}
+report pin_order [expr {![llength $unordered]}] \
+    "[join $counts {, }] pins checked, [llength $unordered] out of order [lrange $unordered 0 2]"
 
 # ----------------------------------------------------------------------------
 # Macros
