@@ -74,7 +74,7 @@ ORFS           = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FL
 
 FLOW_HOOKS     = $(if $(filter-out flow/config.mk,$(FLOW_CONFIG)),$(wildcard $(dir $(FLOW_CONFIG))*.tcl))
 FLOORPLAN_INPUTS = $(NETLIST) $(sort flow/config.mk $(FLOW_CONFIG)) $(FLOW_HOOKS) flow/setup_check.tcl flow/floorplan.tcl flow/pins.tcl \
-                   flow/scan_swap.tcl flow/pdn.tcl flow/pdn_check.tcl flow/supply_rc.tcl $(FLOW_SDC)
+                   flow/scan_swap.tcl flow/pdn.tcl flow/pdn_check.tcl flow/supply_rc.tcl $(FLOW_SDC) $(FLOW_EXTRA_INPUTS)
 PLACE_INPUTS     = $(FLOW_DIR)/floorplan.sha flow/scan_stitch.tcl flow/scan_enable_tree.tcl \
                    flow/place_repair.tcl flow/place_check.tcl flow/export.tcl
 
