@@ -14,6 +14,7 @@ include flow/lowpower/lowpower.mk
 include flow/lowpower/handoff.mk
 include flow/rel14/rel14.mk
 include flow/rel14/handoff.mk
+include flow/portrait/portrait.mk
 
 MAX_ROUTING_LAYER := $(shell sed -n 's/^export MAX_ROUTING_LAYER *= *//p' flow/config.mk)
 CHECK_FLOORPLAN    = FLOW_HOME=$(FLOW_HOME) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
@@ -96,16 +97,18 @@ signoff-layout: $(RESULTS)/6_final.gds
 # stay open; `make release` runs it so.
 SIGNOFF_ARGS  ?=
 
-# The six layouts are signed off two at a time, side by side at half the
-# jobs each: 1.0 with release 1.1, the ECO on its routed layout, the
+# The first six layouts are signed off two at a time, side by side at half
+# the jobs each: 1.0 with release 1.1, the ECO on its routed layout, the
 # 1.2 GHz grade with the low-power build, and the spare build with release
-# 1.4, the metal-only change on it. Each pair's own equivalence checks and
-# project checks follow it. Every step runs, whatever an earlier one found.
+# 1.4, the metal-only change on it. The portrait build follows alone at all
+# the jobs. Each run's own equivalence checks and project checks follow it.
+# Every step runs, whatever an earlier one found.
 ECO_SIGNOFF      = signoff/cps_interp_eco.toml
 FAST_SIGNOFF     = signoff/cps_interp_fast.toml
 LOWPOWER_SIGNOFF = signoff/cps_interp_lowpower.toml
 SPARE_SIGNOFF    = signoff/cps_interp_spare.toml
 REL14_SIGNOFF    = signoff/cps_interp_rel14.toml
+PORTRAIT_SIGNOFF = signoff/cps_interp_portrait.toml
 PAIR_JOBS        = $(shell echo $$(( $(SIGNOFF_JOBS) / 2 > 0 ? $(SIGNOFF_JOBS) / 2 : 1 )))
 
 # $(1) and $(2) are the configurations, $(3) and $(4) their folders. Each
@@ -117,7 +120,7 @@ define signoff_pair
 endef
 
 .PHONY: signoff
-signoff: $(RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds fast-gds lowpower-gds spare-layout rel14-layout
+signoff: $(RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds fast-gds lowpower-gds spare-layout rel14-layout portrait-layout
 	status=0; \
 	    $(MAKE) eco-src || status=1; \
 	    $(call signoff_pair,signoff/cps_interp.toml,$(ECO_SIGNOFF),build/signoff_full,build/signoff_eco_full) || status=1; \
@@ -135,6 +138,12 @@ signoff: $(RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds fast-gds lowpower-gds
 	    $(MAKE) rel14-equivalence || status=1; \
 	    $(MAKE) spare-checks || status=1; \
 	    $(MAKE) rel14-checks || status=1; \
+	    $(MAKE) rel14-src || status=1; \
+	    signoff run -j $(SIGNOFF_JOBS) $(PORTRAIT_SIGNOFF) $(SIGNOFF_ARGS) --out build/signoff_portrait_full \
+	        > build/signoff_portrait_full.log 2>&1 || status=1; \
+	    tail -n 1 build/signoff_portrait_full.log; \
+	    $(MAKE) portrait-equivalence || status=1; \
+	    $(MAKE) portrait-checks || status=1; \
 	    exit $$status
 
 .PHONY: release
@@ -190,7 +199,8 @@ ci-flow:
 	$(MAKE) early
 
 .PHONY: all
-all: test gds handoff fast-gds fast-handoff lowpower-gds lowpower-handoff spare-layout rel14-layout rel14-handoff
+all: test gds handoff fast-gds fast-handoff lowpower-gds lowpower-handoff spare-layout rel14-layout rel14-handoff \
+     portrait-layout portrait-handoff
 
 # ----------------------------------------------------------------------------
 # Model, bench and mutants

@@ -98,67 +98,150 @@ proc snap_up {y} {
     macro_row $y up
 }
 
-# ----------------------------------------------------------------------------
-# North row
-# ----------------------------------------------------------------------------
-# Rate-map pairs in the west, then coefficient pairs, flush with the north
-# edge. In each pair the west macro faces east (MY) and the east one west
-# (R0), backs together between pairs. The fifth coefficient macro faces east
-# into the open area above the staging columns.
-#
 # Backs stand at least 0.072 um apart, the M4 spacing to wide metal, which
 # the macros' blockages are. Snapped alone they were 10 to 20 nm apart, and
 # each pair left the router a marker on each of M1 to M4.
 set back_gap 0.072
-set row [list]
-foreach index {0 1 2 3} { lappend row [dict get $macros ratemap $index] }
-foreach index {0 1 2 3 4} { lappend row [dict get $macros coeff $index] }
 
-set x $edge_gap
-set position 0
-foreach inst $row {
-    lassign [macro_size $inst] width height
-    set y [expr {$core_h - $height}]
-    set orient [expr {$position % 2 == 0 ? "MY" : "R0"}]
-    place_macro_at $inst $x $y $orient
-    set x [expr {double([[$inst getBBox] xMax] - [$core xMin]) / $dbu}]
-    if {$orient eq "MY"} {
-        set x [expr {$x + $channel}]
-    } else {
-        set x [expr {$x + $back_gap}]
+set arrangement landscape
+if {[info exists ::env(FLOORPLAN_ARRANGEMENT)]} {
+    set arrangement $::env(FLOORPLAN_ARRANGEMENT)
+}
+
+if {$arrangement eq "landscape"} {
+    # ------------------------------------------------------------------------
+    # North row
+    # ------------------------------------------------------------------------
+    # Rate-map pairs in the west, then coefficient pairs, flush with the north
+    # edge. In each pair the west macro faces east (MY) and the east one west
+    # (R0), backs together between pairs. The fifth coefficient macro faces east
+    # into the open area above the staging columns.
+    set row [list]
+    foreach index {0 1 2 3} { lappend row [dict get $macros ratemap $index] }
+    foreach index {0 1 2 3 4} { lappend row [dict get $macros coeff $index] }
+
+    set x $edge_gap
+    set position 0
+    foreach inst $row {
+        lassign [macro_size $inst] width height
+        set y [expr {$core_h - $height}]
+        set orient [expr {$position % 2 == 0 ? "MY" : "R0"}]
+        place_macro_at $inst $x $y $orient
+        set x [expr {double([[$inst getBBox] xMax] - [$core xMin]) / $dbu}]
+        if {$orient eq "MY"} {
+            set x [expr {$x + $channel}]
+        } else {
+            set x [expr {$x + $back_gap}]
+        }
+        incr position
     }
-    incr position
-}
-set north_row_end [expr {$x - $channel}]
-set north_row_bottom [expr {$core_h - [lindex [macro_size [lindex $row 0]] 1]}]
+    set north_row_end [expr {$x - $channel}]
+    set north_row_bottom [expr {$core_h - [lindex [macro_size [lindex $row 0]] 1]}]
 
-# ----------------------------------------------------------------------------
-# West band: tile queue in two facing columns
-# ----------------------------------------------------------------------------
-set tile_width [lindex [macro_size [dict get $macros tileq 0]] 0]
-set west_column_x $edge_gap
-set east_column_x [expr {$edge_gap + $tile_width + $channel}]
+    # ------------------------------------------------------------------------
+    # West band: tile queue in two facing columns
+    # ------------------------------------------------------------------------
+    set tile_width [lindex [macro_size [dict get $macros tileq 0]] 0]
+    set west_column_x $edge_gap
+    set east_column_x [expr {$edge_gap + $tile_width + $channel}]
 
-# The columns stand in the middle of the band below the north row, close to
-# the tile pins along the whole west edge.
-set tile_height [lindex [macro_size [dict get $macros tileq 0]] 1]
-set y [snap_up [expr {($north_row_bottom - 3 * $tile_height) / 2}]]
-foreach index {0 2 4} {
-    set inst [dict get $macros tileq $index]
-    place_macro_at $inst $west_column_x $y MY
-    set y [snap_up [expr {$y + $tile_height}]]
-}
-set west_column_top $y
+    # The columns stand in the middle of the band below the north row, close to
+    # the tile pins along the whole west edge.
+    set tile_height [lindex [macro_size [dict get $macros tileq 0]] 1]
+    set y [snap_up [expr {($north_row_bottom - 3 * $tile_height) / 2}]]
+    foreach index {0 2 4} {
+        set inst [dict get $macros tileq $index]
+        place_macro_at $inst $west_column_x $y MY
+        set y [snap_up [expr {$y + $tile_height}]]
+    }
+    set west_column_top $y
 
-set y [snap_up [expr {($north_row_bottom - 2 * $tile_height) / 2}]]
-foreach index {1 3} {
-    set inst [dict get $macros tileq $index]
-    place_macro_at $inst $east_column_x $y R0
-    set y [snap_up [expr {$y + $tile_height}]]
-}
+    set y [snap_up [expr {($north_row_bottom - 2 * $tile_height) / 2}]]
+    foreach index {1 3} {
+        set inst [dict get $macros tileq $index]
+        place_macro_at $inst $east_column_x $y R0
+        set y [snap_up [expr {$y + $tile_height}]]
+    }
 
-if {$west_column_top > $north_row_bottom} {
-    error "tile queue column reaches the north row"
+    if {$west_column_top > $north_row_bottom} {
+        error "tile queue column reaches the north row"
+    }
+} elseif {$arrangement eq "portrait"} {
+    # ------------------------------------------------------------------------
+    # North row
+    # ------------------------------------------------------------------------
+    # Coefficient pairs centred on the north edge under the setup pins. The
+    # fifth memory, whose top word the rate combiner reads, stands at the west
+    # end and faces its neighbour; the east end faces east into the open core.
+    set row [lmap index {4 3 2 1 0} { dict get $macros coeff $index }]
+    set coeff_width [lindex [macro_size [lindex $row 0]] 0]
+    set row_width [expr {5 * $coeff_width + 2 * $channel + 2 * $back_gap}]
+
+    set x [expr {($core_w - $row_width) / 2}]
+    set position 0
+    foreach inst $row {
+        lassign [macro_size $inst] width height
+        set y [expr {$core_h - $height}]
+        set orient [expr {$position % 2 == 0 ? "MY" : "R0"}]
+        place_macro_at $inst $x $y $orient
+        set x [expr {double([[$inst getBBox] xMax] - [$core xMin]) / $dbu}]
+        if {$orient eq "MY"} {
+            set x [expr {$x + $channel}]
+        } else {
+            set x [expr {$x + $back_gap}]
+        }
+        incr position
+    }
+    set north_row_end [expr {$x - $channel}]
+    set north_row_bottom [expr {$core_h - [lindex [macro_size [lindex $row 0]] 1]}]
+
+    # ------------------------------------------------------------------------
+    # West band: tile queue and rate map
+    # ------------------------------------------------------------------------
+    # Both stand as facing columns at the middle of the tile pins, the tile
+    # queue at the edge and the rate map east of it, so that the one-cycle rate
+    # read from the queue's output runs across one channel. The channel
+    # between the two groups is as wide as the others, since narrower rows
+    # get no taps.
+    set middle [expr {$core_h / 2}]
+    lassign [macro_size [dict get $macros tileq 0]] tile_width tile_height
+    set west_column_x $edge_gap
+    set east_column_x [expr {$edge_gap + $tile_width + $channel}]
+
+    set y [snap_up [expr {$middle - 1.5 * $tile_height}]]
+    foreach index {0 2 4} {
+        place_macro_at [dict get $macros tileq $index] $west_column_x $y MY
+        set y [snap_up [expr {$y + $tile_height}]]
+    }
+    set west_column_top $y
+
+    set y [snap_up [expr {$middle - $tile_height}]]
+    foreach index {1 3} {
+        place_macro_at [dict get $macros tileq $index] $east_column_x $y R0
+        set y [snap_up [expr {$y + $tile_height}]]
+    }
+
+    lassign [macro_size [dict get $macros ratemap 0]] rate_width rate_height
+    set rate_west_x [expr {$east_column_x + $tile_width + $channel}]
+    set rate_east_x [expr {$rate_west_x + $rate_width + $channel}]
+    foreach column {west east} indexes {{0 2} {1 3}} {
+        set y [snap_up [expr {$middle - $rate_height}]]
+        foreach index $indexes {
+            if {$column eq "west"} {
+                place_macro_at [dict get $macros ratemap $index] $rate_west_x $y MY
+            } else {
+                place_macro_at [dict get $macros ratemap $index] $rate_east_x $y R0
+            }
+            set y [snap_up [expr {$y + $rate_height}]]
+        }
+    }
+    set rate_top $y
+
+    if {$west_column_top > $north_row_bottom || $rate_top > $north_row_bottom} {
+        error "west band reaches the north row"
+    }
+} else {
+    error "unknown floorplan arrangement $arrangement"
 }
 
 # ----------------------------------------------------------------------------
