@@ -2,6 +2,7 @@
 # picture.py : layout picture of a placed or routed design
 # ============================================================================
 # klayout -zz -r flow/picture.py -rd layout=FILE.def|FILE.gds -rd image=FILE.png
+# [-rd size=WIDTHxHEIGHT] [-rd labels=off]
 
 import os
 import pya
@@ -24,6 +25,9 @@ view.max_hier()
 
 # Cells and macros over the lower metals; the upper supply mesh hides them
 hidden = ("M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8", "Pad")
+
+# Pin names blacken a long edge of close pins, so a caller may hide them
+labels = globals().get("labels", "on")
 layer = view.begin_layers()
 while not layer.at_end():
     properties = layer.current()
@@ -31,9 +35,13 @@ while not layer.at_end():
             any(properties.source.startswith(name + ".") or properties.source.startswith(name + " ") for name in hidden):
         properties.visible = False
         view.set_layer_properties(layer, properties)
+    elif labels == "off" and properties.source.split(" ")[0].endswith(".LABEL"):
+        properties.visible = False
+        view.set_layer_properties(layer, properties)
     layer.next()
 
 view.zoom_fit()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
-view.save_image(image, 900, 620)
+width, height = (int(value) for value in globals().get("size", "900x620").split("x"))
+view.save_image(image, width, height)

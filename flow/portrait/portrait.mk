@@ -35,9 +35,11 @@ $(addprefix portrait-,$(PORTRAIT_STAGES)): portrait-%: $(PORTRAIT_FILES)
 .PHONY: portrait-layout
 portrait-layout: portrait-gds
 
+# Upright, without the pin names, which blacken the long edges.
 .PHONY: portrait-picture
-portrait-picture:
-	$(MAKE) --no-print-directory picture $(PORTRAIT_SETTINGS) PICTURE=doc/images/cps_interp_portrait_routed.png
+portrait-picture: $(PORTRAIT_RESULTS)/6_final.def
+	FLOW_HOME=$(FLOW_HOME) klayout -zz -r flow/picture.py -rd layout=$< -rd size=620x900 -rd labels=off \
+	    -rd image=doc/images/cps_interp_portrait_routed.png
 
 # ----------------------------------------------------------------------------
 # Project checks
