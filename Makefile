@@ -197,6 +197,8 @@ ci-flow:
 	$(MAKE) check-flow-guards
 	$(MAKE) equivalence
 	$(MAKE) early
+	$(MAKE) portrait-place
+	$(MAKE) portrait-check-floorplan portrait-check-floorplan-bad portrait-check-floorplan-pins-bad
 
 .PHONY: all
 all: test gds handoff fast-gds fast-handoff lowpower-gds lowpower-handoff spare-layout rel14-layout rel14-handoff \
@@ -322,6 +324,16 @@ hold-top-clock:
 	    REPORT_FILE=$(CHECK_DIR)/hold_top_clock.tsv $(CHECK_OPENROAD) checks/hold_top_clock.tcl \
 	    > $(CHECK_DIR)/hold_top_clock.log 2>&1
 	cat $(CHECK_DIR)/hold_top_clock.tsv
+
+# Worst setup slack at SS by class of path (rate read, coefficient bus,
+# lanes, each link's inputs and outputs, macro inputs and gate enables). A
+# figure for judging a floorplan, not a check.
+.PHONY: path-classes
+path-classes:
+	@mkdir -p $(CHECK_DIR)
+	DEF_FILE=$(CHECK_DEF) SPEF_FILE=$(call macro_spef,$(CHECK_DEF)) SDC_FILE=$(FUNC_SDC) \
+	    REPORT_FILE=$(CHECK_DIR)/path_classes.txt $(CHECK_OPENROAD) flow/path_classes.tcl > $(CHECK_DIR)/path_classes.log 2>&1
+	cat $(CHECK_DIR)/path_classes.txt
 
 # Every check runs, whatever the others find, and each one's time is shown.
 CHECKS          = scan-shift reset-known reset-known-netlist macro-setup macro-setup-estimate design-figures
