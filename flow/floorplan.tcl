@@ -98,6 +98,55 @@ proc snap_up {y} {
     macro_row $y up
 }
 
+# Rows in a channel between two macros are fed only by the core M5 straps
+# that stand in it, since the straps stop 1 um short of each macro. Where
+# the nearest strap stood 4 to 5 um from a macro edge, a clock buffer at
+# that edge dropped 9.1 mV on VDD in the first portrait layout. The portrait
+# arrangement therefore moves each group of columns by whole sites until its
+# channels' edges lie closest to a strap. The straps are those of pdn.tcl:
+# every 5.4 um from 1.0 um (VSS) and 1.192 um (VDD) into the core.
+proc snap_x {x} {
+    set site_w [lindex [site_size] 0]
+    expr {ceil($x / $site_w - 1e-6) * $site_w}
+}
+
+proc strap_gap {channels} {
+    set worst 0.0
+    foreach channel $channels {
+        lassign $channel left right
+        set left  [expr {$left + 1.0}]
+        set right [expr {$right - 1.0}]
+        foreach offset {1.0 1.192} {
+            set first [expr {$offset + 5.4 * ceil(($left - $offset) / 5.4)}]
+            set last  [expr {$offset + 5.4 * floor(($right - $offset) / 5.4)}]
+            if {$first > $right} {
+                set gap [expr {$right - $left}]
+            } else {
+                set gap [expr {max($first - $left, $right - $last)}]
+            }
+            set worst [expr {max($worst, $gap)}]
+        }
+    }
+    return $worst
+}
+
+# Shift in whole sites below one strap pitch that gives the channels from
+# the command the smallest worst gap to a strap
+proc strap_shift {channel_command} {
+    set site_w [lindex [site_size] 0]
+    set best 0.0
+    set best_gap [strap_gap [{*}$channel_command 0.0]]
+    for {set step 1} {$step * $site_w < 5.4} {incr step} {
+        set shift [expr {$step * $site_w}]
+        set gap [strap_gap [{*}$channel_command $shift]]
+        if {$gap < $best_gap - 1e-6} {
+            set best $shift
+            set best_gap $gap
+        }
+    }
+    list $best $best_gap
+}
+
 # Backs stand at least 0.072 um apart, the M4 spacing to wide metal, which
 # the macros' blockages are. Snapped alone they were 10 to 20 nm apart, and
 # each pair left the router a marker on each of M1 to M4.
@@ -177,7 +226,19 @@ if {$arrangement eq "landscape"} {
     set coeff_width [lindex [macro_size [lindex $row 0]] 0]
     set row_width [expr {5 * $coeff_width + 2 * $channel + 2 * $back_gap}]
 
-    set x [expr {($core_w - $row_width) / 2}]
+    proc north_channels {core_w row_width coeff_width channel back_gap shift} {
+        set x [snap_x [expr {($core_w - $row_width) / 2 + $shift}]]
+        set channels {}
+        foreach pair {0 1} {
+            set facing [snap_x [expr {$x + $coeff_width + $channel}]]
+            lappend channels [list [expr {$x + $coeff_width}] $facing]
+            set x [snap_x [expr {$facing + $coeff_width + $back_gap}]]
+        }
+        return $channels
+    }
+    lassign [strap_shift [list north_channels $core_w $row_width $coeff_width $channel $back_gap]] north_shift north_gap
+
+    set x [expr {($core_w - $row_width) / 2 + $north_shift}]
     set position 0
     foreach inst $row {
         lassign [macro_size $inst] width height
@@ -205,8 +266,39 @@ if {$arrangement eq "landscape"} {
     # get no taps.
     set middle [expr {$core_h / 2}]
     lassign [macro_size [dict get $macros tileq 0]] tile_width tile_height
-    set west_column_x $edge_gap
-    set east_column_x [expr {$edge_gap + $tile_width + $channel}]
+    set rate_width [lindex [macro_size [dict get $macros ratemap 0]] 0]
+
+    # The tile queue and the rate map move on their own, which also sets the
+    # channel between the two groups, so both shifts are searched together.
+    proc west_channels {edge_gap tile_width rate_width channel tile_shift rate_shift} {
+        set tile_west [snap_x [expr {$edge_gap + $tile_shift}]]
+        set tile_east_x [expr {$edge_gap + $tile_shift + $tile_width + $channel}]
+        set tile_east [snap_x $tile_east_x]
+        set rate_west_x [expr {$tile_east_x + $tile_width + $channel + $rate_shift}]
+        set rate_west [snap_x $rate_west_x]
+        list [list [expr {$tile_west + $tile_width}] $tile_east] \
+             [list [expr {$tile_east + $tile_width}] $rate_west] \
+             [list [expr {$rate_west + $rate_width}] [snap_x [expr {$rate_west_x + $rate_width + $channel}]]]
+    }
+    set site_w [lindex [site_size] 0]
+    set west_shift 0.0
+    set rate_shift 0.0
+    set west_gap [strap_gap [west_channels $edge_gap $tile_width $rate_width $channel 0.0 0.0]]
+    for {set tile_step 0} {$tile_step * $site_w < 5.4} {incr tile_step} {
+        for {set rate_step 0} {$rate_step * $site_w < 5.4} {incr rate_step} {
+            set gap [strap_gap [west_channels $edge_gap $tile_width $rate_width $channel \
+                [expr {$tile_step * $site_w}] [expr {$rate_step * $site_w}]]]
+            if {$gap < $west_gap - 1e-6} {
+                set west_shift [expr {$tile_step * $site_w}]
+                set rate_shift [expr {$rate_step * $site_w}]
+                set west_gap $gap
+            }
+        }
+    }
+    set rate_gap $west_gap
+
+    set west_column_x [expr {$edge_gap + $west_shift}]
+    set east_column_x [expr {$west_column_x + $tile_width + $channel}]
 
     set y [snap_up [expr {$middle - 1.5 * $tile_height}]]
     foreach index {0 2 4} {
@@ -221,8 +313,8 @@ if {$arrangement eq "landscape"} {
         set y [snap_up [expr {$y + $tile_height}]]
     }
 
-    lassign [macro_size [dict get $macros ratemap 0]] rate_width rate_height
-    set rate_west_x [expr {$east_column_x + $tile_width + $channel}]
+    set rate_height [lindex [macro_size [dict get $macros ratemap 0]] 1]
+    set rate_west_x [expr {$east_column_x + $tile_width + $channel + $rate_shift}]
     set rate_east_x [expr {$rate_west_x + $rate_width + $channel}]
     foreach column {west east} indexes {{0 2} {1 3}} {
         set y [snap_up [expr {$middle - $rate_height}]]
@@ -249,6 +341,15 @@ if {$arrangement eq "landscape"} {
 # ----------------------------------------------------------------------------
 set staging_width [lindex [macro_size [dict get $macros staging 0]] 0]
 set staging_east_x [expr {$core_w - $edge_gap - $staging_width}]
+if {$arrangement eq "portrait"} {
+    proc east_channels {core_w edge_gap staging_width channel shift} {
+        set east [expr {$core_w - $edge_gap - $staging_width - $shift}]
+        set west [snap_x [expr {$east - $channel - $staging_width}]]
+        list [list [expr {$west + $staging_width}] [snap_x $east]]
+    }
+    lassign [strap_shift [list east_channels $core_w $edge_gap $staging_width $channel]] east_shift east_gap
+    set staging_east_x [expr {$staging_east_x - $east_shift}]
+}
 set staging_west_x [expr {$staging_east_x - $channel - $staging_width}]
 
 # Both columns stand in the middle of the east edge, beside the quad pins.
@@ -329,6 +430,11 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7} {
     odb::dbObstruction_create $block [$tech findLayer $layer] {*}$keepout
 }
 
+if {$arrangement eq "portrait"} {
+    puts [format "floorplan: columns moved %.3f um (north row), %.3f and %.3f um (tile queue, rate map) and\
+        %.3f um (staging), channel edges within %.2f, %.2f, %.2f and %.2f um of a strap" \
+        $north_shift $west_shift $rate_shift $east_shift $north_gap $west_gap $rate_gap $east_gap]
+}
 puts "floorplan: north row ends at [format %.2f $north_row_end] um,\
       staging at [format %.2f $staging_west_x] um, keep-out at\
       [format {%.2f %.2f} $keepout_x $keepout_y] um"
