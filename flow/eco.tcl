@@ -8,6 +8,40 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
+# Router markers
+# ----------------------------------------------------------------------------
+# Detailed routing left one marker in the portrait build, a clock wire too
+# close to the monitor keep-out's blockage, which its own repair passes
+# did not clear. The nets of any marker are routed again from scratch.
+# Without markers nothing here changes the design.
+set marked {}
+set markers [open $::env(REPORTS_DIR)/5_route_drc.rpt]
+while {[gets $markers line] >= 0} {
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+        if {$name ni $marked} {
+            lappend marked $name
+        }
+    }
+}
+close $markers
+if {[llength $marked]} {
+    source $::env(FASTROUTE_TCL)
+    global_route -start_incremental
+    foreach name $marked {
+        set net [[ord::get_db_block] findNet $name]
+        if {$net eq "NULL"} {
+            error "eco: marked net $name is not in the design"
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+    puts "eco: [llength $marked] nets of router markers routed again: [join $marked {, }]"
+}
+
+# ----------------------------------------------------------------------------
 # Port budgets on the routed tree
 # ----------------------------------------------------------------------------
 # The reference pin of the budgets was chosen at the clock tree. Routing

@@ -260,33 +260,31 @@ if {$arrangement eq "landscape"} {
     # West band: tile queue and rate map
     # ------------------------------------------------------------------------
     # Both stand as facing columns at the middle of the tile pins, the tile
-    # queue at the edge and the rate map east of it, so that the one-cycle rate
-    # read from the queue's output runs across one channel. The channel
-    # between the two groups is as wide as the others, since narrower rows
-    # get no taps.
+    # queue at the edge and the rate map back to back east of it, so that the
+    # one-cycle rate read from the queue's output runs across one back.
     set middle [expr {$core_h / 2}]
     lassign [macro_size [dict get $macros tileq 0]] tile_width tile_height
     set rate_width [lindex [macro_size [dict get $macros ratemap 0]] 0]
 
-    # The tile queue and the rate map move on their own, which also sets the
-    # channel between the two groups, so both shifts are searched together.
-    proc west_channels {edge_gap tile_width rate_width channel tile_shift rate_shift} {
+    # The tile queue and the rate map move on their own, so both shifts are
+    # searched together. The backs stay under 2 um apart, where the rows'
+    # 1 um halo around each macro leaves no row without taps.
+    proc west_channels {edge_gap tile_width rate_width channel back_gap tile_shift rate_shift} {
         set tile_west [snap_x [expr {$edge_gap + $tile_shift}]]
         set tile_east_x [expr {$edge_gap + $tile_shift + $tile_width + $channel}]
         set tile_east [snap_x $tile_east_x]
-        set rate_west_x [expr {$tile_east_x + $tile_width + $channel + $rate_shift}]
+        set rate_west_x [expr {$tile_east_x + $tile_width + $back_gap + $rate_shift}]
         set rate_west [snap_x $rate_west_x]
         list [list [expr {$tile_west + $tile_width}] $tile_east] \
-             [list [expr {$tile_east + $tile_width}] $rate_west] \
              [list [expr {$rate_west + $rate_width}] [snap_x [expr {$rate_west_x + $rate_width + $channel}]]]
     }
     set site_w [lindex [site_size] 0]
     set west_shift 0.0
     set rate_shift 0.0
-    set west_gap [strap_gap [west_channels $edge_gap $tile_width $rate_width $channel 0.0 0.0]]
+    set west_gap [strap_gap [west_channels $edge_gap $tile_width $rate_width $channel $back_gap 0.0 0.0]]
     for {set tile_step 0} {$tile_step * $site_w < 5.4} {incr tile_step} {
-        for {set rate_step 0} {$rate_step * $site_w < 5.4} {incr rate_step} {
-            set gap [strap_gap [west_channels $edge_gap $tile_width $rate_width $channel \
+        for {set rate_step 0} {$back_gap + ($rate_step + 1) * $site_w < 2.0} {incr rate_step} {
+            set gap [strap_gap [west_channels $edge_gap $tile_width $rate_width $channel $back_gap \
                 [expr {$tile_step * $site_w}] [expr {$rate_step * $site_w}]]]
             if {$gap < $west_gap - 1e-6} {
                 set west_shift [expr {$tile_step * $site_w}]
@@ -314,7 +312,7 @@ if {$arrangement eq "landscape"} {
     }
 
     set rate_height [lindex [macro_size [dict get $macros ratemap 0]] 1]
-    set rate_west_x [expr {$east_column_x + $tile_width + $channel + $rate_shift}]
+    set rate_west_x [expr {$east_column_x + $tile_width + $back_gap + $rate_shift}]
     set rate_east_x [expr {$rate_west_x + $rate_width + $channel}]
     foreach column {west east} indexes {{0 2} {1 3}} {
         set y [snap_up [expr {$middle - $rate_height}]]
