@@ -74,6 +74,22 @@ set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -min -2 [all_inputs -no_clocks]
 eco_repair_timing $extract_args
 read_sdc $::env(CPS_SDC)
+
+# A build may ask for more hold at the macro inputs than the margin gives,
+# where sign-off reads them lower than this session does. The extra is laid
+# on the macros' clock pins as hold uncertainty, in func and bist.
+if {[info exists ::env(ECO_MACRO_HOLD_EXTRA)]} {
+    set macro_clocks [get_pins -quiet {u_*.u_macro/clk}]
+    if {![llength $macro_clocks]} {
+        error "eco: no macro clock pin found"
+    }
+    foreach sdc [list $::env(CPS_SDC) $::env(CPS_BIST_SDC)] {
+        read_sdc $sdc
+        set_clock_uncertainty -hold [expr {8 + $::env(ECO_MACRO_HOLD_EXTRA)}] $macro_clocks
+        eco_repair_timing $extract_args
+    }
+    read_sdc $::env(CPS_SDC)
+}
 orfs_write_db $::env(RESULTS_DIR)/5_2_eco.odb
 
 extract_parasitics {*}$extract_args -for_timing

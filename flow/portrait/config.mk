@@ -23,3 +23,11 @@ export FLOORPLAN_ARRANGEMENT          = portrait
 # The spare groups are placed with the design, after global placement and
 # before the scan enable tree, so that the tree and the chains take them.
 export POST_GLOBAL_PLACE_TCL          = flow/portrait/spare_groups.tcl
+
+# ----------------------------------------------------------------------------
+# ECO on the routed block
+# ----------------------------------------------------------------------------
+# Sign-off read the decoder's write data into u_coeff0 at 7.2 ps of hold at
+# FF where the routed repair had left 13 ps, so the macro inputs get 5 ps
+# more.
+export ECO_MACRO_HOLD_EXTRA           = 5
