@@ -145,7 +145,7 @@ R7   379d014           *R7 Release 1.0*                           Hold margin of
 --------------
 
 The open items of release 1.0 hold for every later layout as well and are
-given in section 7.1.
+given in section 8.1.
 
 3 Release 1.1
 =============
@@ -193,7 +193,7 @@ row is commit 02a6ec6 (*R9 Release 1.1*, section 1).
 3.4 Open Items
 --------------
 
-The open items of release 1.1 are given in section 7.2.
+The open items of release 1.1 are given in section 8.2.
 
 4 The 1.2 GHz Grade
 ===================
@@ -228,7 +228,7 @@ them). Both netlists were proved equal to the patched RTL. The project's
 checks passed on all three, except the flow's own macro input estimate on
 the grade, so ``make release`` ended with a non-zero status after the three
 verdicts. That estimate was listed then and was fixed in run R16 (section
-7.1). The grade's hand-off package (``make fast-handoff-check``) passes 93
+8.1). The grade's hand-off package (``make fast-handoff-check``) passes 93
 of its 94 items, with ``gds_macros`` open.
 
 4.4 Targets
@@ -275,8 +275,8 @@ Mutants caught                          85% of 30, 70%    28 of 30, 19    as 1.0
 4.5 Open Items
 --------------
 
-The open items of the grade are given in section 7.3, and those of section
-7.1 hold for it as well.
+The open items of the grade are given in section 8.3, and those of section
+8.1 hold for it as well.
 
 5 The Low-Power Build
 =====================
@@ -315,7 +315,7 @@ the record. All three patched netlists were proved equal to their RTL. The
 project's checks passed on all four except the flow's own macro input
 estimate on the grade and on the low-power build, so ``make release`` ended
 with a non-zero status after the four verdicts. That estimate was listed
-then and was fixed in run R16 (section 7.1). The low-power build's hand-off
+then and was fixed in run R16 (section 8.1). The low-power build's hand-off
 package (``make lowpower-handoff-check``) passes 93 of its 94 items, with
 ``gds_macros`` open.
 
@@ -357,8 +357,8 @@ Mutants caught                          85% of 30, 70% of 20      27 of 30, 19 o
 5.5 Open Items
 --------------
 
-The open items of the low-power build are given in section 7.4, and those of
-section 7.1 hold for it as well.
+The open items of the low-power build are given in section 8.4, and those of
+section 8.1 hold for it as well.
 
 6 The Spare Build and Release 1.4
 =================================
@@ -484,13 +484,13 @@ spares that the cap wires in green and its 40 rerouted nets in red.
 6.5 Open Items
 --------------
 
-The open items of the spare build and release 1.4 are given in section 7.5,
-and those of sections 7.1 and 7.4 hold for them as well.
+The open items of the spare build and release 1.4 are given in section 8.5,
+and those of sections 8.1 and 8.4 hold for them as well.
 
-7 Open Items
+8 Open Items
 ============
 
-7.1 Every Layout
+8.1 Every Layout
 ----------------
 
 The items below hold for release 1.0 and for every later layout.
@@ -535,7 +535,7 @@ Tile credit loop
 Mutant survivors
     Four survivors of the judged draws cannot be seen at any port. Each is
     explained in ``signoff/pending``, as are the survivors of release 1.4's
-    second draw that no port shows (section 7.5).
+    second draw that no port shows (section 8.5).
 
 Macro input estimate
     The flow's own macro input estimate now reads the extracted parasitics
@@ -546,7 +546,7 @@ Macro input estimate
     on the low-power build, which made the release runs R11 and R15 end with
     a non-zero status.
 
-7.2 Release 1.1
+8.2 Release 1.1
 ---------------
 
 Scan chain polarity
@@ -557,7 +557,7 @@ Hand-off package
     The hand-off package of the 1.1 layout (``make eco-handoff`` on the R9
     build) passes 92 of its 93 items, with ``gds_macros`` open as for 1.0.
 
-7.3 The 1.2 GHz Grade
+8.3 The 1.2 GHz Grade
 ---------------------
 
 Static drop
@@ -565,7 +565,7 @@ Static drop
     (0.64%) of the 2%, against 5.2 mV for 1.0 (*cps_interp Integration
     Notes*, section 8).
 
-7.4 The Low-Power Build
+8.4 The Low-Power Build
 -----------------------
 
 Mutant margin
@@ -592,7 +592,7 @@ Saving on the kit's models
     The saving rests on the kit's macro models, which charge every clock
     edge, and is an estimate (*cps_interp Integration Notes*, section 9).
 
-7.5 The Spare Build and Release 1.4
+8.5 The Spare Build and Release 1.4
 -----------------------------------
 
 Spare build scan chains and slew
@@ -634,7 +634,7 @@ Release 1.4's mutants
     of 20 in control. The eight others show at no port and are caught by
     unit benches (``signoff/pending``). The judged draw is unchanged.
 
-8 Make Targets
+9 Make Targets
 ==============
 
 The make targets of releases 1.1 to 1.4 and of the tests added after

@@ -50,6 +50,23 @@ cps_interp-lowpower,setup_slack_ns,0.033611
 cps_interp-lowpower,synth_cells,90877
 cps_interp-lowpower,timed_endpoints,133046
 cps_interp-lowpower,wire_length_um,577033
+cps_interp-portrait,bench_beats_per_kcycle,1000
+cps_interp-portrait,bench_bist_cycles,5126
+cps_interp-portrait,bench_cycles,5047
+cps_interp-portrait,bench_idle_tile_to_beat_cycles,35
+cps_interp-portrait,bench_small_beats_per_kcycle,667
+cps_interp-portrait,cell_area_um2,16280.5
+cps_interp-portrait,core_area_um2,46121.4
+cps_interp-portrait,die_area_um2,47075.5
+cps_interp-portrait,excepted_endpoints,0
+cps_interp-portrait,exceptions,9
+cps_interp-portrait,hold_slack_ns,0.011108
+cps_interp-portrait,period_ns,0.943
+cps_interp-portrait,power_mw,127.829
+cps_interp-portrait,setup_slack_ns,0.033475
+cps_interp-portrait,synth_cells,90869
+cps_interp-portrait,timed_endpoints,133474
+cps_interp-portrait,wire_length_um,615954
 cps_interp-rel11,bench_beats_per_kcycle,1000
 cps_interp-rel11,bench_bist_cycles,5126
 cps_interp-rel11,bench_cycles,5047
