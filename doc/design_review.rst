@@ -220,3 +220,56 @@ must sample coefficient bit 304 in cycle 2 beside the override, because the
 coefficient word changes in every cycle that admits a tile. Each group holds
 two, and the decoder's and the combiner's groups lie apart, so the count
 sufficed (Block Specification 10.7).
+
+6 Portrait Outline
+==================
+
+The plan of the portrait build was read by one reviewer against the
+requirements and the released project, and fixed before the layout. The
+build lays release 1.4's function out anew on an outline taller than it is
+wide (*cps_interp Block Specification*, section 10.9). Its five findings are
+listed below.
+
+===  ========  =====================================  ======================================  ==========================================
+Id   Severity  Failing case                           Fix                                     Covering test or run
+===  ========  =====================================  ======================================  ==========================================
+T1   high      The floorplan check passes the aspect  The check takes the orientation from    Floorplan check on every layout in CI,
+               only as width over height in 1.4 to    the build's settings and holds the      the portrait's among them; ``make
+               1.6, so the portrait (0.65) fails      long side over the short in 1.4 to      check-floorplan-bad`` and ``make
+               every CI run. Its spoiled copy must    1.6; a pin order item holds each edge   portrait-check-floorplan-bad`` (two
+               fail on exactly two items, and with    to the pin script's order; the spoiled  items); ``make check-floorplan-pins-bad``
+               no frozen table nothing holds the      copy still fails on its two items       and ``make
+               pin order of each edge                                                         portrait-check-floorplan-pins-bad`` (two
+                                                                                              tile pins swapped fail pin order alone)
+T2   medium    Port budgets count from the mean       Release 1.4's port register skew and    Sign-off ``clocks`` port skew at SS, TT
+               clock arrival, so insertion delay      port register hold at FF kept; the      and FF; sign-off port timing (``slack``
+               does not come off the 488 ps of the    derate budgeted as 5% of the port       input and output setup and hold in
+               quad link, and R3's 333 to 358 ps      registers' arrival at SS; insertion     every mode) on the portrait (run R21)
+               came from a trial tree on other        delay not held (Block Specification
+               buffers. Skew and the derate on a      10.9)
+               longer unshared tree bind
+T3   low       A quarter turn of 1.0 (175.23 x        Die on both grids, with a core of       Floorplan check's ``macro_grid`` item on
+               261.954 um) is 962.2 rows high, and    3,205 sites by 987 rows                 the portrait; sign-off die goal
+               175 x 262 um is 3,200.7 sites wide                                             (``die_area_um2``)
+T4   medium    The ceiling leaves 1,964 cells over    Cell budget by stage; grid spare        Cell count by stage in run R21 (``make
+               release 1.4, against 2,818 that a      groups dropped first, nearest an        portrait-cell-budget``); sign-off
+               fresh layout added in R14 and 3,932    anchor, if hold repair would have       ``size`` and the project's
+               for 2 ps of hold in R7; a north row    under 1,000 cells of headroom after     ``placed_cells`` item
+               takes grid points from the spares      the tree
+T5   medium    Release 1.4's 24,433 um2 fills 54.3%   Die of 175.23 x 268.65 um (47,076       Sign-off goal ``die_area_um2`` under the
+               of the core of its 45,902 um2          um2), 53.0% on release 1.4's area;      locked limits; the project's utilization
+               outline, so a portrait of that area    die goal locked at 47,076 um2           on the routed portrait (``make
+               cannot be at 53%                                                               portrait-checks``)
+===  ========  =====================================  ======================================  ==========================================
+
+Each finding was fixed as listed before the layout. In run R21 the
+floorplan check took the portrait's arrangement from its settings and
+passed on the routed portrait, pin order included, and both spoiled copies
+failed as designed (T1). The port register skew came to 17.9 ps, over the
+16.1 ps of release 1.4 that the fix of T2 keeps, which run R21 lists as
+not met, and hold from the input ports at FF to 13.0 ps against 12.7 ps.
+The die lies on both grids, and every macro on the site and row grid (T3).
+No spare group was dropped: after the tree the layout held 100,732 cells,
+leaving 5,268 for hold repair, and it ends at 102,811 (T4). Sign-off reads
+a die of 47,076 um2 against the locked goal, and the project's utilization
+of the routed portrait is 52.7% (T5).

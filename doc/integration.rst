@@ -525,3 +525,91 @@ rel14-handoff`` to ``build/handoff_spare`` and ``build/handoff_rel14`` and
 checked by ``make spare-handoff-check`` and ``make rel14-handoff-check``
 against the pins and pin order of release 1.0's routed layout. Each passes
 93 of its 94 items, with ``gds_macros`` open as for every package.
+
+11 The Portrait Build
+=====================
+
+The portrait build runs release 1.4's function at 943 ps on an outline of
+175.23 x 268.65 um, taller than it is wide, laid out anew with pins, a
+floorplan, a clock tree and spare groups of its own (*cps_interp Block
+Specification*, section 10.9). Its ports, modes, link budgets, reset rules
+and memory map are those of release 1.4, so sections 4 to 6 hold for it
+unchanged. Its outline, pin positions, keep-out, supply straps and scan
+chains differ, so a top built for releases 1.0 to 1.4 must change its
+floorplan to take it.
+
+Each interface keeps its edge of section 2, but the tile link and the quad
+link now run along the long west and east edges, over 265 um at 0.92
+and 0.69 um pitch, and the setup stream along the short north edge at
+1.27 um. The pin file of the build's package, ``cps_interp_pins.txt``,
+written by ``make portrait-handoff`` to ``build/handoff_portrait``, gives
+every pin's edge, order, layer and position. The rasterizer, the wave
+launcher and the setup stream's route must be laid out to that file, not
+to release 1.4's pins. The differences for the top are listed below, with
+the figures of the build's whole sign-off (run R21) and release 1.4's
+(run R19).
+
+=================================  ====================  ====================
+Item                               Release 1.4           Portrait build
+=================================  ====================  ====================
+Outline, width x height            261.954 x 175.23 um   175.23 x 268.65 um
+Pins west, north, east, south      290, 130, 386, 41     290, 130, 386, 41
+Pitch west, north, east, south     0.59, 1.94, 0.45,     0.92, 1.27, 0.69,
+                                   2.0 um                2.0 um
+Keep-out centre                    (157.17, 70.09) um    (105.14, 107.46) um
+Setup slack inside, SS             +20.2 ps              +33.5 ps
+Hold slack inside, FF              +11.8 ps              +11.1 ps
+Port register skew, SS             16.1 ps               17.9 ps
+Power, workload                    127.9 mW              127.8 mW
+Static drop, VDD, workload         0.83% (5.8 mV)        0.81% (5.65 mV)
+Static drop, VSS, workload         0.88% (6.2 mV)        1.14% (7.96 mV)
+Static drop, every gate open       0.83%, 0.88%          0.81%, 1.14%
+Top's share of the 2%, VDD         6.1 mV (0.88%)        6.1 mV (0.88%)
+Top's share of the 2%, VSS         5.2 mV (0.75%)        5.2 mV (0.75%)
+M9 straps a rail, length           24, 173.1 um          16, 266.5 um
+Cells as placed                    104,036               102,811
+Scan chains                        1,341 to 1,342        1,341 to 1,342
+Spare groups                       70, 55 on the grid    68, 53 on the grid
+=================================  ====================  ====================
+
+The port budgets count from the mean clock arrival at the port registers
+(section 4), which the longer tree of the portrait puts at 226.5 ps at SS
+against 208.7 ps for release 1.4, so the top's budgets do not change with
+it. Inside the block, the port registers spread 17.9 ps about that mean,
+against 16.1 ps for release 1.4.
+
+The routed repair keeps the margin of 13 ps of 1.0, and lays 5 ps more on
+the macro inputs. On the build's first layout without the extra, sign-off
+read the decoder's write data into ``u_coeff0`` at 7.2 ps of hold at FF,
+where the flow's repair had left 13 ps (run R21). Hold inside is +11.4 ps
+at FF in func and shift mode and +11.1 ps in bist mode, and 13.0 ps on
+the paths from the input ports, so the derivation of section 4 holds with
+a top hold uncertainty of up to 18 ps.
+
+The feed of section 3 holds for the portrait's straps. Each rail has 16 M9
+straps, 2 um wide at a pitch of 10.8 um, each 266.5 um long over the
+height of the core, against 24 straps of 173.1 um in release 1.4. The
+block's drop assumes that every strap is held at the supply along its
+whole length, so the top must lay its grid over the whole block and join
+it to every strap along its length. Fed only at the straps' north and
+south ends, which now lie 54% further apart, the block alone reads
+82.0 mV (11.7%) on VDD and 84.1 mV (12.0%) on VSS with every macro gate
+open (``make portrait-ir``). With the straps fed along their length, the top's share of
+the 2% stays at 6.1 mV on VDD and 5.2 mV on VSS, as for releases 1.1 to
+1.4. On VSS the block's 7.96 mV leaves 0.84 mV of the 8.8 mV that this
+share allows it.
+
+The scan chains are stitched anew by location after global placement,
+with the 136 spare flops of the build's 68 groups dealt among them. Chains
+1 and 3 hold 1,342 flops and the others 1,341. Their contents differ from
+release 1.4's, and the outputs of chains 1 and 3 are true and the others
+inverted, where release 1.4 has chains 2, 4 and 6 true, so chains 1 to 4
+and 6 change polarity. The top must take the chains from the portrait's
+own scan map. The memory map lists the groups, controllers, fail bits and
+march lengths of release 1.4, and only the macros' positions differ.
+``bist_done`` rises after 5,126 cycles.
+
+The hand-off package is written by ``make portrait-handoff`` to
+``build/handoff_portrait`` and checked by ``make portrait-handoff-check``.
+Its pins and pin order are the build's own, so the check compares them
+with the build's routed DEF and no earlier layout.

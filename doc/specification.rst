@@ -1027,6 +1027,247 @@ mode, and 40 ps at every functional macro input and gate enable, and every
 other budget of the low-power build. Its figures and the layers it changed
 are given in the integration notes and in run R18.
 
+10.9 The portrait build
+-----------------------
+
+The portrait build carries the function of release 1.4 (section 10.8) at
+943 ps on an outline that is taller than it is wide, 175.23 x 268.65 um. It
+is laid out anew from release 1.4's patched RTL, through synthesis, with
+the low-power build's settings and macro clock gates (section 10.6), and
+with a floorplan, pins, clock tree and spare groups of its own. Every
+target of section 2 applies, with the aspect ratio taken as height over
+width, and so does the low-power build's limit of 150 mW on the workload.
+
+Release 1.4 fills 54.3% of the 1.0 core, above the 53% of section 2, so
+the outline is derived again from its routed area, as the table below
+gives. Utilization is counted as in section 9.1, with every tap and the
+macros, and without fill and decap.
+
+=========================================  ==========================
+Item                                       Figure
+=========================================  ==========================
+Cells, taps and macros of release 1.4,     24,433 um2
+routed (run R19)
+Core area at 53%                           46,100 um2
+Core, 3,205 sites by 987 rows              173.07 x 266.49 um
+Core area                                  46,121 um2 (1:1.540)
+Die, with a 1.08 um margin                 175.23 x 268.65 um
+Die area                                   47,076 um2 (1:1.533)
+Utilization, routed (run R21)              52.7%
+=========================================  ==========================
+
+The core is set in whole sites (0.054 um) and rows (0.27 um). A quarter
+turn of the 1.0 die (175.23 x 261.954 um) would be 962.2 rows high, and a
+die of 175 x 262 um would leave a core 3,200.7 sites wide, so neither lies
+on both grids.
+
+The macros stand in face-to-face pairs across channels of 14.05 um, as in
+section 9.2, where N faces west and FN faces east. The regions are set
+below in die coordinates.
+
+================  ==========================  ===========================================
+Region            Place                       Content
+================  ==========================  ===========================================
+North row         x 32.94 to 144.81 um,       ``u_coeff4`` (FN), ``u_coeff3`` (N),
+                  y 224.64 to 266.64 um       ``u_coeff2`` (FN), ``u_coeff1`` (N) and
+                                              ``u_coeff0`` (FN) from the west, flush
+                                              with the north edge and centred on it
+Under the north   Placed by the placer        Tile setup, packet decoder and north BIST
+row                                           controller
+West band         x 8.37 to 39.14 um,         Tile queue in two facing columns at the
+                  y 92.88 to 177.04 um        west edge, ``u_tileq0``, ``2`` and ``4``
+                                              (FN) and ``u_tileq1`` and ``3`` (N), with
+                                              the tile input register in their channel
+                  x 40.77 to 71.54 um,        Rate map in two facing columns,
+                  y 92.88 to 178.08 um        ``u_ratemap0`` and ``2`` (FN) and
+                                              ``u_ratemap1`` and ``3`` (N), back to back
+                                              with the tile queue; rate combiner and
+                                              west BIST controller
+Middle band       Placed by the placer        Both lanes, the derivative unit and the
+                                              coverage merge, around the keep-out
+East band         x 137.97 to 168.74 um,      Staging macros in two facing columns at
+                  y 84.24 to 186.96 um        the east edge, ``u_staging0``, ``2`` and
+                                              ``4`` (FN) and ``u_staging1``, ``3`` and
+                                              ``5`` (N), with the output stage and the
+                                              east BIST controller between them
+================  ==========================  ===========================================
+
+Only the macros are fixed. The units are placed by the placer, and the
+table gives where their registers lie in the routed layout (run R21).
+``u_coeff4`` stands at the west end of the row because the rate combiner
+reads its top word (bits 319:288, the rate cap among them). The tile queue
+is centred on the middle of the tile pins. The rate map stands at the same
+height as the tile queue, its west column's backs 1.63 um from the queue's
+east column, so the one-cycle rate read (section 3.2), from the queue's
+output through the combiner to the rate-map address, crosses one back.
+Under 2 um apart,
+the backs leave no row between them, since every macro has a row halo of
+1 um. The staging columns are centred on the quad pins.
+
+The monitor keep-out of section 9.2 is centred at 60% of the width and 40%
+of the height, at (105.14, 107.46) um, and blocks die x 98.14 to 112.14 um
+and y 100.46 to 114.46 um for cells and M1 to M7. M8 and M9 cross it.
+
+Each interface keeps its edge of section 9.3. The pin script of 1.0 spreads
+the pins of each edge evenly along the die's edge, as set below, with
+positions given as pin centres from the die's lower left corner.
+
+=====  ===================  =====  ========  =====  ======================================
+Edge   Interface            Pins   Pitch     Layer  Order
+=====  ===================  =====  ========  =====  ======================================
+West   Tile link            290    0.92 um   M4     ``tile_valid``, ``tile_ready``,
+                                                    ``tile_data[0]`` to ``[287]``, south
+                                                    to north, 1.98 to 266.65 um
+North  Setup stream         130    1.27 um   M5     ``setup_valid``, ``setup_ready``,
+                                                    ``setup_data[0]`` to ``[127]``, west
+                                                    to east, 6.01 to 169.21 um
+East   Quad link            386    0.69 um   M4     ``quad_valid``, ``quad_ready``,
+                                                    ``quad_data[0]`` to ``[383]``, south
+                                                    to north, 1.98 to 266.65 um
+South  Clock, reset, scan   41     2.0 um    M5     West to east from 47.63 um:
+       and BIST                                     ``rst_n``, ``test_mode``,
+                                                    ``scan_en``, ``bist_en``,
+                                                    ``scan_in[0]`` to ``[15]``, ``clk``
+                                                    at 87.61 um, ``scan_out[0]`` to
+                                                    ``[15]``, ``bist_done``,
+                                                    ``bist_fail[0]`` to ``[2]``
+=====  ===================  =====  ========  =====  ======================================
+
+No earlier layout has these pins, so the floorplan check holds each edge
+to this order in its pin order item.
+
+The supply grid is that of 1.0 (section 9.4), with the layers, widths and
+pitches set below. The macro grid is laid over each macro wherever the
+macro stands and joins its supply pins on M4.
+
+================  ==========================  ==========  ==========
+Layer             Use                         Width       Pitch
+================  ==========================  ==========  ==========
+M1, M2            Rails of every row          0.018 um    0.27 um
+M5                Core straps                 0.12 um     5.4 um
+M6                Core straps                 0.288 um    5.4 um
+M7                Core straps                 0.544 um    10.8 um
+M8                Mesh                        2.0 um      10.8 um
+M9                Mesh and supply pins, 16    2.0 um      10.8 um
+                  a rail, 266.5 um long
+M5, M6, M7        Macro grid over each        0.216,      1.08, 2.16,
+                  macro                       0.288,      4.32 um
+                                              0.544 um
+================  ==========================  ==========  ==========
+
+The core M5 straps stand every 5.4 um from 1.0 um (VSS) and 1.192 um (VDD)
+into the core and stop 1 um short of every macro, so the rows in a channel
+between two macros are fed only by the straps that stand in it. Each group
+of macro columns is therefore moved by whole sites until the edges of its
+channels lie within 0.74 to 1.24 um of a strap of each rail: the north row
+1.188 um east, the tile queue 4.050 um east and the rate map 1.566 um
+further, and the staging columns 2.214 um west. Without the moves a strap
+stood 4.6 um from the west edge of the tile queue's channel, and a clock
+buffer at that edge dropped 9.1 mV on VDD, above the 7.9 mV that the top's
+share leaves the block (run R21).
+
+The clock tree is built with the low-power build's settings and balanced
+through the macro clock gates. Its insertion delay is longer than release
+1.4's, as the table below gives (runs R19 and R21).
+
+=========================================  ==============  ==============
+Figure                                     Release 1.4     Portrait
+=========================================  ==============  ==============
+Clock buffers                              887             921
+Insertion delay, SS, flow's timing         166.5 to        177.5 to
+                                           224.2 ps        245.7 ps
+Skew, SS, flow's timing                    57.7 ps         68.2 ps
+Insertion delay, FF, flow's timing         108.1 to        117.5 to
+                                           151.1 ps        162.4 ps
+Mean arrival at the port registers, SS     208.7 ps        226.5 ps
+Port register skew, SS                     16.1 ps         17.9 ps
+Clock skew, SS, sign-off                   31.4 ps         31.5 ps
+=========================================  ==============  ==============
+
+The port budgets of section 10.2 count from the mean clock arrival at the
+port registers, so the longer insertion delay does not come off them, and
+it is not held to a figure. What a port path inside the block does lose is
+the spread of the port registers about that mean, and the derate of
+section 2 (0.95 early, 1.05 late) on their part of the tree, which the
+path does not share with the top's side of the port. The derate is
+budgeted on the tree as built, as 5% of the port registers' mean clock
+arrival at SS, 11.3 ps on the portrait against 10.4 ps on release 1.4.
+Release 1.4's port register skew, 16.1 ps at SS, and its hold at the port
+registers at FF, 12.7 ps on the paths from the input ports in every mode,
+are the figures to keep. The portrait reads 13.0 ps of hold from the input
+ports (39.5 ps to the output ports), and 17.9 ps of skew, 1.8 ps over,
+which run R21 lists as not met.
+
+The cells of the final layout are counted by stage below, as sign-off
+counts placed cells, without taps, fill, decap and macros. The columns
+after the total give the spares, the clock tree's buffers, the hold
+buffers and the scan enable tree's buffers that each stage holds.
+
+==================  ========  ======  =====  =====  ===========
+Stage               Cells     Spares  Clock  Hold   Scan enable
+==================  ========  ======  =====  =====  ===========
+Synthesis           90,889    0       0      0      0
+Global placement    98,803    1,292   0      0      912
+Placement repair    98,323    1,292   0      20     132
+Detailed placement  98,323    1,292   0      20     132
+Clock tree          100,732   1,292   921    1,508  132
+Global route        101,198   1,292   921    1,969  132
+Detailed route      101,198   1,292   921    1,969  132
+Routed repair       102,811   1,292   921    3,582  132
+Final               102,811   1,292   921    3,582  132
+==================  ========  ======  =====  =====  ===========
+
+Global placement adds the port buffers and the timing-driven placement's
+buffers besides the spares and the scan enable tree, and placement repair
+removes 480 cells that are no longer needed. The final layout stays
+3,189 cells under the ceiling of 106,000 (section 10.3), against
+release 1.4's 104,036.
+
+The spare groups are those of the spare build (section 10.7), 19 cells
+each, placed with the design after global placement and before the clock
+tree rather than into fill. There are 68 groups, 1,292 cells with 136 spare
+flops: 53 on a 25 um grid over the core, at the points at least 2 um from a
+macro and from the keep-out, and 15 beside the same registers and collar
+drivers as in the spare build. Every input of a spare but a flop's clock,
+scan input and scan enable is tied low by its group's tie cell, and every
+output but the flops' is open, as in the spare build. The spare
+flops' clock pins are joined to the ``clk`` root before the tree is built,
+so the tree gives them leaves without a clock gate. They are dealt to the
+16 chains by count, each ahead of the nearest flop of a chain with room,
+and the scan enable tree then takes them. The chains hold 1,341 or 1,342
+flops. The spares and their tie nets are kept dont_touch, out of repair
+and resizing.
+
+The build can drop grid groups, nearest an anchor first, if the hold repair
+would have fewer than 1,000 cells of the ceiling left after the tree. After
+the tree the layout held 100,732 cells, leaving 5,268, so no group was
+dropped. On this outline the grid has 53 points clear of the macros and
+the keep-out, against 55 in the spare build.
+
+The portrait build is held to the budgets set below. Its figures against them
+are given in run R21 and in *cps_interp Integration Notes*, section 11.
+
+=========================================  ==========================================
+Budget                                     Figure
+=========================================  ==========================================
+Setup at SS, with 5% OCV and 30 ps of      0 ps or more, every mode
+uncertainty
+Hold at FF                                 10 ps or more, every mode
+Functional macro inputs and gate enables   40 ps of setup slack or more
+Power, workload, TT                        150 mW or less
+Static drop                                2% or less on each rail, leaving the
+                                           top 6.1 mV on VDD and 5.2 mV on VSS
+SLVT share                                 28% of cells or less
+Cells as placed                            106,000 or fewer
+Scan                                       16 chains, balanced within 2%
+Memory BIST                                12,000 cycles or fewer
+Throughput                                 950 beats per 1,000 cycles on the
+                                           workload, 667 on one-tile primitives
+Tile to first quad in a lane               9 cycles or fewer, from idle
+Router violations                          none
+DRC and LVS                                clean
+=========================================  ==========================================
+
 11 Releases
 ===========
 
@@ -1054,4 +1295,8 @@ Release  Change
          made on the spare build by a change of metal and vias alone
          (section 10.8). Releases 1.0 to 1.3 are unchanged. All six
          layouts signed off by run R19.
+1.5      Adds the portrait build (section 10.9), release 1.4's function
+         laid out anew on a portrait outline of 175.23 x 268.65 um with its
+         own pins, floorplan, clock tree and spare groups. Releases 1.0 to
+         1.4 are unchanged. Its release run is R22.
 =======  =====================================================================

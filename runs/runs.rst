@@ -14,132 +14,137 @@ Timing is setup at SS in func mode with scan in, on the estimated parasitics
 of the stage named. Cells leave out taps, fill and decap. Area is the
 standard-cell area reported by the flow at that stage.
 
-====  =========  ===========  ========  =======  ========  ========  =====  ===========  =======
-Run   Commit     Stage        WNS (ps)  TNS      Hold      Overflow  DRC    Area (um2)   Cells
-====  =========  ===========  ========  =======  ========  ========  =====  ===========  =======
-R1    0568ab4    placement    +32.3     0        not run   not run   --     25,549       109,470
-R2    1cc2374    placement    +23.0     0        not run   not run   --     see R2       96,360
-R2b   1cc2374    placement,   +31.9     0        not run   not run   --     see R2       77,549
-                 LANES = 1
-R3    1cc2374    clock tree,  +15       see R3   see R3    1 edge    --     see R3       115,000
-                 global
-                 route
-                 (trial,
-                 estimate)
-R4    6f57a70    GDS, whole   +35.1     0        +4.0 FF   0         0      16,077       100,424
-                 sign-off
-R5    f6e0fa2    GDS, freeze  +40.5     0        +4.4 FF   0         0      15,866       97,937
-                 outline,
-                 whole
-                 sign-off
-R5    ea6100b    release run  +40.5     0        +4.4 FF   0         0      15,866       97,937
-                 from a
-                 clean
-                 clone,
-                 SIGNOFF
-                 PASS
-R6    cbe7ced    IR trace of  see R6    --       --        --        --     --           --
-                 R5, no new
-                 layout
-R7    379d014    release 1.0  +40.5     0        +11.2 FF  0         0      15,971       99,744
-                 from a
-                 clean
-                 clone,
-                 SIGNOFF
-                 PASS
-R8    8f35825    release 1.1  +40.5     0        +10.8 FF  0         0      15,973       99,759
-                 ECO on R7,
-                 SIGNOFF
-                 FAIL on
-                 record
-                 only
-R9    02a6ec6    release 1.1  +40.5     0        +10.8 FF  0         0      15,973       99,759
-                 release
-                 run from a
-                 clean
-                 clone,
-                 SIGNOFF
-                 PASS for
-                 1.0 and
-                 1.1
-R10   6947225    1.2 GHz      +27.6     0        +10.1 FF  0         0      see R10      103,696
-                 grade at
-                 833 ps,
-                 GDS,
-                 sign-off
-                 timing
-R10   e486563    1.2 GHz      +28.0     0        +10.4 FF  0         0      16,424       104,119
-                 grade, port
-                 buffers
-                 kept, whole
-                 sign-off,
-                 FAIL on
-                 exceptions
-                 only
-R11   715d9ee    release 1.2  +28.0     0        +10.4 FF  0         0      16,424       104,119
-                 from a
-                 clean
-                 clone,
-                 SIGNOFF
-                 PASS for
-                 1.0, 1.1
-                 and the
-                 grade
-R12   715d9ee    power split  --        --       --        --        --     --           --
-                 of R11's
-                 1.1, no new
-                 layout
-R13   d230529    low-power    +27.3     0        +8.8 FF   16 edges  0      see R13      99,833
-      (first     build,                                    at grt,
-      cell)      attempt 1,                                free
-                 GDS, part                                 tracks
-                 of a
-                 sign-off
-R14   d230529    low-power    +33.6     0        +11.8 FF  2 edges   0      16,265       102,562
-                 build,                                    at grt,
-                 attempt 2,                                free
-                 GDS, whole                                tracks
-                 sign-off
-R15   39374a9    release 1.3  +33.6     0        +11.8 FF  2 edges   0      16,265       102,562
-                 from a
-                 clean
-                 clone,
-                 SIGNOFF
-                 PASS for
-                 all four
-R16   c2b59b4    macro input  --        --       --        --        --     --           --
-                 estimate
-                 on
-                 extracted
-                 parasitics,
-                 no layout
-R17   8ef0f62    spare        +33.6     0        +11.8 FF  --        0      16,436       104,036
-                 build,
-                 GDS, whole
-                 sign-off
-R18   fe07f72    release 1.4  +20.2     0        +11.8 FF  --        0      16,436       104,036
-                 rate cap,
-                 metal only,
-                 GDS, whole
-                 sign-off,
-                 SIGNOFF
-                 PASS
-R19   74bb812    release 1.4  +20.2     0        +11.8 FF  --        0      16,436       104,036
-                 from a
-                 clean
-                 clone,
-                 SIGNOFF
-                 PASS for
-                 all six
-R20   9cb0074    mutant draw  --        --       --        --        --     --           --
-                 of seed 2
-                 on 1.4's
-                 RTL and
-                 tests of
-                 its
-                 survivors,
-                 no layout
-====  =========  ===========  ========  =======  ========  ========  =====  ===========  =======
+====  ==========  ===========  ========  =======  ========  ========  =====  ===========  =======
+Run   Commit      Stage        WNS (ps)  TNS      Hold      Overflow  DRC    Area (um2)   Cells
+====  ==========  ===========  ========  =======  ========  ========  =====  ===========  =======
+R1    0568ab4     placement    +32.3     0        not run   not run   --     25,549       109,470
+R2    1cc2374     placement    +23.0     0        not run   not run   --     see R2       96,360
+R2b   1cc2374     placement,   +31.9     0        not run   not run   --     see R2       77,549
+                  LANES = 1
+R3    1cc2374     clock tree,  +15       see R3   see R3    1 edge    --     see R3       115,000
+                  global
+                  route
+                  (trial,
+                  estimate)
+R4    6f57a70     GDS, whole   +35.1     0        +4.0 FF   0         0      16,077       100,424
+                  sign-off
+R5    f6e0fa2     GDS, freeze  +40.5     0        +4.4 FF   0         0      15,866       97,937
+                  outline,
+                  whole
+                  sign-off
+R5    ea6100b     release run  +40.5     0        +4.4 FF   0         0      15,866       97,937
+                  from a
+                  clean
+                  clone,
+                  SIGNOFF
+                  PASS
+R6    cbe7ced     IR trace of  see R6    --       --        --        --     --           --
+                  R5, no new
+                  layout
+R7    379d014     release 1.0  +40.5     0        +11.2 FF  0         0      15,971       99,744
+                  from a
+                  clean
+                  clone,
+                  SIGNOFF
+                  PASS
+R8    8f35825     release 1.1  +40.5     0        +10.8 FF  0         0      15,973       99,759
+                  ECO on R7,
+                  SIGNOFF
+                  FAIL on
+                  record
+                  only
+R9    02a6ec6     release 1.1  +40.5     0        +10.8 FF  0         0      15,973       99,759
+                  release
+                  run from a
+                  clean
+                  clone,
+                  SIGNOFF
+                  PASS for
+                  1.0 and
+                  1.1
+R10   6947225     1.2 GHz      +27.6     0        +10.1 FF  0         0      see R10      103,696
+                  grade at
+                  833 ps,
+                  GDS,
+                  sign-off
+                  timing
+R10   e486563     1.2 GHz      +28.0     0        +10.4 FF  0         0      16,424       104,119
+                  grade, port
+                  buffers
+                  kept, whole
+                  sign-off,
+                  FAIL on
+                  exceptions
+                  only
+R11   715d9ee     release 1.2  +28.0     0        +10.4 FF  0         0      16,424       104,119
+                  from a
+                  clean
+                  clone,
+                  SIGNOFF
+                  PASS for
+                  1.0, 1.1
+                  and the
+                  grade
+R12   715d9ee     power split  --        --       --        --        --     --           --
+                  of R11's
+                  1.1, no new
+                  layout
+R13   d230529     low-power    +27.3     0        +8.8 FF   16 edges  0      see R13      99,833
+      (first      build,                                    at grt,
+      cell)       attempt 1,                                free
+                  GDS, part                                 tracks
+                  of a
+                  sign-off
+R14   d230529     low-power    +33.6     0        +11.8 FF  2 edges   0      16,265       102,562
+                  build,                                    at grt,
+                  attempt 2,                                free
+                  GDS, whole                                tracks
+                  sign-off
+R15   39374a9     release 1.3  +33.6     0        +11.8 FF  2 edges   0      16,265       102,562
+                  from a
+                  clean
+                  clone,
+                  SIGNOFF
+                  PASS for
+                  all four
+R16   c2b59b4     macro input  --        --       --        --        --     --           --
+                  estimate
+                  on
+                  extracted
+                  parasitics,
+                  no layout
+R17   8ef0f62     spare        +33.6     0        +11.8 FF  --        0      16,436       104,036
+                  build,
+                  GDS, whole
+                  sign-off
+R18   fe07f72     release 1.4  +20.2     0        +11.8 FF  --        0      16,436       104,036
+                  rate cap,
+                  metal only,
+                  GDS, whole
+                  sign-off,
+                  SIGNOFF
+                  PASS
+R19   74bb812     release 1.4  +20.2     0        +11.8 FF  --        0      16,436       104,036
+                  from a
+                  clean
+                  clone,
+                  SIGNOFF
+                  PASS for
+                  all six
+R20   9cb0074     mutant draw  --        --       --        --        --     --           --
+                  of seed 2
+                  on 1.4's
+                  RTL and
+                  tests of
+                  its
+                  survivors,
+                  no layout
+R21   646eff8     portrait     +33.5     0        +11.1 FF  9 edges   0      16,281       102,811
+                  build,                                    at grt,
+                  attempt E,                                free
+                  GDS, whole                                tracks
+                  sign-off
+====  ==========  ===========  ========  =======  ========  ========  =====  ===========  =======
 
 R6 builds no layout. It traces the stock final report's IR drop on the R5
 layout against sign-off's, and finds that the flow's default power carries
@@ -179,6 +184,10 @@ layouts byte for byte and signed them off two at a time (*R19 Release
 the second mutant draw on release 1.4's RTL again and gives each of its
 eleven survivors a test that fails on it (*R20 Second Mutant Draw on Release
 1.4 and Its Tests*).
+R21 is the portrait build of release 1.5, release 1.4's function laid out
+anew on an outline of 175.23 x 268.65 um. Its row gives attempt E, whose
+routed repair took 5 ps more hold at the macro inputs after attempt D's
+whole sign-off read 7.2 ps of hold at FF there (*R21 Portrait Layout*).
 
 Figures of R4 and R5 are the sign-off command's, on extracted parasitics.
 The second R5 line is the release run, which rebuilt the same layout from a
@@ -197,7 +206,8 @@ The records are ``r1_first_placement.rst``, ``r2_storage_cut.rst``,
 ``r13_lowpower_attempt1.rst``, ``r14_lowpower_attempt2.rst``,
 ``r15_release_1_3.rst``, ``r16_macro_estimate.rst``,
 ``r17_spare_build.rst``, ``r18_rate_cap_eco.rst``,
-``r19_release_1_4.rst`` and ``r20_seed2_survivors.rst`` in this folder.
+``r19_release_1_4.rst``, ``r20_seed2_survivors.rst`` and
+``r21_portrait_layout.rst`` in this folder.
 
 3 RTL Freeze
 ============
