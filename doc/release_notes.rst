@@ -9,10 +9,11 @@ cps_interp Release Notes
 1 Releases
 ==========
 
-``cps_interp`` is released as a set of layouts on one outline, one set of
-pins and one floorplan. Release 1.0 is the block as specified, at 943 ps.
-Each later release adds a layout, or two in release 1.4, and leaves the
-earlier ones unchanged. A release run is ``make release`` on a clean clone
+``cps_interp`` is released as a set of layouts. Release 1.0 is the block as
+specified, at 943 ps. Each later release adds a layout, or two in release
+1.4, and leaves the earlier ones unchanged. Releases 1.0 to 1.4 share one
+outline, one set of pins and one floorplan, and release 1.5 lays the
+function of 1.4 out on a portrait outline with pins of its own. A release run is ``make release`` on a clean clone
 of the release's commit beside the project's locked limits, with an empty
 build folder. It builds every layout of the release, the earlier ones byte
 for byte as before, and signs each one off. The releases are listed below.
@@ -38,6 +39,9 @@ Release  Commit   Adds                       Release run       Verdict
 1.4      74bb812  The spare build, and the   R19, 184 minutes  SIGNOFF PASS for all six layouts. Every
                   rate cap made on it in                       equivalence and project check passed, and
                   metal and vias alone                         ``make release`` ended with status zero.
+1.5      65bbd41  The portrait build,        R22, under way    Not yet signed off as a release: the
+                  release 1.4's function on                    release run was under way at this
+                  a portrait outline                           commit.
 =======  =======  =========================  ================  ==========================================
 
 The twenty macros have typical-corner timing views and abstract models only,
@@ -487,6 +491,107 @@ spares that the cap wires in green and its 40 rerouted nets in red.
 The open items of the spare build and release 1.4 are given in section 8.5,
 and those of sections 8.1 and 8.4 hold for them as well.
 
+7 Release 1.5: The Portrait Build
+=================================
+
+7.1 The Build
+-------------
+
+The portrait build lays release 1.4's function out anew at 943 ps on a
+die of 175.23 x 268.65 um, for a chip whose engine slot is tall (``make
+portrait-layout``, run R21, *R21 Portrait Layout*, and *cps_interp Block
+Specification*, section 10.9). Its design is release 1.4's patched RTL,
+synthesized again and laid out with the low-power build's settings, a
+portrait arrangement of the floorplan script, pins of its own on the same
+edges, and 68 spare groups placed with the design before the clock tree.
+Its sign-off configuration ``cps_interp-portrait`` takes release 1.4's
+bench, cases and extra bench, the low-power build's limits and a die goal
+of at most 47,076 um2, and has no frozen table.
+
+7.2 Attempts
+------------
+
+Five layouts led to the one signed off. The first (A) signed off, but a
+clock buffer 4.6 um from the nearest core strap in the tile queue's channel
+dropped 9.1 mV on VDD, more than the top's share leaves the block. Moving
+each group of macro columns until its channels' edges lie near a strap
+cured the drop, but the first such move (C) took the rate map 8 um east and
+the flow's rate-read estimate under 40 ps. The rate map then stood back to
+back with the tile queue (D). D's one router marker, a clock wire at the
+keep-out's blockage, was cleared by the routed ECO stage, which now routes
+again the nets of any marker. D's sign-off read 7.2 ps of hold at FF into
+``u_coeff0``, so the final layout (E, commit 646eff8) asks the routed repair
+for 5 ps more hold at the macro inputs. E's whole sign-off gave SIGNOFF
+PASS with 28 checks, and its figures were recorded in runs/signoff.csv
+(commit 65bbd41).
+
+7.3 Release Run
+---------------
+
+Release 1.5 is to be commit 65bbd41. Its release run (run R22, *R22 Release 1.5*)
+was ``make release SIGNOFF_JOBS=8`` on a clean clone beside the locked
+limits, with an empty build folder. It built all seven layouts in 19
+minutes, the six earlier ones byte for byte as in R19 and the portrait as
+in R21, and signed them off: the first six two at a time side by side at
+four jobs each, then the portrait alone at eight. The run was under way
+at this commit.
+
+7.4 Targets
+-----------
+
+The portrait's targets are set beside release 1.4's below, each figure
+from the whole sign-off of the run named or from the project's checks on
+the same layout.
+
+=====================================  ======================  ===============  ===============
+Target                                 Specification           Release 1.4      Portrait
+                                                               (R18, R19)       (R21)
+=====================================  ======================  ===============  ===============
+Core clock, func and bist, SS          943 ps                  +20.2 ps         +33.5 ps
+Scan shift clock, SS                   4.0 ns                  +1,565.9 ps      +1,603.0 ps
+Hold, every mode, FF                   10 ps kept for the top  +11.8 ps         +11.1 ps
+Port register skew                     1.4's 16.1 ps kept      16.1 ps          17.9 ps, not
+                                                                                met
+Macro input setup slack, collars in    40 ps                   80.0 ps          73.0 ps
+Macro clock gate enables               40 ps                   73.9 ps          88.0 ps
+Power, workload at TT                  at most 150 mW          127.9 mW         127.8 mW
+Cells as placed                        at most 106,000         104,036          102,811
+Utilization, routed                    53%                     54.3%            52.7%
+Outline                                at most 47,076 um2,     45,902 um2       47,076 um2,
+                                       1:1.53                                   1:1.533
+SLVT share                             at most 28%             6.0%             7.6%
+Scan                                   16 chains within 2%     1,341 to 1,342   1,341 to 1,342
+BIST length                            12,000 cycles           5,126            5,126
+Throughput, one-quad tiles             950 and 667 beats per   1,000, 667       1,000, 667
+                                       1,000 cycles
+Static IR drop per rail, workload      2%, top keeps 6.1 and   0.83%, 0.88%     0.81%, 1.14%
+                                       5.2 mV
+Static IR drop, every macro gate open  2%                      0.83%, 0.88%     0.81%, 1.14%
+Router violations, DRC, LVS            none                    0, pass, pass    0, pass, pass
+Mutants caught                         85% of 30, 70% of 20    26 of 30, 19 of  26 of 30, 19 of
+                                                               20               20
+Coverage of lines and branches         90%                     99.4%, 99.4%     99.4%, 99.4%
+Wire length, signal                    --                      583,011 um       615,954 um
+Hand-off package                       every item              93 of 94         92 of 93
+=====================================  ======================  ===============  ===============
+
+The portrait's package has no pin order reference, since its pins are its
+own, so it holds one item fewer. ``gds_macros`` stays open in both.
+
+.. image:: images/cps_interp_portrait_routed.png
+   :alt: Routed portrait build, macros and keep-out
+
+The picture (``make portrait-picture``, from the routed DEF of run R21)
+shows the coefficient row along the north edge, the tile queue and rate map
+at the west edge, the staging columns at the east edge and the keep-out,
+with the upper supply layers and the pin names hidden.
+
+7.5 Open Items
+--------------
+
+The open items of the portrait build are given in section 8.6, and those of
+sections 8.1, 8.4 and 8.5 hold for it as well.
+
 8 Open Items
 ============
 
@@ -634,10 +739,39 @@ Release 1.4's mutants
     of 20 in control. The eight others show at no port and are caught by
     unit benches (``signoff/pending``). The judged draw is unchanged.
 
+8.6 The Portrait Build
+----------------------
+
+Port register skew
+    The portrait's port registers reach the clock up to 17.9 ps from the
+    mean arrival at SS, against release 1.4's 16.1 ps, which the build was
+    to keep. The latest is the output stage's prefetch bank behind its
+    clock gate on the east edge. Sign-off's bound of 5% of the period
+    passes, and so does every port's setup and hold. One layout was judged
+    on this figure and no tree setting was changed for it
+    (``signoff/pending``, run R21).
+
+Global route overflow
+    Global routing of the final layout overflowed 9 edges by one track,
+    against the low-power build's 2, and detailed routing was started
+    anyway. The routed layout has no violation after the ECO stage cleared
+    one marker (run R21).
+
+Drop on VSS
+    The portrait's VSS drop, 8.0 mV on the workload, leaves 0.8 mV of the
+    8.8 mV that the top's 5.2 mV share allows. The worst point is a clock
+    buffer in the channel between ``u_coeff4`` and ``u_coeff3``
+    (*cps_interp Integration Notes*, section 11).
+
+Pins of its own
+    The neighbours of the engine's slot must be laid out to the portrait's
+    pin file. Its scan chains change polarity against release 1.4 on
+    chains 1 to 4 and 6, so the top takes the portrait's own scan map.
+
 9 Make Targets
 ==============
 
-The make targets of releases 1.1 to 1.4 and of the tests added after
+The make targets of releases 1.1 to 1.5 and of the tests added after
 release 1.4 are listed below. The targets of
 release 1.0 and those that serve every layout (``make``, ``make test``,
 ``make signoff``, ``make release``, ``make checks`` and ``make handoff``)
@@ -724,6 +858,22 @@ Target                       Action                                          Res
                              gate open                                       ``build/ir_trace_rel14_open``
 ``rel14-picture``            Picture of the change, with the spare groups    ``doc/images/``
                              and rerouted nets
+``portrait-layout``          The portrait layout, with each stage as         ``build/portrait``
+                             ``portrait-synth`` to ``portrait-gds``
+``portrait-equivalence``     The portrait's placed netlist against release   ``build/portrait``
+                             1.4's patched RTL
+``portrait-check-*``         The floorplan check on the portrait             ``build/portrait``
+                             (``portrait-check-floorplan``), and its two
+                             spoiled copies (``-bad``, ``-pins-bad``)
+``portrait-cell-budget``     The portrait's cells by kind in each stage      ``build/portrait/reports``
+``path-classes``             Worst setup slack by class of path in           ``CHECK_DIR``
+                             ``CHECK_DEF``
+``portrait-checks``          The project's checks on the portrait            ``build/checks_portrait``
+``portrait-handoff``         The portrait's hand-off package                 ``build/handoff_portrait``
+``portrait-handoff-check``   Checks the package, with its own pins           ``build/checks_portrait_handoff``
+``portrait-ir``              The drop on the workload and with every macro   ``build/ir_trace_portrait``,
+                             gate open                                       ``build/ir_trace_portrait_open``
+``portrait-picture``         Picture of the routed portrait                  ``doc/images/``
 ``unit``                     Every unit bench of the 1.0 tree, also run by   ``build/unit``
                              ``make test``, as is ``rel14-unit``
 ``extra-bench``              The extra bench's runs on the 1.0 tree and on   ``build/extra_bench``
