@@ -39,9 +39,9 @@ Release  Commit   Adds                       Release run       Verdict
 1.4      74bb812  The spare build, and the   R19, 184 minutes  SIGNOFF PASS for all six layouts. Every
                   rate cap made on it in                       equivalence and project check passed, and
                   metal and vias alone                         ``make release`` ended with status zero.
-1.5      65bbd41  The portrait build,        R22, under way    Not yet signed off as a release: the
-                  release 1.4's function on                    release run was under way at this
-                  a portrait outline                           commit.
+1.5      65bbd41  The portrait build,        R22, 223 minutes  SIGNOFF PASS for all seven layouts. Every
+                  release 1.4's function on                    equivalence and project check passed, and
+                  a portrait outline                           ``make release`` ended with status zero.
 =======  =======  =========================  ================  ==========================================
 
 The twenty macros have typical-corner timing views and abstract models only,
@@ -528,13 +528,18 @@ PASS with 28 checks, and its figures were recorded in runs/signoff.csv
 7.3 Release Run
 ---------------
 
-Release 1.5 is to be commit 65bbd41. Its release run (run R22, *R22 Release 1.5*)
+Release 1.5 is commit 65bbd41, and it is signed off. Its release run (run R22, *R22 Release 1.5*)
 was ``make release SIGNOFF_JOBS=8`` on a clean clone beside the locked
 limits, with an empty build folder. It built all seven layouts in 19
 minutes, the six earlier ones byte for byte as in R19 and the portrait as
 in R21, and signed them off: the first six two at a time side by side at
-four jobs each, then the portrait alone at eight. The run was under way
-at this commit.
+four jobs each, then the portrait alone at eight, in 223 minutes in all
+(the pairs 49 to 53 minutes each, the portrait 20). It gave SIGNOFF PASS
+for 1.0 (29 checks), 1.1, the grade, the low-power build, the spare build
+and 1.4 (30 each) and ``cps_interp-portrait`` (29, the record among them).
+Every equivalence check and every project check passed, so ``make
+release`` ended with status zero. The portrait's port register skew,
+17.9 ps, stays listed (section 8.6).
 
 7.4 Targets
 -----------

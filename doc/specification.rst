@@ -1298,5 +1298,5 @@ Release  Change
 1.5      Adds the portrait build (section 10.9), release 1.4's function
          laid out anew on a portrait outline of 175.23 x 268.65 um with its
          own pins, floorplan, clock tree and spare groups. Releases 1.0 to
-         1.4 are unchanged. Its release run is R22.
+         1.4 are unchanged. All seven layouts signed off by run R22.
 =======  =====================================================================

@@ -144,6 +144,13 @@ R21   646eff8     portrait     +33.5     0        +11.1 FF  9 edges   0      16,
                   attempt E,                                free
                   GDS, whole                                tracks
                   sign-off
+R22   65bbd41     release 1.5  +33.5     0        +11.1 FF  --        0      16,281       102,811
+                  from a
+                  clean
+                  clone,
+                  SIGNOFF
+                  PASS for
+                  all seven
 ====  ==========  ===========  ========  =======  ========  ========  =====  ===========  =======
 
 R6 builds no layout. It traces the stock final report's IR drop on the R5
@@ -187,7 +194,10 @@ eleven survivors a test that fails on it (*R20 Second Mutant Draw on Release
 R21 is the portrait build of release 1.5, release 1.4's function laid out
 anew on an outline of 175.23 x 268.65 um. Its row gives attempt E, whose
 routed repair took 5 ps more hold at the macro inputs after attempt D's
-whole sign-off read 7.2 ps of hold at FF there (*R21 Portrait Layout*).
+whole sign-off read 7.2 ps of hold at FF there (*R21 Portrait Layout*). R22
+is the release run of release 1.5, which rebuilt all seven layouts byte for
+byte and signed them off, the portrait alone after the three pairs (*R22
+Release 1.5*); its row gives the portrait's figures.
 
 Figures of R4 and R5 are the sign-off command's, on extracted parasitics.
 The second R5 line is the release run, which rebuilt the same layout from a
@@ -206,8 +216,8 @@ The records are ``r1_first_placement.rst``, ``r2_storage_cut.rst``,
 ``r13_lowpower_attempt1.rst``, ``r14_lowpower_attempt2.rst``,
 ``r15_release_1_3.rst``, ``r16_macro_estimate.rst``,
 ``r17_spare_build.rst``, ``r18_rate_cap_eco.rst``,
-``r19_release_1_4.rst``, ``r20_seed2_survivors.rst`` and
-``r21_portrait_layout.rst`` in this folder.
+``r19_release_1_4.rst``, ``r20_seed2_survivors.rst``,
+``r21_portrait_layout.rst`` and ``r22_release_1_5.rst`` in this folder.
 
 3 RTL Freeze
 ============

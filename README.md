@@ -37,7 +37,7 @@ signed off every layout of the release. The releases are listed below, and the
 | 1.2 | 715d9ee | 1.2 GHz grade at 833 ps | R11 | SIGNOFF PASS for all three. `make release` ended non-zero on the flow's own macro input estimate of the grade, listed then and fixed since in R16 |
 | 1.3 | 39374a9 | Low-power build, a clock gate on each macro clock pin | R15 | SIGNOFF PASS for all four. `make release` ended non-zero on that estimate of the grade and the low-power build, listed then and fixed since in R16 |
 | 1.4 | 74bb812 | Spare build, and the rate cap made on it in metal only | R19 | SIGNOFF PASS for all six, `make release` status zero |
-| 1.5 | 65bbd41 | Portrait build, release 1.4's function on a portrait outline | R22 | release run under way at this commit; the portrait's own whole sign-off passed (R21) |
+| 1.5 | 65bbd41 | Portrait build, release 1.4's function on a portrait outline | R22 | SIGNOFF PASS for all seven, `make release` status zero, 223 minutes |
 
 ## Targets and results
 
@@ -69,12 +69,13 @@ release 1.5, the portrait build. Each figure names the run that made it.
 | Router violations, DRC, LVS | none beyond a stock block's | 0, pass, pass (R7) | 0, pass, pass (R18) | 0, pass, pass (R21) |
 | Mutants caught | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 (R7) | 26 of 30, 19 of 20 (R18) | 26 of 30, 19 of 20 (R21) |
 | Coverage | 90% of lines and branches | passed (R7) | 99.4% of lines, 99.4% of branches (R19) | 99.4%, 99.4% (R21) |
-| Record of figures | within 2% of runs/signoff.csv | passed (R7) | passed (R19) | record written (R21), not yet compared |
+| Record of figures | within 2% of runs/signoff.csv | passed (R7) | passed (R19) | passed (R22) |
 
 Release 1.0's figures are those of commit 379d014, release 1.4's those of
 commit 74bb812, whose run R19 rebuilt the layouts of R17 and R18 byte for
 byte, and release 1.5's those of the portrait's whole sign-off in run R21
-on the layout of commit 646eff8, which release 1.5's commit 65bbd41 keeps.
+on the layout of commit 646eff8, which release 1.5's commit 65bbd41 keeps
+and whose run R22 rebuilt all seven layouts byte for byte.
 Figures marked R19 are read from the report of release 1.4's whole
 sign-off in that run. This README is at a later commit. Figures that rest
 on the macros' abstract models are estimates.
@@ -127,8 +128,8 @@ tests on its patched copy, every unit bench on the 1.0 tree and on release
 command's lock, design, bench, coverage and mutant checks, and the flow
 through placement with the floorplan check, the flow guards, equivalence and
 early sign-off, and the portrait's placement with its floorplan check and
-spoiled copies. It takes about 14 minutes on 15 cores (13.4 minutes in a
-fresh clone with an empty HOME at commit 301b2da).
+spoiled copies. It takes about 16 minutes on 15 cores (15.8 minutes in a
+fresh clone with an empty HOME at commit 7b25b47, beside a release run).
 
 The main targets are listed below, and their results go to `build/`. The
 stages of the 1.0 layout have targets of their own (`synth`, `floorplan`,
