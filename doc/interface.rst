@@ -492,8 +492,12 @@ falls until the third rising edge after it rises, and the registers that it
 clears hold their reset values from the fourth edge after the fall until the
 fourth edge after the rise.
 
-In that window every ready and ``quad_valid`` is 0, so no port accepts a
-transfer. Reset clears every valid bit, pointer, counter, slot and
+``tile_ready`` and ``setup_ready`` are 0 from the third rising edge after
+``rst_n`` falls until the fourth edge after it rises, and ``quad_valid`` is 0
+from the fourth edge after the fall until the fourth edge after the rise. No
+tile or setup beat is therefore taken at an edge that samples the units'
+reset.
+Reset clears every valid bit, pointer, counter, slot and
 the draw state (the sample-rate override and the rate cap among it), and stops the BIST
 controllers. The contents of the memories,
 the rate map among them, are kept. A beat pair in flight on the quad link is

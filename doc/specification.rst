@@ -365,6 +365,8 @@ The packet decoder's ports are these.
 Port                        Dir    Function
 ==========================  =====  ============================================
 ``bist_en``                 in     Holds ``setup_ready`` low
+``reset_pending``           in     Clears ``setup_ready`` a cycle ahead of
+                                   ``reset`` (8.2)
 ``setup_valid/ready/data``  both   Setup stream
 ``slot_live[255:0]``        out    Slot is live (registered)
 ``slot_half[255:0]``        out    Rate-map half recorded with the slot
@@ -390,6 +392,8 @@ The tile queue's ports are these.
 Port                         Dir    Function
 ===========================  =====  ===========================================
 ``bist_en``                  in     Holds ``tile_ready`` low
+``reset_pending``            in     Clears ``tile_ready`` a cycle ahead of
+                                    ``reset`` (8.2)
 ``tile_valid/ready/data``    both   Tile link
 ``tq_read_en``               out    Tile-queue memory read
 ``tq_read_addr[5:0]``        out    Its entry
@@ -530,8 +534,9 @@ The clock gate ``cps_clock_gate`` has ``clk``, ``enable``, ``test_enable`` and
 ``gated_clk``, and holds one ``ICGx1_ASAP7_75t_R`` cell. A unit drives
 ``enable`` with its stage's load condition OR ``reset`` OR ``bist_en``, and
 ``test_enable`` with ``scan_en`` OR ``test_mode``. Valid bits stay on the free
-clock. ``cps_reset_sync`` has ``clk``, ``rst_n`` and ``reset[OUTPUTS-1:0]``, one
-registered copy for each unit.
+clock. ``cps_reset_sync`` has ``clk``, ``rst_n``, ``reset[OUTPUTS-1:0]``, one
+registered copy for each unit, and ``reset_pending``, the second
+synchronizer stage.
 
 The output stage takes ``body_valid``, ``body_data``, ``derivative_valid``
 and ``derivative_data``, and has ``quad_credit_ok``, ``quad_issued``, the quad
@@ -587,6 +592,13 @@ the synchronous reset reaches every gated register.
 unit. Every register has a synchronous reset where it needs one, since no
 ASAP7 scan flop has an asynchronous reset. The minimum length of 6 cycles is
 derived in *cps_interp Interface Specification*, section 9.
+
+The ready flops of the packet decoder and the tile queue clear on
+``reset_pending`` OR ``reset``. ``reset_pending`` is 1 one edge before the
+distribution flops, so both readies are already 0 at the first edge that
+clears the registers behind them, and no tile or setup beat is taken then.
+At the release the distribution flop holds them at 0 as before, so they can
+rise from the fourth edge after ``rst_n`` rises.
 
 8.3 Scan
 --------

@@ -182,10 +182,10 @@ index 39d720e..28e3075 100644
      assert raises_stream_error(plane_packet(1, 0, PLANES), [tile(1)])
  
 diff --git base/rtl/cps_packet_decoder.v edit/rtl/cps_packet_decoder.v
-index 6231db9..8b35842 100644
+index c414dbe..3d22326 100644
 --- base/rtl/cps_packet_decoder.v
 +++ edit/rtl/cps_packet_decoder.v
-@@ -118,6 +118,7 @@ module cps_packet_decoder (
+@@ -125,6 +125,7 @@ module cps_packet_decoder (
      reg [2:0] draw_first_op;
      reg [2:0] draw_second_op;
      reg       draw_half;
@@ -193,7 +193,7 @@ index 6231db9..8b35842 100644
  
      always @(posedge clk) begin
          if (reset) begin
-@@ -125,11 +126,13 @@ module cps_packet_decoder (
+@@ -132,11 +133,13 @@ module cps_packet_decoder (
              draw_first_op  <= 3'd0;
              draw_second_op <= 3'd0;
              draw_half      <= 1'b0;
@@ -207,7 +207,7 @@ index 6231db9..8b35842 100644
          end
      end
  
-@@ -145,6 +148,7 @@ module cps_packet_decoder (
+@@ -152,6 +155,7 @@ module cps_packet_decoder (
      reg  [95:0]  plane_j;
      reg  [3:0]   plane_rate;
      reg  [10:0]  plane_state;
@@ -215,7 +215,7 @@ index 6231db9..8b35842 100644
      reg  [7:0]   plane_slot;
      reg          plane_full;
  
-@@ -177,8 +181,9 @@ module cps_packet_decoder (
+@@ -184,8 +188,9 @@ module cps_packet_decoder (
      end
  
      always @(posedge plane_clk[2]) begin
@@ -227,7 +227,7 @@ index 6231db9..8b35842 100644
      end
  
      assign plane_word = {plane_state, plane_rate, plane_j, plane_i, plane_inverse_w};
-@@ -206,7 +211,9 @@ module cps_packet_decoder (
+@@ -213,7 +218,9 @@ module cps_packet_decoder (
      assign coef_we    = coef_write_busy;
      assign coef_ce    = coef_write_busy | admit_valid;
      assign coef_addr  = coef_write_busy ? plane_slot : admit_slot;
@@ -290,10 +290,10 @@ index 1f8da61..e378d53 100644
          need_file({directory, "setup.hex"});
          need_file({directory, "tiles.hex"});
 diff --git base/tests/unit/cps_packet_decoder/cps_packet_decoder_tb.sv edit/tests/unit/cps_packet_decoder/cps_packet_decoder_tb.sv
-index 0abc595..f3939cb 100644
+index 42d7434..c1ab467 100644
 --- base/tests/unit/cps_packet_decoder/cps_packet_decoder_tb.sv
 +++ edit/tests/unit/cps_packet_decoder/cps_packet_decoder_tb.sv
-@@ -89,13 +89,13 @@ module cps_packet_decoder_tb;
+@@ -90,13 +90,13 @@ module cps_packet_decoder_tb;
      reg [95:0]  model_plane1;
      reg [7:0]   model_slot;
      reg [3:0]   model_prim_rate;
@@ -309,7 +309,7 @@ index 0abc595..f3939cb 100644
          end
      endtask
  
-@@ -120,7 +120,7 @@ module cps_packet_decoder_tb;
+@@ -121,7 +121,7 @@ module cps_packet_decoder_tb;
                          model_slot      = seen[119:112];
                          model_prim_rate = seen[111:108];
                      end
@@ -318,7 +318,7 @@ index 0abc595..f3939cb 100644
                      3'd2: rate_queue.push_back(seen[41:0]);
                      default: ;
                  endcase
-@@ -128,7 +128,7 @@ module cps_packet_decoder_tb;
+@@ -129,7 +129,7 @@ module cps_packet_decoder_tb;
                  model_plane1 = seen[95:0];
                  model_expect = 2;
              end else if (model_expect == 2) begin

@@ -231,7 +231,7 @@ diff --git base/rtl/cps_macro_clock_gate.v edit/rtl/cps_macro_clock_gate.v
 diff --git base/rtl/cps_packet_decoder.v edit/rtl/cps_packet_decoder.v
 --- base/rtl/cps_packet_decoder.v
 +++ edit/rtl/cps_packet_decoder.v
-@@ -119,6 +119,7 @@
+@@ -126,6 +126,7 @@ module cps_packet_decoder (
      reg [2:0] draw_second_op;
      reg       draw_half;
      reg       draw_override;
@@ -239,7 +239,7 @@ diff --git base/rtl/cps_packet_decoder.v edit/rtl/cps_packet_decoder.v
  
      always @(posedge clk) begin
          if (reset) begin
-@@ -127,12 +128,14 @@
+@@ -134,12 +135,14 @@ module cps_packet_decoder (
              draw_second_op <= 3'd0;
              draw_half      <= 1'b0;
              draw_override  <= 1'b0;
@@ -254,7 +254,7 @@ diff --git base/rtl/cps_packet_decoder.v edit/rtl/cps_packet_decoder.v
          end
      end
  
-@@ -149,6 +152,7 @@
+@@ -156,6 +159,7 @@ module cps_packet_decoder (
      reg  [3:0]   plane_rate;
      reg  [10:0]  plane_state;
      reg          plane_override;
@@ -262,7 +262,7 @@ diff --git base/rtl/cps_packet_decoder.v edit/rtl/cps_packet_decoder.v
      reg  [7:0]   plane_slot;
      reg          plane_full;
  
-@@ -186,6 +190,14 @@
+@@ -193,6 +197,14 @@ module cps_packet_decoder (
          plane_override <= draw_override;
      end
  
@@ -277,7 +277,7 @@ diff --git base/rtl/cps_packet_decoder.v edit/rtl/cps_packet_decoder.v
      assign plane_word = {plane_state, plane_rate, plane_j, plane_i, plane_inverse_w};
  
      always @(posedge clk) begin
-@@ -211,9 +223,9 @@
+@@ -218,9 +230,9 @@ module cps_packet_decoder (
      assign coef_we    = coef_write_busy;
      assign coef_ce    = coef_write_busy | admit_valid;
      assign coef_addr  = coef_write_busy ? plane_slot : admit_slot;

@@ -63,6 +63,7 @@ module cps_interp #(
     // ------------------------------------------------------------------------
 
     wire [RESET_OUTPUTS-1:0] unit_reset;
+    wire                     reset_pending;
 
     // decoder and tile queue
     wire [255:0] slot_live;
@@ -166,8 +167,9 @@ module cps_interp #(
         .OUTPUTS (RESET_OUTPUTS)
     ) u_reset_sync (
         .clk   (clk),
-        .rst_n (rst_n),
-        .reset (unit_reset)
+        .rst_n         (rst_n),
+        .reset         (unit_reset),
+        .reset_pending (reset_pending)
     );
 
     // ------------------------------------------------------------------------
@@ -177,6 +179,7 @@ module cps_interp #(
     cps_packet_decoder u_packet_decoder (
         .clk             (clk),
         .reset           (unit_reset[RESET_DECODER]),
+        .reset_pending   (reset_pending),
         .scan_en         (scan_en),
         .test_mode       (test_mode),
         .bist_en         (bist_en),
@@ -202,6 +205,7 @@ module cps_interp #(
     cps_tile_queue u_tile_queue (
         .clk                (clk),
         .reset              (unit_reset[RESET_TILE_QUEUE]),
+        .reset_pending      (reset_pending),
         .scan_en            (scan_en),
         .test_mode          (test_mode),
         .bist_en            (bist_en),

@@ -5,6 +5,7 @@
 module cps_packet_decoder (
     input  wire         clk,
     input  wire         reset,
+    input  wire         reset_pending,
     input  wire         scan_en,
     input  wire         test_mode,
     input  wire         bist_en,
@@ -54,18 +55,24 @@ module cps_packet_decoder (
 
     always @(posedge clk) begin
         if (reset) begin
-            beat_write  <= 1'b0;
-            beat_read   <= 1'b0;
-            beat_count  <= 2'd0;
-            setup_ready <= 1'b0;
+            beat_write <= 1'b0;
+            beat_read  <= 1'b0;
+            beat_count <= 2'd0;
         end else begin
             if (taken)
                 beat_write <= ~beat_write;
             if (advance)
                 beat_read <= ~beat_read;
-            beat_count  <= count_next;
-            setup_ready <= ~bist_en & (count_next != 2'd2);
+            beat_count <= count_next;
         end
+    end
+
+    // The ready clears a cycle ahead of the buffer (see cps_reset_sync).
+    always @(posedge clk) begin
+        if (reset | reset_pending)
+            setup_ready <= 1'b0;
+        else
+            setup_ready <= ~bist_en & (count_next != 2'd2);
     end
 
     wire test_enable = scan_en | test_mode;

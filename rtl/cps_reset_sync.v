@@ -7,7 +7,8 @@ module cps_reset_sync #(
 ) (
     input  wire               clk,
     input  wire               rst_n,
-    output reg  [OUTPUTS-1:0] reset
+    output reg  [OUTPUTS-1:0] reset,
+    output wire               reset_pending
 );
 
     // Assertion also passes both stages, because no ASAP7 scan flop has an
@@ -24,5 +25,10 @@ module cps_reset_sync #(
     always @(posedge clk) begin
         reset <= {OUTPUTS{sync_stage2}};
     end
+
+    // The second stage runs one cycle ahead of the distribution flops. The
+    // port readies clear on it, so that none is 1 at the first edge that
+    // clears the registers behind it.
+    assign reset_pending = sync_stage2;
 
 endmodule

@@ -5,6 +5,7 @@
 module cps_tile_queue (
     input  wire         clk,
     input  wire         reset,
+    input  wire         reset_pending,
     input  wire         scan_en,
     input  wire         test_mode,
     input  wire         bist_en,
@@ -118,9 +119,10 @@ module cps_tile_queue (
     end
 
     // A tile taken now may still be written next cycle, so room is kept for
-    // it as well as for the one the ready lets in.
+    // it as well as for the one the ready lets in. The ready clears a cycle
+    // ahead of the queue (see cps_reset_sync).
     always @(posedge clk) begin
-        if (reset)
+        if (reset | reset_pending)
             tile_ready <= 1'b0;
         else
             tile_ready <= ~bist_en & (taken ? (stored_next < 7'd63) : (stored_next < 7'd64));

@@ -83,7 +83,7 @@ model = ["build/rel14/src/rtl/macros/fakeregfile_128x64.v"]
 top      = "cps_interp_extra_tb"
 files    = ["tests/extra/cps_interp_extra_tb.sv"]
 plusargs = ["+test=queue_bypass", "+test=queue_random +seed=1", "+test=queue_random +seed=2",
-            "+test=cancel_rebase", "+test=cancel_lane"]
+            "+test=cancel_rebase", "+test=cancel_lane", "+test=reset_ports +seed=1", "+test=reset_ports +seed=2"]
 
 # ----------------------------------------------------------------------------
 # Scan

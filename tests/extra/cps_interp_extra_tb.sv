@@ -1,5 +1,5 @@
 // ============================================================================
-// cps_interp_extra_tb.sv : queue order and cancellation runs of cps_interp
+// cps_interp_extra_tb.sv : queue, cancellation and reset runs of cps_interp
 // ============================================================================
 
 `timescale 1ns/1ps
@@ -12,6 +12,7 @@ module cps_interp_extra_tb;
     localparam int STALL_LIMIT   = 2000;
     localparam int DRAIN_CYCLES  = 200;
     localparam int CYCLE_LIMIT   = 20000;
+    localparam int RESET_ROUNDS  = 90;
 
     // ========================================================================
     // Device under test
@@ -61,11 +62,11 @@ module cps_interp_extra_tb;
     // Clock
     // ========================================================================
 
-    initial begin
-        real period_ns;
-        int  period_ps;
-        int  high_ps;
+    real period_ns;
+    int  period_ps;
+    int  high_ps;
 
+    initial begin
         period_ns = 0.943;
         void'($value$plusargs("period_ns=%f", period_ns));
         period_ps = $rtoi(period_ns * 1000.0 + 0.5);
@@ -112,7 +113,10 @@ module cps_interp_extra_tb;
     bit  tile_taken;
     bit  tile_offer;
     bit  quad_offer;
+    bit  stream_wrap;
+    bit  quad_check;
     int  beat_index;
+    int  beats_seen;
 
     int  quad_pattern;
     int  quad_hold;
@@ -310,6 +314,58 @@ module cps_interp_extra_tb;
     endtask
 
     // ========================================================================
+    // Ports across a reset
+    // ========================================================================
+
+    // Rising edges are counted from each fall of rst_n. The units sample
+    // their reset from the fourth edge after the fall up to the third after
+    // the rise, and no tile or setup beat may be taken at those edges.
+    int rising_edges;
+    int fall_edge;
+    int rise_edge;
+    bit reset_low;
+    bit reset_watch;
+    int tile_transfers;
+    int setup_transfers;
+    int edge3_tiles;
+    int edge3_setups;
+
+    always @(posedge clk)
+        rising_edges = rising_edges + 1;
+
+    // Judged on the falling edge for the rising edge that follows, because
+    // the readies come from flops and the valids are driven here.
+    task automatic watch_ports();
+        int    after_fall;
+        bit    tile_transfer;
+        bit    setup_transfer;
+        string ports;
+
+        after_fall      = rising_edges + 1 - fall_edge;
+        tile_transfer   = tile_valid && tile_ready === 1'b1;
+        setup_transfer  = setup_valid && setup_ready === 1'b1;
+        tile_transfers  = tile_transfers + int'(tile_transfer);
+        setup_transfers = setup_transfers + int'(setup_transfer);
+
+        if (reset_watch && after_fall >= 4 && (reset_low || rising_edges + 1 - rise_edge <= 3)) begin
+            ports = "";
+            if (tile_transfer)
+                ports = "tile";
+            if (setup_transfer)
+                ports = (ports == "") ? "setup" : {ports, " and setup"};
+            if (ports != "")
+                fail($sformatf("transfer at edge %0d after reset fall: %s", after_fall, ports));
+        end
+
+        // A ready that is late to clear shows at the edge after a transfer at
+        // the third, so those resets are counted to judge the run.
+        if (reset_watch && after_fall == 3) begin
+            edge3_tiles  = edge3_tiles + int'(tile_transfer);
+            edge3_setups = edge3_setups + int'(setup_transfer);
+        end
+    endtask
+
+    // ========================================================================
     // One clock cycle
     // ========================================================================
 
@@ -333,6 +389,8 @@ module cps_interp_extra_tb;
             setup_taken    = 1'b1;
             setup_next     = setup_next + 1;
             progress_cycle = cycle;
+            if (stream_wrap && setup_next == setup_count)
+                setup_next = 0;
         end
     endtask
 
@@ -354,6 +412,8 @@ module cps_interp_extra_tb;
             tile_taken     = 1'b1;
             tile_next      = tile_next + 1;
             progress_cycle = cycle;
+            if (stream_wrap && tile_next == tile_count)
+                tile_next = 0;
         end
     endtask
 
@@ -371,10 +431,18 @@ module cps_interp_extra_tb;
         progress_cycle = cycle;
     endtask
 
+    // Beats of primitives cut by a reset may be lost, so a run with resets
+    // only counts them.
     task automatic drive_quads();
         quad_ready = quad_offer;
-        if (reset_done && quad_valid === 1'b1 && quad_ready)
-            take_beat();
+        if (reset_done && quad_valid === 1'b1 && quad_ready) begin
+            if (quad_check) begin
+                take_beat();
+            end else begin
+                beats_seen     = beats_seen + 1;
+                progress_cycle = cycle;
+            end
+        end
     endtask
 
     event cycle_done;
@@ -388,6 +456,7 @@ module cps_interp_extra_tb;
         drive_setup();
         drive_tiles();
         drive_quads();
+        watch_ports();
 
         if (reset_done && cycle - progress_cycle > STALL_LIMIT)
             fail($sformatf("%s: no transfer for %0d cycles, took %0d of %0d setup beats and %0d of %0d tiles, sent %0d of %0d beats",
@@ -493,6 +562,80 @@ module cps_interp_extra_tb;
         end
     endtask
 
+    // A delay into the cycle that keeps rst_n off both clock edges
+    function automatic int reset_phase_ps();
+        int delay;
+
+        delay = 1 + random_below(period_ps - 1);
+        if (delay == period_ps - high_ps)
+            delay = delay + 1;
+        return delay;
+    endfunction
+
+    // The tiles go back to the first tile of the primitive in flight, and the
+    // setup stream to the first packet after the planes of the one before.
+    task automatic restart_sources();
+        int resume;
+
+        resume = 0;
+        while (resume < primitive_count - 1 && primitive_last[resume] < tile_next)
+            resume = resume + 1;
+        tile_next  = primitive_first[resume];
+        setup_next = (resume == 0) ? 0 : primitive_plane[resume - 1] + 1;
+        while (!setup_beats[setup_next][127])
+            setup_next = setup_next + 1;
+        tile_data  = tile_words[tile_next];
+        setup_data = setup_beats[setup_next];
+    endtask
+
+    // Both sources keep valid at 1 in every cycle, in reset too, and start
+    // again from the case's first beat and tile when they reach its end.
+    task automatic reset_rounds();
+        int gap;
+        int low;
+        int tiles_before;
+        int setups_before;
+
+        setup_limit = setup_count;
+        stream_wrap = 1'b1;
+        quad_check  = 1'b0;
+        tile_offer  = 1'b1;
+        quad_offer  = 1'b1;
+
+        for (int round = 0; round < RESET_ROUNDS; round++) begin
+            gap = 5 + random_below(60);
+            repeat (gap)
+                tick();
+            #(reset_phase_ps() / 1000.0);
+            fall_edge   = rising_edges;
+            reset_low   = 1'b1;
+            reset_watch = 1'b1;
+            rst_n       = 1'b0;
+
+            low = RESET_CYCLES + 1 + random_below(6);
+            repeat (low)
+                tick();
+            #(reset_phase_ps() / 1000.0);
+            rise_edge = rising_edges;
+            reset_low = 1'b0;
+            rst_n     = 1'b1;
+            restart_sources();
+        end
+
+        tiles_before  = tile_transfers;
+        setups_before = setup_transfers;
+        repeat (DRAIN_CYCLES)
+            tick();
+
+        $display("%0d resets: a tile taken at the third edge after %0d of the falls, a setup beat after %0d, %0d quad beats",
+                 RESET_ROUNDS, edge3_tiles, edge3_setups, beats_seen);
+        if (edge3_tiles < RESET_ROUNDS / 4 || edge3_setups < RESET_ROUNDS / 4)
+            fail("too few resets fell while the block was taking tiles and setup beats");
+        if (tile_transfers == tiles_before || setup_transfers == setups_before || beats_seen == 0)
+            fail($sformatf("no traffic after the last reset: %0d tiles, %0d setup beats in %0d cycles, %0d quad beats in the run",
+                           tile_transfers - tiles_before, setup_transfers - setups_before, DRAIN_CYCLES, beats_seen));
+    endtask
+
     // ========================================================================
     // Main
     // ========================================================================
@@ -522,8 +665,21 @@ module cps_interp_extra_tb;
         tile_taken     = 1'b0;
         tile_offer     = 1'b0;
         quad_offer     = 1'b0;
+        stream_wrap    = 1'b0;
+        quad_check     = 1'b1;
         beat_index     = 0;
+        beats_seen     = 0;
         quad_hold      = 0;
+
+        rising_edges    = 0;
+        fall_edge       = 0;
+        rise_edge       = 0;
+        reset_low       = 1'b0;
+        reset_watch     = 1'b0;
+        tile_transfers  = 0;
+        setup_transfers = 0;
+        edge3_tiles     = 0;
+        edge3_setups    = 0;
 
         test_name = "queue_bypass";
         seed      = 1;
@@ -539,6 +695,7 @@ module cps_interp_extra_tb;
             "queue_random":  load_case("queue_bypass");
             "cancel_rebase": load_case("cancel_rebase");
             "cancel_lane":   load_case("cancel_lane");
+            "reset_ports":   load_case("small");
             default:         fail($sformatf("unknown test %s", test_name));
         endcase
 
@@ -546,9 +703,11 @@ module cps_interp_extra_tb;
         case (test_name)
             "queue_bypass": queue_rounds(1'b0);
             "queue_random": queue_rounds(1'b1);
+            "reset_ports":  reset_rounds();
             default:        ;
         endcase
-        run_to_end();
+        if (test_name != "reset_ports")
+            run_to_end();
 
         $display("BENCH PASS");
         $finish;

@@ -37,6 +37,7 @@ module cps_packet_decoder_tb;
     cps_packet_decoder dut (
         .clk             (clk),
         .reset           (reset),
+        .reset_pending   (1'b0),
         .scan_en         (1'b0),
         .test_mode       (1'b0),
         .bist_en         (bist_en),

@@ -41,6 +41,7 @@ module cps_tile_queue_tb;
     cps_tile_queue dut (
         .clk                (clk),
         .reset              (reset),
+        .reset_pending      (1'b0),
         .scan_en            (1'b0),
         .test_mode          (1'b0),
         .bist_en            (bist_en),
