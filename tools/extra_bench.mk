@@ -1,5 +1,5 @@
 # ============================================================================
-# extra_bench.mk : Poppy runs of the queue-order and cancellation bench
+# extra_bench.mk : Poppy runs of the queue, cancellation and reset bench
 # ============================================================================
 
 EXTRA_DIR       = build/extra_bench
@@ -9,7 +9,7 @@ EXTRA_THREADS   = 4
 
 # One run a word, its plusargs joined by commas.
 EXTRA_RUNS      = test=queue_bypass test=queue_random,seed=1 test=queue_random,seed=2 \
-                  test=cancel_rebase test=cancel_lane
+                  test=cancel_rebase test=cancel_lane test=reset_ports,seed=1 test=reset_ports,seed=2
 
 # Every run starts in the project's root, where the bench finds its cases,
 # and takes the RTL and macro models of the tree under test. $(1) is that
@@ -53,8 +53,13 @@ extra-bench: rel14-src
 # rebase_leading_zeros: bit 0 of the count after the loop's fourth step is
 # stuck at 0 in the 1/w rebase. That value is the even initial 46 or one set
 # in the steps for bits 0 to 3, so those steps lose bit 0.
+#
+# ready_reset: the decoder and the tile queue no longer clear their readies on
+# the synchronizer's second stage, so the readies fall one edge after the
+# registers behind them are cleared. This copy undoes a mend and is not a
+# survivor of the draw.
 EXTRA_MUTANTS   = bypass_read:test=queue_bypass lane_leading_zeros:test=cancel_lane \
-                  rebase_leading_zeros:test=cancel_rebase
+                  rebase_leading_zeros:test=cancel_rebase ready_reset:test=reset_ports,seed=1
 EXTRA_LZ_LINE   = ^\( *leading_zeros = \)\(ABS_WIDTH\[LZ_BITS-1:0\] - 1.b1 - b\[LZ_BITS-1:0\]\);$$
 EXTRA_LZ_PARAM  = s/^\(    parameter  S       = 4,\)$$/\1\n    parameter  MUTANT  = 0,/
 
@@ -74,16 +79,19 @@ extra-bench-bad: rel14-src
 	    $(EXTRA_DIR)/bad_rebase_leading_zeros/rtl/cps_fp_sum3.v
 	sed -i 's/^\( *\)\.S (0)$$/\1.S (0),\n\1.MUTANT ((p == 0) ? 98 : 0)/' \
 	    $(EXTRA_DIR)/bad_rebase_leading_zeros/rtl/cps_tile_setup.v
+	sed -i 's/^\( *\.reset_pending *\)(reset_pending),$$/\1(1'"'"'b0),/' \
+	    $(EXTRA_DIR)/bad_ready_reset/rtl/cps_interp.v
 	! cmp -s $(REL14_SRC)/rtl/cps_tile_queue.v $(EXTRA_DIR)/bad_bypass_read/rtl/cps_tile_queue.v
 	! cmp -s $(REL14_SRC)/rtl/cps_fp_sum3.v $(EXTRA_DIR)/bad_lane_leading_zeros/rtl/cps_fp_sum3.v
 	! cmp -s $(REL14_SRC)/rtl/cps_eval_lane.v $(EXTRA_DIR)/bad_lane_leading_zeros/rtl/cps_eval_lane.v
 	! cmp -s $(REL14_SRC)/rtl/cps_fp_sum3.v $(EXTRA_DIR)/bad_rebase_leading_zeros/rtl/cps_fp_sum3.v
 	! cmp -s $(REL14_SRC)/rtl/cps_tile_setup.v $(EXTRA_DIR)/bad_rebase_leading_zeros/rtl/cps_tile_setup.v
+	! cmp -s $(REL14_SRC)/rtl/cps_interp.v $(EXTRA_DIR)/bad_ready_reset/rtl/cps_interp.v
 	@missed=""; for mutant in $(EXTRA_MUTANTS); do \
 	    name=$${mutant%%:*}; run=$${mutant#*:}; copy=$(EXTRA_DIR)/bad_$$name; \
 	    { $(call extra_runs,$$copy,$$copy/logs,$$run); } > $$copy/check.log 2>&1; status=$$?; \
 	    if [ $$status -ne 0 ] && grep -q '^BENCH FAIL$$' $$copy/logs/$$run.log; then \
-	        echo "extra-bench-bad: $$name fails $$run: $$(grep -m 1 'mismatch\|no transfer\|extra beat\|watchdog' $$copy/logs/$$run.log)"; \
+	        echo "extra-bench-bad: $$name fails $$run: $$(grep -m 1 'mismatch\|no transfer\|extra beat\|watchdog\|after reset fall' $$copy/logs/$$run.log)"; \
 	    else echo "extra-bench-bad: $$name is not caught by $$run"; missed="$$missed $$name"; fi; \
 	done; test -z "$$missed"
 	@echo "extra-bench-bad: every spoiled copy failed its run, as expected"
