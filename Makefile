@@ -248,7 +248,7 @@ $(CELL_MODELS): checks/cell_models.tcl
 
 # Setup slack into the macros, from the sign-off's timing of the func mode
 # at SS, or as the flow's own estimate from the DEF.
-SIGNOFF_TIMING ?= $(wildcard build/signoff*/timing/func/SS/sta.tsv build/signoff/*/timing/func/SS/sta.tsv)
+SIGNOFF_TIMING ?= build/signoff_full/timing/func/SS/sta.tsv
 MACRO_GATES    ?= 0
 MACRO_SETUP     = python3 checks/macro_setup.py --liberty $(LIBERTY_DIR) --gates $(MACRO_GATES)
 
@@ -286,6 +286,23 @@ macro-setup-bad:
 	grep -q '^FAIL u_' $(MACRO_DIR)/uncertain_check.log
 	! grep -q '^PASS u_' $(MACRO_DIR)/uncertain_check.log
 	@echo "macro-setup-bad: the tightened constraints failed as expected"
+
+# Two timing files, as two sign-off runs leave them, must stop the check
+# rather than let it pick one, and the file with a 30 ps input must fail.
+MACRO_SHORT_ROWS = macro_pin\tu_ratemap0.u_macro/addr_in[0]\nslack\tmax\tdata\t-\t0.030\tu_ratemap0.u_macro/addr_in[0]\tu_tile_queue/CLK\n
+
+.PHONY: macro-setup-files-bad
+macro-setup-files-bad:
+	@mkdir -p $(MACRO_DIR)
+	printf '$(MACRO_SHORT_ROWS)' > $(MACRO_DIR)/short_sta.tsv
+	sed 's/0\.030/0.090/' $(MACRO_DIR)/short_sta.tsv > $(MACRO_DIR)/long_sta.tsv
+	! $(MACRO_SETUP) signoff $(MACRO_DIR)/short_sta.tsv $(MACRO_DIR)/long_sta.tsv > $(MACRO_DIR)/two_files.log 2>&1
+	grep 'needs exactly one' $(MACRO_DIR)/two_files.log
+	! $(MACRO_SETUP) signoff $(MACRO_DIR)/short_sta.tsv > $(MACRO_DIR)/short_file.log 2>&1
+	grep '^FAIL u_ratemap0' $(MACRO_DIR)/short_file.log
+	$(MACRO_SETUP) signoff $(MACRO_DIR)/long_sta.tsv > $(MACRO_DIR)/long_file.log 2>&1
+	grep '^PASS u_ratemap0' $(MACRO_DIR)/long_file.log
+	@echo "macro-setup-files-bad: two files and the 30 ps input failed as expected"
 
 # Cells, SLVT share and BIST length, then the floorplan items of the DEF.
 BIST_FIGURE    ?= $(BENCH_BIST_LOG)
@@ -337,7 +354,7 @@ path-classes:
 
 # Every check runs, whatever the others find, and each one's time is shown.
 CHECKS          = scan-shift reset-known reset-known-netlist macro-setup macro-setup-estimate design-figures
-CHECKS_BAD      = scan-shift-bad reset-known-bad macro-setup-bad design-figures-bad
+CHECKS_BAD      = scan-shift-bad reset-known-bad macro-setup-bad macro-setup-files-bad design-figures-bad
 
 define run_all
 	@failed=""; for check in $(1); do \

@@ -90,19 +90,17 @@ def macro_items(slacks, constant, without, label):
 # Each record of the timing facts is a tab-separated row. The rows read here
 # are 'macro_pin PIN' and 'slack max ROLE TOP_PORT SLACK_NS PIN START'.
 def signoff(arguments, inputs):
-    candidates = []
-    for path in arguments.reports:
-        try:
-            with open(path) as source:
-                rows = [line.rstrip("\n").split("\t") for line in source]
-        except OSError:
-            continue
-        if any(row[0] == "slack" for row in rows):
-            candidates.append((os.path.getmtime(path), path, rows))
-    if not candidates:
-        looked = ", ".join(arguments.reports) if arguments.reports else "none given"
-        return report(False, "macro_setup", f"no sign-off timing report (looked at: {looked})")
-    _, path, rows = max(candidates)
+    if len(arguments.reports) != 1:
+        given = ", ".join(arguments.reports) if arguments.reports else "none"
+        return report(False, "macro_setup", f"needs exactly one sign-off timing report, given {len(arguments.reports)} ({given})")
+    path = arguments.reports[0]
+    try:
+        with open(path) as source:
+            rows = [line.rstrip("\n").split("\t") for line in source]
+    except OSError:
+        return report(False, "macro_setup", f"no sign-off timing report at {path}")
+    if not any(row[0] == "slack" for row in rows):
+        return report(False, "macro_setup", f"no slack rows in {path}")
     print(f"macro_setup: sign-off timing from {path}")
 
     expected = {row[1] for row in rows if row[0] == "macro_pin" and len(row) > 1 and judged_pin(row[1], inputs)}
@@ -183,7 +181,7 @@ def main():
     parser.add_argument("--liberty", required=True, help="folder of the macros' Liberty files")
     parser.add_argument("--gates", type=int, default=0, help="macro clock gates that the build holds")
     modes = parser.add_subparsers(dest="mode", required=True)
-    mode = modes.add_parser("signoff", help="timing facts of sign-off runs; the newest with slack is read")
+    mode = modes.add_parser("signoff", help="timing facts of one sign-off run")
     mode.add_argument("reports", nargs="*")
     mode = modes.add_parser("estimate", help="report of checks/macro_setup.tcl")
     mode.add_argument("report")
