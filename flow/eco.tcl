@@ -77,11 +77,14 @@ read_sdc $::env(CPS_SDC)
 
 # A build may ask for more hold at the macro inputs than the margin gives,
 # where sign-off reads them lower than this session does. The extra is laid
-# on the macros' clock pins as hold uncertainty, in func and bist.
+# on every macro clock pin as hold uncertainty, in func and bist: one pin on
+# each rate-map and coefficient memory, a read and a write pin on each
+# register file.
+set macro_clock_pins 31
 if {[info exists ::env(ECO_MACRO_HOLD_EXTRA)]} {
-    set macro_clocks [get_pins -quiet {u_*.u_macro/clk}]
-    if {![llength $macro_clocks]} {
-        error "eco: no macro clock pin found"
+    set macro_clocks [get_pins -quiet {u_*.u_macro/clk u_*.u_macro/rclk u_*.u_macro/wclk}]
+    if {[llength $macro_clocks] != $macro_clock_pins} {
+        error "eco: [llength $macro_clocks] macro clock pins found, $macro_clock_pins expected"
     }
     foreach sdc [list $::env(CPS_SDC) $::env(CPS_BIST_SDC)] {
         read_sdc $sdc
