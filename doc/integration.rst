@@ -207,8 +207,10 @@ the tree's parasitics.
 
 A controller's march takes 2 x 10 x 2^n cycles for an address counter of n
 bits, and its done bit is set 6 cycles later, after the start and the read
-pipeline. ``bist_done`` therefore follows the west and north groups, after
-5,126 cycles, which is the figure of the bench's ``test=bist``.
+pipeline. ``bist_done`` therefore follows the west and north groups. It
+rises within 5,126 cycles of the later of the fourth edge after ``rst_n``
+rises and the first edge that samples ``bist_en`` at 1, which is the figure
+of the bench's ``test=bist``.
 
 The check's timing items compare each view with the flow's own timer on the
 routed DEF at the same mode and corner, port by port, with a tolerance of
@@ -378,7 +380,8 @@ the block alone reads 6.2% on VDD and 6.8% on VSS with every gate open.
 
 In scan shift and capture (``scan_en`` or ``test_mode`` at 1) every gate is
 open, and in bist mode each gate follows its controller's accesses, so the
-chains shift and the march runs as in 1.1, in 5,126 cycles. While the block
+chains shift and the march runs as in 1.1, with the BIST length of section
+7. While the block
 is in reset its macros get no clock edge. The scan chains are stitched
 anew by location, 1,332 to 1,333 flops each, and the outputs of chains 2, 3,
 4, 6, 7, 9 and 13 change polarity against 1.0, as in the 1.2 GHz grade. The
@@ -606,8 +609,8 @@ release 1.4's, and the outputs of chains 1 and 3 are true and the others
 inverted, where release 1.4 has chains 2, 4 and 6 true, so chains 1 to 4
 and 6 change polarity. The top must take the chains from the portrait's
 own scan map. The memory map lists the groups, controllers, fail bits and
-march lengths of release 1.4, and only the macros' positions differ.
-``bist_done`` rises after 5,126 cycles.
+march lengths of release 1.4, and only the macros' positions differ, so
+the BIST length is that of section 7.
 
 The hand-off package is written by ``make portrait-handoff`` to
 ``build/handoff_portrait`` and checked by ``make portrait-handoff-check``.

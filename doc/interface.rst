@@ -15,7 +15,8 @@ and sends coarse quads with perspective-correct barycentrics on the quad link.
 All three links use a valid/ready handshake on the rising edge of ``clk``. A
 transfer takes place in every cycle in which valid and ready are both 1 at the
 edge. A sender must hold valid and data until the transfer. Every ready and
-``quad_valid`` is driven directly from a flip-flop.
+``quad_valid`` is driven directly from a flip-flop. Out of reset and with
+``bist_en`` at 0, an idle block holds ``tile_ready`` and ``setup_ready`` at 1.
 
 This document gives everything that can be seen at the ports. The arithmetic
 that produces the quad link's numbers is defined in the block specification
@@ -388,6 +389,8 @@ Each of the 256 slots is free or live. Every slot is free after reset.
   draw state with its rate-map half as copied at the packet's beat 2 (4.3),
   with it. A plane packet
   whose slot is live waits, with ``setup_ready`` low, until the slot is free.
+  Behind it the block goes on taking draw-state packets and discarded beats,
+  and takes at most two beats of the next plane packet or rate-map write on.
 * A tile is admitted (its coefficients and rate code are read) only while its
   slot is live. A tile whose slot is free waits at the head of the tile queue,
   and the tiles behind it wait too.
@@ -433,6 +436,10 @@ Draw-state packet just after the   Decoded one cycle after beat 2 at the
 last beat of a plane packet        earliest, so it does not reach that
                                    primitive, however long the plane word then
                                    waits for its slot.
+Rate-map write that follows a      Takes effect after that plane write, so
+plane packet on the stream         it never reaches that primitive's tiles,
+                                   even while the plane word waits for its
+                                   slot.
 Draw-state packet between a plane  The tiles keep the override and cap
 packet and its primitive's tiles   recorded with the planes. Tiles of earlier
                                    primitives are never changed by a
@@ -468,15 +475,19 @@ rate halves.
 
 While ``bist_en`` is 1 the three BIST controllers own all twenty memories.
 ``tile_ready`` and ``setup_ready`` are held low and ``quad_valid`` is held low,
-so no transfer takes place. The controllers start in the first cycle after
-reset with ``bist_en`` at 1, run March C- with two data backgrounds on their
-memories, and finish within 12,000 cycles. ``bist_done`` then rises and stays
+so no transfer takes place. ``bist_en`` rises only while ``rst_n`` is low or
+while the block is idle, with ``tile_valid`` and ``setup_valid`` at 0 and
+every quad beat taken. The controllers start at the later of the fourth
+rising edge after ``rst_n`` rises and the first edge that samples ``bist_en``
+at 1. They run March C- with two data backgrounds on their memories, and
+finish within 12,000 cycles of that start. ``bist_done`` then rises and stays
 at 1 while ``bist_en`` stays at 1. ``bist_fail[k]`` is 1 if controller k (0
 west, 1 north, 2 east) has read a wrong word, and is valid once
 ``bist_done`` is 1. Dropping ``bist_en`` clears the controllers as a reset
-does, so ``bist_done`` falls and a later rise of ``bist_en`` runs the whole
-test again. The memories' contents are lost. After ``bist_en`` falls
-a reset must be applied before traffic, and the rate map must be loaded again.
+does, so ``bist_done`` falls at the first edge that samples ``bist_en`` at 0,
+and a later rise of ``bist_en`` runs the whole test again. The memories'
+contents are lost. After ``bist_en`` falls a reset must be applied before
+traffic, and the rate map must be loaded again.
 
 In scan shift ``test_mode`` and ``scan_en`` are 1 and ``scan_in`` and
 ``scan_out`` carry the sixteen chains. The chain map is delivered with the

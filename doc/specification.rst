@@ -279,7 +279,12 @@ axis's gradient into every edge quad. End-only beats carry zero.
 
 The reference model checks its results against a double-precision evaluation
 of the same formulas from the same FP32 coefficients. For i and j the error is
-at most ``2^-16 max(1, |ref|)``. For a derivative the error is at most ``2^-14 (|w0 s a_i/w| + |w0 i0 s a_1/w|)``, with s the spacing.
+at most ``2^-16 max(1, |ref|)``. For a derivative the error is at most
+``2^-14 (|w0 s a_i/w| + (|i0| + 2^-4) |w0 s a_1/w|)``, with s the spacing.
+The bounds hold wherever ``|v_1/w| >= 2^-6 max(|c'_1/w|, |c'_i/w|, |c'_j/w|)``,
+inside the primitive and beyond it (helper pixels and clamped centres).
+Nearer to where 1/w crosses zero, as on steep perspective, the rounding of
+c' to FP32 in the rebase (4.5) dominates the error.
 
 5 Coverage Merge
 ================
