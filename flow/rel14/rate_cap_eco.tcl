@@ -151,7 +151,7 @@ proc output {inst pin name} {
 # ----------------------------------------------------------------------------
 # The override's next state is A1 A2 A3 + B1 B2, with A1 the beat's bit 11,
 # B1 the override itself, A2 A3 the load of a draw-state packet and B2 its
-# hold, A2 being B2 inverted. The cap takes the same terms with bit 12.
+# hold, A2 and B2 complements. The cap takes the same terms with bit 12.
 set override [register {u_packet_decoder.draw_override$}]
 set override_next [driver_inst [pin_net $override D]]
 expect {[string match AO32* [cell_of $override_next]]} "the override's next state is not an AO32"
@@ -161,9 +161,14 @@ set hold   [pin_net $override_next B2]
 set own    [driver_inst [pin_net $override_next B1]]
 expect {[string match INV* [cell_of $own]] && [[pin_net $own A] getName] eq [[pin_net $override QN] getName]} \
     "B1 of the override's next state is not the override"
-set hold_inverse [driver_inst $load_a]
-expect {[string match INV* [cell_of $hold_inverse]] && [[pin_net $hold_inverse A] getName] eq [$hold getName]} \
-    "A2 of the override's next state is not its hold inverted"
+
+# Either may be the inverter's output, as synthesis and repair leave it
+proc inverse_of {net other} {
+    set inverter [driver_inst $net]
+    expr {[string match INV* [cell_of $inverter]] && [[pin_net $inverter A] getName] eq [$other getName]}
+}
+expect {[inverse_of $load_a $hold] || [inverse_of $hold $load_a]} \
+    "A2 and B2 of the override's next state are not complements"
 
 # Beat bit 12 as the plane registers take it, from the copy nearest the
 # decoder's draw state
