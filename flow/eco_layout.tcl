@@ -64,13 +64,12 @@ extract_parasitics {*}$extract_args -for_timing
 report_rate_paths $report_dir/eco_rate_paths_before.txt
 
 # ----------------------------------------------------------------------------
-# Netlist update
+# Functional change
 # ----------------------------------------------------------------------------
-# The hook takes the routed design to the patched netlist, which carries the
-# release's scan chains, so only the changed logic is touched.
+# The change script adds the new cells and wires them into the routed 1.0
+# logic, and touches nothing else.
 global_route -start_incremental
-source $::env(ECO_NETLIST_TCL)
-eco_update_netlist $::env(ECO_TARGET)
+source $::env(ECO_CHANGE_TCL)
 
 set added {}
 set current [dict create]
@@ -96,10 +95,15 @@ foreach entry $fill {
     odb::dbInst_destroy [$block findInst [lindex $entry 0]]
 }
 
-# The update leaves new cells beside their drivers. Each starts again at the
-# middle of its loads, in a few passes, since some loads are new cells too.
+# Each new gate starts at the middle of its loads, in a few passes, since
+# some loads are new cells too. A new flop stays beside the register that the
+# change script put it by, on that register's clock leaf, so that no leaf
+# gains a long branch and moves the arrival at the registers already on it.
 for {set pass 0} {$pass < 4} {incr pass} {
     foreach inst $added {
+        if {[[$inst getMaster] isSequential]} {
+            continue
+        }
         set sum_x 0.0
         set sum_y 0.0
         set loads 0
