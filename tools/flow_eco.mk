@@ -7,10 +7,9 @@
 ECO_DIR         = build/eco
 ECO_SYNTH_DIR   = $(ECO_DIR)/synth
 ECO_NETLIST     = $(ECO_SYNTH_DIR)/cps_interp.v
-ECO_TARGET      = $(ECO_DIR)/target/cps_interp.v
 ECO_RESULTS     = $(ECO_DIR)/results/asap7/cps_interp/base
 ECO_REPORTS     = $(ECO_DIR)/reports/asap7/cps_interp/base
-ECO_NETLIST_TCL = tools/eco_netlist.tcl
+ECO_CHANGE_TCL  = flow/override_eco.tcl
 ECO_LAYOUT_DEF  = $(ECO_RESULTS)/6_final.def
 
 # ----------------------------------------------------------------------------
@@ -32,22 +31,13 @@ $(ECO_NETLIST): $(ECO_SYNTH_DIR)/files.f tools/synth.tcl constraints/cps_interp_
 .PHONY: eco-synth
 eco-synth: $(ECO_NETLIST)
 
-# The patched netlist with scan flops and the 1.0 chains, which the update
-# of the routed database takes as its target. The final DEF stands for all
-# 1.0 results, the chain file and the database among them.
-$(ECO_TARGET): $(ECO_NETLIST) $(RESULTS)/6_final.def flow/eco_target.tcl flow/scan_swap.tcl
-	@mkdir -p $(dir $@)
-	FLOW_HOME=$(FLOW_HOME) SYNTH_NETLIST=$(ECO_NETLIST) CHAINS_FILE=$(RESULTS)/scan_chains.txt TARGET_FILE=$@ \
-	    $(LAYPNR) -threads $(THREADS) -exit flow/eco_target.tcl 2>&1 | tee $(dir $@)/eco_target.log; \
-	    test $${PIPESTATUS[0]} -eq 0
-
 # ----------------------------------------------------------------------------
 # Layout
 # ----------------------------------------------------------------------------
 ORFS_ECO        = $(ORFS_LATE) WORK_HOME=$(ECO_DIR)
 
-$(ECO_RESULTS)/5_route.odb: $(ECO_TARGET) $(RESULTS)/6_final.def \
-                            flow/eco_layout.tcl flow/stage_report.tcl $(ECO_NETLIST_TCL) $(ECO_REPAIR_TCL)
+$(ECO_RESULTS)/5_route.odb: $(RESULTS)/6_final.def flow/eco_layout.tcl flow/stage_report.tcl \
+                            $(ECO_CHANGE_TCL) $(ECO_REPAIR_TCL)
 	rm -rf $(addprefix $(ECO_DIR)/,results logs reports objects)
 	mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/1_0_final.odb
@@ -55,7 +45,7 @@ $(ECO_RESULTS)/5_route.odb: $(ECO_TARGET) $(RESULTS)/6_final.def \
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/5_1_grt.sdc
 	cp $(RESULTS)/scan_chains.txt $(ECO_RESULTS)/1_0_scan_chains.txt
 	$(ORFS_ECO) run RUN_SCRIPT=flow/eco_layout.tcl RUN_LOG_NAME_STEM=5_eco_layout \
-	    ECO_TARGET=$(ECO_TARGET) ECO_NETLIST_TCL=$(ECO_NETLIST_TCL) ECO_REPAIR_TCL=$(ECO_REPAIR_TCL)
+	    ECO_CHANGE_TCL=$(ECO_CHANGE_TCL) ECO_REPAIR_TCL=$(ECO_REPAIR_TCL)
 	test -s $(ECO_RESULTS)/5_3_fillcell.odb
 	$(ORFS_ECO) do-5_route do-5_route.sdc
 
