@@ -270,7 +270,16 @@ wire $collar_mux A1 [output $select_inv Y rate_cap_bist_n]
 wire $collar_mux A2 [padded $bist_data_inverse $::env(BIST_HOLD) "collar bist"]
 wire $collar_mux B1 $bist_select
 wire $collar_mux B2 [padded [pin_net $cap_plane QN] $::env(PLANE_HOLD) "collar plane"]
-wire $coeff4 wd_in\[48\] [output $collar_mux Y rate_cap_collar]
+
+# The collar's driver, which the group stands by, may lie far from the
+# macro's pin, and an OAI22x1 then breaks the slew limit on that wire, so the
+# free buffer nearest the middle of the wire repeats it.
+set data_pin [[$coeff4 findITerm wd_in\[48\]] getBBox]
+lassign [near $collar_mux] mux_x mux_y
+set collar_drive [take buf [expr {($mux_x + [$data_pin xMin]) / 2}] [expr {($mux_y + [$data_pin yMin]) / 2}] \
+    "collar drive of bit 304"]
+wire $collar_drive A [output $collar_mux Y rate_cap_collar_select]
+wire $coeff4 wd_in\[48\] [output $collar_drive Y rate_cap_collar]
 
 # ----------------------------------------------------------------------------
 # Cap in the combiner
