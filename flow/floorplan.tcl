@@ -103,23 +103,30 @@ proc snap_up {y} {
 # the nearest strap stood 4 to 5 um from a macro edge, a clock buffer at
 # that edge dropped 9.1 mV on VDD in the first portrait layout. The portrait
 # arrangement therefore moves each group of columns by whole sites until its
-# channels' edges lie closest to a strap. The straps are those of pdn.tcl:
+# channels' edges lie closest to a strap. The staging columns' west edge
+# counts too, since the strap nearest it is cut and a clock buffer there
+# dropped 8.6 mV on VDD and 9.0 mV on VSS. The straps are those of pdn.tcl:
 # every 5.4 um from 1.0 um (VSS) and 1.192 um (VDD) into the core.
 proc snap_x {x} {
     set site_w [lindex [site_size] 0]
     expr {ceil($x / $site_w - 1e-6) * $site_w}
 }
 
+# A channel with no left edge is the open core west of a column, whose
+# rows are fed from that side alone.
 proc strap_gap {channels} {
     set worst 0.0
     foreach channel $channels {
         lassign $channel left right
-        set left  [expr {$left + 1.0}]
+        set open  [expr {$left eq ""}]
         set right [expr {$right - 1.0}]
+        set left  [expr {$open ? $right - 5.4 : $left + 1.0}]
         foreach offset {1.0 1.192} {
             set first [expr {$offset + 5.4 * ceil(($left - $offset) / 5.4)}]
             set last  [expr {$offset + 5.4 * floor(($right - $offset) / 5.4)}]
-            if {$first > $right} {
+            if {$open} {
+                set gap [expr {$right - $last}]
+            } elseif {$first > $right} {
                 set gap [expr {$right - $left}]
             } else {
                 set gap [expr {max($first - $left, $right - $last)}]
@@ -343,7 +350,7 @@ if {$arrangement eq "portrait"} {
     proc east_channels {core_w edge_gap staging_width channel shift} {
         set east [expr {$core_w - $edge_gap - $staging_width - $shift}]
         set west [snap_x [expr {$east - $channel - $staging_width}]]
-        list [list [expr {$west + $staging_width}] [snap_x $east]]
+        list [list [expr {$west + $staging_width}] [snap_x $east]] [list "" $west]
     }
     lassign [strap_shift [list east_channels $core_w $edge_gap $staging_width $channel]] east_shift east_gap
     set staging_east_x [expr {$staging_east_x - $east_shift}]
