@@ -57,7 +57,12 @@ proc register {prefix} {
     return [lindex $found 0]
 }
 
+# A cell and a net may not share a name, since the netlist written from the
+# database then names both alike and no reader takes it.
 proc add_cell {master name anchor} {
+    if {[[ord::get_db_block] findNet $name] ne "NULL"} {
+        error "override_eco: a net is named $name"
+    }
     set cell_master [[ord::get_db] findMaster $master]
     if {$cell_master eq "NULL"} {
         error "override_eco: no cell $master"
@@ -70,6 +75,9 @@ proc add_cell {master name anchor} {
 }
 
 proc add_net {name} {
+    if {[[ord::get_db_block] findInst $name] ne "NULL"} {
+        error "override_eco: a cell is named $name"
+    }
     odb::dbNet_create [ord::get_db_block] $name
 }
 
@@ -143,7 +151,7 @@ connect $draw_next A2 $beat
 connect $draw_next A3 $active
 connect $draw_next B1 [pin_net $draw_true Y]
 connect $draw_next B2 $hold
-connect $draw_next Y [add_net override_draw_next]
+connect $draw_next Y [add_net override_draw_d]
 connect $draw_override D [pin_net $draw_next Y]
 
 # ----------------------------------------------------------------------------
@@ -184,7 +192,7 @@ foreach bit {0 1 2 3} {
     set gate [add_cell AND2x2_ASAP7_75t_R override_rate$bit $out_rate]
     connect $gate A $rate
     connect $gate B [pin_net $sample_override QN]
-    connect $gate Y [add_net override_rate$bit]
+    connect $gate Y [add_net override_rate_d$bit]
     connect $out_rate D [pin_net $gate Y]
 }
 
