@@ -44,6 +44,10 @@ Release  Commit   Adds                       Release run       Verdict
                   a portrait outline                           ``make release`` ended with status zero.
 =======  =======  =========================  ================  ==========================================
 
+After release 1.5 the port readies were mended in the 1.0 tree and all
+seven layouts were laid out again (section 8). Those layouts are not yet a
+release.
+
 The twenty macros have typical-corner timing views and abstract models only,
 so every figure that rests on them is an estimate. This holds for setup and
 hold on macro paths (timed with the views derated by 10% each way), the
@@ -64,9 +68,11 @@ record among them. The project's own checks that ``make release`` runs
 after the sign-off all passed. RTL freeze is declared on the RTL of run R4
 (*cps_interp Runs*, section 3).
 
-The later commits add documents, the IR trace (run R6) and releases 1.1 to
-1.4, and change no input of the 1.0 layout. The release 1.1 run rebuilt it
-byte for byte and signed it off again, and so did every later release run.
+The commits up to release 1.5 add documents, the IR trace (run R6) and
+releases 1.1 to 1.5, and change no input of the 1.0 layout. The release
+1.1 run rebuilt it byte for byte and signed it off again, and so did every
+later release run. The mend of the port readies after release 1.5 changes
+the 1.0 tree (section 8).
 
 2.2 Targets
 -----------
@@ -149,7 +155,7 @@ R7   379d014           *R7 Release 1.0*                           Hold margin of
 --------------
 
 The open items of release 1.0 hold for every later layout as well and are
-given in section 8.1.
+given in section 9.1.
 
 3 Release 1.1
 =============
@@ -197,7 +203,7 @@ row is commit 02a6ec6 (*R9 Release 1.1*, section 1).
 3.4 Open Items
 --------------
 
-The open items of release 1.1 are given in section 8.2.
+The open items of release 1.1 are given in section 9.2.
 
 4 The 1.2 GHz Grade
 ===================
@@ -232,7 +238,7 @@ them). Both netlists were proved equal to the patched RTL. The project's
 checks passed on all three, except the flow's own macro input estimate on
 the grade, so ``make release`` ended with a non-zero status after the three
 verdicts. That estimate was listed then and was fixed in run R16 (section
-8.1). The grade's hand-off package (``make fast-handoff-check``) passes 93
+9.1). The grade's hand-off package (``make fast-handoff-check``) passes 93
 of its 94 items, with ``gds_macros`` open.
 
 4.4 Targets
@@ -279,8 +285,8 @@ Mutants caught                          85% of 30, 70%    28 of 30, 19    as 1.0
 4.5 Open Items
 --------------
 
-The open items of the grade are given in section 8.3, and those of section
-8.1 hold for it as well.
+The open items of the grade are given in section 9.3, and those of section
+9.1 hold for it as well.
 
 5 The Low-Power Build
 =====================
@@ -319,7 +325,7 @@ the record. All three patched netlists were proved equal to their RTL. The
 project's checks passed on all four except the flow's own macro input
 estimate on the grade and on the low-power build, so ``make release`` ended
 with a non-zero status after the four verdicts. That estimate was listed
-then and was fixed in run R16 (section 8.1). The low-power build's hand-off
+then and was fixed in run R16 (section 9.1). The low-power build's hand-off
 package (``make lowpower-handoff-check``) passes 93 of its 94 items, with
 ``gds_macros`` open.
 
@@ -361,8 +367,8 @@ Mutants caught                          85% of 30, 70% of 20      27 of 30, 19 o
 5.5 Open Items
 --------------
 
-The open items of the low-power build are given in section 8.4, and those of
-section 8.1 hold for it as well.
+The open items of the low-power build are given in section 9.4, and those of
+section 9.1 hold for it as well.
 
 6 The Spare Build and Release 1.4
 =================================
@@ -488,8 +494,8 @@ spares that the cap wires in green and its 40 rerouted nets in red.
 6.5 Open Items
 --------------
 
-The open items of the spare build and release 1.4 are given in section 8.5,
-and those of sections 8.1 and 8.4 hold for them as well.
+The open items of the spare build and release 1.4 are given in section 9.5,
+and those of sections 9.1 and 9.4 hold for them as well.
 
 7 Release 1.5: The Portrait Build
 =================================
@@ -539,7 +545,7 @@ for 1.0 (29 checks), 1.1, the grade, the low-power build, the spare build
 and 1.4 (30 each) and ``cps_interp-portrait`` (29, the record among them).
 Every equivalence check and every project check passed, so ``make
 release`` ended with status zero. The portrait's port register skew,
-17.9 ps, stays listed (section 8.6).
+17.9 ps, stays listed (section 9.6).
 
 7.4 Targets
 -----------
@@ -594,13 +600,82 @@ with the upper supply layers and the pin names hidden.
 7.5 Open Items
 --------------
 
-The open items of the portrait build are given in section 8.6, and those of
-sections 8.1, 8.4 and 8.5 hold for it as well.
+The open items of the portrait build are given in section 9.6, and those of
+sections 9.1, 9.4 and 9.5 hold for it as well.
 
-8 Open Items
+8 After Release 1.5: Port Readies in Reset
+==========================================
+
+8.1 The Change
+--------------
+
+``tile_ready`` and ``setup_ready`` now clear one edge ahead of the units'
+reset, so that no tile and no setup beat is taken at the edge that first
+clears the registers behind them (*cps_interp Interface Specification*,
+section 9). The mend is in the 1.0 tree, so every layout carries it. Two
+flow settings were mended with it: release 1.0's macro input check reads
+release 1.0's sign-off timing alone, and the routed ECO stage's extra hold
+margin reaches all 31 macro clock pins. Run R23 (*R23 Port Readies in
+Reset, All Layouts*) gives the fault, the test that catches it and the
+runs.
+
+All seven layouts were laid out again. Release 1.1's ECO is now a script
+that wires its 11 cells into the routed 1.0 layout, since the update to
+the whole patched netlist removed three 1.0 cells of the new layout. Release
+1.4's metal-only change repeats the wire to one macro pin with a second
+spare, and the portrait's floorplan aligns the staging columns' open edge
+with a strap to keep the drop within the top's share. The layouts are not
+yet a release: each was signed off in a whole run of its
+own in the development checkout, and no release run has been made of them.
+
+8.2 Sign-Off
+------------
+
+Each layout gave SIGNOFF PASS in its own whole sign-off (run R23), which
+wrote its figures to runs/signoff.csv. Every equivalence check passed, and
+so did the project's checks and hand-off checks of all seven, with
+``gds_macros`` open in each package. The figures are listed below, setup
+and port register skew at SS and hold at FF.
+
+===========  ========  ========  ========  =========  ========  =========  =========  =======  =========
+Layout       Verdict   Setup     Hold      Port skew  Power     Drop, VDD  Drop, VSS  Cells    Mutants
+===========  ========  ========  ========  =========  ========  =========  =========  =======  =========
+1.0          PASS, 28  +27.0 ps  +10.2 ps  17.7 ps    178.9 mW  1.18%      1.25%      100,577  27 of 30,
+                                                                                               19 of 20
+1.1 (ECO)    PASS, 29  +27.0 ps  +10.2 ps  17.7 ps    178.9 mW  1.18%      1.25%      100,592  27 of 30,
+                                                                                               19 of 20
+Grade        PASS, 29  +26.7 ps  +11.3 ps  11.5 ps    203.6 mW  1.27%      1.24%      103,711  27 of 30,
+                                                                                               19 of 20
+Low-power    PASS, 29  +26.8 ps  +10.9 ps  11.5 ps    127.1 mW  0.70%      0.74%      101,375  26 of 30,
+                                                                                               19 of 20
+Spare build  PASS, 29  +26.8 ps  +10.9 ps  9.6 ps     127.4 mW  0.70%      0.74%      102,865  26 of 30,
+                                                                                               19 of 20
+1.4          PASS, 29  +26.8 ps  +10.9 ps  9.6 ps     127.4 mW  0.70%      0.74%      102,865  26 of 30,
+                                                                                               19 of 20
+Portrait     PASS, 28  +34.1 ps  +11.2 ps  13.0 ps    128.4 mW  0.90%      0.87%      103,453  26 of 30,
+                                                                                               19 of 20
+===========  ========  ========  ========  =========  ========  =========  =========  =======  =========
+
+The specification's targets not in the table were met on every layout:
+throughput 1,000 and 667 beats per 1,000 cycles, BIST length 5,126 cycles,
+coverage 99.4% of lines and branches, no router violation, DRC with only
+the stock rules' markers, and LVS.
+
+8.3 Open Items
+--------------
+
+The open items of section 9 hold for these layouts, with the figures of
+run R23 where that section names them. The portrait misses one of its
+targets: its port registers spread 13.0 ps about their mean at SS, against
+release 1.4's 9.6 ps that it was to keep. Over two layouts the drop on VDD
+leaves the top less than its share of 6.1 mV: 5.7 mV over the 1.0 layout
+and release 1.1's ECO on it, and 5.0 mV over the grade (sections 9.1 and
+9.3).
+
+9 Open Items
 ============
 
-8.1 Every Layout
+9.1 Every Layout
 ----------------
 
 The items below hold for release 1.0 and for every later layout.
@@ -628,6 +703,15 @@ Supply feed
     (*cps_interp Integration Notes*, section 3). The flow's own final report
     reads about 10%, from the flow's default power (run R6).
 
+Drop of the 1.0 layout
+    The 1.0 layout of run R23, and release 1.1's ECO on it, drop 8.25 mV
+    (1.18%) on VDD, 0.35 mV more than the R5 layout from which the top's
+    share of 6.1 mV was set, so the top may take only 5.7 mV over them. The
+    worst point is a clock leaf buffer by the staging macros at the east
+    edge (``clkbuf_leaf_17_clk``, at (237.0, 139.6) um). The landscape
+    floorplan, which releases 1.0 to 1.4 share, was not changed for it
+    (*cps_interp Integration Notes*, section 3).
+
 Monitor signals
     The monitor in the keep-out has no route for its signals, because M1 to
     M7 are closed around it and M8 and M9 carry only power. The requirements
@@ -635,7 +719,8 @@ Monitor signals
 
 Cell count estimate
     The plan's estimate of 53,000 cells is about half the placed count of
-    99,744, which stays under the ceiling of 106,000.
+    100,577 (the 1.0 layout of run R23), which stays under the ceiling of
+    106,000.
 
 Tile credit loop
     The loop of four credits (*cps_interp Block Specification*, sections
@@ -645,37 +730,39 @@ Tile credit loop
 Mutant survivors
     Four survivors of the judged draws cannot be seen at any port. Each is
     explained in ``signoff/pending``, as are the survivors of release 1.4's
-    second draw that no port shows (section 8.5).
+    second draw that no port shows (section 9.5).
 
 Macro input estimate
     The flow's own macro input estimate now reads the extracted parasitics
     of a routed layout and passes on all of them (run R16, *R16 Macro Input
-    Setup Estimate on Extracted Parasitics*). It still reads 9 to 10 ps
-    under sign-off on routed layouts, and 42 ps over it on a placed one,
+    Setup Estimate on Extracted Parasitics*). It still reads 7 to 10 ps
+    under sign-off on the routed layouts of run R23, and 42 ps over it on a
+    placed one (run R16),
     which has no clock tree. Before R16 it missed the 40 ps on the grade and
     on the low-power build, which made the release runs R11 and R15 end with
     a non-zero status.
 
-8.2 Release 1.1
+9.2 Release 1.1
 ---------------
 
 Scan chain polarity
-    Each of chains 4, 7 and 9 gained a flop in the ECO, which changed its
-    output polarity against 1.0. The ECO's scan map gives it.
+    The ECO on the layout of run R23 put one flop into chain 3 and two into
+    chain 5, so chain 3 changes its output polarity against 1.0 (on the R7
+    layout chains 4, 7 and 9 did). The ECO's scan map gives it.
 
 Hand-off package
-    The hand-off package of the 1.1 layout (``make eco-handoff`` on the R9
-    build) passes 92 of its 93 items, with ``gds_macros`` open as for 1.0.
+    The hand-off package of the 1.1 layout (``make eco-handoff``, run R23)
+    passes 92 of its 93 items, with ``gds_macros`` open as for 1.0.
 
-8.3 The 1.2 GHz Grade
+9.3 The 1.2 GHz Grade
 ---------------------
 
 Static drop
-    The grade's static drop is 1.36% on VSS, which leaves the top 4.4 mV
-    (0.64%) of the 2%, against 5.2 mV for 1.0 (*cps_interp Integration
-    Notes*, section 8).
+    The grade's static drop is 1.27% (8.91 mV) on VDD in run R23, which
+    leaves the top 5.0 mV (0.72%) of the 2%, against the 6.1 mV of section 3
+    of *cps_interp Integration Notes* (section 8 there).
 
-8.4 The Low-Power Build
+9.4 The Low-Power Build
 -----------------------
 
 Mutant margin
@@ -702,20 +789,19 @@ Saving on the kit's models
     The saving rests on the kit's macro models, which charge every clock
     edge, and is an estimate (*cps_interp Integration Notes*, section 9).
 
-8.5 The Spare Build and Release 1.4
+9.5 The Spare Build and Release 1.4
 -----------------------------------
 
-Spare build scan chains and slew
+Spare build scan chains
     Each spare flop inverts the scan data, so twelve chains change output
     polarity against 1.3, and the top must take the spare build's scan map
-    (*cps_interp Integration Notes*, section 10). The worst slew of the
-    block is now a spare flop's scan enable, 304.7 ps at SS against 320 ps
-    (run R17).
+    (*cps_interp Integration Notes*, section 10).
 
-Cap on the worst setup path
-    The cap's two gates at the end of the combiner's cycle 3 make it the
-    block's worst setup path, +20.2 ps at SS against +33.6 ps before (run
-    R18).
+Spare groups by their drivers
+    A group placed beside a register or collar driver follows that driver,
+    which the placer may put far from the pin that the spare must drive. In
+    run R23 the collar select of coefficient bit 304 needed a second spare
+    as a repeater to keep its slew under the limit.
 
 Two-step equivalence
     The project's equivalence proof takes two steps, the patched RTL against
@@ -744,37 +830,28 @@ Release 1.4's mutants
     of 20 in control. The eight others show at no port and are caught by
     unit benches (``signoff/pending``). The judged draw is unchanged.
 
-8.6 The Portrait Build
+9.6 The Portrait Build
 ----------------------
 
 Port register skew
-    The portrait's port registers reach the clock up to 17.9 ps from the
-    mean arrival at SS, against release 1.4's 16.1 ps, which the build was
-    to keep. The latest is the output stage's prefetch bank behind its
-    clock gate on the east edge. Sign-off's bound of 5% of the period
-    passes, and so does every port's setup and hold. One layout was judged
-    on this figure and no tree setting was changed for it
-    (``signoff/pending``, run R21).
+    The portrait's port registers reach the clock up to 13.0 ps from the
+    mean arrival at SS (run R23), against release 1.4's 9.6 ps, which the
+    build was to keep. Sign-off's bound of 5% of the period passes, and so
+    does every port's setup and hold. No tree setting was changed for it
+    (``signoff/pending``, runs R21 and R23).
 
 Global route overflow
-    Global routing of the final layout overflowed 9 edges by one track,
-    against the low-power build's 2, and detailed routing was started
-    anyway. The routed layout has no violation after the ECO stage cleared
-    one marker (run R21).
-
-Drop on VSS
-    The portrait's VSS drop, 8.0 mV on the workload, leaves 0.8 mV of the
-    8.8 mV that the top's 5.2 mV share allows. The worst point is a clock
-    buffer in the channel between ``u_coeff4`` and ``u_coeff3``
-    (*cps_interp Integration Notes*, section 11).
+    Global routing of the final layout overflowed 17 edges by one track,
+    against the low-power build's 7, and detailed routing was started
+    anyway. The routed layout has no violation (run R23).
 
 Pins of its own
     The neighbours of the engine's slot must be laid out to the portrait's
     pin file. Its scan chains change polarity against release 1.4 on
     chains 1 to 4 and 6, so the top takes the portrait's own scan map.
 
-9 Make Targets
-==============
+10 Make Targets
+===============
 
 The make targets of releases 1.1 to 1.5 and of the tests added after
 release 1.4 are listed below. The targets of
@@ -883,8 +960,12 @@ Target                       Action                                          Res
                              ``make test``, as is ``rel14-unit``
 ``extra-bench``              The extra bench's runs on the 1.0 tree and on   ``build/extra_bench``
                              release 1.4's copy
-``extra-bench-bad``          Must see each of three seed-2 survivors, on a   ``build/extra_bench``
-                             copy of release 1.4, fail its run
+``extra-bench-bad``          Must see each of three seed-2 survivors and     ``build/extra_bench``
+                             the readies without the mend, on a copy of
+                             release 1.4, fail its run
+``macro-setup-files-bad``    Must see the macro input check stop on two      ``build/checks/macro``
+                             timing files and fail on a 30 ps input, also
+                             run by ``make checks-bad``
 ``survivor-units``           Unit benches of the seed-2 survivors on both    ``build/rel14/survivor_units``
                              trees
 ``survivor-units-bad``       Must see each of eight seed-2 survivors, on a   ``build/rel14/survivor_bad``

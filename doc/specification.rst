@@ -1102,7 +1102,7 @@ West band         x 8.37 to 39.14 um,         Tile queue in two facing columns a
                                               west BIST controller
 Middle band       Placed by the placer        Both lanes, the derivative unit and the
                                               coverage merge, around the keep-out
-East band         x 137.97 to 168.74 um,      Staging macros in two facing columns at
+East band         x 138.29 to 169.06 um,      Staging macros in two facing columns at
                   y 84.24 to 186.96 um        the east edge, ``u_staging0``, ``2`` and
                                               ``4`` (FN) and ``u_staging1``, ``3`` and
                                               ``5`` (N), with the output stage and the
@@ -1174,31 +1174,35 @@ M5, M6, M7        Macro grid over each        0.216,      1.08, 2.16,
 
 The core M5 straps stand every 5.4 um from 1.0 um (VSS) and 1.192 um (VDD)
 into the core and stop 1 um short of every macro, so the rows in a channel
-between two macros are fed only by the straps that stand in it. Each group
+between two macros are fed only by the straps that stand in it, and the
+rows just west of the staging columns only from their west side. Each group
 of macro columns is therefore moved by whole sites until the edges of its
-channels lie within 0.74 to 1.24 um of a strap of each rail: the north row
-1.188 um east, the tile queue 4.050 um east and the rate map 1.566 um
-further, and the staging columns 2.214 um west. Without the moves a strap
-stood 4.6 um from the west edge of the tile queue's channel, and a clock
-buffer at that edge dropped 9.1 mV on VDD, above the 7.9 mV that the top's
-share leaves the block (run R21).
+channels, and the staging columns' west edge, lie within 0.74 to 1.24 um of
+a strap of each rail: the north row 1.188 um east, the tile queue 4.050 um
+east and the rate map 1.566 um further, and the staging columns 1.890 um
+west. Without the moves a strap stood 4.6 um from the west edge of the tile
+queue's channel, and a clock buffer at that edge dropped 9.1 mV on VDD
+(run R21). With the channels alone aligned, a clock buffer 3.8 um from the
+strap west of ``u_staging0`` dropped 8.64 mV on VDD and 9.02 mV on VSS
+(run R23). Both are above the 7.9 and 8.8 mV that the top's share leaves
+the block.
 
 The clock tree is built with the low-power build's settings and balanced
 through the macro clock gates. Its insertion delay is longer than release
-1.4's, as the table below gives (runs R19 and R21).
+1.4's, as the table below gives (run R23).
 
 =========================================  ==============  ==============
 Figure                                     Release 1.4     Portrait
 =========================================  ==============  ==============
-Clock buffers                              887             921
-Insertion delay, SS, flow's timing         166.5 to        177.5 to
-                                           224.2 ps        245.7 ps
-Skew, SS, flow's timing                    57.7 ps         68.2 ps
-Insertion delay, FF, flow's timing         108.1 to        117.5 to
-                                           151.1 ps        162.4 ps
-Mean arrival at the port registers, SS     208.7 ps        226.5 ps
-Port register skew, SS                     16.1 ps         17.9 ps
-Clock skew, SS, sign-off                   31.4 ps         31.5 ps
+Clock buffers                              863             926
+Insertion delay, SS, flow's timing         168.3 to        189.4 to
+                                           227.1 ps        246.8 ps
+Skew, SS, flow's timing                    58.8 ps         57.4 ps
+Insertion delay, FF, flow's timing         109.5 to        130.1 to
+                                           155.0 ps        163.1 ps
+Mean arrival at the port registers, SS     212.0 ps        232.1 ps
+Port register skew, SS                     9.6 ps          13.0 ps
+Clock skew, SS, sign-off                   32.9 ps         29.8 ps
 =========================================  ==============  ==============
 
 The port budgets of section 10.2 count from the mean clock arrival at the
@@ -1208,12 +1212,10 @@ the spread of the port registers about that mean, and the derate of
 section 2 (0.95 early, 1.05 late) on their part of the tree, which the
 path does not share with the top's side of the port. The derate is
 budgeted on the tree as built, as 5% of the port registers' mean clock
-arrival at SS, 11.3 ps on the portrait against 10.4 ps on release 1.4.
-Release 1.4's port register skew, 16.1 ps at SS, and its hold at the port
-registers at FF, 12.7 ps on the paths from the input ports in every mode,
-are the figures to keep. The portrait reads 13.0 ps of hold from the input
-ports (39.5 ps to the output ports), and 17.9 ps of skew, 1.8 ps over,
-which run R21 lists as not met.
+arrival at SS, 11.6 ps on the portrait against 10.6 ps on release 1.4.
+Release 1.4's port register skew at SS is the figure to keep. The portrait
+reads 13.0 ps against release 1.4's 9.6 ps, 3.4 ps over, which run R23
+lists as not met.
 
 The cells of the final layout are counted by stage below, as sign-off
 counts placed cells, without taps, fill, decap and macros. The columns
@@ -1223,22 +1225,21 @@ buffers and the scan enable tree's buffers that each stage holds.
 ==================  ========  ======  =====  =====  ===========
 Stage               Cells     Spares  Clock  Hold   Scan enable
 ==================  ========  ======  =====  =====  ===========
-Synthesis           90,889    0       0      0      0
-Global placement    98,803    1,292   0      0      912
-Placement repair    98,323    1,292   0      20     132
-Detailed placement  98,323    1,292   0      20     132
-Clock tree          100,732   1,292   921    1,508  132
-Global route        101,198   1,292   921    1,969  132
-Detailed route      101,198   1,292   921    1,969  132
-Routed repair       102,811   1,292   921    3,582  132
-Final               102,811   1,292   921    3,582  132
+Synthesis           90,903    0       0      0      0
+Global placement    99,016    1,292   0      0      912
+Placement repair    99,043    1,292   0      17     912
+Detailed placement  99,043    1,292   0      17     912
+Clock tree          101,224   1,292   926    1,910  69
+Global route        101,810   1,292   926    2,493  69
+Detailed route      101,810   1,292   926    2,493  69
+Routed repair       103,453   1,292   926    4,136  69
+Final               103,453   1,292   926    4,136  69
 ==================  ========  ======  =====  =====  ===========
 
 Global placement adds the port buffers and the timing-driven placement's
-buffers besides the spares and the scan enable tree, and placement repair
-removes 480 cells that are no longer needed. The final layout stays
-3,189 cells under the ceiling of 106,000 (section 10.3), against
-release 1.4's 104,036.
+buffers besides the spares and the scan enable tree's 912 buffers, of
+which 69 are left after the clock tree stage. The final layout
+(run R23) stays 2,547 cells under the ceiling of 106,000 (section 10.3).
 
 The spare groups are those of the spare build (section 10.7), 19 cells
 each, placed with the design after global placement and before the clock

@@ -151,6 +151,17 @@ R22   65bbd41     release 1.5  +33.5     0        +11.1 FF  --        0      16,
                   SIGNOFF
                   PASS for
                   all seven
+R23   87beb98     1.0 with     +27.0     0        +10.2 FF  13 edges  0      16,055       100,577
+                  the port                                  at grt
+                  readies
+                  mended,
+                  GDS, whole
+                  sign-off
+R23   336d7fc     portrait     +34.1     0        +11.2 FF  17 edges  0      16,347       103,453
+                  with the                                  at grt
+                  mend, GDS,
+                  whole
+                  sign-off
 ====  ==========  ===========  ========  =======  ========  ========  =====  ===========  =======
 
 R6 builds no layout. It traces the stock final report's IR drop on the R5
@@ -197,7 +208,13 @@ routed repair took 5 ps more hold at the macro inputs after attempt D's
 whole sign-off read 7.2 ps of hold at FF there (*R21 Portrait Layout*). R22
 is the release run of release 1.5, which rebuilt all seven layouts byte for
 byte and signed them off, the portrait alone after the three pairs (*R22
-Release 1.5*); its row gives the portrait's figures.
+Release 1.5*); its row gives the portrait's figures. R23 mends the port
+readies in reset in the 1.0 tree and lays out all seven layouts again, each
+signed off in a whole run of its own. Release 1.1's ECO became a script of
+its own and release 1.4's metal-only change gained a repeater, and the
+portrait's floorplan aligns the staging columns' open edge with a strap
+(*R23 Port Readies in Reset, All Layouts*). Its rows give 1.0's and the
+portrait's figures.
 
 Figures of R4 and R5 are the sign-off command's, on extracted parasitics.
 The second R5 line is the release run, which rebuilt the same layout from a
@@ -217,11 +234,13 @@ The records are ``r1_first_placement.rst``, ``r2_storage_cut.rst``,
 ``r15_release_1_3.rst``, ``r16_macro_estimate.rst``,
 ``r17_spare_build.rst``, ``r18_rate_cap_eco.rst``,
 ``r19_release_1_4.rst``, ``r20_seed2_survivors.rst``,
-``r21_portrait_layout.rst`` and ``r22_release_1_5.rst`` in this folder.
+``r21_portrait_layout.rst``, ``r22_release_1_5.rst`` and
+``r23_ready_mend.rst`` in this folder.
 
 3 RTL Freeze
 ============
 
-RTL freeze is declared on the RTL of R4, whose files are unchanged at commit
-ae2fbca. Later RTL changes need a reason from a report, a review or a failing
-test.
+RTL freeze is declared on the RTL of R4 (commit ae2fbca). Later RTL changes
+need a reason from a report, a review or a failing test. The 1.0 tree's RTL
+has changed once since, for the port readies in reset, on the failing run
+``reset_ports`` of the extra top-level bench (run R23).
