@@ -49,18 +49,21 @@ The block's supply pins ``VDD`` and ``VSS`` are straps on M9, 24 for each
 rail, 2 um wide at a pitch of 10.8 um, running the height of the core. The
 top level must feed them from its own grid above M9.
 
-The block's static drop of 1.12% on VDD and 1.25% on VSS (7.9 and 8.8 mV at
-177.9 mW, R5 layout) assumes that every strap of each rail is held at the
-supply over its whole length, with no resistance between the top and the
-strap. The top must therefore lay its grid over the whole block and join it
+The block's static drop of 1.18% on VDD and 1.25% on VSS (8.25 and 8.73 mV
+at 178.9 mW, 1.0 layout of run R23) assumes that every strap of each rail is
+held at the supply over its whole length, with no resistance between the
+top and the strap. The top must therefore lay its grid over the whole block and join it
 to every strap along its length. A top that joins the straps only at the
 block's north and south edges leaves the block alone at 6.3% on VDD and
 6.7% on VSS (*R6 IR Drop of the R5 Layout Traced*, section 7), over three
 times the limit.
 
 The drops of the two levels add. Of the 2% limit (14 mV at 0.7 V), the
-top's grid from its bumps to the block's M9 straps may therefore take at
-most 6.1 mV (0.88%) on VDD and 5.2 mV (0.75%) on VSS. The flow's own final
+top's grid from its bumps to the block's M9 straps may take 6.1 mV (0.88%)
+on VDD and 5.2 mV (0.75%) on VSS, the shares set on the R5 layout, which
+the later builds keep (sections 9 to 11). Over the 1.0 layout of run R23
+the top may take only 5.7 mV (0.82%) on VDD, because its drop there is
+0.35 mV more than R5's. The flow's own final
 report reads about 10% on the same layout, because it takes the slow
 corner's power at the flow's default activity, twice the workload's. Its
 figure is not the block's drop (*R6 IR Drop of the R5 Layout Traced*).
@@ -75,11 +78,13 @@ other port within half the period. In scan shift every port has half of the
 4.0 ns period. Inputs are timed against a ``BUFx4_ASAP7_75t_L`` driver and
 outputs against 5 fF.
 
-Inside the block, the release run of release 1.0 met setup with 40.5 ps to
-spare at SS and hold with 11.2 ps at FF in every mode, on top of the 30 ps
-and 8 ps of uncertainty. The closest hold paths are setup-stream inputs into
-the decoder's input buffer (11.2 ps), then registers of the lanes' plane
-adders and the rate-map write data (11.4 ps).
+Inside the block, the 1.0 layout of run R23 meets setup with 27.0 ps to
+spare at SS and hold with 10.2 ps at FF in every mode, on top of the 30 ps
+and 8 ps of uncertainty. The closest hold paths are the derivative unit's
+write data into the staging macro ``u_staging2`` (10.2 ps in func and shift
+mode) and the west controller's write data into ``u_tileq4`` (11.0 ps in
+bist mode). The release run of release 1.0 (R7) met setup with 40.5 ps and
+hold with 11.2 ps.
 
 The block keeps at least 10 ps of hold at FF for the top, derived as follows.
 A top that times the block flat sees the block's clock root with its own
@@ -285,21 +290,21 @@ The 1.2 GHz grade runs release 1.1's function at a period of 833 ps. Its
 outline, pins, pin order, keep-out, supply straps and link budgets are those
 of release 1.0, so a top built for 1.0 takes it without a change to its
 floorplan, and sections 2, 5 and 6 hold for it unchanged. The differences
-for the top are listed below, with the grade's figures from its whole
-sign-off run in run R10 (*R10 The 1.2 GHz Grade, First Layouts*).
+for the top are listed below, with the figures of each layout's whole
+sign-off in run R23 (*R23 Port Readies in Reset, All Layouts*).
 
 =================================  ===================  ===================
 Item                               Release 1.0          1.2 GHz grade
 =================================  ===================  ===================
 Period, func and bist              943 ps               833 ps
-Setup slack inside, SS             +40.5 ps             +28.0 ps
-Hold slack inside, FF              +11.2 ps             +10.4 ps
-Power, workload                    177.9 mW             203.5 mW
-Static drop, VDD                   1.12% (7.9 mV)       1.32% (9.2 mV)
-Static drop, VSS                   1.25% (8.8 mV)       1.36% (9.5 mV)
-Top's share of the 2%, VDD         6.1 mV (0.88%)       4.7 mV (0.68%)
-Top's share of the 2%, VSS         5.2 mV (0.75%)       4.4 mV (0.64%)
-Cells as placed                    99,744               104,119
+Setup slack inside, SS             +27.0 ps             +26.7 ps
+Hold slack inside, FF              +10.2 ps             +11.3 ps
+Power, workload                    178.9 mW             203.6 mW
+Static drop, VDD                   1.18% (8.25 mV)      1.27% (8.91 mV)
+Static drop, VSS                   1.25% (8.73 mV)      1.24% (8.69 mV)
+Top's share of the 2%, VDD         5.7 mV (0.82%)       5.0 mV (0.72%)
+Top's share of the 2%, VSS         5.2 mV (0.75%)       5.2 mV (0.75%)
+Cells as placed                    100,577              103,711
 =================================  ===================  ===================
 
 The port budgets stay at 380 ps on the tile link, 470 ps on the setup
@@ -311,15 +316,15 @@ their mode's period.
 The grade's drop is larger because its current is. The macro access power
 of the specification scales with the clock (2.84 mW per 256x64 macro and
 1.70 mW per other macro), and the logic switches 13% faster. The grid is
-that of 1.0 and was not widened, so the top's share of the 2% shrinks to
-what is left, 4.7 mV on VDD and 4.4 mV on VSS. The feed of section 3 holds:
-every M9 strap must be held at the supply along its whole length.
+that of 1.0 and was not widened, so the top's share of the 2% on VDD
+shrinks to what is left, 5.0 mV, while VSS leaves the top the 5.2 mV of
+1.0. The feed of section 3 holds: every M9 strap must be held at the supply
+along its whole length.
 
-Hold inside the grade is 10.4 ps at FF in func and shift mode, at the
-staging macros' write data from the derivative unit, and 11.2 ps in bist
-mode, at the west controller's write data into ``u_tileq4``. The routed
-repair keeps the margin of 13 ps of 1.0, so the derivation of section 4
-holds with a top hold uncertainty of up to 18 ps.
+Hold inside the grade is 11.3 ps at FF in every mode, between two flops of
+lane 0's sideband delay line. The routed repair keeps the margin of 13 ps
+of 1.0, so the derivation of section 4 holds with a top hold uncertainty of
+up to 18 ps.
 
 The grade's hand-off package is written by ``make fast-handoff`` to
 ``build/handoff_fast`` and checked by ``make fast-handoff-check`` (section
@@ -340,22 +345,22 @@ on every macro clock pin (*cps_interp Block Specification*, section 10.6).
 Its outline, pins, pin order, keep-out, supply straps, link budgets and
 modes are those of release 1.0, so a top built for 1.0 or 1.1 takes it
 without a change to its floorplan, and sections 2 to 6 hold for it
-unchanged. The differences for the top are listed below, with the build's
-figures from its whole sign-off in run R14 (*R14 Low-Power Build,
-Attempt 2*).
+unchanged. The differences for the top are listed below, with the figures
+of each layout's whole sign-off in run R23 (*R23 Port Readies in Reset, All
+Layouts*).
 
 =================================  ===================  ===================
 Item                               Release 1.1          Low-power build
 =================================  ===================  ===================
-Power, workload                    177.9 mW             127.6 mW
-Setup slack inside, SS             +40.5 ps             +33.6 ps
-Hold slack inside, FF              +10.8 ps             +11.8 ps
-Static drop, VDD, workload         1.12% (7.9 mV)       0.83% (5.8 mV)
-Static drop, VSS, workload         1.25% (8.8 mV)       0.88% (6.1 mV)
-Static drop, every gate open       as above             0.83%, 0.88%
-Top's share of the 2%, VDD         6.1 mV (0.88%)       6.1 mV (0.88%)
+Power, workload                    178.9 mW             127.1 mW
+Setup slack inside, SS             +27.0 ps             +26.8 ps
+Hold slack inside, FF              +10.2 ps             +10.9 ps
+Static drop, VDD, workload         1.18% (8.25 mV)      0.70% (4.88 mV)
+Static drop, VSS, workload         1.25% (8.73 mV)      0.74% (5.19 mV)
+Static drop, every gate open       as above             0.70%, 0.74%
+Top's share of the 2%, VDD         5.7 mV (0.82%)       6.1 mV (0.88%)
 Top's share of the 2%, VSS         5.2 mV (0.75%)       5.2 mV (0.75%)
-Cells as placed                    99,759               102,562
+Cells as placed                    100,592              101,375
 =================================  ===================  ===================
 
 The saving comes from the macros' clock pins, which the kit's Liberty
@@ -371,12 +376,13 @@ one-quad tiles admits one every second cycle and opens the gated pins half
 the time, about 22 mW more, and BIST opens every gate. The drop with every
 macro gate open is therefore the one that the top must allow for. With
 every macro's clock running, at 179.0 mW, the project's IR trace of the
-build reads the same worst drop as on the workload, 5.8 mV on VDD and
-6.1 mV on VSS, because the worst points lie in the logic near the north
-edge and not at the macros (run R14). The top's share of the 2% stays at
-release 1.1's, 6.1 mV on VDD and 5.2 mV on VSS, which leaves the block more
-than it uses. The feed of section 3 holds: fed only at the straps' ends,
-the block alone reads 6.2% on VDD and 6.8% on VSS with every gate open.
+build reads the same worst drop as on the workload, 4.9 mV on VDD and
+5.2 mV on VSS, because the worst points lie in the logic and not at the
+macros (``make lowpower-ir``, run R23). The top's share of the 2% stays at
+the 6.1 mV on VDD and 5.2 mV on VSS of section 3, which leaves the block
+more than it uses. The feed of section 3 holds: fed only at the straps'
+ends, the block alone reads 6.1% on VDD and 6.8% on VSS with every gate
+open.
 
 In scan shift and capture (``scan_en`` or ``test_mode`` at 1) every gate is
 open, and in bist mode each gate follows its controller's accesses, so the
@@ -401,36 +407,37 @@ metal and vias alone (*cps_interp Block Specification*, sections 10.7 and
 budgets and modes of release 1.0, so a top built for 1.0 to 1.3 takes either
 without a change to its floorplan, and sections 2 to 6 and 9 hold for them
 unchanged. The differences for the top are listed below, with the figures
-of each layout's whole sign-off (runs R17 and R18).
+of each layout's whole sign-off in run R23.
 
 =================================  ==============  ==============  ==============
 Item                               Low-power 1.3   Spare build     Release 1.4
 =================================  ==============  ==============  ==============
-Power, workload                    127.6 mW        127.9 mW        127.9 mW
-Setup slack inside, SS             +33.6 ps        +33.6 ps        +20.2 ps
-Hold slack inside, FF              +11.8 ps        +11.8 ps        +11.8 ps
-Static drop, VDD, workload         0.83% (5.8 mV)  0.83% (5.8 mV)  0.83% (5.8 mV)
-Static drop, VSS, workload         0.88% (6.1 mV)  0.88% (6.2 mV)  0.88% (6.2 mV)
-Static drop, every gate open       0.83%, 0.88%    0.83%, 0.88%    0.83%, 0.88%
+Power, workload                    127.1 mW        127.4 mW        127.4 mW
+Setup slack inside, SS             +26.8 ps        +26.8 ps        +26.8 ps
+Hold slack inside, FF              +10.9 ps        +10.9 ps        +10.9 ps
+Static drop, VDD, workload         0.70% (4.9 mV)  0.70% (4.9 mV)  0.70% (4.92 mV)
+Static drop, VSS, workload         0.74% (5.2 mV)  0.74% (5.2 mV)  0.74% (5.2 mV)
+Static drop, every gate open       0.70%, 0.74%    0.70%, 0.74%    0.70%, 0.74%
 Top's share of the 2%, VDD         6.1 mV (0.88%)  6.1 mV (0.88%)  6.1 mV (0.88%)
 Top's share of the 2%, VSS         5.2 mV (0.75%)  5.2 mV (0.75%)  5.2 mV (0.75%)
-Cells as placed                    102,562         104,036         104,036
+Cells as placed                    101,375         102,865         102,865
 Scan chains                        1,332 to 1,333  1,341 to 1,342  1,341 to 1,342
 =================================  ==============  ==============  ==============
 
 Release 1.4 changes no cell, fill cell or placement of the spare build. Its
-40 changed nets are routed on M1 to M7 and the vias between them, and M8 and
+41 changed nets are routed on M1 to M7 and the vias between them, and M8 and
 M9 are untouched, so the top's view of the supply straps and of the
 keep-out is that of 1.3. The top must take release 1.4's netlist, SPEF and
 timing views, and needs no other change.
 
-With every macro's clock running, at 180 mW, the project's IR trace reads
-the same worst drop as on the workload for both layouts, 5.8 mV on VDD and
-6.2 mV on VSS (``make spare-ir`` and ``make rel14-ir``). The spares add
-0.3 mW on the workload and leave the drop as it was, so the
-top's share of the 2% stays at release 1.1's 6.1 mV on VDD and 5.2 mV on
-VSS, as for 1.3. The setup slack of release 1.4 is the cap's path into the
-combiner's rate register and lies inside the block; no port budget moves.
+With every macro's clock running, at 179.0 mW, the project's IR trace of
+the spare build reads the same worst drop as on the workload, 4.9 mV on VDD
+and 5.2 mV on VSS (``make spare-ir``, run R23), and so does release 1.4's (``make rel14-ir``). The spares add
+0.3 mW on the workload and leave the drop as it was, so the top's share of
+the 2% stays at the 6.1 mV on VDD and 5.2 mV on VSS of section 3, as for
+1.3. The cap's paths keep at least 127.6 ps of setup at SS, so release
+1.4's worst setup is the spare build's, inside the block; no port budget
+moves.
 
 The groups and their places are listed below, as the lower-left corner of
 each group's cells in the spare build (from the spare stage's summary). The
@@ -440,75 +447,75 @@ register or collar driver named.
 =========  ========  ========  ==============================================
 Group      x, um     y, um     Place
 =========  ========  ========  ==============================================
-g00            16.6      24.0  Grid
-g01            17.8      48.9  Grid
-g02            16.8      73.7  Grid
-g03            17.0      99.1  Grid
-g04            17.5     124.5  Grid
+g00            16.0      24.0  Grid
+g01            16.8      48.9  Grid
+g02            17.1      74.0  Grid
+g03            15.7      98.5  Grid
+g04            17.0     124.5  Grid
 g05            17.3     149.6  Grid
-g06            42.1      24.3  Grid
-g07            40.9      49.1  Grid
-g08            42.1      74.2  Grid
+g06            41.6      24.3  Grid
+g07            42.3      49.4  Grid
+g08            41.3      74.2  Grid
 g09            42.5      99.6  Grid
-g10            41.0     123.4  Grid
+g10            42.2     124.2  Grid
 g11            67.6      24.6  Grid
-g12            67.2      48.6  Grid
-g13            67.4      74.0  Grid
-g14            66.5      99.1  Grid
-g15            66.8     123.9  Grid
+g12            67.2      48.9  Grid
+g13            66.5      73.7  Grid
+g14            66.8      98.8  Grid
+g15            66.7     123.7  Grid
 g16            92.0      24.0  Grid
-g17            92.3      49.4  Grid
-g18            91.3      73.7  Grid
-g19            91.8      99.1  Grid
-g20            92.6     124.5  Grid
+g17            92.4      49.7  Grid
+g18            92.3      74.0  Grid
+g19            91.4      99.4  Grid
+g20            92.5     124.5  Grid
 g21            92.0     148.8  Grid
-g22           116.3      24.6  Grid
-g23           115.9      48.9  Grid
-g24           114.5      74.2  Grid
-g25           116.7      98.8  Grid
-g26           116.1     124.5  Grid
-g27           142.0      23.8  Grid
-g28           142.3      49.4  Grid
-g29           140.8      74.0  Grid
-g30           141.7      98.8  Grid
-g31           142.2     124.5  Grid
-g32           167.3      24.6  Grid
-g33           167.3      49.4  Grid
-g34           166.9      74.5  Grid
-g35           166.8      98.8  Grid
-g36           166.9     123.7  Grid
-g37           192.3      23.8  Grid
-g38           191.9      48.6  Grid
-g39           192.2      74.2  Grid
-g40           192.0      99.4  Grid
-g41           192.5     123.9  Grid
-g42           191.3     149.3  Grid
-g43           217.3      24.0  Grid
-g44           216.8      49.4  Grid
-g45           216.5      74.2  Grid
+g22           117.6      24.6  Grid
+g23           115.3      49.4  Grid
+g24           117.0      74.5  Grid
+g25           116.9      99.1  Grid
+g26           117.5     124.2  Grid
+g27           140.5      24.0  Grid
+g28           142.0      49.4  Grid
+g29           140.9      74.5  Grid
+g30           140.1      99.4  Grid
+g31           141.1     124.2  Grid
+g32           166.9      23.5  Grid
+g33           167.5      49.7  Grid
+g34           167.5      74.2  Grid
+g35           167.4      99.1  Grid
+g36           167.3     124.2  Grid
+g37           191.9      24.3  Grid
+g38           191.2      48.6  Grid
+g39           193.0      74.5  Grid
+g40           192.6      99.4  Grid
+g41           192.7     123.9  Grid
+g42           190.7     148.8  Grid
+g43           216.5      23.8  Grid
+g44           217.2      49.7  Grid
+g45           215.9      74.0  Grid
 g46           217.3      99.6  Grid
 g47           217.6     124.5  Grid
-g48           217.1     148.8  Grid
+g48           216.9     148.8  Grid
 g49           242.5      24.6  Grid
-g50           242.4      49.1  Grid
-g51           241.4      74.2  Grid
-g52           242.3      99.1  Grid
-g53           241.9     124.5  Grid
+g50           242.7      49.4  Grid
+g51           242.4      74.2  Grid
+g52           242.7      99.4  Grid
+g53           242.0     123.9  Grid
 g54           242.5     149.6  Grid
-g55           134.4     162.3  Beside ``u_packet_decoder.draw_override``
-g56           135.4     164.4  Beside ``u_packet_decoder.plane_override``
-g57            45.3     170.1  Beside ``u_packet_decoder.input_entry[0].stored[12]``
-g58           132.0     160.9  Beside ``u_packet_decoder.plane_gate[2].u_gate.u_icg``
-g59           115.5     126.6  Beside ``u_rate_combiner.sample_override``
-g60            63.1     123.7  Beside ``u_rate_combiner.out_rate[0]``
-g61            63.1     126.1  Beside ``u_rate_combiner.out_rate[3]``
-g62            26.1     128.0  Beside ``u_rate_combiner.screen_rate[0]``
-g63           131.5     147.7  Beside ``u_mbist_north.mem_wdata[48]``
-g64            90.9     164.4  Beside ``u_coeff0.u_macro/wd_in[48]``
-g65            90.6     169.8  Beside ``u_coeff1.u_macro/wd_in[48]``
-g66           133.1     162.5  Beside ``u_coeff2.u_macro/wd_in[48]``
-g67           138.5     163.1  Beside ``u_coeff3.u_macro/wd_in[48]``
-g68           132.4     150.7  Beside ``u_coeff4.u_macro/wd_in[48]``
+g55           133.8     169.6  Beside ``u_packet_decoder.draw_override``
+g56           134.6     166.3  Beside ``u_packet_decoder.plane_override``
+g57            44.8     170.9  Beside ``u_packet_decoder.input_entry[0].stored[12]``
+g58           132.3     165.5  Beside ``u_packet_decoder.plane_gate[2].u_gate.u_icg``
+g59           111.2     124.7  Beside ``u_rate_combiner.sample_override``
+g60            65.8     123.4  Beside ``u_rate_combiner.out_rate[0]``
+g61            65.1     123.1  Beside ``u_rate_combiner.out_rate[3]``
+g62            29.9     129.3  Beside ``u_rate_combiner.screen_rate[0]``
+g63            90.1     154.4  Beside ``u_mbist_north.mem_wdata[48]``
+g64            86.9     162.8  Beside ``u_coeff0.u_macro/wd_in[48]``
+g65            90.8     164.4  Beside ``u_coeff1.u_macro/wd_in[48]``
+g66           133.7     163.6  Beside ``u_coeff2.u_macro/wd_in[48]``
+g67           139.3     161.5  Beside ``u_coeff3.u_macro/wd_in[48]``
+g68            91.8     155.5  Beside ``u_coeff4.u_macro/wd_in[48]``
 g69           179.1     163.6  Beside ``u_coeff4.u_macro/wd_in[47]``
 =========  ========  ========  ==============================================
 
@@ -549,8 +556,7 @@ written by ``make portrait-handoff`` to ``build/handoff_portrait``, gives
 every pin's edge, order, layer and position. The rasterizer, the wave
 launcher and the setup stream's route must be laid out to that file, not
 to release 1.4's pins. The differences for the top are listed below, with
-the figures of the build's whole sign-off (run R21) and release 1.4's
-(run R19).
+the figures of each layout's whole sign-off in run R23.
 
 =================================  ====================  ====================
 Item                               Release 1.4           Portrait build
@@ -560,34 +566,33 @@ Pins west, north, east, south      290, 130, 386, 41     290, 130, 386, 41
 Pitch west, north, east, south     0.59, 1.94, 0.45,     0.92, 1.27, 0.69,
                                    2.0 um                2.0 um
 Keep-out centre                    (157.17, 70.09) um    (105.14, 107.46) um
-Setup slack inside, SS             +20.2 ps              +33.5 ps
-Hold slack inside, FF              +11.8 ps              +11.1 ps
-Port register skew, SS             16.1 ps               17.9 ps
-Power, workload                    127.9 mW              127.8 mW
-Static drop, VDD, workload         0.83% (5.8 mV)        0.81% (5.65 mV)
-Static drop, VSS, workload         0.88% (6.2 mV)        1.14% (7.96 mV)
-Static drop, every gate open       0.83%, 0.88%          0.81%, 1.14%
+Setup slack inside, SS             +26.8 ps              +34.1 ps
+Hold slack inside, FF              +10.9 ps              +11.2 ps
+Port register skew, SS             9.6 ps                13.0 ps
+Power, workload                    127.4 mW              128.4 mW
+Static drop, VDD, workload         0.70% (4.92 mV)       0.90% (6.29 mV)
+Static drop, VSS, workload         0.74% (5.2 mV)        0.87% (6.12 mV)
+Static drop, every gate open       0.70%, 0.74%          0.90%, 0.87%
 Top's share of the 2%, VDD         6.1 mV (0.88%)        6.1 mV (0.88%)
 Top's share of the 2%, VSS         5.2 mV (0.75%)        5.2 mV (0.75%)
 M9 straps a rail, length           24, 173.1 um          16, 266.5 um
-Cells as placed                    104,036               102,811
+Cells as placed                    102,865               103,453
 Scan chains                        1,341 to 1,342        1,341 to 1,342
 Spare groups                       70, 55 on the grid    68, 53 on the grid
 =================================  ====================  ====================
 
 The port budgets count from the mean clock arrival at the port registers
-(section 4), which the longer tree of the portrait puts at 226.5 ps at SS
-against 208.7 ps for release 1.4, so the top's budgets do not change with
-it. Inside the block, the port registers spread 17.9 ps about that mean,
-against 16.1 ps for release 1.4.
+(section 4), which the longer tree of the portrait puts at 232.1 ps at SS
+against 212.0 ps for release 1.4, so the top's budgets do not change with
+it. Inside the block, the port registers spread 13.0 ps about that mean,
+against 9.6 ps for release 1.4.
 
 The routed repair keeps the margin of 13 ps of 1.0, and lays 5 ps more on
 the macro inputs. On the build's first layout without the extra, sign-off
 read the decoder's write data into ``u_coeff0`` at 7.2 ps of hold at FF,
-where the flow's repair had left 13 ps (run R21). Hold inside is +11.4 ps
-at FF in func and shift mode and +11.1 ps in bist mode, and 13.0 ps on
-the paths from the input ports, so the derivation of section 4 holds with
-a top hold uncertainty of up to 18 ps.
+where the flow's repair had left 13 ps (run R21). Hold inside is +11.2 ps
+at FF in func and shift mode and +11.4 ps in bist mode (run R23), so the
+derivation of section 4 holds with a top hold uncertainty of up to 18 ps.
 
 The feed of section 3 holds for the portrait's straps. Each rail has 16 M9
 straps, 2 um wide at a pitch of 10.8 um, each 266.5 um long over the
@@ -596,11 +601,10 @@ block's drop assumes that every strap is held at the supply along its
 whole length, so the top must lay its grid over the whole block and join
 it to every strap along its length. Fed only at the straps' north and
 south ends, which now lie 54% further apart, the block alone reads
-82.0 mV (11.7%) on VDD and 84.1 mV (12.0%) on VSS with every macro gate
-open (``make portrait-ir``). With the straps fed along their length, the top's share of
-the 2% stays at 6.1 mV on VDD and 5.2 mV on VSS, as for releases 1.1 to
-1.4. On VSS the block's 7.96 mV leaves 0.84 mV of the 8.8 mV that this
-share allows it.
+82.5 mV (11.8%) on VDD and 83.9 mV (12.0%) on VSS with every macro gate open (``make portrait-ir``). With the
+straps fed along their length, the top's share of the 2% stays at 6.1 mV
+on VDD and 5.2 mV on VSS of section 3. The block's 6.29 mV on VDD and
+6.12 mV on VSS leave 1.6 and 2.7 mV of what that share allows it.
 
 The scan chains are stitched anew by location after global placement,
 with the 136 spare flops of the build's 68 groups dealt among them. Chains

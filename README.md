@@ -145,8 +145,8 @@ by the fault it catches, which must fail, the sign-off
 command's lock, design, bench, coverage and mutant checks, and the flow
 through placement with the floorplan check, the flow guards, equivalence and
 early sign-off, and the portrait's placement with its floorplan check and
-spoiled copies. It takes about 16 minutes on 15 cores (19.5 minutes in a
-fresh clone with an empty HOME at commit daea332, beside sign-off runs).
+spoiled copies. It takes about 16 minutes on 15 cores (16.7 minutes in a
+fresh clone with an empty HOME at commit bd395e1, beside IR traces).
 
 The main targets are listed below, and their results go to `build/`. The
 stages of the 1.0 layout have targets of their own (`synth`, `floorplan`,
