@@ -106,26 +106,36 @@ proc snap_up {y} {
 # channels' edges lie closest to a strap. The staging columns' west edge
 # counts too, since the strap nearest it is cut and a clock buffer there
 # dropped 8.6 mV on VDD and 9.0 mV on VSS. The straps are those of pdn.tcl:
-# every 5.4 um from 1.0 um (VSS) and 1.192 um (VDD) into the core.
+# every CORE_M5_PITCH (5.4 um unless set) from 1.0 um (VSS) and 1.192 um
+# (VDD) into the core.
 proc snap_x {x} {
     set site_w [lindex [site_size] 0]
     expr {ceil($x / $site_w - 1e-6) * $site_w}
 }
 
-# A channel with no left edge is the open core west of a column, whose
-# rows are fed from that side alone.
+# A channel with no left edge is the open core west of a column, and one
+# with no right edge the open core east of it. Their rows are fed from the
+# open side alone. A strap whose centre lies within 0.132 um of a macro's
+# halo (half its width and the M5 spacing) is cut along the whole macro, so
+# it counts only further in. The portrait's columns were placed, and signed
+# off, counting every strap centre inside the rows, and stay so.
 proc strap_gap {channels} {
+    set clearance $::strap_clearance
+    set pitch $::strap_pitch
     set worst 0.0
     foreach channel $channels {
         lassign $channel left right
-        set open  [expr {$left eq ""}]
-        set right [expr {$right - 1.0}]
-        set left  [expr {$open ? $right - 5.4 : $left + 1.0}]
+        set open_west [expr {$left eq ""}]
+        set open_east [expr {$right eq ""}]
+        set left  [expr {$open_west ? $right - 1.0 - $pitch : $left + 1.0}]
+        set right [expr {$open_east ? $left + $pitch : $right - 1.0}]
         foreach offset {1.0 1.192} {
-            set first [expr {$offset + 5.4 * ceil(($left - $offset) / 5.4)}]
-            set last  [expr {$offset + 5.4 * floor(($right - $offset) / 5.4)}]
-            if {$open} {
+            set first [expr {$offset + $pitch * ceil(($left + $clearance - $offset) / $pitch)}]
+            set last  [expr {$offset + $pitch * floor(($right - $clearance - $offset) / $pitch)}]
+            if {$open_west} {
                 set gap [expr {$right - $last}]
+            } elseif {$open_east} {
+                set gap [expr {$first - $left}]
             } elseif {$first > $right} {
                 set gap [expr {$right - $left}]
             } else {
@@ -143,7 +153,7 @@ proc strap_shift {channel_command} {
     set site_w [lindex [site_size] 0]
     set best 0.0
     set best_gap [strap_gap [{*}$channel_command 0.0]]
-    for {set step 1} {$step * $site_w < 5.4} {incr step} {
+    for {set step 1} {$step * $site_w < $::strap_pitch} {incr step} {
         set shift [expr {$step * $site_w}]
         set gap [strap_gap [{*}$channel_command $shift]]
         if {$gap < $best_gap - 1e-6} {
@@ -154,6 +164,86 @@ proc strap_shift {channel_command} {
     list $best $best_gap
 }
 
+# The same over a shift and a widening of the channels, both in whole sites
+# below one strap pitch
+proc strap_shift_widen {channel_command} {
+    set site_w [lindex [site_size] 0]
+    set best [list 0.0 0.0 [strap_gap [{*}$channel_command 0.0 0.0]]]
+    for {set step 0} {$step * $site_w < $::strap_pitch} {incr step} {
+        for {set widen_step 0} {$widen_step * $site_w < $::strap_pitch} {incr widen_step} {
+            set shift [expr {$step * $site_w}]
+            set widen [expr {$widen_step * $site_w}]
+            set gap [strap_gap [{*}$channel_command $shift $widen]]
+            if {$gap < [lindex $best 2] - 1e-6} {
+                set best [list $shift $widen $gap]
+            }
+        }
+    }
+    return $best
+}
+
+# West edges of a row of facing pairs from x eastward, with the smallest
+# worst gap from a channel edge to a strap. Each pair moves by whole sites,
+# the first below one strap pitch from x and the others below 1.9 um from the
+# last back, so that no row lies between two backs. Each channel widens by
+# whole sites below one pitch. A pair's moves fix where its back ends, so
+# for each place of that back within a pitch only the best arrangement so
+# far is kept. A pair without an east width is a last macro alone, facing
+# the open core.
+proc align_pairs {x pairs channel back_gap} {
+    set site_w [lindex [site_size] 0]
+    set pitch_steps [expr {int(ceil($::strap_pitch / $site_w - 1e-6))}]
+    set back_steps [expr {int(floor((1.9 - $back_gap) / $site_w)) + 1}]
+    set arrangements [list [list 0.0 0 {} ""]]
+    foreach pair $pairs {
+        lassign $pair west_width east_width
+        set best [dict create]
+        foreach arrangement $arrangements {
+            lassign $arrangement worst moved positions back
+            set start [expr {$back eq "" ? $x : $back + $back_gap}]
+            set moves [expr {$back eq "" ? $pitch_steps : $back_steps}]
+            for {set move 0} {$move < $moves} {incr move} {
+                set west [snap_x [expr {$start + $move * $site_w}]]
+                set facing [expr {$west + $west_width}]
+                set strip [expr {$back eq "" ? [list [list -1.0 $west]] : {}}]
+                set widen_steps [expr {$east_width eq "" ? 1 : $pitch_steps}]
+                for {set widen 0} {$widen < $widen_steps} {incr widen} {
+                    if {$east_width eq ""} {
+                        set east ""
+                        set end $facing
+                        set placed [concat $positions $west]
+                    } else {
+                        set east [snap_x [expr {$facing + $channel + $widen * $site_w}]]
+                        set end [expr {$east + $east_width}]
+                        set placed [concat $positions $west $east]
+                    }
+                    set gap [expr {max($worst, [strap_gap [concat $strip [list [list $facing $east]]]])}]
+                    set total [expr {$moved + $move + $widen}]
+                    set key [expr {round(fmod($end, $::strap_pitch) / $site_w) % $pitch_steps}]
+                    if {![dict exists $best $key]} {
+                        dict set best $key [list $gap $total $placed $end]
+                        continue
+                    }
+                    lassign [dict get $best $key] kept_gap kept_total
+                    if {$gap < $kept_gap - 1e-6 || ($gap < $kept_gap + 1e-6 && $total < $kept_total)} {
+                        dict set best $key [list $gap $total $placed $end]
+                    }
+                }
+            }
+        }
+        set arrangements [dict values $best]
+    }
+    set chosen [lindex $arrangements 0]
+    foreach arrangement $arrangements {
+        lassign $arrangement gap total
+        lassign $chosen kept_gap kept_total
+        if {$gap < $kept_gap - 1e-6 || ($gap < $kept_gap + 1e-6 && $total < $kept_total)} {
+            set chosen $arrangement
+        }
+    }
+    list [lindex $chosen 2] [lindex $chosen 0]
+}
+
 # Backs stand at least 0.072 um apart, the M4 spacing to wide metal, which
 # the macros' blockages are. Snapped alone they were 10 to 20 nm apart, and
 # each pair left the router a marker on each of M1 to M4.
@@ -162,6 +252,19 @@ set back_gap 0.072
 set arrangement landscape
 if {[info exists ::env(FLOORPLAN_ARRANGEMENT)]} {
     set arrangement $::env(FLOORPLAN_ARRANGEMENT)
+}
+
+# The portrait arrangement is always aligned to the straps. The landscape
+# one only where the build asks for it, so that the layouts built before
+# keep their floorplan.
+set strap_align [expr {$arrangement eq "portrait"}]
+if {[info exists ::env(FLOORPLAN_STRAP_ALIGN)] && $::env(FLOORPLAN_STRAP_ALIGN)} {
+    set strap_align 1
+}
+set ::strap_clearance [expr {$arrangement eq "portrait" ? 0.0 : 0.132}]
+set ::strap_pitch 5.4
+if {[info exists ::env(CORE_M5_PITCH)]} {
+    set ::strap_pitch $::env(CORE_M5_PITCH)
 }
 
 if {$arrangement eq "landscape"} {
@@ -176,12 +279,24 @@ if {$arrangement eq "landscape"} {
     foreach index {0 1 2 3} { lappend row [dict get $macros ratemap $index] }
     foreach index {0 1 2 3 4} { lappend row [dict get $macros coeff $index] }
 
+    set north_gap 0.0
+    if {$strap_align} {
+        set pairs [list]
+        foreach {west east} $row {
+            lappend pairs [list [lindex [macro_size $west] 0] [expr {$east eq "" ? "" : [lindex [macro_size $east] 0]}]]
+        }
+        lassign [align_pairs $edge_gap $pairs $channel $back_gap] north_positions north_gap
+    }
+
     set x $edge_gap
     set position 0
     foreach inst $row {
         lassign [macro_size $inst] width height
         set y [expr {$core_h - $height}]
         set orient [expr {$position % 2 == 0 ? "MY" : "R0"}]
+        if {$strap_align} {
+            set x [lindex $north_positions $position]
+        }
         place_macro_at $inst $x $y $orient
         set x [expr {double([[$inst getBBox] xMax] - [$core xMin]) / $dbu}]
         if {$orient eq "MY"} {
@@ -198,8 +313,19 @@ if {$arrangement eq "landscape"} {
     # West band: tile queue in two facing columns
     # ------------------------------------------------------------------------
     set tile_width [lindex [macro_size [dict get $macros tileq 0]] 0]
-    set west_column_x $edge_gap
-    set east_column_x [expr {$edge_gap + $tile_width + $channel}]
+    proc tile_channels {edge_gap tile_width channel shift widen} {
+        set west [snap_x [expr {$edge_gap + $shift}]]
+        set east [snap_x [expr {$edge_gap + $shift + $tile_width + $channel + $widen}]]
+        list [list -1.0 $west] [list [expr {$west + $tile_width}] $east] [list [expr {$east + $tile_width}] ""]
+    }
+    set west_shift 0.0
+    set west_widen 0.0
+    set west_gap 0.0
+    if {$strap_align} {
+        lassign [strap_shift_widen [list tile_channels $edge_gap $tile_width $channel]] west_shift west_widen west_gap
+    }
+    set west_column_x [expr {$edge_gap + $west_shift}]
+    set east_column_x [expr {$edge_gap + $west_shift + $tile_width + $channel + $west_widen}]
 
     # The columns stand in the middle of the band below the north row, close to
     # the tile pins along the whole west edge.
@@ -346,16 +472,21 @@ if {$arrangement eq "landscape"} {
 # ----------------------------------------------------------------------------
 set staging_width [lindex [macro_size [dict get $macros staging 0]] 0]
 set staging_east_x [expr {$core_w - $edge_gap - $staging_width}]
-if {$arrangement eq "portrait"} {
-    proc east_channels {core_w edge_gap staging_width channel shift} {
-        set east [expr {$core_w - $edge_gap - $staging_width - $shift}]
-        set west [snap_x [expr {$east - $channel - $staging_width}]]
-        list [list [expr {$west + $staging_width}] [snap_x $east]] [list "" $west]
-    }
-    lassign [strap_shift [list east_channels $core_w $edge_gap $staging_width $channel]] east_shift east_gap
-    set staging_east_x [expr {$staging_east_x - $east_shift}]
+set east_shift 0.0
+set east_widen 0.0
+set east_gap 0.0
+proc east_channels {core_w edge_gap staging_width channel shift {widen 0.0}} {
+    set east [expr {$core_w - $edge_gap - $staging_width - $shift}]
+    set west [snap_x [expr {$east - $channel - $widen - $staging_width}]]
+    list [list [expr {$west + $staging_width}] [snap_x $east]] [list "" $west]
 }
-set staging_west_x [expr {$staging_east_x - $channel - $staging_width}]
+if {$arrangement eq "portrait"} {
+    lassign [strap_shift [list east_channels $core_w $edge_gap $staging_width $channel]] east_shift east_gap
+} elseif {$strap_align} {
+    lassign [strap_shift_widen [list east_channels $core_w $edge_gap $staging_width $channel]] east_shift east_widen east_gap
+}
+set staging_east_x [expr {$staging_east_x - $east_shift}]
+set staging_west_x [expr {$staging_east_x - $channel - $east_widen - $staging_width}]
 
 # Both columns stand in the middle of the east edge, beside the quad pins.
 set staging_height [lindex [macro_size [dict get $macros staging 0]] 1]
@@ -439,6 +570,10 @@ if {$arrangement eq "portrait"} {
     puts [format "floorplan: columns moved %.3f um (north row), %.3f and %.3f um (tile queue, rate map) and\
         %.3f um (staging), channel edges within %.2f, %.2f, %.2f and %.2f um of a strap" \
         $north_shift $west_shift $rate_shift $east_shift $north_gap $west_gap $rate_gap $east_gap]
+} elseif {$strap_align} {
+    puts [format "floorplan: north row from %.3f um, tile queue moved %.3f um and widened %.3f um, staging\
+        moved %.3f um and widened %.3f um, channel edges within %.2f, %.2f and %.2f um of a strap" \
+        [lindex $north_positions 0] $west_shift $west_widen $east_shift $east_widen $north_gap $west_gap $east_gap]
 }
 puts "floorplan: north row ends at [format %.2f $north_row_end] um,\
       staging at [format %.2f $staging_west_x] um, keep-out at\

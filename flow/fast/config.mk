@@ -7,6 +7,13 @@
 include flow/config.mk
 
 # ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# The core M5 straps and the macros stay as in the grade's signed-off layout.
+export CORE_M5_PITCH                  = 5.4
+export FLOORPLAN_STRAP_ALIGN          = 0
+
+# ----------------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------------
 export SDC_FILE                       = constraints/fast/cps_interp_func.sdc

@@ -10,3 +10,7 @@ include flow/config.mk
 # Floorplan
 # ----------------------------------------------------------------------------
 export POST_FLOORPLAN_TCL             = flow/lowpower/floorplan.tcl
+
+# The core M5 straps and the macros stay as in the build's signed-off layout.
+export CORE_M5_PITCH                  = 5.4
+export FLOORPLAN_STRAP_ALIGN          = 0
