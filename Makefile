@@ -332,6 +332,39 @@ design-figures-bad: $(BENCH_BIST_LOG)
 	grep -q '^FAIL bist_cycles' $(FIGURES_DIR)/bad_check.log
 	@echo "design-figures-bad: the spoiled DEF and log failed as expected"
 
+# Each rail's static drop in the layout's sign-off, against 14 mV less the
+# top's share over the build in the integration notes.
+SIGNOFF_REPORT ?= build/signoff_full/report.json
+SHARE_BUILD    ?= Release 1.0
+IR_SHARE        = python3 checks/ir_share.py --notes doc/integration.rst
+
+.PHONY: ir-share
+ir-share:
+	$(IR_SHARE) --build "$(SHARE_BUILD)" $(SIGNOFF_REPORT)
+
+# Reports written here: a drop over the block's side on VDD, one without
+# its VSS item and one within both sides, which must pass. A build that the
+# table does not list must fail too.
+IR_REPORT = {"checks": {"ir": {"figures": {"ir_drop_mv": {"value": 8.4}, "ir_drop_pct": {"value": 1.2}}, "items": [%s]}}}
+IR_ITEM   = {"name": "drop/%s", "text": "%s %% (at most 2), at a cell"}
+IR_DIR    = $(CHECK_DIR)/ir_share
+
+.PHONY: ir-share-bad
+ir-share-bad:
+	@mkdir -p $(IR_DIR)
+	printf '$(IR_REPORT)\n' "$$(printf '$(IR_ITEM), $(IR_ITEM)' VDD 1.2000 VSS 1.0000)" > $(IR_DIR)/over.json
+	printf '$(IR_REPORT)\n' "$$(printf '$(IR_ITEM)' VDD 1.0000)" > $(IR_DIR)/no_vss.json
+	printf '$(IR_REPORT)\n' "$$(printf '$(IR_ITEM), $(IR_ITEM)' VDD 1.1200 VSS 1.2500)" > $(IR_DIR)/within.json
+	! $(IR_SHARE) --build "Release 1.0" $(IR_DIR)/over.json > $(IR_DIR)/over.log
+	grep '^FAIL ir_share/VDD' $(IR_DIR)/over.log
+	! $(IR_SHARE) --build "Release 1.0" $(IR_DIR)/no_vss.json > $(IR_DIR)/no_vss.log
+	grep '^FAIL ir_share .*no drop of VSS' $(IR_DIR)/no_vss.log
+	! $(IR_SHARE) --build "Release 0.9" $(IR_DIR)/within.json > $(IR_DIR)/unlisted.log
+	grep "^FAIL ir_share .*no row 'Release 0.9'" $(IR_DIR)/unlisted.log
+	$(IR_SHARE) --build "Release 1.0" $(IR_DIR)/within.json > $(IR_DIR)/within.log
+	grep -c '^PASS ir_share/' $(IR_DIR)/within.log | grep -qx 2
+	@echo "ir-share-bad: the drop over the block's side, the missing rail and the unlisted build failed as expected"
+
 # Worst internal hold at FF against the edge rate of the clock at clk, for
 # the margin that the integration notes give the top. A figure, not a check.
 .PHONY: hold-top-clock
@@ -352,9 +385,16 @@ path-classes:
 	    REPORT_FILE=$(CHECK_DIR)/path_classes.txt $(CHECK_OPENROAD) flow/path_classes.tcl > $(CHECK_DIR)/path_classes.log 2>&1
 	cat $(CHECK_DIR)/path_classes.txt
 
+# Distance from each macro side with rows to the nearest M5 strap of each
+# rail that is not cut at the macro. A figure for judging a floorplan, not
+# a check.
+.PHONY: strap-gaps
+strap-gaps:
+	python3 flow/strap_gaps.py $(CHECK_DEF) $(FLOW_HOME)/platforms/asap7/lef
+
 # Every check runs, whatever the others find, and each one's time is shown.
-CHECKS          = scan-shift reset-known reset-known-netlist macro-setup macro-setup-estimate design-figures
-CHECKS_BAD      = scan-shift-bad reset-known-bad macro-setup-bad macro-setup-files-bad design-figures-bad
+CHECKS          = scan-shift reset-known reset-known-netlist macro-setup macro-setup-estimate design-figures ir-share
+CHECKS_BAD      = scan-shift-bad reset-known-bad macro-setup-bad macro-setup-files-bad design-figures-bad ir-share-bad
 
 define run_all
 	@failed=""; for check in $(1); do \
@@ -378,7 +418,8 @@ eco-checks:
 	test -n "$(ECO_CHECK_RTL)"
 	$(MAKE) checks CHECK_DIR=build/checks_eco CHECK_RTL="$(ECO_CHECK_RTL)" \
 	    CHECK_NETLIST=$(ECO_RESULTS)/6_final.v CHECK_DEF=$(ECO_RESULTS)/6_final.def \
-	    SIGNOFF_TIMING=build/signoff_eco_full/timing/func/SS/sta.tsv
+	    SIGNOFF_TIMING=build/signoff_eco_full/timing/func/SS/sta.tsv \
+	    SIGNOFF_REPORT=build/signoff_eco_full/report.json SHARE_BUILD="Release 1.1"
 
 .PHONY: checks-bad
 checks-bad:

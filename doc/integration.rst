@@ -59,14 +59,30 @@ block's north and south edges leaves the block alone at 6.3% on VDD and
 times the limit.
 
 The drops of the two levels add. Of the 2% limit (14 mV at 0.7 V), the
-top's grid from its bumps to the block's M9 straps may take 6.1 mV (0.88%)
-on VDD and 5.2 mV (0.75%) on VSS, the shares set on the R5 layout, which
-the later builds keep (sections 9 to 11). Over the 1.0 layout of run R23
-the top may take only 5.7 mV (0.82%) on VDD, because its drop there is
-0.35 mV more than R5's. The flow's own final
-report reads about 10% on the same layout, because it takes the slow
-corner's power at the flow's default activity, twice the workload's. Its
-figure is not the block's drop (*R6 IR Drop of the R5 Layout Traced*).
+top's grid from its bumps to the block's M9 straps may take the share
+listed below over each build, and the block's static drop must stay within
+the rest, 7.9 mV on VDD and 8.8 mV on VSS where the top takes 6.1 and
+5.2 mV. The shares were set on the R5 layout. The grade's follow from its
+larger current (section 8).
+
+=========================  ==================  ==================
+Build                      Top's share, VDD    Top's share, VSS
+=========================  ==================  ==================
+Release 1.0                6.1 mV (0.88%)      5.2 mV (0.75%)
+Release 1.1                6.1 mV (0.88%)      5.2 mV (0.75%)
+1.2 GHz grade              5.0 mV (0.72%)      5.2 mV (0.75%)
+Low-power build            6.1 mV (0.88%)      5.2 mV (0.75%)
+Spare build                6.1 mV (0.88%)      5.2 mV (0.75%)
+Release 1.4                6.1 mV (0.88%)      5.2 mV (0.75%)
+Portrait build             6.1 mV (0.88%)      5.2 mV (0.75%)
+=========================  ==================  ==================
+
+``make checks`` and the checks of each build hold the drop of each rail in
+the build's sign-off to 14 mV less the top's share in this table. The
+flow's own final report reads 11.3% on VDD and 10.6% on VSS on the 1.0
+layout (run R24), because it takes the slow corner's power at the flow's
+default activity, twice the workload's. Its figure is not the block's drop (*R6 IR Drop of the R5
+Layout Traced*).
 
 4 Timing
 ========

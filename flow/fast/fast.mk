@@ -43,7 +43,8 @@ fast-checks: eco-src
 	$(MAKE) checks CHECK_DIR=build/checks_fast CHECK_RTL="$(ECO_CHECK_RTL)" \
 	    CHECK_NETLIST=$(FAST_RESULTS)/6_final.v CHECK_DEF=$(FAST_RESULTS)/6_final.def \
 	    SIGNOFF_TIMING=$(FAST_SIGNOFF_TIMING) \
-	    FUNC_SDC=constraints/fast/cps_interp_func.sdc BENCH_PERIOD_NS=0.833
+	    FUNC_SDC=constraints/fast/cps_interp_func.sdc BENCH_PERIOD_NS=0.833 \
+	    SIGNOFF_REPORT=build/signoff_fast_full/report.json SHARE_BUILD="1.2 GHz grade"
 
 # ----------------------------------------------------------------------------
 # Picture of the routed grade

@@ -35,7 +35,8 @@ lowpower-checks: lowpower-src
 	test -n "$(LOWPOWER_RTL)"
 	$(MAKE) checks CHECK_DIR=build/checks_lowpower CHECK_RTL="$(LOWPOWER_RTL)" \
 	    CHECK_NETLIST=$(LOWPOWER_RESULTS)/6_final.v CHECK_DEF=$(LOWPOWER_RESULTS)/6_final.def \
-	    SIGNOFF_TIMING=$(LOWPOWER_SIGNOFF_TIMING) MACRO_GATES=31
+	    SIGNOFF_TIMING=$(LOWPOWER_SIGNOFF_TIMING) MACRO_GATES=31 \
+	    SIGNOFF_REPORT=build/signoff_lowpower_full/report.json SHARE_BUILD="Low-power build"
 
 # A build that should hold 31 gates is judged as if it held 32, and the
 # estimate with a nanosecond of setup uncertainty must fail every gate.

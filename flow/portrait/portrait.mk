@@ -55,7 +55,8 @@ portrait-checks: rel14-src
 	test -n "$(REL14_RTL)"
 	$(MAKE) checks CHECK_DIR=build/checks_portrait CHECK_RTL="$(REL14_RTL)" FLOW_CONFIG=$(PORTRAIT_CONFIG) \
 	    CHECK_NETLIST=$(PORTRAIT_RESULTS)/6_final.v CHECK_DEF=$(PORTRAIT_RESULTS)/6_final.def \
-	    SIGNOFF_TIMING=$(PORTRAIT_SIGNOFF_TIMING) MACRO_GATES=31
+	    SIGNOFF_TIMING=$(PORTRAIT_SIGNOFF_TIMING) MACRO_GATES=31 \
+	    SIGNOFF_REPORT=build/signoff_portrait_full/report.json SHARE_BUILD="Portrait build"
 
 # ----------------------------------------------------------------------------
 # Hand-off package

@@ -18,14 +18,16 @@ spare-checks: lowpower-src
 	test -n "$(LOWPOWER_RTL)"
 	$(MAKE) checks CHECK_DIR=build/checks_spare CHECK_RTL="$(LOWPOWER_RTL)" \
 	    CHECK_NETLIST=$(SPARE_RESULTS)/6_final.v CHECK_DEF=$(SPARE_RESULTS)/6_final.def \
-	    SIGNOFF_TIMING=$(SPARE_SIGNOFF_TIMING) MACRO_GATES=31
+	    SIGNOFF_TIMING=$(SPARE_SIGNOFF_TIMING) MACRO_GATES=31 \
+	    SIGNOFF_REPORT=build/signoff_spare_full/report.json SHARE_BUILD="Spare build"
 
 .PHONY: rel14-checks
 rel14-checks: rel14-src
 	test -n "$(REL14_RTL)"
 	$(MAKE) checks CHECK_DIR=build/checks_rel14 CHECK_RTL="$(REL14_RTL)" \
 	    CHECK_NETLIST=$(REL14_RESULTS)/6_final.v CHECK_DEF=$(REL14_RESULTS)/6_final.def \
-	    SIGNOFF_TIMING=$(REL14_SIGNOFF_TIMING) MACRO_GATES=31
+	    SIGNOFF_TIMING=$(REL14_SIGNOFF_TIMING) MACRO_GATES=31 \
+	    SIGNOFF_REPORT=build/signoff_rel14_full/report.json SHARE_BUILD="Release 1.4"
 
 # ----------------------------------------------------------------------------
 # Hand-off packages
