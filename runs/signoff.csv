@@ -4,18 +4,18 @@ cps_interp,bench_bist_cycles,5126
 cps_interp,bench_cycles,5047
 cps_interp,bench_idle_tile_to_beat_cycles,35
 cps_interp,bench_small_beats_per_kcycle,667
-cps_interp,cell_area_um2,16054.7
+cps_interp,cell_area_um2,16275.9
 cps_interp,core_area_um2,44962.5
 cps_interp,die_area_um2,45902.2
 cps_interp,excepted_endpoints,0
 cps_interp,exceptions,9
-cps_interp,hold_slack_ns,0.010228
+cps_interp,hold_slack_ns,0.010788
 cps_interp,period_ns,0.943
-cps_interp,power_mw,178.877
-cps_interp,setup_slack_ns,0.027042
+cps_interp,power_mw,179.625
+cps_interp,setup_slack_ns,0.033064
 cps_interp,synth_cells,90547
 cps_interp,timed_endpoints,132933
-cps_interp,wire_length_um,569489
+cps_interp,wire_length_um,576928
 cps_interp-fast,bench_beats_per_kcycle,1000
 cps_interp-fast,bench_bist_cycles,5126
 cps_interp-fast,bench_cycles,5047
@@ -72,18 +72,18 @@ cps_interp-rel11,bench_bist_cycles,5126
 cps_interp-rel11,bench_cycles,5047
 cps_interp-rel11,bench_idle_tile_to_beat_cycles,35
 cps_interp-rel11,bench_small_beats_per_kcycle,667
-cps_interp-rel11,cell_area_um2,16056.6
+cps_interp-rel11,cell_area_um2,16277.8
 cps_interp-rel11,core_area_um2,44962.5
 cps_interp-rel11,die_area_um2,45902.2
 cps_interp-rel11,excepted_endpoints,0
 cps_interp-rel11,exceptions,9
-cps_interp-rel11,hold_slack_ns,0.010228
+cps_interp-rel11,hold_slack_ns,0.010794
 cps_interp-rel11,period_ns,0.943
-cps_interp-rel11,power_mw,178.883
-cps_interp-rel11,setup_slack_ns,0.027042
+cps_interp-rel11,power_mw,179.631
+cps_interp-rel11,setup_slack_ns,0.033083
 cps_interp-rel11,synth_cells,90489
 cps_interp-rel11,timed_endpoints,132953
-cps_interp-rel11,wire_length_um,569826
+cps_interp-rel11,wire_length_um,577289
 cps_interp-rel14,bench_beats_per_kcycle,1000
 cps_interp-rel14,bench_bist_cycles,5126
 cps_interp-rel14,bench_cycles,5047
