@@ -115,7 +115,7 @@ G1   high      Link budgets scaled with the period    Budgets kept at 380, 470 a
                does not shrink: 470 + 387 + 30 =
                887 ps against 833 ps
 G2   medium    At about 197 mW the block's drop       Macro power scaled by 943/833 in the    Sign-off ``ir`` check of the grade;
-               grows, and the top's share under the   limits; the integration notes give      Integration Notes, section 8
+               grows, and the top's share under the   limits; the integration notes give      Integration Notes, sections 3 and 8
                1.0 split would total 2.2%             the grade's drop and the top's
                                                       smaller share
 G3   medium    An RTL change that lengthens a reset   The grade is a drop-in with no change   Locked bench on the grade's RTL and on

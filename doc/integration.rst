@@ -49,8 +49,8 @@ The block's supply pins ``VDD`` and ``VSS`` are straps on M9, 24 for each
 rail, 2 um wide at a pitch of 10.8 um, running the height of the core. The
 top level must feed them from its own grid above M9.
 
-The block's static drop of 1.18% on VDD and 1.25% on VSS (8.25 and 8.73 mV
-at 178.9 mW, 1.0 layout of run R23) assumes that every strap of each rail is
+The block's static drop of 0.60% on VDD and 0.74% on VSS (4.20 and 5.15 mV
+at 179.6 mW, 1.0 layout of run R24) assumes that every strap of each rail is
 held at the supply over its whole length, with no resistance between the
 top and the strap. The top must therefore lay its grid over the whole block and join it
 to every strap along its length. A top that joins the straps only at the
@@ -81,8 +81,8 @@ Portrait build             6.1 mV (0.88%)      5.2 mV (0.75%)
 the build's sign-off to 14 mV less the top's share in this table. The
 flow's own final report reads 11.3% on VDD and 10.6% on VSS on the 1.0
 layout (run R24), because it takes the slow corner's power at the flow's
-default activity, twice the workload's. Its figure is not the block's drop (*R6 IR Drop of the R5
-Layout Traced*).
+default activity, twice the workload's. Its figure is not the block's
+drop (*R6 IR Drop of the R5 Layout Traced*).
 
 4 Timing
 ========
@@ -94,12 +94,11 @@ other port within half the period. In scan shift every port has half of the
 4.0 ns period. Inputs are timed against a ``BUFx4_ASAP7_75t_L`` driver and
 outputs against 5 fF.
 
-Inside the block, the 1.0 layout of run R23 meets setup with 27.0 ps to
-spare at SS and hold with 10.2 ps at FF in every mode, on top of the 30 ps
-and 8 ps of uncertainty. The closest hold paths are the derivative unit's
-write data into the staging macro ``u_staging2`` (10.2 ps in func and shift
-mode) and the west controller's write data into ``u_tileq4`` (11.0 ps in
-bist mode). The release run of release 1.0 (R7) met setup with 40.5 ps and
+Inside the block, the 1.0 layout of run R24 meets setup with 33.1 ps to
+spare at SS and hold with 10.8 ps at FF in every mode, on top of the 30 ps
+and 8 ps of uncertainty. The closest hold path is a lane's plane sum into
+its numerator delay line (``u_lane[1]``, 10.8 ps in func, shift and bist
+mode). The release run of release 1.0 (R7) met setup with 40.5 ps and
 hold with 11.2 ps.
 
 The block keeps at least 10 ps of hold at FF for the top, derived as follows.
@@ -307,20 +306,19 @@ outline, pins, pin order, keep-out, supply straps and link budgets are those
 of release 1.0, so a top built for 1.0 takes it without a change to its
 floorplan, and sections 2, 5 and 6 hold for it unchanged. The differences
 for the top are listed below, with the figures of each layout's whole
-sign-off in run R23 (*R23 Port Readies in Reset, All Layouts*).
+sign-off in runs R24 and R23 (*R24 The 1.0 Layout's Drop Within Its Side*,
+*R23 Port Readies in Reset, All Layouts*).
 
 =================================  ===================  ===================
 Item                               Release 1.0          1.2 GHz grade
 =================================  ===================  ===================
 Period, func and bist              943 ps               833 ps
-Setup slack inside, SS             +27.0 ps             +26.7 ps
-Hold slack inside, FF              +10.2 ps             +11.3 ps
-Power, workload                    178.9 mW             203.6 mW
-Static drop, VDD                   1.18% (8.25 mV)      1.27% (8.91 mV)
-Static drop, VSS                   1.25% (8.73 mV)      1.24% (8.69 mV)
-Top's share of the 2%, VDD         5.7 mV (0.82%)       5.0 mV (0.72%)
-Top's share of the 2%, VSS         5.2 mV (0.75%)       5.2 mV (0.75%)
-Cells as placed                    100,577              103,711
+Setup slack inside, SS             +33.1 ps             +26.7 ps
+Hold slack inside, FF              +10.8 ps             +11.3 ps
+Power, workload                    179.6 mW             203.6 mW
+Static drop, VDD                   0.60% (4.20 mV)      1.27% (8.91 mV)
+Static drop, VSS                   0.74% (5.15 mV)      1.24% (8.69 mV)
+Cells as placed                    102,674              103,711
 =================================  ===================  ===================
 
 The port budgets stay at 380 ps on the tile link, 470 ps on the setup
@@ -331,11 +329,11 @@ their mode's period.
 
 The grade's drop is larger because its current is. The macro access power
 of the specification scales with the clock (2.84 mW per 256x64 macro and
-1.70 mW per other macro), and the logic switches 13% faster. The grid is
-that of 1.0 and was not widened, so the top's share of the 2% on VDD
-shrinks to what is left, 5.0 mV, while VSS leaves the top the 5.2 mV of
-1.0. The feed of section 3 holds: every M9 strap must be held at the supply
-along its whole length.
+1.70 mW per other macro), and the logic switches 13% faster. The grid
+keeps the core M5 straps at 5.4 um (*cps_interp Block Specification*,
+section 9.4), so the top's share over the grade in section 3 is smaller on
+VDD than over 1.0. The feed of section 3 holds:
+every M9 strap must be held at the supply along its whole length.
 
 Hold inside the grade is 11.3 ps at FF in every mode, between two flops of
 lane 0's sideband delay line. The routed repair keeps the margin of 13 ps
@@ -362,21 +360,19 @@ Its outline, pins, pin order, keep-out, supply straps, link budgets and
 modes are those of release 1.0, so a top built for 1.0 or 1.1 takes it
 without a change to its floorplan, and sections 2 to 6 hold for it
 unchanged. The differences for the top are listed below, with the figures
-of each layout's whole sign-off in run R23 (*R23 Port Readies in Reset, All
-Layouts*).
+of each layout's whole sign-off in runs R24 and R23 (*R24 The 1.0 Layout's
+Drop Within Its Side*, *R23 Port Readies in Reset, All Layouts*).
 
 =================================  ===================  ===================
 Item                               Release 1.1          Low-power build
 =================================  ===================  ===================
-Power, workload                    178.9 mW             127.1 mW
-Setup slack inside, SS             +27.0 ps             +26.8 ps
-Hold slack inside, FF              +10.2 ps             +10.9 ps
-Static drop, VDD, workload         1.18% (8.25 mV)      0.70% (4.88 mV)
-Static drop, VSS, workload         1.25% (8.73 mV)      0.74% (5.19 mV)
+Power, workload                    179.6 mW             127.1 mW
+Setup slack inside, SS             +33.1 ps             +26.8 ps
+Hold slack inside, FF              +10.8 ps             +10.9 ps
+Static drop, VDD, workload         0.60% (4.20 mV)      0.70% (4.88 mV)
+Static drop, VSS, workload         0.74% (5.15 mV)      0.74% (5.19 mV)
 Static drop, every gate open       as above             0.70%, 0.74%
-Top's share of the 2%, VDD         5.7 mV (0.82%)       6.1 mV (0.88%)
-Top's share of the 2%, VSS         5.2 mV (0.75%)       5.2 mV (0.75%)
-Cells as placed                    100,592              101,375
+Cells as placed                    102,687              101,375
 =================================  ===================  ===================
 
 The saving comes from the macros' clock pins, which the kit's Liberty
@@ -394,9 +390,8 @@ macro gate open is therefore the one that the top must allow for. With
 every macro's clock running, at 179.0 mW, the project's IR trace of the
 build reads the same worst drop as on the workload, 4.9 mV on VDD and
 5.2 mV on VSS, because the worst points lie in the logic and not at the
-macros (``make lowpower-ir``, run R23). The top's share of the 2% stays at
-the 6.1 mV on VDD and 5.2 mV on VSS of section 3, which leaves the block
-more than it uses. The feed of section 3 holds: fed only at the straps'
+macros (``make lowpower-ir``, run R23). The top's share of section 3
+leaves the block more than it uses. The feed of section 3 holds: fed only at the straps'
 ends, the block alone reads 6.1% on VDD and 6.8% on VSS with every gate
 open.
 
@@ -434,8 +429,6 @@ Hold slack inside, FF              +10.9 ps        +10.9 ps        +10.9 ps
 Static drop, VDD, workload         0.70% (4.9 mV)  0.70% (4.9 mV)  0.70% (4.92 mV)
 Static drop, VSS, workload         0.74% (5.2 mV)  0.74% (5.2 mV)  0.74% (5.2 mV)
 Static drop, every gate open       0.70%, 0.74%    0.70%, 0.74%    0.70%, 0.74%
-Top's share of the 2%, VDD         6.1 mV (0.88%)  6.1 mV (0.88%)  6.1 mV (0.88%)
-Top's share of the 2%, VSS         5.2 mV (0.75%)  5.2 mV (0.75%)  5.2 mV (0.75%)
 Cells as placed                    101,375         102,865         102,865
 Scan chains                        1,332 to 1,333  1,341 to 1,342  1,341 to 1,342
 =================================  ==============  ==============  ==============
@@ -450,8 +443,7 @@ With every macro's clock running, at 179.0 mW, the project's IR trace of
 the spare build reads the same worst drop as on the workload, 4.9 mV on VDD
 and 5.2 mV on VSS (``make spare-ir``, run R23), and so does release 1.4's (``make rel14-ir``). The spares add
 0.3 mW on the workload and leave the drop as it was, so the top's share of
-the 2% stays at the 6.1 mV on VDD and 5.2 mV on VSS of section 3, as for
-1.3. The cap's paths keep at least 127.6 ps of setup at SS, so release
+section 3 holds for both, as for 1.3. The cap's paths keep at least 127.6 ps of setup at SS, so release
 1.4's worst setup is the spare build's, inside the block; no port budget
 moves.
 
@@ -589,8 +581,6 @@ Power, workload                    127.4 mW              128.4 mW
 Static drop, VDD, workload         0.70% (4.92 mV)       0.90% (6.29 mV)
 Static drop, VSS, workload         0.74% (5.2 mV)        0.87% (6.12 mV)
 Static drop, every gate open       0.70%, 0.74%          0.90%, 0.87%
-Top's share of the 2%, VDD         6.1 mV (0.88%)        6.1 mV (0.88%)
-Top's share of the 2%, VSS         5.2 mV (0.75%)        5.2 mV (0.75%)
 M9 straps a rail, length           24, 173.1 um          16, 266.5 um
 Cells as placed                    102,865               103,453
 Scan chains                        1,341 to 1,342        1,341 to 1,342
@@ -618,9 +608,9 @@ whole length, so the top must lay its grid over the whole block and join
 it to every strap along its length. Fed only at the straps' north and
 south ends, which now lie 54% further apart, the block alone reads
 82.5 mV (11.8%) on VDD and 83.9 mV (12.0%) on VSS with every macro gate open (``make portrait-ir``). With the
-straps fed along their length, the top's share of the 2% stays at 6.1 mV
-on VDD and 5.2 mV on VSS of section 3. The block's 6.29 mV on VDD and
-6.12 mV on VSS leave 1.6 and 2.7 mV of what that share allows it.
+straps fed along their length, the top's share of section 3 holds, and
+the block's 6.29 mV on VDD and 6.12 mV on VSS leave 1.6 and 2.7 mV of its
+side unused.
 
 The scan chains are stitched anew by location after global placement,
 with the 136 spare flops of the build's 68 groups dealt among them. Chains

@@ -603,11 +603,11 @@ with the upper supply layers and the pin names hidden.
 The open items of the portrait build are given in section 9.6, and those of
 sections 9.1, 9.4 and 9.5 hold for it as well.
 
-8 After Release 1.5: Port Readies in Reset
-==========================================
+8 After Release 1.5
+===================
 
-8.1 The Change
---------------
+8.1 Port Readies in Reset
+-------------------------
 
 ``tile_ready`` and ``setup_ready`` now clear one edge ahead of the units'
 reset, so that no tile and no setup beat is taken at the edge that first
@@ -624,25 +624,49 @@ that wires its 11 cells into the routed 1.0 layout, since the update to
 the whole patched netlist removed three 1.0 cells of the new layout. Release
 1.4's metal-only change repeats the wire to one macro pin with a second
 spare, and the portrait's floorplan aligns the staging columns' open edge
-with a strap to keep the drop within the top's share. The layouts are not
-yet a release: each was signed off in a whole run of its
-own in the development checkout, and no release run has been made of them.
+with a strap.
 
-8.2 Sign-Off
+8.2 The 1.0 Layout's Drop
+-------------------------
+
+The 1.0 layout of run R23 dropped 8.25 mV on VDD, over the 7.9 mV that
+the top's share leaves the block (*cps_interp Integration Notes*, section
+3). Its 0.018 um rails carried the current of clock buffers at the edges
+of macro channels 3.6 to 4.9 um from the nearest M5 strap. The 1.0 layout
+now has core M5 straps every 2.7 um, and its macro groups are placed by
+whole sites so that every channel edge lies within 1.67 um of a strap of
+each rail that is not cut at a macro (*cps_interp Block Specification*,
+section 9.4). Its drop is 4.20 mV on VDD and 5.15 mV on VSS. Release 1.1's
+ECO was made again on the new layout by the same script. The other five
+layouts keep their floorplans, which were seen to come out unchanged from
+the floorplan stage, and their R23 sign-off. Run R24 (*R24 The 1.0
+Layout's Drop Within Its Side*) gives the attempts.
+
+A project check now holds each rail's drop in every layout's sign-off to
+14 mV less the top's share over the build (``make ir-share``, in ``make
+checks`` and each build's checks). It fails on the R23 sign-off of the 1.0
+layout and of release 1.1, and passes on every layout listed below.
+
+The layouts are not yet a release: each was signed off in a whole run of
+its own in the development checkout, and no release run has been made of
+them.
+
+8.3 Sign-Off
 ------------
 
-Each layout gave SIGNOFF PASS in its own whole sign-off (run R23), which
-wrote its figures to runs/signoff.csv. Every equivalence check passed, and
-so did the project's checks and hand-off checks of all seven, with
-``gds_macros`` open in each package. The figures are listed below, setup
-and port register skew at SS and hold at FF.
+Each layout gave SIGNOFF PASS in its own whole sign-off, which wrote its
+figures to runs/signoff.csv: 1.0 and release 1.1 in run R24, the others in
+run R23. Every equivalence check passed, and so did the project's checks
+and hand-off checks of all seven, with ``gds_macros`` open in each
+package. The figures are listed below, setup and port register skew at SS
+and hold at FF.
 
 ===========  ========  ========  ========  =========  ========  =========  =========  =======  =========
 Layout       Verdict   Setup     Hold      Port skew  Power     Drop, VDD  Drop, VSS  Cells    Mutants
 ===========  ========  ========  ========  =========  ========  =========  =========  =======  =========
-1.0          PASS, 28  +27.0 ps  +10.2 ps  17.7 ps    178.9 mW  1.18%      1.25%      100,577  27 of 30,
+1.0          PASS, 28  +33.1 ps  +10.8 ps  9.3 ps     179.6 mW  0.60%      0.74%      102,674  27 of 30,
                                                                                                19 of 20
-1.1 (ECO)    PASS, 29  +27.0 ps  +10.2 ps  17.7 ps    178.9 mW  1.18%      1.25%      100,592  27 of 30,
+1.1 (ECO)    PASS, 29  +33.1 ps  +10.8 ps  9.2 ps     179.6 mW  0.60%      0.74%      102,687  27 of 30,
                                                                                                19 of 20
 Grade        PASS, 29  +26.7 ps  +11.3 ps  11.5 ps    203.6 mW  1.27%      1.24%      103,711  27 of 30,
                                                                                                19 of 20
@@ -659,18 +683,16 @@ Portrait     PASS, 28  +34.1 ps  +11.2 ps  13.0 ps    128.4 mW  0.90%      0.87%
 The specification's targets not in the table were met on every layout:
 throughput 1,000 and 667 beats per 1,000 cycles, BIST length 5,126 cycles,
 coverage 99.4% of lines and branches, no router violation, DRC with only
-the stock rules' markers, and LVS.
+the stock rules' markers, and LVS. Every layout's drop is within the
+block's side of the top's share.
 
-8.3 Open Items
+8.4 Open Items
 --------------
 
 The open items of section 9 hold for these layouts, with the figures of
-run R23 where that section names them. The portrait misses one of its
-targets: its port registers spread 13.0 ps about their mean at SS, against
-release 1.4's 9.6 ps that it was to keep. Over two layouts the drop on VDD
-leaves the top less than its share of 6.1 mV: 5.7 mV over the 1.0 layout
-and release 1.1's ECO on it, and 5.0 mV over the grade (sections 9.1 and
-9.3).
+runs R23 and R24 where that section names them. The portrait misses one of
+its targets: its port registers spread 13.0 ps about their mean at SS,
+against release 1.4's 9.6 ps that it was to keep.
 
 9 Open Items
 ============
@@ -703,15 +725,6 @@ Supply feed
     (*cps_interp Integration Notes*, section 3). The flow's own final report
     reads about 10%, from the flow's default power (run R6).
 
-Drop of the 1.0 layout
-    The 1.0 layout of run R23, and release 1.1's ECO on it, drop 8.25 mV
-    (1.18%) on VDD, 0.35 mV more than the R5 layout from which the top's
-    share of 6.1 mV was set, so the top may take only 5.7 mV over them. The
-    worst point is a clock leaf buffer by the staging macros at the east
-    edge (``clkbuf_leaf_17_clk``, at (237.0, 139.6) um). The landscape
-    floorplan, which releases 1.0 to 1.4 share, was not changed for it
-    (*cps_interp Integration Notes*, section 3).
-
 Monitor signals
     The monitor in the keep-out has no route for its signals, because M1 to
     M7 are closed around it and M8 and M9 carry only power. The requirements
@@ -719,7 +732,7 @@ Monitor signals
 
 Cell count estimate
     The plan's estimate of 53,000 cells is about half the placed count of
-    100,577 (the 1.0 layout of run R23), which stays under the ceiling of
+    102,674 (the 1.0 layout of run R24), which stays under the ceiling of
     106,000.
 
 Tile credit loop
@@ -736,7 +749,7 @@ Macro input estimate
     The flow's own macro input estimate now reads the extracted parasitics
     of a routed layout and passes on all of them (run R16, *R16 Macro Input
     Setup Estimate on Extracted Parasitics*). It still reads 7 to 10 ps
-    under sign-off on the routed layouts of run R23, and 42 ps over it on a
+    under sign-off on the routed layouts of runs R23 and R24, and 42 ps over it on a
     placed one (run R16),
     which has no clock tree. Before R16 it missed the 40 ps on the grade and
     on the low-power build, which made the release runs R11 and R15 end with
@@ -746,21 +759,21 @@ Macro input estimate
 ---------------
 
 Scan chain polarity
-    The ECO on the layout of run R23 put one flop into chain 3 and two into
-    chain 5, so chain 3 changes its output polarity against 1.0 (on the R7
-    layout chains 4, 7 and 9 did). The ECO's scan map gives it.
+    The ECO on the layout of run R24 put one flop into each of chains 3, 6
+    and 10, so those three change their output polarity against 1.0 (on
+    the R7 layout chains 4, 7 and 9 did). The ECO's scan map gives it.
 
 Hand-off package
-    The hand-off package of the 1.1 layout (``make eco-handoff``, run R23)
+    The hand-off package of the 1.1 layout (``make eco-handoff``, run R24)
     passes 92 of its 93 items, with ``gds_macros`` open as for 1.0.
 
 9.3 The 1.2 GHz Grade
 ---------------------
 
 Static drop
-    The grade's static drop is 1.27% (8.91 mV) on VDD in run R23, which
-    leaves the top 5.0 mV (0.72%) of the 2%, against the 6.1 mV of section 3
-    of *cps_interp Integration Notes* (section 8 there).
+    The grade's static drop is 1.27% (8.91 mV) on VDD in run R23, so the
+    top's share over the grade is smaller on VDD than over the other builds
+    (*cps_interp Integration Notes*, sections 3 and 8).
 
 9.4 The Low-Power Build
 -----------------------
@@ -845,6 +858,15 @@ Global route overflow
     against the low-power build's 7, and detailed routing was started
     anyway. The routed layout has no violation (run R23).
 
+Strap alignment
+    The portrait's floorplan placed its columns by the straps' centres. A
+    core M5 strap whose centre lies within 0.132 um of a macro's halo is
+    cut along the macro, so in the routed layout of run R23 several channel
+    edges, the staging columns' west edge among them, lie up to 5.42 um
+    from a strap that is not cut (run R24). Its drop of 6.29 mV on VDD and
+    6.12 mV on VSS stays within the block's side of the top's share, and
+    the floorplan was not changed.
+
 Pins of its own
     The neighbours of the engine's slot must be laid out to the portrait's
     pin file. Its scan chains change polarity against release 1.4 on
@@ -853,8 +875,8 @@ Pins of its own
 10 Make Targets
 ===============
 
-The make targets of releases 1.1 to 1.5 and of the tests added after
-release 1.4 are listed below. The targets of
+The make targets of releases 1.1 to 1.5 and of the tests and checks added
+after release 1.4 are listed below. The targets of
 release 1.0 and those that serve every layout (``make``, ``make test``,
 ``make signoff``, ``make release``, ``make checks`` and ``make handoff``)
 are described in the README. Every target writes below ``build/`` except
@@ -950,6 +972,8 @@ Target                       Action                                          Res
 ``portrait-cell-budget``     The portrait's cells by kind in each stage      ``build/portrait/reports``
 ``path-classes``             Worst setup slack by class of path in           ``CHECK_DIR``
                              ``CHECK_DEF``
+``strap-gaps``               Distance from each macro side to the nearest    Console
+                             uncut M5 strap in ``CHECK_DEF``
 ``portrait-checks``          The project's checks on the portrait            ``build/checks_portrait``
 ``portrait-handoff``         The portrait's hand-off package                 ``build/handoff_portrait``
 ``portrait-handoff-check``   Checks the package, with its own pins           ``build/checks_portrait_handoff``
@@ -966,6 +990,13 @@ Target                       Action                                          Res
 ``macro-setup-files-bad``    Must see the macro input check stop on two      ``build/checks/macro``
                              timing files and fail on a 30 ps input, also
                              run by ``make checks-bad``
+``ir-share``                 Each rail's drop in a layout's sign-off         Console
+                             against 14 mV less the top's share over the
+                             build, also run by ``make checks`` and each
+                             build's checks
+``ir-share-bad``             Must fail a drop over the block's side, a       ``build/checks/ir_share``
+                             report without VSS and a build that the share
+                             table lacks, also run by ``make checks-bad``
 ``survivor-units``           Unit benches of the seed-2 survivors on both    ``build/rel14/survivor_units``
                              trees
 ``survivor-units-bad``       Must see each of eight seed-2 survivors, on a   ``build/rel14/survivor_bad``

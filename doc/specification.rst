@@ -706,6 +706,38 @@ block's supply pins on M9. M8 and M9 may cross the keep-out. Macro supply
 pins on M4 are joined by M5 straps across each macro. The grid is sized for
 about 180 mW (section 10.4) and a drop within 2% (14 mV) on each rail.
 
+The core M5 straps of the 1.0 layout stand every 2.7 um from 1.0 um (VSS)
+and 1.192 um (VDD) into the core. A strap whose centre lies within
+0.132 um of a macro's 1 um halo is cut along the whole macro, so the rows
+of a channel between two macros are fed only by the straps well inside
+it. The macros are therefore placed by whole sites so that the edges of
+every channel, and the open edge of each column, lie close to a strap of
+each rail, as set below in die coordinates. In the north row each pair's
+back stays under 2 um from the last pair's, so that no row lies between
+two backs.
+
+=====================  ============================================  ==========
+Group                  Placement                                     Worst gap
+=====================  ============================================  ==========
+North row              From x 4.752 um; channels of 14.644, 14.806,  1.67 um
+                       14.654 and 14.654 um; backs 1.036, 0.604,
+                       0.506 and 0.506 um apart
+Tile queue             Columns at x 4.752 and 29.052 um, channel     1.67 um
+                       15.94 um
+Staging columns        Columns at x 226.152 and 249.318 um, channel  1.67 um
+                       14.806 um
+=====================  ============================================  ==========
+
+The worst gap is the largest distance from a channel's edge, or from the
+open edge of a column, to the nearest strap of either rail that is not
+cut. A column of 8.36 um has rows on both sides, 10.36 um apart, which
+the two rails' straps at 2.7 um cannot both meet closer than 1.67 um. The
+1.2 GHz grade and the low-power build, and the spare build and release
+1.4 made from it, keep the M5 pitch of 5.4 um and the unaligned places
+with which they were signed off, where the gaps reach 4.86 um. The
+portrait build has M5 straps at 5.4 um and aligns its floorplan by the
+straps' centres alone (section 10.9).
+
 10 Budgets
 ==========
 
@@ -770,9 +802,10 @@ estimated 40 to 60 mW of logic, about 180 mW in all.
 ----------------------
 
 The 1.2 GHz grade carries the function of release 1.1 at a period of
-833 ps. It is laid out anew from synthesis on the outline, pins, floorplan
-and power grid of 1.0, so the top can take either grade without a change to
-its floorplan. The corners, uncertainty, derates and the other targets of
+833 ps. It is laid out anew from synthesis on the outline, pins, regions
+and supply pins of 1.0, with core M5 straps at 5.4 um and the macros at
+their unaligned places (section 9.4), so the top can take either grade
+without a change to its floorplan. The corners, uncertainty, derates and the other targets of
 section 2 are those of 1.0. The grade's cycle budget is set below.
 
 =========================================  ==========
@@ -824,8 +857,9 @@ than for 1.0 (*cps_interp Integration Notes*, section 3).
 The low-power build carries the function of release 1.1 at 943 ps with at
 most 150 mW on the sustained workload at the typical corner, the
 specification's macro access power included. It is laid out anew from
-synthesis on the outline, pins, floorplan and power grid of 1.0, so the top
-can place it in place of 1.1 without a change. Every other target of
+synthesis on the outline, pins, regions and supply pins of 1.0, with core
+M5 straps at 5.4 um and the macros at their unaligned places (section
+9.4), so the top can place it in place of 1.1 without a change. Every other target of
 section 2 is that of 1.0.
 
 Release 1.1 draws 177.9 mW on the workload (run R12). Its parts are set
@@ -1153,8 +1187,8 @@ South  Clock, reset, scan   41     2.0 um    M5     West to east from 47.63 um:
 No earlier layout has these pins, so the floorplan check holds each edge
 to this order in its pin order item.
 
-The supply grid is that of 1.0 (section 9.4), with the layers, widths and
-pitches set below. The macro grid is laid over each macro wherever the
+The supply grid is that of the low-power build (section 9.4), with the
+layers, widths and pitches set below. The macro grid is laid over each macro wherever the
 macro stands and joins its supply pins on M4.
 
 ================  ==========================  ==========  ==========
@@ -1173,19 +1207,19 @@ M5, M6, M7        Macro grid over each        0.216,      1.08, 2.16,
 ================  ==========================  ==========  ==========
 
 The core M5 straps stand every 5.4 um from 1.0 um (VSS) and 1.192 um (VDD)
-into the core and stop 1 um short of every macro, so the rows in a channel
+into the core and stop short of every macro, so the rows in a channel
 between two macros are fed only by the straps that stand in it, and the
 rows just west of the staging columns only from their west side. Each group
-of macro columns is therefore moved by whole sites until the edges of its
-channels, and the staging columns' west edge, lie within 0.74 to 1.24 um of
-a strap of each rail: the north row 1.188 um east, the tile queue 4.050 um
+of macro columns is moved by whole sites until the edges of its channels,
+and the staging columns' west edge, lie within 0.74 to 1.24 um of a strap
+centre of each rail: the north row 1.188 um east, the tile queue 4.050 um
 east and the rate map 1.566 um further, and the staging columns 1.890 um
-west. Without the moves a strap stood 4.6 um from the west edge of the tile
-queue's channel, and a clock buffer at that edge dropped 9.1 mV on VDD
-(run R21). With the channels alone aligned, a clock buffer 3.8 um from the
-strap west of ``u_staging0`` dropped 8.64 mV on VDD and 9.02 mV on VSS
-(run R23). Both are above the 7.9 and 8.8 mV that the top's share leaves
-the block.
+west. That count takes no account of the straps that are cut because
+their centre lies within 0.132 um of a macro's halo (section 9.4), so in
+the routed layout several edges lie up to 5.42 um from a strap that is
+not cut, among them the staging columns' west edge. The drop stays within
+the block's side of the top's share (*cps_interp Integration Notes*,
+section 11).
 
 The clock tree is built with the low-power build's settings and balanced
 through the macro clock gates. Its insertion delay is longer than release

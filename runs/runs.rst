@@ -162,6 +162,13 @@ R23   336d7fc     portrait     +34.1     0        +11.2 FF  17 edges  0      16,
                   mend, GDS,
                   whole
                   sign-off
+R24   5fe0547     1.0 with M5  +33.1     0        +10.8 FF  6 edges   0      16,276       102,674
+                  straps at                                 at grt
+                  2.7 um and
+                  macros near
+                  them, GDS,
+                  whole
+                  sign-off
 ====  ==========  ===========  ========  =======  ========  ========  =====  ===========  =======
 
 R6 builds no layout. It traces the stock final report's IR drop on the R5
@@ -214,7 +221,11 @@ signed off in a whole run of its own. Release 1.1's ECO became a script of
 its own and release 1.4's metal-only change gained a repeater, and the
 portrait's floorplan aligns the staging columns' open edge with a strap
 (*R23 Port Readies in Reset, All Layouts*). Its rows give 1.0's and the
-portrait's figures.
+portrait's figures. R24 lays out the 1.0 layout again, and release 1.1's
+ECO on it, with core M5 straps at 2.7 um and the macro groups placed near
+uncut straps, after R23's 1.0 layout dropped 8.25 mV on VDD, over the
+block's side of the top's share (*R24 The 1.0 Layout's Drop Within Its
+Side*). Its row gives 1.0's figures.
 
 Figures of R4 and R5 are the sign-off command's, on extracted parasitics.
 The second R5 line is the release run, which rebuilt the same layout from a
@@ -234,8 +245,8 @@ The records are ``r1_first_placement.rst``, ``r2_storage_cut.rst``,
 ``r15_release_1_3.rst``, ``r16_macro_estimate.rst``,
 ``r17_spare_build.rst``, ``r18_rate_cap_eco.rst``,
 ``r19_release_1_4.rst``, ``r20_seed2_survivors.rst``,
-``r21_portrait_layout.rst``, ``r22_release_1_5.rst`` and
-``r23_ready_mend.rst`` in this folder.
+``r21_portrait_layout.rst``, ``r22_release_1_5.rst``,
+``r23_ready_mend.rst`` and ``r24_strap_grid.rst`` in this folder.
 
 3 RTL Freeze
 ============

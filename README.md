@@ -16,7 +16,7 @@ whose engine slot is tall. The GPU places eight copies.
 
 ![Routed layout of cps_interp](doc/images/cps_interp_routed.png)
 
-The picture shows the routed 1.0 layout of run R23 with the upper supply
+The picture shows the routed 1.0 layout of run R24 with the upper supply
 layers hidden. The rate-map and coefficient macros lie along the
 north edge, the tile queue in the west band and the staging macros in the east
 band, and the monitor keep-out sits at 60% of the width and 40% of the height.
@@ -46,10 +46,15 @@ Specification*, section 9). The mend is in the 1.0 tree, so all seven
 layouts were laid out again (run R23, release notes section 8). Release
 1.1's ECO is now a script of its own, release 1.4's metal-only change
 repeats one long wire with a spare buffer, and the portrait's floorplan
-aligns the staging columns' open edge with a strap. Each layout gave
-SIGNOFF PASS in a whole sign-off of its own, with every equivalence,
-project and hand-off check passing. No release run has been made of these
-layouts, so they are not a release. The scripts
+aligns the staging columns' open edge with a strap. The 1.0 layout then
+dropped 8.25 mV on VDD, over the block's side of the top's share, so run
+R24 laid it out again with core M5 straps at half the pitch (2.7 um) and
+its macros placed by whole sites close to the straps (*cps_interp Block
+Specification*, section 9.4). Release 1.1's ECO was made again on it. The
+other five layouts keep their floorplans and their R23 sign-off. Each
+layout gave SIGNOFF PASS in a whole sign-off of its own, with every
+equivalence, project and hand-off check passing. No release run has been
+made of these layouts, so they are not a release. The scripts
 that made release 1.1's ECO from the whole patched netlist
 (`flow/eco_target.tcl`, `tools/eco_netlist.tcl`) stay in the tree outside
 the build, and run at commit 1964e74.
@@ -59,38 +64,39 @@ the build, and run at commit 1964e74.
 The specification's targets are set below against the 1.0 layout, the
 block as specified, release 1.4's layout, the production build on the
 common outline, and the portrait layout, each as laid out again with the
-mended readies. Every figure is from run R23 (commit daea332, whose layout
-inputs the later commits keep), from the layout's whole sign-off or the
-project's checks on it.
+mended readies. The 1.0 figures are from run R24 (commit 5fe0547), and
+the others from run R23 (commit daea332, whose layout inputs the later
+commits keep for those layouts), each from the layout's whole sign-off or
+the project's checks on it.
 
 | Target | Specification | 1.0 | 1.4 | Portrait |
 |---|---|---|---|---|
-| Core clock, func and bist, SS | 943 ps | +27.0 ps | +26.8 ps | +34.1 ps |
-| Scan shift clock, SS | 4.0 ns | +1,590.6 ps | +1,579.7 ps | +1,587.8 ps |
-| Hold, every mode, FF | 10 ps kept for the top | +10.2 ps | +10.9 ps | +11.2 ps |
+| Core clock, func and bist, SS | 943 ps | +33.1 ps | +26.8 ps | +34.1 ps |
+| Scan shift clock, SS | 4.0 ns | +1,576.4 ps | +1,579.7 ps | +1,587.8 ps |
+| Hold, every mode, FF | 10 ps kept for the top | +10.8 ps | +10.9 ps | +11.2 ps |
 | Link budgets, tile, setup, quad | 380, 470, 425 ps | met | met | met |
-| Port register skew, SS | 5% of the period; the portrait to keep 1.4's | 17.7 ps | 9.6 ps | 13.0 ps, over 1.4's |
-| Macro input setup slack, collars in | 40 ps | 124.0 ps | 107.6 ps | 80.7 ps |
+| Port register skew, SS | 5% of the period; the portrait to keep 1.4's | 9.3 ps | 9.6 ps | 13.0 ps, over 1.4's |
+| Macro input setup slack, collars in | 40 ps | 94.2 ps | 107.6 ps | 80.7 ps |
 | Macro clock gate enables | 40 ps | no gates | 83.2 ps | 83.8 ps |
-| Power, workload at TT | at most 150 mW from release 1.3 | 178.9 mW | 127.4 mW | 128.4 mW |
+| Power, workload at TT | at most 150 mW from release 1.3 | 179.6 mW | 127.4 mW | 128.4 mW |
 | Throughput | 950 beats per 1,000 cycles | 1,000 | 1,000 | 1,000 |
 | One-quad primitives | 667 beats per 1,000 cycles | 667 | 667 | 667 |
 | Tile to first quad in lane 0, from idle | 9 cycles | within 9 | within 9 | within 9 |
 | BIST length | 12,000 cycles | 5,126 | 5,126 | 5,126 |
-| Cells as placed | at most 106,000 | 100,577 | 102,865 | 103,453 |
-| Utilization, routed | 53% | 53.5% | 54.2% | 52.8% |
+| Cells as placed | at most 106,000 | 102,674 | 102,865 | 103,453 |
+| Utilization, routed | 53% | 54.0% | 54.2% | 52.8% |
 | Outline | 45,903 um2 at about 1.5:1; the portrait at most 47,076 um2, 1:1.53 | 45,902 um2, 1.501:1 core | as 1.0, frozen check passed | 47,076 um2, 1:1.533 |
-| SLVT share | at most 28% | 6.9% | 5.8% | 6.1% |
+| SLVT share | at most 28% | 7.1% | 5.8% | 6.1% |
 | Scan | 16 chains within 2% | 1,332 to 1,333 flops | 1,341 to 1,342 flops | 1,341 to 1,342 flops |
 | Control outputs after reset | known in four-state simulation | known | known | known |
-| Static IR drop, VDD and VSS | 2%; the top keeps 6.1 and 5.2 mV | 1.18%, 1.25% (8.25, 8.73 mV), the top keeps 5.7 mV on VDD | 0.70%, 0.74% (4.92, 5.2 mV) | 0.90%, 0.87% (6.29, 6.12 mV) |
+| Static IR drop, VDD and VSS | 2%, of which the top takes 6.1 and 5.2 mV | 0.60%, 0.74% (4.20, 5.15 mV) | 0.70%, 0.74% (4.92, 5.2 mV) | 0.90%, 0.87% (6.29, 6.12 mV) |
 | Router violations, DRC, LVS | none beyond a stock block's | 0, pass, pass | 0, pass, pass | 0, pass, pass |
 | Mutants caught | 85% of 30, 70% of 20 | 27 of 30, 19 of 20 | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 |
 | Coverage of lines and branches | 90% | 99.4%, 99.4% | 99.4%, 99.4% | 99.4%, 99.4% |
 | Record of figures | runs/signoff.csv | written | written | written |
 
 Each layout's sign-off wrote its figures to runs/signoff.csv, so the record
-was written in R23 and not compared. The figures of the releases are those
+was written in R23 and R24 and not compared. The figures of the releases are those
 of their release runs, given in the release notes. Figures that rest on the
 macros' abstract models are estimates.
 
@@ -98,17 +104,16 @@ macros' abstract models are estimates.
 
 Each item is detailed in the release notes section named or in `signoff/pending`.
 
-- The layouts with the mended readies were signed off one at a time in the development checkout (run R23). No release run has been made of them (8).
+- The layouts with the mended readies were signed off one at a time in the development checkout (runs R23 and R24). No release run has been made of them (8).
 - The four macro cells have no layout in the hand-off GDS (`gds_macros`), so the top merges its own (9.1).
 - Another timer may read the `bist_done` window narrower than the views (9.1, and *cps_interp Integration Notes*, sections 7 and 8).
 - The IR figure assumes the top feeds every M9 strap along its length (9.1, and *cps_interp Integration Notes*, section 3).
-- The 1.0 layout and release 1.1's ECO on it drop 8.25 mV on VDD and leave the top 5.7 mV of the 2%, under the 6.1 mV of the earlier layouts (9.1, and *cps_interp Integration Notes*, section 3).
 - The monitor in the keep-out has no route for signals, a gap for the top to settle (9.1).
 - The plan's estimate of 53,000 cells is about half the placed count (9.1).
 - The tile credit loop has no margin at 4x4 (9.1).
 - Four mutant survivors of the judged draws cannot be seen at any port (`signoff/pending`, 9.1).
 - The flow's macro input estimate still reads 7 to 10 ps under sign-off when routed and 42 ps over it when placed (9.1).
-- Release 1.1's ECO changes the output polarity of chain 3, and its package passes 92 of 93 items (9.2).
+- Release 1.1's ECO changes the output polarity of chains 3, 6 and 10, and its package passes 92 of 93 items (9.2).
 - The 1.2 GHz grade leaves the top 5.0 mV of the 2% on VDD (9.3, and *cps_interp Integration Notes*, section 8).
 - The low-power build's mutant check has no margin in its general draw (9.4, `signoff/pending`).
 - The tree builder puts a buffer after each macro clock gate (9.4).
@@ -121,6 +126,7 @@ Each item is detailed in the release notes section named or in `signoff/pending`
 - Release 1.4's second mutant draw (seed 2) catches 13 of 20 in control at a release, where the locked bench alone counts, and 15 of 20 with the extra bench. Each of its eleven survivors has a test that fails on it (run R20, 9.5, `signoff/pending`).
 - The portrait's port registers reach the clock up to 13.0 ps from the mean, over release 1.4's 9.6 ps that it was to keep; sign-off's bound passes (9.6, `signoff/pending`).
 - The portrait's global route overflowed 17 edges by one track, against the low-power build's 7, before detailed routing; the routed layout has no violation (9.6).
+- The portrait's floorplan counted strap centres, so several of its channel edges lie up to 5.42 um from a strap that is not cut; its drop stays within its side (9.6).
 - The portrait has pins of its own: the neighbours must be laid out to its pin file (*cps_interp Integration Notes*, section 11).
 
 ## Building and testing
@@ -160,7 +166,7 @@ other layouts (`eco-*`, `fast-*`, `lowpower-*`, `spare-*`, `rel14-*`,
 | `make test` | The test command above |
 | `make signoff` | The whole sign-off of the seven layouts: the first six two at a time side by side with half of `SIGNOFF_JOBS` each (1.0 with 1.1, the grade with the low-power build, the spare build with 1.4), then the portrait alone with all of them, each followed by its equivalence and project checks |
 | `make release` | `make signoff` under the sign-off's release bars |
-| `make checks` | The project's own checks on 1.0 (scan shift, reset in four-state simulation, macro input setup, design figures) |
+| `make checks` | The project's own checks on 1.0 (scan shift, reset in four-state simulation, macro input setup, design figures, each rail's drop against the block's side of the top's share) |
 | `make handoff` | The hand-off views of 1.0 in `build/handoff` (GDS, LEF, Liberty per mode and corner, netlist, SPEF, SDC per mode, pin order, scan chain map and memory BIST map) |
 
 ## Contents
