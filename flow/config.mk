@@ -44,9 +44,9 @@ export MACRO_ROWS_HALO_Y              = 1
 
 # Core M5 straps at half the grid's pitch, and each group of macro columns
 # moved by whole sites until its channels' edges lie closest to a strap.
-# At 5.4 um and unaligned, a clock buffer 3.6 um from the nearest strap at
-# the staging channel's west edge dropped 8.25 mV on VDD, over the block's
-# side of the top's share.
+# The rows' 0.018 um rails drop about 1.5 mV per um between a strap and the
+# clock buffers at a channel's edge, which the block's side of the top's
+# share does not allow at the 5.4 um pitch.
 export CORE_M5_PITCH                  = 2.7
 export FLOORPLAN_STRAP_ALIGN          = 1
 
