@@ -52,11 +52,11 @@ top level must feed them from its own grid above M9.
 The block's static drop of 0.60% on VDD and 0.74% on VSS (4.20 and 5.15 mV
 at 179.6 mW, 1.0 layout of run R24) assumes that every strap of each rail is
 held at the supply over its whole length, with no resistance between the
-top and the strap. The top must therefore lay its grid over the whole block and join it
-to every strap along its length. A top that joins the straps only at the
-block's north and south edges leaves the block alone at 6.3% on VDD and
-6.7% on VSS (*R6 IR Drop of the R5 Layout Traced*, section 7), over three
-times the limit.
+top and the strap. The top must therefore lay its grid over the whole
+block and join it to every strap along its length. A top that joins the
+straps only at the block's north and south edges leaves the block alone at
+5.98% on VDD and 6.65% on VSS, about three times the limit (``make
+ir-trace`` on the 1.0 layout of run R24).
 
 The drops of the two levels add. Of the 2% limit (14 mV at 0.7 V), the
 top's grid from its bumps to the block's M9 straps may take the share
@@ -79,7 +79,7 @@ Portrait build             6.1 mV (0.88%)      5.2 mV (0.75%)
 
 ``make checks`` and the checks of each build hold the drop of each rail in
 the build's sign-off to 14 mV less the top's share in this table. The
-flow's own final report reads 11.3% on VDD and 10.6% on VSS on the 1.0
+flow's own final report reads 7.95% on VDD and 8.13% on VSS on the 1.0
 layout (run R24), because it takes the slow corner's power at the flow's
 default activity, twice the workload's. Its figure is not the block's
 drop (*R6 IR Drop of the R5 Layout Traced*).
@@ -109,7 +109,7 @@ the timer removes its derate as clock reconvergence pessimism, and the edge
 rate does not reach the result: driving ``clk`` from a BUFx2 cell rather
 than the BUFx4 of the constraints, with input edges of 0 to 80 ps, moved the
 edge at the first tree buffer from 24 to 35 ps and the worst internal hold
-at FF by less than 0.01 ps (``make hold-top-clock``, R5 layout). What a flat
+at FF by 0.02 ps (``make hold-top-clock``, 1.0 layout of run R24). What a flat
 top can still change is what is not common: a hold uncertainty above the
 block's 8 ps, and parasitics or derates read otherwise in the flat netlist,
 which the block cannot measure alone. The 10 ps cover a top hold uncertainty
@@ -285,11 +285,11 @@ of those layouts are at 943 ps.
 Two limits of the views:
 
 * Another timer may read ``bist_done`` differently. In func mode at SS on
-  the layout of release 1.0, OpenROAD's timer reads its window 10.3 ps
-  narrower at the late end and 15.3 ps at the early end than the flow's
-  timer (459.2 against 469.5 ps, 373.5 against 358.2 ps, ``make
-  bist-done-window`` in run R10, equal to the R5 figures), on the OR3 gate
-  that joins the three controllers' done bits. Section 8 gives the 1.2 GHz
+  the 1.0 layout of run R24, OpenROAD's timer reads its window 5.6 ps
+  narrower at the late end and 14.5 ps at the early end than the flow's
+  timer (443.5 against 449.2 ps, 341.3 against 326.8 ps, ``make
+  bist-done-window``), on the OR3 gate that joins the three controllers'
+  done bits. Section 8 gives the 1.2 GHz
   grade's figures. The views carry the wider
   window. ``make bist-done-window`` gives both timers' figures for the
   routed layout in ``RESULTS``, and ``make fast-bist-done-window`` for the

@@ -712,18 +712,26 @@ Hand-off GDS
 
 ``bist_done`` window
     Another timer may read its window in func mode narrower than the flow's
-    timer and the views do, by 10.3 ps late and 15.3 ps early at SS on the
-    release 1.0 layout, and by 4.9 ps late and 20.9 ps early on the 1.2 GHz
-    grade (run R10, ``make bist-done-window`` and ``make
+    timer and the views do, by 5.6 ps late and 14.5 ps early at SS on the
+    1.0 layout of run R24 (``make bist-done-window``), and by 4.9 ps late
+    and 20.9 ps early on the 1.2 GHz grade (run R10, ``make
     fast-bist-done-window``, *cps_interp Integration Notes*, sections 7 and
     8).
 
 Supply feed
     The block's IR figure assumes that the top feeds every M9 strap of each
     rail along its whole length. A top that joins the straps only at the
-    block's edges leaves the block at 6.3% and 6.7%, over the limit
-    (*cps_interp Integration Notes*, section 3). The flow's own final report
-    reads about 10%, from the flow's default power (run R6).
+    block's edges leaves the block at 5.98% and 6.65%, over the limit
+    (*cps_interp Integration Notes*, section 3, 1.0 layout of run R24). The
+    flow's own final report reads about 8%, from the flow's default power
+    (run R6).
+
+Macro supply pins in the flow's analysis
+    The flow's own drop analysis warns on every layout that part of the
+    metal of some macro supply pins is joined to no wire or via (up to
+    5.6% of ``u_tileq2``'s VDD pin and 10.5% of its VSS pin), and takes it
+    as joined inside the macro. Sign-off's grid check finds no pin or shape
+    cut off, and this was not traced further.
 
 Monitor signals
     The monitor in the keep-out has no route for its signals, because M1 to

@@ -152,11 +152,20 @@ an uncut strap, among them the staging columns' west edge that R23 aligned
 by strap centres. Its drop of 6.29 and 6.12 mV stays within its side, and
 its floorplan was not changed.
 
-6 Not Run
-=========
+6 Further Figures and What Was Not Run
+======================================
 
 No release run was made. The IR traces of attempts B and C ran only the
-workload session, on estimated power per instance, and no trace was run
-on the final layouts. The ``bist_done`` windows, hold against the top's
-clock, path classes, the flow's power estimates and the seed-2 mutant draw
-were not run on the new layouts.
+workload session, on estimated power per instance. On the final 1.0
+layout, ``make ir-trace`` read 4.2 mV on VDD and 4.9 mV on VSS with the
+straps fed along their length (sign-off: 4.20 and 5.15 mV), 41.8 and
+46.5 mV (5.98% and 6.65%) fed at their ends only, and 7.50% for the
+stock report's power, where the flow's own final report read 7.95% and
+8.13%, so the trace's stock session no longer matches that report on this
+layout. Also on it, ``make bist-done-window`` read the flow's timer at 449.2 ps late
+and 326.8 ps early for ``bist_done`` and OpenROAD's 5.6 ps narrower late
+and 14.5 ps early, and ``make hold-top-clock`` moved the worst internal
+hold at FF by 0.02 ps between a BUFx4 and a BUFx2 driver on ``clk``. Path
+classes, the flow's power estimates and the seed-2 mutant draw were not
+run on the new layouts, and neither layout's figures were compared with a
+record (the sign-off runs wrote it).

@@ -108,6 +108,7 @@ Each item is detailed in the release notes section named or in `signoff/pending`
 - The four macro cells have no layout in the hand-off GDS (`gds_macros`), so the top merges its own (9.1).
 - Another timer may read the `bist_done` window narrower than the views (9.1, and *cps_interp Integration Notes*, sections 7 and 8).
 - The IR figure assumes the top feeds every M9 strap along its length (9.1, and *cps_interp Integration Notes*, section 3).
+- The flow's own drop analysis warns that part of some macro supply pins' metal is joined to no wire or via; sign-off's grid check finds nothing cut off (9.1).
 - The monitor in the keep-out has no route for signals, a gap for the top to settle (9.1).
 - The plan's estimate of 53,000 cells is about half the placed count (9.1).
 - The tile credit loop has no margin at 4x4 (9.1).
@@ -151,8 +152,9 @@ by the fault it catches, which must fail, the sign-off
 command's lock, design, bench, coverage and mutant checks, and the flow
 through placement with the floorplan check, the flow guards, equivalence and
 early sign-off, and the portrait's placement with its floorplan check and
-spoiled copies. It takes about 16 minutes on 15 cores (16.7 minutes in a
-fresh clone with an empty HOME at commit bd395e1, beside IR traces).
+spoiled copies. It takes about 17 minutes on 15 cores (18.4 minutes in a
+fresh clone with an empty HOME at commit 7c319e7, beside a layout and an
+IR trace).
 
 The main targets are listed below, and their results go to `build/`. The
 stages of the 1.0 layout have targets of their own (`synth`, `floorplan`,
