@@ -145,7 +145,11 @@ After the change, the floorplan stage of the grade, the low-power build
 and the portrait, each run in a folder of its own from its own synthesis,
 wrote a database byte for byte equal to that of its R23 layout, so their
 layouts, and the spare build and release 1.4 made from the low-power
-layout, stand as signed off in R23 and were not laid out again.
+layout, stand as signed off in R23 and were not laid out again. The new
+1.0 DEF has the die area and a PINS section byte for byte those of the
+low-power layout, and the ``frozen`` check alone (``signoff run --only
+frozen``) of the grade and of the low-power build against it passed its
+four items for each.
 
 Measured the same way, the portrait's channel edges lie up to 5.42 um from
 an uncut strap, among them the staging columns' west edge that R23 aligned
