@@ -102,7 +102,10 @@ SIGNOFF_ARGS  ?=
 # 1.2 GHz grade with the low-power build, and the spare build with release
 # 1.4, the metal-only change on it. The portrait build follows alone at all
 # the jobs. Each run's own equivalence checks and project checks follow it.
-# Every step runs, whatever an earlier one found.
+# Every step runs, whatever an earlier one found. Release 1.1's layout is
+# wired on the 1.0 layout and does not take the synthesis of its patched
+# RTL, so that netlist, sign-off's synthesized netlist of release 1.1, is
+# named here.
 ECO_SIGNOFF      = signoff/cps_interp_eco.toml
 FAST_SIGNOFF     = signoff/cps_interp_fast.toml
 LOWPOWER_SIGNOFF = signoff/cps_interp_lowpower.toml
@@ -120,7 +123,7 @@ define signoff_pair
 endef
 
 .PHONY: signoff
-signoff: $(RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds fast-gds lowpower-gds spare-layout rel14-layout portrait-layout
+signoff: $(RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds $(ECO_NETLIST) fast-gds lowpower-gds spare-layout rel14-layout portrait-layout
 	status=0; \
 	    $(MAKE) eco-src || status=1; \
 	    $(call signoff_pair,signoff/cps_interp.toml,$(ECO_SIGNOFF),build/signoff_full,build/signoff_eco_full) || status=1; \
