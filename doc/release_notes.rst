@@ -647,36 +647,44 @@ A project check now holds each rail's drop in every layout's sign-off to
 checks`` and each build's checks). It fails on the R23 sign-off of the 1.0
 layout and of release 1.1, and passes on every layout listed below.
 
-The layouts are not yet a release: each was signed off in a whole run of
-its own in the development checkout, and no release run has been made of
-them.
+The layouts are not yet a release: no release run has been made of them.
+``make signoff`` on a clean clone signed them off without the release
+bars (section 8.3).
 
 8.3 Sign-Off
 ------------
 
-Each layout gave SIGNOFF PASS in its own whole sign-off, which wrote its
-figures to runs/signoff.csv: 1.0 and release 1.1 in run R24, the others in
-run R23. Every equivalence check passed, and so did the project's checks
-and hand-off checks of all seven, with ``gds_macros`` open in each
-package. The figures are listed below, setup and port register skew at SS
-and hold at FF.
+Each layout gave SIGNOFF PASS in a whole sign-off of its own, which wrote
+its figures to runs/signoff.csv: 1.0 and release 1.1 in run R24, the
+others in run R23. The hand-off checks of all seven passed, with
+``gds_macros`` open in each package. ``make signoff SIGNOFF_JOBS=8`` on a
+clean clone of commit 3be30fb (run R25, *R25 Whole Sign-Off From a Clean
+Checkout*) then rebuilt all seven layouts and gave SIGNOFF PASS for each,
+its record check finding every figure equal to the one written. Every
+equivalence check and project check passed, and it ended with status zero
+after 195 minutes. The figures of R25 are listed below, setup and port
+register skew at SS and hold at FF. They equal those of R23 and R24, but
+each count of checks is one higher, since R23 and R24 wrote the record and
+R25 compared it, and three mutant draws differ: one survivor of R23 that no
+port shows was proved equivalent (low-power and spare builds) or set aside
+and redrawn (the grade), and the mutant drawn in its place was caught.
 
 ===========  ========  ========  ========  =========  ========  =========  =========  =======  =========
 Layout       Verdict   Setup     Hold      Port skew  Power     Drop, VDD  Drop, VSS  Cells    Mutants
 ===========  ========  ========  ========  =========  ========  =========  =========  =======  =========
-1.0          PASS, 28  +33.1 ps  +10.8 ps  9.3 ps     179.6 mW  0.60%      0.74%      102,674  27 of 30,
+1.0          PASS, 29  +33.1 ps  +10.8 ps  9.3 ps     179.6 mW  0.60%      0.74%      102,674  27 of 30,
                                                                                                19 of 20
-1.1 (ECO)    PASS, 29  +33.1 ps  +10.8 ps  9.2 ps     179.6 mW  0.60%      0.74%      102,687  27 of 30,
+1.1 (ECO)    PASS, 30  +33.1 ps  +10.8 ps  9.2 ps     179.6 mW  0.60%      0.74%      102,687  27 of 30,
                                                                                                19 of 20
-Grade        PASS, 29  +26.7 ps  +11.3 ps  11.5 ps    203.6 mW  1.27%      1.24%      103,711  27 of 30,
+Grade        PASS, 30  +26.7 ps  +11.3 ps  11.5 ps    203.6 mW  1.27%      1.24%      103,711  28 of 30,
                                                                                                19 of 20
-Low-power    PASS, 29  +26.8 ps  +10.9 ps  11.5 ps    127.1 mW  0.70%      0.74%      101,375  26 of 30,
+Low-power    PASS, 30  +26.8 ps  +10.9 ps  11.5 ps    127.1 mW  0.70%      0.74%      101,375  27 of 30,
                                                                                                19 of 20
-Spare build  PASS, 29  +26.8 ps  +10.9 ps  9.6 ps     127.4 mW  0.70%      0.74%      102,865  26 of 30,
+Spare build  PASS, 30  +26.8 ps  +10.9 ps  9.6 ps     127.4 mW  0.70%      0.74%      102,865  27 of 30,
                                                                                                19 of 20
-1.4          PASS, 29  +26.8 ps  +10.9 ps  9.6 ps     127.4 mW  0.70%      0.74%      102,865  26 of 30,
+1.4          PASS, 30  +26.8 ps  +10.9 ps  9.6 ps     127.4 mW  0.70%      0.74%      102,865  26 of 30,
                                                                                                19 of 20
-Portrait     PASS, 28  +34.1 ps  +11.2 ps  13.0 ps    128.4 mW  0.90%      0.87%      103,453  26 of 30,
+Portrait     PASS, 29  +34.1 ps  +11.2 ps  13.0 ps    128.4 mW  0.90%      0.87%      103,453  26 of 30,
                                                                                                19 of 20
 ===========  ========  ========  ========  =========  ========  =========  =========  =======  =========
 
@@ -787,8 +795,9 @@ Static drop
 -----------------------
 
 Mutant margin
-    The mutant check catches 26 of 30 in the general draw, the least it
-    allows. Its new survivor, the reset term of a coefficient gate's enable,
+    The mutant check caught 26 of 30 in the general draw in runs R14 and
+    R23, the least it allows, and 27 of 30 in run R25, whose draw proved
+    the coverage merge's ``pick_leaving`` survivor equivalent. Its new survivor, the reset term of a coefficient gate's enable,
     shows at no port and is caught by the unit benches of the gates
     (``signoff/pending``). A draw in which one more gate mutant stays
     undecided would fail, as attempt 1's did (run R13).

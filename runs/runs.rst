@@ -169,6 +169,13 @@ R24   5fe0547     1.0 with M5  +33.1     0        +10.8 FF  6 edges   0      16,
                   them, GDS,
                   whole
                   sign-off
+R25   3be30fb     make         +33.1     0        +10.8 FF  --        0      16,276       102,674
+                  signoff on
+                  a clean
+                  clone,
+                  SIGNOFF
+                  PASS for
+                  all seven
 ====  ==========  ===========  ========  =======  ========  ========  =====  ===========  =======
 
 R6 builds no layout. It traces the stock final report's IR drop on the R5
@@ -225,7 +232,10 @@ portrait's figures. R24 lays out the 1.0 layout again, and release 1.1's
 ECO on it, with core M5 straps at 2.7 um and the macro groups placed near
 uncut straps, after R23's 1.0 layout dropped 8.25 mV on VDD, over the
 block's side of the top's share (*R24 The 1.0 Layout's Drop Within Its
-Side*). Its row gives 1.0's figures.
+Side*). Its row gives 1.0's figures. R25 is ``make signoff`` on a clean clone, which
+rebuilt all seven layouts with the same figures and signed each one off
+after release 1.1's synthesized netlist was added to what it builds first
+(*R25 Whole Sign-Off From a Clean Checkout*). Its row gives 1.0's figures.
 
 Figures of R4 and R5 are the sign-off command's, on extracted parasitics.
 The second R5 line is the release run, which rebuilt the same layout from a
@@ -246,7 +256,8 @@ The records are ``r1_first_placement.rst``, ``r2_storage_cut.rst``,
 ``r17_spare_build.rst``, ``r18_rate_cap_eco.rst``,
 ``r19_release_1_4.rst``, ``r20_seed2_survivors.rst``,
 ``r21_portrait_layout.rst``, ``r22_release_1_5.rst``,
-``r23_ready_mend.rst`` and ``r24_strap_grid.rst`` in this folder.
+``r23_ready_mend.rst``, ``r24_strap_grid.rst`` and
+``r25_clean_signoff.rst`` in this folder.
 
 3 RTL Freeze
 ============

@@ -53,7 +53,10 @@ its macros placed by whole sites close to the straps (*cps_interp Block
 Specification*, section 9.4). Release 1.1's ECO was made again on it. The
 other five layouts keep their floorplans and their R23 sign-off. Each
 layout gave SIGNOFF PASS in a whole sign-off of its own, with every
-equivalence, project and hand-off check passing. No release run has been
+equivalence, project and hand-off check passing. `make signoff` on a clean
+clone of commit 3be30fb then rebuilt all seven layouts with the same
+figures and gave SIGNOFF PASS for each, with every equivalence and project
+check passing (run R25, without the release bars). No release run has been
 made of these layouts, so they are not a release. The scripts
 that made release 1.1's ECO from the whole patched netlist
 (`flow/eco_target.tcl`, `tools/eco_netlist.tcl`) stay in the tree outside
@@ -67,7 +70,9 @@ common outline, and the portrait layout, each as laid out again with the
 mended readies. The 1.0 figures are from run R24 (commit 5fe0547), and
 the others from run R23 (commit daea332, whose layout inputs the later
 commits keep for those layouts), each from the layout's whole sign-off or
-the project's checks on it.
+the project's checks on it. Run R25's sign-off gave the same setup, hold,
+port skew, power, drop, cell, mutant and coverage figures for these three
+layouts.
 
 | Target | Specification | 1.0 | 1.4 | Portrait |
 |---|---|---|---|---|
@@ -93,10 +98,10 @@ the project's checks on it.
 | Router violations, DRC, LVS | none beyond a stock block's | 0, pass, pass | 0, pass, pass | 0, pass, pass |
 | Mutants caught | 85% of 30, 70% of 20 | 27 of 30, 19 of 20 | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 |
 | Coverage of lines and branches | 90% | 99.4%, 99.4% | 99.4%, 99.4% | 99.4%, 99.4% |
-| Record of figures | runs/signoff.csv | written | written | written |
+| Record of figures | runs/signoff.csv | written, then equal in R25 | written, then equal in R25 | written, then equal in R25 |
 
-Each layout's sign-off wrote its figures to runs/signoff.csv, so the record
-was written in R23 and R24 and not compared. The figures of the releases are those
+Each layout's sign-off wrote its figures to runs/signoff.csv in R23 or R24,
+and run R25 compared them and found every one equal. The figures of the releases are those
 of their release runs, given in the release notes. Figures that rest on the
 macros' abstract models are estimates.
 
@@ -104,7 +109,7 @@ macros' abstract models are estimates.
 
 Each item is detailed in the release notes section named or in `signoff/pending`.
 
-- The layouts with the mended readies were signed off one at a time in the development checkout (runs R23 and R24). No release run has been made of them (8).
+- The layouts with the mended readies were signed off by `make signoff` on a clean clone (run R25), without the release bars. No release run has been made of them (8).
 - The four macro cells have no layout in the hand-off GDS (`gds_macros`), so the top merges its own (9.1).
 - Another timer may read the `bist_done` window narrower than the views (9.1, and *cps_interp Integration Notes*, sections 7 and 8).
 - The IR figure assumes the top feeds every M9 strap along its length (9.1, and *cps_interp Integration Notes*, section 3).
@@ -116,7 +121,7 @@ Each item is detailed in the release notes section named or in `signoff/pending`
 - The flow's macro input estimate still reads 7 to 10 ps under sign-off when routed and 42 ps over it when placed (9.1).
 - Release 1.1's ECO changes the output polarity of chains 3, 6 and 10, and its package passes 92 of 93 items (9.2).
 - The 1.2 GHz grade leaves the top 5.0 mV of the 2% on VDD (9.3, and *cps_interp Integration Notes*, section 8).
-- The low-power build's mutant check has no margin in its general draw (9.4, `signoff/pending`).
+- The low-power build's mutant check caught 26 of 30 in its general draw in R23, the least it allows, and 27 in R25, where one survivor was proved equivalent (9.4, `signoff/pending`).
 - The tree builder puts a buffer after each macro clock gate (9.4).
 - The low-power attempts were judged by sign-off power alone (9.4).
 - The low-power saving rests on the kit's macro models (9.4, and *cps_interp Integration Notes*, section 9).
@@ -166,7 +171,7 @@ other layouts (`eco-*`, `fast-*`, `lowpower-*`, `spare-*`, `rel14-*`,
 |---|---|
 | `make` | The tests, then the layouts and hand-off packages of 1.0, the grade, the low-power build, release 1.4 and the portrait build, and the spare build's layout |
 | `make test` | The test command above |
-| `make signoff` | The whole sign-off of the seven layouts: the first six two at a time side by side with half of `SIGNOFF_JOBS` each (1.0 with 1.1, the grade with the low-power build, the spare build with 1.4), then the portrait alone with all of them, each followed by its equivalence and project checks |
+| `make signoff` | Brings the seven layouts and release 1.1's synthesized netlist up to date, then the whole sign-off of the seven layouts: the first six two at a time side by side with half of `SIGNOFF_JOBS` each (1.0 with 1.1, the grade with the low-power build, the spare build with 1.4), then the portrait alone with all of them, each followed by its equivalence and project checks |
 | `make release` | `make signoff` under the sign-off's release bars |
 | `make checks` | The project's own checks on 1.0 (scan shift, reset in four-state simulation, macro input setup, design figures, each rail's drop against the block's side of the top's share) |
 | `make handoff` | The hand-off views of 1.0 in `build/handoff` (GDS, LEF, Liberty per mode and corner, netlist, SPEF, SDC per mode, pin order, scan chain map and memory BIST map) |
